@@ -1,0 +1,71 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Failing cases found against the plan
+.. ----------------------------------------------------------------------------
+
+=====================================
+Abutment-WGRAD design review
+=====================================
+
+1 Result
+========
+
+The plan was worked through case by case against the requirements, with its
+budgets recomputed, before the RTL was written. A second reading of the plan
+found four further cases (S1 to S4). Each case that failed, its severity, the
+fix now in the specification and the test or run that covers it are listed in
+the following table. Bench runs are named by their ``+test=`` argument.
+
+==== ======== ========================================= ========================================== ==========================================
+ID   Severity Failing case                              Fix                                        Covered by
+==== ======== ========================================= ========================================== ==========================================
+R1   high     Tiles, SRAMs and top cells make           Utilization counted as the flow counts it, Floorplan check at placement of both
+              69,805 um2. A 490 x 175 um die gives 81%  cells and macros over the core. Core of    levels (``make check-floorplan``)
+              over the core, leaves no room for seven   about 112,600 um2, 580 x 194 um, with
+              channels and 7 um above the SRAM stacks.  12 um channels.
+R2   high     Ten SRAMs at 4 mW put 1.76 W/mm2 on the   IR budget split 0.5% in the tile and 2.5%  Sign-off ``ir`` at both levels with the
+              west region. One feed point a bump read   in the top. Bumps fed as points along the  feed points of the specification (open:
+              2.7% against a 2% top share.              M9 straps under each 16 um pad.            first run with the routed levels)
+R3   medium   One multiply stage met 800 ps only with   Two multiply stages. First east beat at    Tile timing at placement (``runs/``) and
+              16% SLVT and 715 ps only with 36% SLVT,   c22 of 27. Accumulate loop unchanged.      the stage and threshold checks
+              against 750 ps and a 28% cap.
+R4   medium   Port registers 470 um apart can sit       Sub-budgets: port registers within 30 ps,  Sign-off ``clocks`` check and the flat
+              60 ps from their mean. Adjacent tiles     adjacent tiles within 30 ps, SRAM clock    timing script (open: needs the clock
+              120 ps apart need about 20,000 hold       pins on the register tree.                 tree)
+              buffers.
+R5   medium   Tile 0's row reaches tile 7's east edge   Tile k owns row k. The activation bus      ``rowmap``
+              in lane 7. Stored as lane order, row 0    rotates, and ``block_buffer`` stores
+              leaves as row 7.                          lane l as row 7 - l.
+R6   high     A segment longer than 512 tokens whose    The source offers descriptors without      ``late_desc``
+              descriptor follows its operands fills the waiting on ``w_op_ready``, and operands
+              buffer and deadlocks.                     lead their descriptor by fewer than 512
+                                                        tokens.
+R7   medium   The held-open divider gives two           ``cfg_phase`` is the divider register,     ``cfg_reset``, with the bench's assertion
+              configuration edges 833 ps apart at reset reset by the configuration reset alone to  on the spacing of configuration edges
+              exit, and short periods to live           the blocking value. The gate is held open
+              registers at entry.                       only from the registers' own reset copy.
+R8   medium   A one-cycle core event between two        Events held until ``cfg_phase`` is high.   ``axi`` (events in both phases, exact
+              configuration edges is lost, and a        Strobes into the core qualified with       counts, clear acting once)
+              configuration strobe acts twice in the    ``cfg_phase``.
+              core.
+S1   high     After a core reset alone the west         A core reset discards every segment and    ``core_reset``
+              streams lose beat and segment alignment,  block. The source withdraws its offers and
+              and a cut block runs into the next one.   restarts at a segment start, the east
+                                                        receiver discards a partial block.
+S2   medium   A master on ``clk`` may change AXI        AXI inputs change, and outputs are         Bench assertion on its own AXI master;
+              inputs in the cycle before a              sampled, only on ``cfg_clk`` edges. The    integration note on the exception
+              configuration edge, leaving it 84 ps.     integration exception depends on it.
+S3   medium   Underflow after rounding has two          Rounding is to 24 bits with unbounded      ``fp`` (directed pair and its negative
+              readings when A = 2^-126 and              exponent, and the underflow test follows   in ``tests/cases/fp_cases.txt``)
+              P = -2^-150.                              it. +0.0 is written.
+S4   medium   Blocks sent during a configuration reset  Event holders cleared and new events       ``cfg_reset``
+              are merged and counted after it.          dropped while the configuration reset is
+                                                        in effect.
+==== ======== ========================================= ========================================== ==========================================
+
+The review also worked through, and found consistent, back-to-back 16-token
+segments, the single-port buffer schedule, the accumulate loop and the segment
+handoff, drain alignment at the east edge, the east link across block
+boundaries, segments of 0 to 16 tokens against swap spacing and output slots,
+a long east stall, the arithmetic rule, the SRAM read path, pins per tile edge
+and the port budgets.

@@ -1,0 +1,417 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Abutment-WGRAD design specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Abutment-WGRAD specification
+=====================================
+
+1 Design
+========
+
+Abutment-WGRAD is a per-expert weight-gradient engine for a mixture-of-experts
+training accelerator, delivered as an ASAP7 hard macro that closes at 1.2 GHz
+(833 ps) at SS, 0.63 V, 100 C. Tokens arrive on the west edge already sorted
+into expert segments, with one descriptor per segment. For each segment the
+engine sums the outer products of a token's eight activations and 32 output
+gradients into one 8 x 32 block of FP32 partial weight gradients, and sends the
+block east. The ports, formats, registers and reset behaviour are specified in
+the interface document. This document specifies the arithmetic, the
+architecture, the clocking, the floorplan and the budgets.
+
+The macro has two levels. ``wgrad_tile`` is a logic-only MAC tile, hardened
+once and placed eight times in a west-to-east row. ``wgrad_top`` holds the
+eight tiles, the fourteen SRAMs and the rest of the logic. Tiles pass all
+horizontal traffic to each other through their own west and east edges, so the
+tile row is built by abutment across narrow channels.
+
+2 Sizes
+=======
+
+The PE column count C is the sizing parameter. It may be 4 or 8, the values in
+the accepted range of 4 to 8 for which 32/C is whole, and it is 8. A token then
+takes P = 32/C = 4 cycles, one for each column phase. The main sizes follow
+from the requirements as shown in the following table.
+
+===================== ================================== ======================
+Item                  Derivation                         Value
+===================== ================================== ======================
+Array rate            8 tiles x C PE columns             64 MAC per cycle
+Token rate            256 products / 64                  1 token per 4 cycles
+West operand rate     4 beats per token                  1 beat per cycle
+Token buffer          512 tokens x 640 bits              10 x 256 x 128 SRAM
+Block                 8 x 32 x 32 bits                   64 east beats
+Block buffer          4 blocks of 8,192 bits             4 x 128 x 64 SRAM
+East load at 16       64 beats per 64 cycles             100% of the link
+tokens a segment
+Planned cells         8 x 38,000 + 30,000                334,000
+===================== ================================== ======================
+
+3 Arithmetic
+============
+
+3.1 Inputs
+----------
+
+Activations and output gradients are BF16 (sign, 8-bit exponent, 7-bit
+fraction). An input with exponent 0, zero or subnormal, is read as a zero of
+its sign. An input with exponent 255 is an infinity if its fraction is 0 and a
+NaN otherwise.
+
+3.2 Product
+-----------
+
+Each product of an activation and an output gradient is exact. It has the sign
+of the exclusive OR of the input signs, an exponent that may lie outside the
+FP32 range, and a 16-bit significand. It is never rounded or flushed. A zero
+input times a finite value gives a zero. A NaN input, or a zero times an
+infinity, gives a NaN. An infinity times a nonzero value gives an infinity.
+
+3.3 Accumulation
+----------------
+
+Each block element is an FP32 accumulator A that starts from +0.0 at the first
+token of a segment and takes one product P per token, in token order. An
+accumulator is always a normal number, a zero, an infinity or 0x7FC00000. The
+new value is found as follows.
+
+1. If A or P is a NaN, or A and P are infinities of opposite sign, the result
+   is 0x7FC00000. A NaN accumulator therefore stays 0x7FC00000.
+2. Otherwise, if A or P is an infinity, the result is that infinity.
+3. Otherwise the exact sum S = A + P is formed. If S is exactly zero, the
+   result is -0.0 when A and P are both -0.0, and +0.0 in every other case.
+4. Otherwise S is rounded once to 24 significant bits, to nearest with ties to
+   even, with an unbounded exponent. The rounding grid is that of S's own
+   binade, never the FP32 subnormal grid. Call the rounded value R.
+5. If the magnitude of R is 2^128 or more, the result is an infinity with the
+   sign of S. If it is below 2^-126, the result is a zero with the sign of S.
+   Otherwise the result is R.
+
+Note that rule 4 decides the underflow case exactly. For A = 2^-126 and
+P = -2^-150 (an activation of 2^-75 times a gradient of -2^-75), S rounds to
+the 24-bit value 2^-126 - 2^-150, which is below 2^-126, so +0.0 is written. A
+reference that rounded to the FP32 subnormal grid first would see a tie there
+and keep 2^-126.
+
+The directed cases in ``tests/cases/fp_cases.txt`` cover every rule above, and
+the reference model in ``model/`` follows these rules bit for bit.
+
+4 Architecture
+==============
+
+4.1 Units
+---------
+
+The data flow runs west to east. The units of ``wgrad_top`` are listed in the
+following table.
+
+===================== ========================================================
+Unit                  Contents
+===================== ========================================================
+``west_ports``        Port registers for both west streams
+``token_buffer``      Ten SRAMs in five columns (gradient beats 0 to 3 and the
+                      activation word) and two banks (token index bit 0),
+                      token staging, and the single-port read and write
+                      schedule
+``desc_fifo``         Descriptor queue of 16 entries
+``segment_sequencer`` Matches descriptors to tokens, issues tokens phase by
+                      phase with first and last flags, reserves shadows and
+                      output slots, and holds issue when a swap cannot be taken
+``array_feed``        Issue registers that drive the gradient and activation
+                      buses into tile 0
+``wgrad_tile`` x 8    The MAC array
+``block_buffer``      Four 1R1W SRAMs with four block slots, cut-through for
+                      the first beats, east port registers
+``cfg_regs``          AXI4-Lite slave with the mode and status registers,
+                      core-side event holders and ``STALL_COUNT``
+``clock_reset``       Configuration clock divider, reset synchronizers and
+                      reset distribution
+===================== ========================================================
+
+Each column of the token buffer is written once and read once per token, so a
+single-port SRAM is busy at most two cycles in four. A write and a read that
+meet on one SRAM in one cycle are both served, because the write waits one
+cycle in a per-column register and a token is issued only once all its beats
+are in the SRAMs.
+
+4.2 Tile
+--------
+
+A tile contains C PE columns and its feed-through registers. Each PE column
+has a BF16 multiplier in two stages, a four-stage FP32 adder, P accumulators
+and P shadows, each a 32-bit bank behind its own clock gate. The tile's ports
+are grouped as shown in the following table.
+
+=================== ================================= ==========================
+Group               West input                        East output
+=================== ================================= ==========================
+Gradient            ``grad_in_valid``,                ``grad_out_*``, registered
+                    ``grad_in_phase[1:0]``,           copy
+                    ``grad_in_first``,
+                    ``grad_in_last``,
+                    ``grad_in_data[16C-1:0]``
+Activation          ``act_in_load``,                  ``act_out_load``,
+                    ``act_in_data[127:0]``            ``act_out_data[127:0]``
+Drain               ``drain_in_data[223:0]``          ``drain_out_valid``,
+                                                      ``drain_out_data[255:0]``
+Clock and test      ``clk``, ``rst_n``, ``scan_en``,  ``scan_out[3:0]``
+(north)             ``scan_in[3:0]``
+=================== ================================= ==========================
+
+Tile k owns row k of the block, which is activation k. The activation bus
+carries the token's eight activations, with activation l in lane l at tile 0.
+A tile takes lane 0 and passes the word on with lane l+1 moved into lane l and
+lane 0 into lane 7, so the tiles stay identical without a tile index. PE
+column j multiplies the activation by gradient lane j, and in phase p it
+accumulates element (k, 8p + j).
+
+The drain bus has eight 32-bit lanes. A tile puts its own value in lane 0 and
+moves lanes 0 to 6 from the west into lanes 1 to 7, so at tile 7's east edge
+lane l carries row 7 - l. Tile 0's ``drain_in_data`` is tied low in the top.
+
+5 Pipeline and latency
+======================
+
+A tile registers the gradient bus, its controls and the activation word once
+at its west edge. That register also drives the east outputs, so tile k sees
+each phase k cycles after tile 0. The last-token flag travels with the
+gradient, so tile k also swaps k cycles after tile 0 and starts its drain k
+cycles later. Its lane then passes 7 - k further drain registers, and all
+eight lanes reach the east edge of tile 7 in the same cycle. The top receives
+one block column (eight rows) per cycle for 32 cycles.
+
+The budget from the west port to the first east beat is given in the following
+table. Edge c0 captures the segment's last beat in the west port register. T0
+is the edge at which tile 0's input register takes phase 0 of the last token.
+
+=============================================================== ============
+Step                                                            Edge
+=============================================================== ============
+West port register                                              c0
+Last beat and activation word written to the buffer             c1
+Buffer read of phase 0 (column 0 and activation column)         c2
+Read data register                                              c3
+Issue register in ``array_feed``                                c4
+Tile 0 input register (T0)                                      c5
+PE operand register (cloned activation and gradient lane)       T0+1
+Partial product reduction register                              T0+2
+Product register (final add, exponent, special cases)           T0+3
+Accumulator read in cycle T0+3, write-back to the shadow        T0+7
+Tile 0 drain register, column 0                                 T0+8
+All lanes at tile 7's east edge                                 T0+15
+``block_buffer`` cut-through register                           T0+16
+East port register, first beat valid                            T0+17 = c22
+=============================================================== ============
+
+The latency is therefore 22 cycles against a limit of 27. The accumulator
+read-to-write-back of four cycles equals the revisit interval P = 4, so no
+bypass is needed and no stage can be added to the adder. Stages can be moved
+between the multiplier and the adder, but not added.
+
+6 Sequencing, swap and stalls
+=============================
+
+The sequencer issues a token as four phases in four consecutive cycles, in the
+order 0 to 3, and may leave idle cycles only between tokens. At the first
+token of a segment the adder reads +0.0 in place of the accumulator. At the
+last token it writes the result to the shadow in place of the accumulator. A
+one-token segment does both, so there is no bubble between segments. A
+descriptor with a token count of zero yields an all-zero block through one
+issued slot with both flags and zero operands, so every descriptor produces
+exactly one block.
+
+A swap can be taken only when the shadows have finished the previous drain and
+an output slot is free. The drain takes 32 cycles, so the last tokens of two
+segments are issued at least 32 cycles apart. A slot is reserved when the last
+token issues and freed when its 64th beat leaves. Otherwise the sequencer holds
+issue, counts the cycle in ``STALL_COUNT``, the token buffer fills, and
+``w_op_ready`` falls when 512 tokens are held.
+
+7 Clocks, resets and test
+=========================
+
+7.1 Clocks
+----------
+
+``clk`` enters at the middle of the north edge and clocks every register but
+the configuration domain. ``cfg_clk`` (600 MHz) is made in ``clock_reset`` by a
+clock gate on ``clk`` whose enable is the divider register ``cfg_phase``. It is
+declared as a generated clock on the gate's output with ``-source`` at the
+``clk`` port and ``-edges {1 2 5}``, following the reference document "Clock
+networks, global buffers and skew budgets" on generated clocks, so that its
+latency is traced through the gate. The two clocks are synchronous and timed
+together, with no synchronizers between them. ``cfg_clk`` samples the core only
+on every other edge, so a one-cycle core event is held until a cycle in which
+``cfg_phase`` is high, and a strobe from the configuration registers into the
+core is qualified with ``cfg_phase``.
+
+7.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
+Each is asynchronous at its pin and passes a two-stage synchronizer on
+``clk`` built from plain flip-flops, followed by distribution registers: one
+copy for each tile, one for the top's core units and one for the configuration
+domain. Every other register has a synchronous reset or none. The divider
+register ``cfg_phase`` is reset by the configuration reset alone, never by the
+core reset, to 0, the value that blocks the next edge. The divider's clock
+gate is held open during a configuration reset so that every configuration
+register takes its reset, from the same reset copy that those registers use,
+so it opens only once they are all in reset. A configuration register holding
+live state therefore never sees a period below 1,666 ps. The effect of each
+reset on the ports is specified in the interface document, section 5.
+
+7.3 Modes
+---------
+
+The design has two modes, listed in the following table.
+
+======== ============= ========= ========== ==================================
+Mode     ``test_mode`` ``scan_en`` ``clk``  Notes
+======== ============= ========= ========== ==================================
+func     0             0         833 ps     ``cfg_clk`` at 1,666 ps
+shift    1             1         10 ns      Divider gate passes every edge
+======== ============= ========= ========== ==================================
+
+Scan is full, with four chains in each tile and four in the top (36 chains,
+``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for tile k, chains 32 to 35 in the
+top). Chains are stitched in layout by location, and no chain ends on a
+synchronizer's first stage. ASAP7's scan flip-flop has only an inverted output,
+so a chain inverts the data at every other stage, which the shift test allows
+for. Each accumulator and shadow bank has a clock gate whose test enable is
+``scan_en``, and the divider's clock gate has ``test_mode`` as its test enable.
+SRAMs, clock gates and synchronizers sit behind wrappers (``sram_token``,
+``sram_block``, ``clock_gate``, ``reset_synchronizer``).
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+Utilization is counted as the flow counts it: cells, taps and macro footprints
+(tiles and SRAMs) over the core. The starting utilization is 68% in the tiles
+and 62% in the top. At 0.1145 um2 per cell, a tile of 38,000 cells needs
+4,351 um2 of cells and so about 6,400 um2 of core, about 36 x 180 um. The top
+then holds the sums given in the following table.
+
+========================== ===================================== ============
+Item                       Derivation                            Area (um2)
+========================== ===================================== ============
+Tiles                      8 x 6,400                             51,200
+Token buffer SRAMs         10 x 16.72 x 84.0                     14,045
+Block buffer SRAMs         4 x 8.36 x 33.6                       1,124
+Top cells                  30,000 x 0.1145                       3,436
+Total                                                            69,805
+Core at 62%                69,805 / 0.62                         112,600
+========================== ===================================== ============
+
+With the long side west to east at about 3:1, the core is about 580 x 194 um.
+The flow computes the final outline from the synthesized cell areas and the
+tile's abstract, and the floorplan check holds it to these utilizations.
+
+8.2 Regions
+-----------
+
+The regions of the top are listed in the following table.
+
+================ ========================= =====================================
+Region           Place                     Contents
+================ ========================= =====================================
+West region      x 0 to about 130 um       West port pins and registers, ten
+                                           buffer SRAMs in five columns of two
+                                           (168 um tall), pins facing shared
+                                           channels, sequencer and
+                                           ``array_feed`` against tile 0
+North strip      about 10 um above the     Clock spine, reset and scan enable
+                 tile row                  distribution, tile scan connections
+Tile row         about 140 to 520 um       Eight tiles of about 36 x 180 um,
+                                           channels of 12 um at most
+East region      about 520 to 580 um       Four output SRAMs in a column with
+                                           pins facing west, ``block_buffer``,
+                                           east port pins
+North-west       above the SRAM stacks     ``cfg_regs``, AXI4-Lite pins
+================ ========================= =====================================
+
+A tile places its PE columns from south to north, each next to its gradient
+lane's pins. Gradient, activation and drain pins of the west and east edges sit
+at the same heights, so each connection runs straight across a channel. The
+AXI4-Lite, scan, test, reset and clock pins are on the north edge, with
+``clk`` at its middle.
+
+8.3 Layers and power
+--------------------
+
+Tiles route on M1 to M6, with supply straps up to M6. The top routes signals
+on M1 to M7, and M8 and M9 carry power only. Static IR drop is 3% per rail,
+shared as 0.5% inside a tile and 2.5% in the top, because the drops add. Each
+SRAM is taken as 4 mW. The top is fed by bumps at a 50 um pitch, each taken as
+feed points along the M9 straps under its 16 um pad.
+
+9 Budgets
+=========
+
+9.1 Clocks and derates
+----------------------
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes. On-chip
+variation is 5% early and late on cells and nets, and 10% on the SRAMs, which
+have typical timing views only. Timing is signed off at SS (0.63 V, 100 C) with
+maximum RC for setup, and at FF with minimum RC for hold.
+
+9.2 Ports of wgrad_top
+----------------------
+
+Port delays count from the mean clock arrival at the registers. Each
+interface's budget holds in both directions, as shown in the following table.
+Every port is driven by a BUFx4_ASAP7_75t_L and loaded with 10 fF.
+
+================== ======================== =========== ======================
+Ports              Budget in func           Clock       Budget in shift
+================== ======================== =========== ======================
+``w_*``            333 ps                   ``clk``     4.0 ns
+``e_*``            375 ps                   ``clk``     4.0 ns
+``axi_*``          917 ps                   ``cfg_clk`` 4.0 ns
+Other ports        333 ps in, 375 ps out    ``clk``     4.0 ns
+================== ======================== =========== ======================
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous. Their paths to the first
+synchronizer stage are bounded at 833 ps.
+
+9.3 Ports of wgrad_tile
+-----------------------
+
+Every tile input goes into a register (or, for ``scan_en``, to scan and clock
+gate enables), and every tile output leaves from a register. Between two tiles
+a path is the driving register's clock-to-output, the wires across a channel of
+at most 12 um, and the receiving register's setup. The tile's budget is 250 ps
+on each side in func, which leaves 833 - 250 - 25 = 558 ps inside the tile
+for each half and keeps the sum of both tiles' shares and a 30 ps tile-to-tile
+skew well within one period. In shift every tile port has 4.0 ns.
+
+9.4 Stage, fanout and threshold limits
+--------------------------------------
+
+No register-to-register path inside a tile uses more than 90% of the period
+(750 ps). No register drives more than 32 sinks after placement-driven
+cloning. SLVT cells are at most 28% of the cells of each level.
+
+9.5 Skew
+--------
+
+Skew across the hierarchy is at most 120 ps. Within it, the registers on port
+paths lie within 30 ps of their mean arrival, adjacent tiles lie within 30 ps
+of each other (one equal tap per tile from the spine), and the SRAM clock pins
+hang on the register tree, not on a tree of their own.
+
+10 Verification
+===============
+
+The self-checking testbench ``tb/wgrad_top_tb.sv`` drives the ports of
+``wgrad_top`` and checks every east beat and register read against the
+reference model ``model/wgrad_model_pkg.sv``, which follows section 3 and the
+interface document. Its runs are named by their ``+test=`` argument. The
+workload run measures ``macs_per_cycle``, ``array_idle_cycles`` and
+``segment_latency_cycles`` at the ports, over back-to-back segments of 16
+tokens.
