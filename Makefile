@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Build stages of the MAC tile and the engine top
+# ------------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/kit.mk
+include tools/tools.mk
+
+# build/ is a link to a cache folder outside the work tree.
+BUILD_CACHE ?= /var/cache/wgrad/build
+
+TILE := build/wgrad_tile
+TOP  := build/wgrad_top
+
+RTL := $(wildcard rtl/*.sv)
+
+.DEFAULT_GOAL := views-tile
+
+.PHONY: synth-tile floorplan-tile power-tile scan-tile place-tile views-tile synth-top clean-tile
+
+# ------------------------------------------------------------------------------
+# MAC tile
+# ------------------------------------------------------------------------------
+
+synth-tile:     $(TILE)/synth.v
+floorplan-tile: $(TILE)/1_floorplan.odb
+power-tile:     $(TILE)/2_1_power.odb
+scan-tile:      $(TILE)/2_2_scan.odb
+place-tile:     $(TILE)/3_place.odb
+views-tile:     $(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib $(TILE)/wgrad_tile_ff.lib
+
+TILE_SOURCES := rtl/wgrad_pkg.sv rtl/wgrad_tile.sv
+
+# The tile has no macros. Its stages clear the macro views, which a top target
+# that waits for them would else pass down.
+TILE_FILES := $(TILE)/synth.v $(TILE)/1_floorplan.odb $(TILE)/2_1_power.odb $(TILE)/2_2_scan.odb \
+              $(TILE)/3_place.odb $(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib $(TILE)/wgrad_tile_ff.lib
+
+$(TILE_FILES): export KIT_MACRO_LEFS    =
+$(TILE_FILES): export KIT_MACRO_LIBS_SS =
+$(TILE_FILES): export KIT_MACRO_LIBS_FF =
+$(TILE_FILES): export KIT_MACRO_LIBS_TT =
+
+build:
+	mkdir -p $(BUILD_CACHE)
+	ln -s $(BUILD_CACHE) build
+
+$(TILE) $(TOP): | build
+	mkdir -p $@
+
+$(TILE)/rtl.f: Makefile | $(TILE)
+	printf '%s\n' $(TILE_SOURCES) > $@
+
+$(TILE)/synth.v: $(TILE)/rtl.f $(RTL) constraints/wgrad_tile_func.sdc tools/synth.tcl flow/kit.mk
+	$(call synthesize,wgrad_tile) 2>&1 | tee $(TILE)/synth.log
+
+$(TILE)/1_floorplan.odb: $(TILE)/synth.v flow/tile/1_floorplan.tcl flow/kit.tcl
+	$(call lay_out,flow/tile/1_floorplan.tcl,$(TILE)/1_floorplan.log)
+
+$(TILE)/2_1_power.odb: $(TILE)/1_floorplan.odb flow/tile/2_power.tcl flow/kit.tcl
+	$(call lay_out,flow/tile/2_power.tcl,$(TILE)/2_1_power.log)
+
+$(TILE)/2_2_scan.odb: $(TILE)/2_1_power.odb flow/tile/2_scan.tcl flow/scan_swap.tcl flow/kit.tcl
+	$(call lay_out,flow/tile/2_scan.tcl,$(TILE)/2_2_scan.log)
+
+$(TILE)/3_place.odb: $(TILE)/2_2_scan.odb flow/tile/3_place.tcl flow/scan_stitch.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
+	$(call lay_out,flow/tile/3_place.tcl,$(TILE)/3_place.log)
+
+$(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib &: $(TILE)/3_place.odb flow/tile/4_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
+	KIT_CORNER=ss $(call lay_out,flow/tile/4_views.tcl,$(TILE)/4_views_ss.log)
+
+$(TILE)/wgrad_tile_ff.lib: $(TILE)/3_place.odb flow/tile/4_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
+	KIT_CORNER=ff $(call lay_out,flow/tile/4_views.tcl,$(TILE)/4_views_ff.log)
+
+clean-tile:
+	rm -rf $(TILE)
+
+# ------------------------------------------------------------------------------
+# Engine top
+# ------------------------------------------------------------------------------
+
+TOP_SOURCES := rtl/wgrad_pkg.sv rtl/wgrad_top.sv
+
+$(TOP)/rtl.f: Makefile | $(TOP)
+	printf '%s\n' $(TOP_SOURCES) > $@
+
+synth-top: $(TOP)/synth.v
+
+# The top reads each tile as a black box by its Liberty view. The setting is
+# private, so that the tile stages that it waits for do not see it.
+$(TOP)/synth.v: private export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE)/wgrad_tile_ss.lib
+$(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_top_func.sdc tools/synth.tcl flow/kit.mk
+	$(call synthesize,wgrad_top) 2>&1 | tee $(TOP)/synth.log
+
+-include flow/top.mk

@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------------------
+# kit.tcl
+# Kit views, cell choice and wire values for layout
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# LEF is read only where a session starts from a netlist; a database holds
+# it. Macro views come from KIT_MACRO_LEFS and KIT_MACRO_LIBS_<CORNER>, which
+# the Makefile sets for the level.
+proc read_kit_lefs {} {
+    read_lef $::env(KIT_TECH_LEF)
+    foreach lef $::env(KIT_CELL_LEFS) {
+        read_lef $lef
+    }
+    if {[info exists ::env(KIT_MACRO_LEFS)]} {
+        foreach lef $::env(KIT_MACRO_LEFS) {
+            read_lef $lef
+        }
+    }
+}
+
+proc read_kit_libraries {corner} {
+    set corner [string toupper $corner]
+    foreach lib $::env(KIT_LIBS_$corner) {
+        read_liberty $lib
+    }
+    if {[info exists ::env(KIT_MACRO_LIBS_$corner)]} {
+        foreach lib $::env(KIT_MACRO_LIBS_$corner) {
+            read_liberty $lib
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Wires and cell choice
+# ------------------------------------------------------------------------------
+
+# Wire values need the technology, so this comes after read_db or read_lef.
+proc set_kit_wires {} {
+    source $::env(KIT_WIRE_RC)
+    set_dont_use $::env(KIT_DONT_USE)
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+# Endcaps and taps are the kit's tap cell. At 25 um the taps in alternate rows
+# leave every cell within the 30 um of the tap rule along both of its wells.
+proc place_kit_taps {} {
+    tapcell -distance 25 -tapcell_master $::env(KIT_TAP_CELL) -endcap_master $::env(KIT_TAP_CELL)
+}

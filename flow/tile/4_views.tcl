@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# 4_views.tcl
+# MAC tile abstract and timing model for the top
+# ------------------------------------------------------------------------------
+
+source flow/kit.tcl
+
+set build  build/wgrad_tile
+set corner [string tolower $env(KIT_CORNER)]
+
+# One corner a session: with several loaded, every model gets the slow
+# corner's clock-to-output.
+read_kit_libraries $corner
+read_db $build/3_place.odb
+
+# The model is written from the functional constraints without
+# set_driving_cell, which would put the driver of the clock port into every
+# arc. The top brings its own drivers.
+set source [open constraints/wgrad_tile_func.sdc]
+set lines  [split [read $source] "\n"]
+close $source
+set kept [open $build/views_func_$corner.sdc w]
+puts $kept [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+close $kept
+
+read_sdc $build/views_func_$corner.sdc
+set_kit_wires
+estimate_parasitics -placement
+
+write_timing_model -library_name wgrad_tile_$corner -cell_name wgrad_tile $build/wgrad_tile_$corner.lib
+
+# The placed tile has no signal routes yet, so every layer that it will route
+# on is blocked over the die.
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $build/wgrad_tile.lef
+}

@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------------------
+# top.mk
+# Engine top layout stages and floorplan checks
+# ------------------------------------------------------------------------------
+
+TILE_LEF    := $(TILE)/wgrad_tile.lef
+TILE_LIB_SS := $(TILE)/wgrad_tile_ss.lib
+TILE_PLACED := $(TILE)/3_place.def
+
+TOP_STAGES := flow/kit.tcl flow/top/settings.tcl
+
+.PHONY: floorplan-top taps-top grid-top scan-top place-top \
+        check-floorplan-top check-floorplan-tile check-floorplan-cases
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+floorplan-top: $(TOP)/1_floorplan.odb
+taps-top:      $(TOP)/2_taps.odb
+grid-top:      $(TOP)/3_grid.odb
+scan-top:      $(TOP)/4_scan.odb
+place-top:     $(TOP)/5_place.odb
+
+$(TOP)/%.odb: export KIT_MACRO_LEFS    = $(KIT_SRAM_LEFS) $(TILE_LEF)
+$(TOP)/%.odb: export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE_LIB_SS)
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB_SS) flow/top/1_floorplan.tcl $(TOP_STAGES)
+	$(call lay_out,flow/top/1_floorplan.tcl,$(TOP)/1_floorplan.log)
+
+$(TOP)/2_taps.odb: $(TOP)/1_floorplan.odb flow/top/2_taps.tcl $(TOP_STAGES)
+	$(call lay_out,flow/top/2_taps.tcl,$(TOP)/2_taps.log)
+
+$(TOP)/3_grid.odb: $(TOP)/2_taps.odb flow/top/3_grid.tcl $(TOP_STAGES)
+	$(call lay_out,flow/top/3_grid.tcl,$(TOP)/3_grid.log)
+
+$(TOP)/4_scan.odb: $(TOP)/3_grid.odb flow/top/4_scan.tcl flow/scan_swap.tcl
+	$(call lay_out,flow/top/4_scan.tcl,$(TOP)/4_scan.log)
+
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/top/5_place.tcl flow/scan_stitch.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
+	$(call lay_out,flow/top/5_place.tcl,$(TOP)/5_place.log)
+
+# ------------------------------------------------------------------------------
+# Floorplan checks
+# ------------------------------------------------------------------------------
+
+# The check reads the DEF in OpenROAD with the level's LEF and Liberty.
+floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(3)" \
+                  CHECK_LIBS="$(KIT_LIBS_SS) $(4)" CHECK_SETTINGS="$(5)" CHECK_ONLY="$(6)" \
+                  openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/5_place.odb
+	@mkdir -p build/floorplan_checks
+	$(call floorplan_check,wgrad_top,$(TOP)/5_place.def,$(KIT_SRAM_LEFS) $(TILE_LEF),$(KIT_SRAM_LIBS) $(TILE_LIB_SS),flow/top/settings.tcl,) \
+	    2>&1 | tee build/floorplan_checks/wgrad_top.log
+
+check-floorplan-tile: $(TILE)/3_place.odb
+	@mkdir -p build/floorplan_checks
+	$(call floorplan_check,wgrad_tile,$(TILE_PLACED),,,,) 2>&1 | tee build/floorplan_checks/wgrad_tile.log
+
+# Each case must fail, with the miss that it was written for and no other.
+check-floorplan-cases:
+	@mkdir -p build/floorplan_cases
+	@set -e; for case in tests/cases/floorplan_*; do \
+	    unset LEVEL DEF SETTINGS ONLY EXPECT MISSES; . $$case/case.env; \
+	    log=build/floorplan_cases/$$(basename $$case).log; \
+	    settings=$${SETTINGS:+$$case/$$SETTINGS}; \
+	    if $(call floorplan_check,$$LEVEL,$$case/$$DEF,,,$$settings,$$ONLY) > $$log 2>&1; then \
+	        echo "FAIL $$case: the check passed"; exit 1; \
+	    fi; \
+	    if ! grep -q "$$EXPECT" $$log; then \
+	        echo "FAIL $$case: no line matching '$$EXPECT' in $$log"; exit 1; \
+	    fi; \
+	    if [ "$$(grep -c '^MISS' $$log)" != "$$MISSES" ]; then \
+	        echo "FAIL $$case: $$(grep -c '^MISS' $$log) misses, expected $$MISSES, in $$log"; exit 1; \
+	    fi; \
+	    echo "PASS $$case: $$(grep '^MISS' $$log | head -1)"; \
+	done
