@@ -1,0 +1,96 @@
+// -----------------------------------------------------------------------------
+// clock_reset.sv
+// Configuration clock divider and reset distribution
+// -----------------------------------------------------------------------------
+
+module clock_reset
+  import wgrad_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             cfg_rst_n,
+  input  logic             test_mode,
+
+  // core domain
+  output logic             core_rst_n,
+  output logic [TILES-1:0] tile_rst_n,
+  output logic             core_in_reset,
+
+  // configuration domain
+  output logic             cfg_reset_n,
+  output logic             cfg_port_reset_n,
+  output logic             cfg_phase,
+  output logic             cfg_clk
+);
+
+  // ---------------------------------------------------------------------------
+  // Synchronizers
+  // ---------------------------------------------------------------------------
+
+  logic core_sync_n;
+  logic cfg_sync_n;
+
+  reset_synchronizer u_core_synchronizer (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .reset_out_n (core_sync_n)
+  );
+
+  reset_synchronizer u_cfg_synchronizer (
+    .clk         (clk),
+    .reset_in_n  (cfg_rst_n),
+    .reset_out_n (cfg_sync_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Distribution registers
+  // ---------------------------------------------------------------------------
+
+  // Every tile gets its own copy, and synthesis must not join the copies.
+  (* dont_touch = "true" *) logic             core_copy_n;
+  (* dont_touch = "true" *) logic [TILES-1:0] tile_copy_n;
+  (* dont_touch = "true" *) logic             core_reset_flag;
+
+  assign core_rst_n    = core_copy_n;
+  assign tile_rst_n    = tile_copy_n;
+  assign core_in_reset = core_reset_flag;
+
+  always_ff @(posedge clk) begin
+    core_copy_n     <= core_sync_n;
+    tile_copy_n     <= {TILES{core_sync_n}};
+    core_reset_flag <= !core_sync_n;
+    cfg_reset_n     <= cfg_sync_n;
+  end
+
+  // The AXI ready registers leave reset one cycle ahead of the rest of the
+  // configuration registers. They then take their first live value at the
+  // last held-open edge and are ready at the first divided edge.
+  assign cfg_port_reset_n = cfg_sync_n;
+
+  // ---------------------------------------------------------------------------
+  // Divider
+  // ---------------------------------------------------------------------------
+
+  // cfg_phase is the divider itself and is cleared by the configuration reset
+  // alone, so a core reset never disturbs cfg_clk.
+  always_ff @(posedge clk) begin
+    cfg_phase <= cfg_reset_n && !cfg_phase;
+  end
+
+  // The gate is held open through a configuration reset so that every
+  // configuration register takes it. The enable uses the same cfg_reset_n
+  // register as those registers, so the extra edges come only while they
+  // are in reset, and the first live edge after reset comes two clk periods
+  // after the last reset edge.
+  logic divider_enable;
+
+  assign divider_enable = cfg_phase || !cfg_reset_n;
+
+  clock_gate u_divider_gate (
+    .clk         (clk),
+    .enable      (divider_enable),
+    .test_enable (test_mode),
+    .gated_clk   (cfg_clk)
+  );
+
+endmodule
