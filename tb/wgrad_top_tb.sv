@@ -1,0 +1,2016 @@
+// -----------------------------------------------------------------------------
+// wgrad_top_tb.sv
+// Self-checking top-level testbench of wgrad_top
+// -----------------------------------------------------------------------------
+
+module wgrad_top_tb;
+
+  import wgrad_model_pkg::*;
+
+  // ===========================================================================
+  // Ports and design
+  // ===========================================================================
+
+  logic          clk          = 1'b0;
+  logic          rst_n        = 1'b0;
+  logic          cfg_rst_n    = 1'b0;
+  wire           cfg_phase;
+  logic          test_mode    = 1'b0;
+  logic          scan_en      = 1'b0;
+  logic [35:0]   scan_in      = '0;
+  wire  [35:0]   scan_out;
+
+  logic          w_op_valid   = 1'b0;
+  wire           w_op_ready;
+  logic [159:0]  w_op_data    = '0;
+  logic          w_desc_valid = 1'b0;
+  wire           w_desc_ready;
+  logic [63:0]   w_desc_data  = '0;
+
+  wire           e_valid;
+  logic          e_ready      = 1'b0;
+  wire  [127:0]  e_data;
+  wire           e_last;
+  wire  [63:0]   e_desc;
+
+  logic          axi_awvalid  = 1'b0;
+  wire           axi_awready;
+  logic [11:0]   axi_awaddr   = '0;
+  logic          axi_wvalid   = 1'b0;
+  wire           axi_wready;
+  logic [31:0]   axi_wdata    = '0;
+  logic [3:0]    axi_wstrb    = '0;
+  wire           axi_bvalid;
+  logic          axi_bready   = 1'b0;
+  wire  [1:0]    axi_bresp;
+  logic          axi_arvalid  = 1'b0;
+  wire           axi_arready;
+  logic [11:0]   axi_araddr   = '0;
+  wire           axi_rvalid;
+  logic          axi_rready   = 1'b0;
+  wire  [31:0]   axi_rdata;
+  wire  [1:0]    axi_rresp;
+
+  wgrad_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cfg_rst_n    (cfg_rst_n),
+    .cfg_phase    (cfg_phase),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .w_op_valid   (w_op_valid),
+    .w_op_ready   (w_op_ready),
+    .w_op_data    (w_op_data),
+    .w_desc_valid (w_desc_valid),
+    .w_desc_ready (w_desc_ready),
+    .w_desc_data  (w_desc_data),
+    .e_valid      (e_valid),
+    .e_ready      (e_ready),
+    .e_data       (e_data),
+    .e_last       (e_last),
+    .e_desc       (e_desc),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awaddr   (axi_awaddr),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bresp    (axi_bresp),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp)
+  );
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_PARAMS      = 12'h004;
+  localparam logic [11:0] ADDR_CONTROL     = 12'h008;
+  localparam logic [11:0] ADDR_COMMAND     = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS      = 12'h010;
+  localparam logic [11:0] ADDR_BLOCK_COUNT = 12'h014;
+  localparam logic [11:0] ADDR_NAN_COUNT   = 12'h018;
+  localparam logic [11:0] ADDR_STALL_COUNT = 12'h01C;
+
+  localparam logic [31:0] ID_VALUE     = 32'h5747_5244;
+  localparam logic [31:0] PARAMS_VALUE = 32'h0004_0808;
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // A reset pin change is first sampled at edge F (or R). Allowing two to
+  // three synchronizer cycles, the domain is in reset for certain from F+4
+  // and still at R+1.
+  localparam int RESET_CERTAIN_LOW  = 5;
+  localparam int RESET_CERTAIN_HIGH = 2;
+
+  localparam int TOKEN_LEAD_LIMIT = 500;
+  localparam int LATENCY_LIMIT    = 27;
+  localparam int PROGRESS_LIMIT   = 4000;
+
+  typedef enum int {
+    VALUES_NORMAL,
+    VALUES_WIDE,
+    VALUES_SPECIAL
+  } value_kind_t;
+
+  // ===========================================================================
+  // Run control
+  // ===========================================================================
+
+  string test_name;
+  int    seed;
+  int    errors     = 0;
+  int    cycle      = 0;
+  int    max_cycles = 200000;
+  real   period_ns  = 0.833;
+  bit    checks_on  = 1'b0;
+  bit    verbose    = 1'b0;
+
+  function automatic void finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d (%s): %s", cycle, test_name, message);
+    if (errors >= 20)
+      finish_run();
+  endfunction
+
+  // Test code runs a quarter period after each rising edge, after the
+  // monitor and before the drivers, so the three never race.
+  task automatic tick(int count = 1);
+    repeat (count) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  // ===========================================================================
+  // Monitor state
+  // ===========================================================================
+
+  logic         s_cfg_phase, s_w_op_valid, s_w_op_ready, s_w_desc_valid, s_w_desc_ready;
+  logic         s_e_valid, s_e_ready, s_e_last;
+  logic [127:0] s_e_data;
+  logic [63:0]  s_e_desc, s_w_desc_data;
+  logic [159:0] s_w_op_data;
+  logic         s_rst_n, s_cfg_rst_n;
+  logic [4:0]   s_axi_slave_ready_valid;
+  logic [36:0]  s_axi_slave_data;
+  logic [64:0]  s_axi_master;
+
+  logic         p_cfg_phase = 1'b0;
+  logic         p_e_valid   = 1'b0;
+  logic         p_e_ready   = 1'b0;
+  logic [127:0] p_e_data;
+  logic         p_e_last;
+  logic [63:0]  p_e_desc;
+  logic [4:0]   p_axi_slave_ready_valid;
+  logic [36:0]  p_axi_slave_data;
+  logic [64:0]  p_axi_master;
+  bit           p_cfg_edge = 1'b0;
+  bit           p_east_judged = 1'b0;
+  bit           p_bvalid_waiting = 1'b0;
+  bit           p_rvalid_waiting = 1'b0;
+  logic [1:0]   p_bresp;
+  logic [33:0]  p_rresp_data;
+
+  int  rst_low_count      = 0;
+  int  rst_high_count     = 0;
+  int  rst_low_run        = 0;
+  int  cfg_low_count      = 0;
+  int  cfg_high_count     = 0;
+  int  cfg_low_run        = 0;
+  bit  cfg_alternating    = 1'b0;
+  int  cfg_first_edge     = -1;
+  bit  cfg_edge_now       = 1'b0;
+
+  int  east_segment       = 0;
+  int  east_beat_index    = 0;
+  int  held_since         = 0;
+  int  last_transfer_cycle = 0;
+  int  last_progress_cycle = 0;
+  int  op_beats_total     = 0;
+  int  desc_total         = 0;
+  int  blocks_received    = 0;
+  int  nan_blocks_received = 0;
+  int  latency_worst      = -1;
+  bit  check_latency      = 1'b0;
+
+  // workload window
+  bit  measure            = 1'b0;
+  int  op_first_cycle     = -1;
+  int  op_last_cycle      = -1;
+  int  op_window_gaps     = 0;
+  int  op_window_idle     = 0;
+  int  op_idle_running    = 0;
+  int  op_gaps_running    = 0;
+  int  east_first_cycle   = -1;
+  int  east_idle_running  = 0;
+  int  east_idle_at_last  = 0;
+  int  tokens_measured    = 0;
+
+  // ===========================================================================
+  // Random numbers
+  // ===========================================================================
+
+  int unsigned random_state = 32'h2545_F491;
+
+  // Large pure functions carry a pragma that keeps them out of line. The
+  // simulator would otherwise expand them in every unrolled loop of the
+  // bench, and the build would run out of memory.
+  function automatic int unsigned xorshift32(int unsigned state);
+    /* verilator no_inline_task */
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state = xorshift32(random_state);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // ===========================================================================
+  // Values and tokens
+  // ===========================================================================
+
+  localparam int SPECIAL_COUNT = 20;
+  localparam bf16_t SPECIALS [SPECIAL_COUNT] = '{
+    16'h0000, 16'h8000, 16'h0001, 16'h807F, 16'h3F80, 16'hBF80, 16'h7F80,
+    16'hFF80, 16'h7FC0, 16'h7F81, 16'hFFFF, 16'h0080, 16'h8080, 16'h7F7F,
+    16'hFF7F, 16'h1A00, 16'h9A00, 16'h3980, 16'h5980, 16'h2000
+  };
+
+  // A token is drawn from its own generator state in one call, to keep the
+  // simulator from expanding it at every call site.
+  function automatic bf16_t shape_bf16(value_kind_t kind, ref int unsigned state);
+    /* verilator no_inline_task */
+    bf16_t value;
+    state = xorshift32(state);
+    value = bf16_t'(state);
+    state = xorshift32(state);
+    case (kind)
+      VALUES_NORMAL: begin
+        value[14:7] = 8'(118 + state % 19);
+        if (state[31:24] < 8'd8)
+          value[14:0] = '0;
+      end
+      VALUES_WIDE: begin
+        value[14:7] = 8'(1 + state % 254);
+      end
+      default: begin
+        if (state[31])
+          value = SPECIALS[state % SPECIAL_COUNT];
+        else if (state[30])
+          value[14:7] = 8'(100 + state % 55);
+      end
+    endcase
+    return value;
+  endfunction
+
+  function automatic token_t shape_token(value_kind_t kind, int unsigned state);
+    /* verilator no_inline_task */
+    token_t token;
+    for (int k = 0; k < ROWS + COLUMNS; k++)
+      if (k < ROWS)
+        token.act[k] = shape_bf16(kind, state);
+      else
+        token.grad[k - ROWS] = shape_bf16(kind, state);
+    return token;
+  endfunction
+
+  function automatic token_t random_token(value_kind_t kind);
+    return shape_token(kind, random32() | 1);
+  endfunction
+
+  function automatic bf16_t int_to_bf16(int value);
+    /* verilator no_inline_task */
+    int msb = 0;
+    for (int b = 0; b < 8; b++)
+      if (value[b])
+        msb = b;
+    return {1'b0, 8'(127 + msb), 7'((value << (7 - msb)) & 8'h7F)};
+  endfunction
+
+  function automatic fp32_t int_to_fp32(int value);
+    /* verilator no_inline_task */
+    int msb = 0;
+    if (value == 0)
+      return 32'h0;
+    for (int b = 0; b < 24; b++)
+      if (value[b])
+        msb = b;
+    return {1'b0, 8'(127 + msb), 23'((value << (23 - msb)) & 24'h7F_FFFF)};
+  endfunction
+
+  // ===========================================================================
+  // Traffic plan
+  // ===========================================================================
+
+  typedef struct {
+    descriptor_t               desc;
+    int                        count;
+    block_t                    block;
+    bit                        has_nan;
+    int                        offer_after;
+    int                        beats_sent;
+    int                        tokens_sent;
+    bit                        desc_sent;
+    int                        last_beat_cycle;
+    bit                        presented;
+  } segment_t;
+
+  typedef struct packed {
+    logic [159:0] data;
+    int           segment;
+    int           token;
+    int           beat;
+  } op_entry_t;
+
+  segment_t  segs[$];
+  op_entry_t op_queue[$];
+  int        desc_queue[$];
+  int        segment_serial = 0;
+  fp32_t     direct_expect[int];
+
+  function automatic int plan_segment(token_t tokens[$], int offer_after = 0);
+    segment_t segment;
+    int       id;
+    segment.count           = tokens.size();
+    segment.desc            = {16'(random32()), 16'(segment_serial), 16'(random32()),
+                               16'(tokens.size())};
+    segment.block           = segment_block(tokens);
+    segment.has_nan         = block_has_nan(segment.block);
+    segment.offer_after     = (offer_after > tokens.size()) ? tokens.size() : offer_after;
+    segment.beats_sent      = 0;
+    segment.tokens_sent     = 0;
+    segment.desc_sent       = 1'b0;
+    segment.last_beat_cycle = -1;
+    segment.presented       = 1'b0;
+    segment_serial++;
+    segs.push_back(segment);
+    id = segs.size() - 1;
+    foreach (tokens[t])
+      for (int b = 0; b < BEATS_PER_TOKEN; b++)
+        op_queue.push_back('{operand_beat(tokens[t], b), id, t, b});
+    desc_queue.push_back(id);
+    return id;
+  endfunction
+
+  // An element value that a test knows without the model
+  function automatic void expect_element(int id, int row, int column, fp32_t value);
+    direct_expect[(id * ROWS + row) * COLUMNS + column] = value;
+  endfunction
+
+  function automatic int plan_random_segment(int count, value_kind_t kind, int offer_after = 0);
+    token_t tokens[$];
+    for (int t = 0; t < count; t++)
+      tokens.push_back(random_token(kind));
+    return plan_segment(tokens, offer_after);
+  endfunction
+
+  function automatic bit traffic_done();
+    return op_queue.size() == 0 && desc_queue.size() == 0 && east_segment == segs.size();
+  endfunction
+
+  // ===========================================================================
+  // Stimulus controls
+  // ===========================================================================
+
+  bit core_reset_request = 1'b1;
+  bit cfg_reset_request  = 1'b1;
+  bit op_paused          = 1'b0;
+  int op_gap_percent     = 0;
+  int desc_gap_percent   = 0;
+  int e_ready_percent    = 100;
+  bit e_ready_block      = 1'b0;
+  int e_ready_pulse      = 0;
+  bit axi_ready_random   = 1'b0;
+
+  bit op_offer_open   = 1'b0;
+  bit desc_offer_open = 1'b0;
+
+  // ===========================================================================
+  // Register model
+  // ===========================================================================
+
+  typedef struct packed {
+    int t;
+    bit nan;
+  } event_t;
+
+  bit          model_hold        = 1'b0;
+  logic [31:0] model_block_count = '0;
+  logic [31:0] model_nan_count   = '0;
+  event_t      pending_events[$];
+  bit          stall_known       = 1'b1;
+  logic [31:0] stall_value       = '0;
+  int          full_expect       = -1;
+  int          clear_edge        = -1;
+  bit          clear_met_event   = 1'b0;
+
+  function automatic bit register_listed(logic [11:0] address);
+    return address[11:2] <= 10'd7;
+  endfunction
+
+  function automatic int held_segments();
+    int held = 0;
+    for (int s = east_segment; s < segs.size(); s++)
+      if (segs[s].desc_sent || segs[s].beats_sent > 0)
+        held++;
+    return held;
+  endfunction
+
+  // STATUS bits are judged only where the port history fixes them
+  function automatic void status_expectation(output logic [31:0] value, output logic [31:0] mask);
+    value = '0;
+    mask  = 32'hFFFF_FFF8;
+    if (rst_low_count >= 8) begin
+      mask[2:0]  = 3'b111;
+      value[2:0] = 3'b001;
+    end else if (rst_high_count >= 8) begin
+      mask[0] = 1'b1;
+      if (held_segments() > 0 && cycle - held_since >= 8) begin
+        mask[1]  = 1'b1;
+        value[1] = 1'b1;
+      end else if (held_segments() == 0 && cycle - last_transfer_cycle >= 16) begin
+        mask[2:1] = 2'b11;
+      end
+      if (full_expect >= 0) begin
+        mask[2]  = 1'b1;
+        value[2] = full_expect[0];
+      end
+    end
+  endfunction
+
+  function automatic void register_expectation(logic [11:0] address, output logic [31:0] value,
+                                               output logic [31:0] mask, output logic [1:0] resp);
+    value = '0;
+    mask  = '1;
+    resp  = register_listed(address) ? RESP_OKAY : RESP_SLVERR;
+    case (address[11:2])
+      10'd0: value = ID_VALUE;
+      10'd1: value = PARAMS_VALUE;
+      10'd2: value = {31'd0, model_hold};
+      10'd3: value = '0;
+      10'd4: status_expectation(value, mask);
+      10'd5: value = model_block_count;
+      10'd6: value = model_nan_count;
+      10'd7: begin
+        value = stall_value;
+        mask  = stall_known ? '1 : '0;
+      end
+      default: value = '0;
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // AXI4-Lite master state
+  // ===========================================================================
+
+  typedef struct packed {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          id;
+  } axi_request_t;
+
+  axi_request_t axi_write_queue[$];
+  axi_request_t axi_read_queue[$];
+  int           axi_next_id = 0;
+  bit           axi_done[int];
+  logic [31:0]  axi_data[int];
+  int           axi_taken[int];
+
+  bit           aw_active = 1'b0;
+  axi_request_t aw_request;
+  bit           b_pending = 1'b0;
+  axi_request_t b_request;
+  int           b_taken_at;
+  bit           ar_active = 1'b0;
+  axi_request_t ar_request;
+  bit           r_pending = 1'b0;
+  axi_request_t r_request;
+  int           r_taken_at;
+  logic [31:0]  r_expect_value;
+  logic [31:0]  r_expect_mask;
+  logic [1:0]   r_expect_resp;
+
+  function automatic int axi_post(bit write, logic [11:0] address, logic [31:0] data = '0,
+                                  logic [3:0] strobe = 4'hF);
+    axi_request_t request;
+    request = '{write, address, data, strobe, axi_next_id};
+    axi_next_id++;
+    if (write)
+      axi_write_queue.push_back(request);
+    else
+      axi_read_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic axi_wait(int id);
+    while (!axi_done.exists(id))
+      tick();
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    axi_wait(axi_post(1'b1, address, data, strobe));
+  endtask
+
+  // The read is checked against the register model at the edge that takes it
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+    int id = axi_post(1'b0, address);
+    axi_wait(id);
+    data = axi_data[id];
+  endtask
+
+  task automatic axi_check(logic [11:0] address);
+    logic [31:0] data;
+    axi_read(address, data);
+  endtask
+
+  // ===========================================================================
+  // Monitor: samples every output at each rising edge and checks it
+  // ===========================================================================
+
+  function automatic bit core_in_reset_certain();
+    return (rst_low_count >= RESET_CERTAIN_LOW) ||
+           (rst_high_count >= 1 && rst_high_count <= RESET_CERTAIN_HIGH && rst_low_run >= RESET_CERTAIN_LOW);
+  endfunction
+
+  function automatic bit cfg_in_reset_certain();
+    return (cfg_low_count >= RESET_CERTAIN_LOW) ||
+           (cfg_high_count >= 1 && cfg_high_count <= RESET_CERTAIN_HIGH && cfg_low_run >= RESET_CERTAIN_LOW);
+  endfunction
+
+  // core reset: the source has withdrawn, the receiver drops its partial block
+  function automatic void core_reset_begin();
+    segs.delete();
+    direct_expect.delete();
+    op_queue.delete();
+    desc_queue.delete();
+    east_segment    = 0;
+    east_beat_index = 0;
+    op_offer_open   = 1'b0;
+    desc_offer_open = 1'b0;
+  endfunction
+
+  function automatic void cfg_reset_begin();
+    if (aw_active || b_pending || ar_active || r_pending)
+      fail("bench: AXI4-Lite request outstanding at a configuration reset");
+    model_hold        = 1'b0;
+    model_block_count = '0;
+    model_nan_count   = '0;
+    pending_events.delete();
+    cfg_alternating   = 1'b0;
+    cfg_first_edge    = -1;
+  endfunction
+
+  function automatic void check_west();
+    int id;
+    op_entry_t entry;
+
+    if (s_w_op_valid && s_w_op_ready) begin
+      if (rst_low_count > 0)
+        fail("bench: operand beat offered while rst_n is low");
+      else if (op_queue.size() == 0)
+        fail("bench: operand transfer with nothing planned");
+      else begin
+        entry = op_queue.pop_front();
+        if (entry.data !== s_w_op_data)
+          fail("bench: operand beat changed before its transfer");
+        id = entry.segment;
+        segs[id].beats_sent++;
+        if (entry.beat == BEATS_PER_TOKEN - 1) begin
+          segs[id].tokens_sent++;
+          if (segs[id].tokens_sent == segs[id].count)
+            segs[id].last_beat_cycle = cycle;
+        end
+        op_offer_open = 1'b0;
+        op_beats_total++;
+        last_transfer_cycle = cycle;
+        last_progress_cycle = cycle;
+        if (measure) begin
+          if (op_first_cycle < 0)
+            op_first_cycle = cycle;
+          else begin
+            op_window_idle = op_idle_running;
+            op_window_gaps = op_gaps_running;
+          end
+          op_last_cycle = cycle;
+          if (entry.beat == BEATS_PER_TOKEN - 1)
+            tokens_measured++;
+        end
+      end
+    end else if (measure && op_first_cycle >= 0) begin
+      op_idle_running++;
+      if (!s_w_op_valid)
+        op_gaps_running++;
+    end
+
+    if (s_w_desc_valid && s_w_desc_ready) begin
+      if (rst_low_count > 0)
+        fail("bench: descriptor offered while rst_n is low");
+      else if (desc_queue.size() == 0)
+        fail("bench: descriptor transfer with nothing planned");
+      else begin
+        id = desc_queue.pop_front();
+        if (segs[id].desc !== s_w_desc_data)
+          fail("bench: descriptor changed before its transfer");
+        segs[id].desc_sent = 1'b1;
+        desc_offer_open = 1'b0;
+        desc_total++;
+        last_transfer_cycle = cycle;
+        last_progress_cycle = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void check_east_beat();
+    east_beat_t expected;
+    segment_t   segment;
+    int         row;
+    int         column;
+    if (east_segment >= segs.size()) begin
+      fail($sformatf("e_valid with no block due (e_desc %h)", s_e_desc));
+      return;
+    end
+    segment = segs[east_segment];
+    if (!segment.desc_sent)
+      fail($sformatf("block %0d presented before its descriptor was taken", east_segment));
+    if (segment.tokens_sent < segment.count)
+      fail($sformatf("block %0d presented before its last token was taken", east_segment));
+    expected = east_beat(segment.block, east_beat_index);
+    if (s_e_data !== expected)
+      fail($sformatf("block %0d beat %0d: e_data %h, expected %h", east_segment,
+                     east_beat_index, s_e_data, expected));
+    if (s_e_last !== (east_beat_index == BEATS_PER_BLOCK - 1))
+      fail($sformatf("block %0d beat %0d: e_last %b", east_segment, east_beat_index, s_e_last));
+    if (s_e_desc !== segment.desc)
+      fail($sformatf("block %0d beat %0d: e_desc %h, expected %h", east_segment,
+                     east_beat_index, s_e_desc, segment.desc));
+
+    // direct expectations, independent of the model's beat order
+    column = east_beat_index / 2;
+    for (int q = 0; q < 4; q++) begin
+      int key;
+      row = q + 4 * (east_beat_index % 2);
+      key = (east_segment * ROWS + row) * COLUMNS + column;
+      if (direct_expect.exists(key) && s_e_data[32*q +: 32] !== direct_expect[key])
+        fail($sformatf("block %0d element (%0d, %0d): %h, expected %h", east_segment, row,
+                       column, s_e_data[32*q +: 32], direct_expect[key]));
+    end
+
+    // latency from the last operand beat to the first presentation
+    if (east_beat_index == 0 && !segment.presented) begin
+      segs[east_segment].presented = 1'b1;
+      if (segment.count > 0 && segment.last_beat_cycle >= 0) begin
+        int latency = (cycle - 1) - segment.last_beat_cycle;
+        if (latency > latency_worst)
+          latency_worst = latency;
+        if (check_latency && latency > LATENCY_LIMIT)
+          fail($sformatf("block %0d latency %0d cycles, limit %0d", east_segment, latency,
+                         LATENCY_LIMIT));
+      end
+    end
+  endfunction
+
+  function automatic void check_east();
+    bit judged = checks_on && rst_low_count == 0 && !(rst_high_count <= RESET_CERTAIN_HIGH + 1 &&
+                                                      rst_low_run > 0);
+    if (core_in_reset_certain() && checks_on && s_e_valid !== 1'b0)
+      fail("e_valid high while the core is in reset");
+
+    // valid/ready stability
+    if (judged && p_east_judged && p_e_valid && !p_e_ready) begin
+      if (s_e_valid !== 1'b1)
+        fail("e_valid dropped before e_ready");
+      else if (s_e_data !== p_e_data || s_e_last !== p_e_last || s_e_desc !== p_e_desc)
+        fail("e_data, e_last or e_desc changed before e_ready");
+    end
+
+    // a block that has started leaving is complete or in drain, so it
+    // keeps e_valid high up to its last beat
+    if (judged && p_east_judged && east_beat_index > 0 && s_e_valid !== 1'b1)
+      fail($sformatf("e_valid low inside block %0d, after beat %0d", east_segment,
+                     east_beat_index - 1));
+
+    if (judged && s_e_valid) begin
+      check_east_beat();
+      if (s_e_ready) begin
+        last_transfer_cycle = cycle;
+        last_progress_cycle = cycle;
+        if (measure) begin
+          if (east_first_cycle < 0)
+            east_first_cycle = cycle;
+          east_idle_at_last = east_idle_running;
+        end
+        if (east_beat_index == BEATS_PER_BLOCK - 1) begin
+          if (east_segment < segs.size()) begin
+            pending_event(segs[east_segment].has_nan);
+            blocks_received++;
+            if (segs[east_segment].has_nan)
+              nan_blocks_received++;
+          end
+          east_segment++;
+          east_beat_index = 0;
+        end else begin
+          east_beat_index++;
+        end
+      end
+    end else if (judged && s_e_ready && measure && east_first_cycle >= 0) begin
+      east_idle_running++;
+    end
+    p_east_judged = judged;
+  endfunction
+
+  // A block event is counted at the first configuration edge after its
+  // last beat, unless the configuration reset drops it.
+  function automatic void pending_event(bit nan);
+    if (cfg_low_count > 0 || (cfg_high_count <= 1 && cfg_low_run > 0))
+      return;
+    if (cfg_high_count <= 4 && cfg_low_run > 0)
+      fail("bench: block sent while the configuration reset ends, count undecided");
+    pending_events.push_back('{cycle, nan});
+    if (verbose)
+      $display("cycle %0d: block %0d sent%s", cycle, east_segment, nan ? " with NaN" : "");
+  endfunction
+
+  function automatic void count_events();
+    while (pending_events.size() > 0 && pending_events[0].t < cycle) begin
+      event_t e = pending_events.pop_front();
+      if (clear_edge == cycle)
+        clear_met_event = 1'b1;
+      model_block_count++;
+      if (e.nan)
+        model_nan_count++;
+    end
+  endfunction
+
+  function automatic void apply_write(axi_request_t request);
+    if (!register_listed(request.address))
+      return;
+    case (request.address[11:2])
+      10'd2: if (request.strobe[0]) model_hold = request.data[0];
+      10'd3: begin
+        if (request.strobe[0] && request.data[0]) begin
+          model_block_count = '0;
+          model_nan_count   = '0;
+          clear_edge        = cycle;
+          if (stall_known)
+            stall_value = '0;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_cfg();
+    bit in_reset = cfg_in_reset_certain();
+
+    if (!checks_on)
+      return;
+
+    // Configuration edges are never one clk cycle apart, so cfg_phase is
+    // never high twice in a row. It is 0 in reset and then alternates.
+    if (s_cfg_phase === 1'b1 && p_cfg_phase === 1'b1)
+      fail("cfg_phase high in two consecutive cycles (configuration edges one cycle apart)");
+    if (in_reset && s_cfg_phase !== 1'b0)
+      fail("cfg_phase high during a configuration reset");
+    if (cfg_low_count == 0 && cfg_low_run > 0 && !cfg_alternating) begin
+      if (s_cfg_phase === 1'b1) begin
+        if (cfg_high_count < 4 || cfg_high_count > 5)
+          fail($sformatf("cfg_phase first high %0d cycles after cfg_rst_n rose", cfg_high_count));
+        cfg_alternating = 1'b1;
+      end else if (cfg_high_count > 5) begin
+        fail("cfg_phase did not rise after the configuration reset");
+        cfg_alternating = 1'b1;
+      end
+    end else if (cfg_low_count == 0 && cfg_alternating && s_cfg_phase === p_cfg_phase) begin
+      fail("cfg_phase stopped alternating");
+    end
+
+    // slave outputs in reset, awready with wready
+    if (in_reset && s_axi_slave_ready_valid !== '0)
+      fail($sformatf("AXI4-Lite ready or valid high during a configuration reset (%b)",
+                     s_axi_slave_ready_valid));
+    if (!in_reset && s_axi_slave_ready_valid[4] !== s_axi_slave_ready_valid[3])
+      fail("axi_awready and axi_wready differ");
+
+    // outputs and the bench master change only after configuration edges
+    if (cfg_low_count == 0 && cfg_alternating && !p_cfg_edge &&
+        ({s_axi_slave_ready_valid, s_axi_slave_data} !== {p_axi_slave_ready_valid, p_axi_slave_data}))
+      fail("AXI4-Lite output changed after a clk edge that is no configuration edge");
+    if (!p_cfg_edge && s_axi_master !== p_axi_master)
+      fail("bench: AXI4-Lite master changed its outputs off a configuration edge");
+  endfunction
+
+  function automatic void check_axi_edge();
+    logic        bvalid = s_axi_slave_ready_valid[1];
+    logic        rvalid = s_axi_slave_ready_valid[0];
+    logic [1:0]  bresp  = s_axi_slave_data[35:34];
+    logic [1:0]  rresp  = s_axi_slave_data[33:32];
+    logic [31:0] rdata  = s_axi_slave_data[31:0];
+    bit          write_taken;
+    bit          read_taken;
+    axi_request_t taken_write;
+
+    // write response
+    if (bvalid === 1'b1) begin
+      if (!b_pending)
+        fail("axi_bvalid without a write");
+      else begin
+        if (bresp !== (register_listed(b_request.address) ? RESP_OKAY : RESP_SLVERR))
+          fail($sformatf("write to %h: bresp %b", b_request.address, bresp));
+        if (p_bvalid_waiting && bresp !== p_bresp)
+          fail("axi_bresp changed before axi_bready");
+        if (axi_bready) begin
+          b_pending = 1'b0;
+          axi_done[b_request.id] = 1'b1;
+          last_progress_cycle = cycle;
+        end
+      end
+    end else if (p_bvalid_waiting) begin
+      fail("axi_bvalid dropped before axi_bready");
+    end else if (b_pending && cycle >= b_taken_at + 2) begin
+      fail($sformatf("no write response one configuration period after the write to %h",
+                     b_request.address));
+    end
+    p_bvalid_waiting = (bvalid === 1'b1) && !axi_bready;
+    p_bresp = bresp;
+
+    // read response
+    if (rvalid === 1'b1) begin
+      if (!r_pending)
+        fail("axi_rvalid without a read");
+      else begin
+        if (rresp !== r_expect_resp)
+          fail($sformatf("read of %h: rresp %b", r_request.address, rresp));
+        if (((rdata ^ r_expect_value) & r_expect_mask) !== '0)
+          fail($sformatf("read of %h: rdata %h, expected %h (mask %h)", r_request.address,
+                         rdata, r_expect_value, r_expect_mask));
+        if (p_rvalid_waiting && {rresp, rdata} !== p_rresp_data)
+          fail("axi_rdata or axi_rresp changed before axi_rready");
+        if (axi_rready) begin
+          r_pending = 1'b0;
+          axi_data[r_request.id] = rdata;
+          axi_done[r_request.id] = 1'b1;
+          last_progress_cycle = cycle;
+        end
+      end
+    end else if (p_rvalid_waiting) begin
+      fail("axi_rvalid dropped before axi_rready");
+    end else if (r_pending && cycle >= r_taken_at + 2) begin
+      fail($sformatf("no read response one configuration period after the read of %h",
+                     r_request.address));
+    end
+    p_rvalid_waiting = (rvalid === 1'b1) && !axi_rready;
+    p_rresp_data = {rresp, rdata};
+
+    // requests taken at this edge; a read sees the registers before it
+    write_taken = aw_active && axi_awvalid && axi_wvalid &&
+                  s_axi_slave_ready_valid[4] === 1'b1 && s_axi_slave_ready_valid[3] === 1'b1;
+    read_taken  = ar_active && axi_arvalid && s_axi_slave_ready_valid[2] === 1'b1;
+    if (read_taken) begin
+      register_expectation(ar_request.address, r_expect_value, r_expect_mask, r_expect_resp);
+      r_request  = ar_request;
+      r_pending  = 1'b1;
+      r_taken_at = cycle;
+      ar_active  = 1'b0;
+      if (verbose)
+        $display("cycle %0d: read of %h taken", cycle, ar_request.address);
+      axi_taken[ar_request.id] = cycle;
+    end
+    if (write_taken) begin
+      taken_write = aw_request;
+      b_request   = aw_request;
+      b_pending   = 1'b1;
+      b_taken_at  = cycle;
+      aw_active   = 1'b0;
+      axi_taken[aw_request.id] = cycle;
+      apply_write(taken_write);
+      if (verbose)
+        $display("cycle %0d: write of %h to %h taken", cycle, aw_request.data, aw_request.address);
+    end
+    count_events();
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // sample
+    s_rst_n        = rst_n;
+    s_cfg_rst_n    = cfg_rst_n;
+    s_cfg_phase    = cfg_phase;
+    s_w_op_valid   = w_op_valid;
+    s_w_op_ready   = w_op_ready;
+    s_w_op_data    = w_op_data;
+    s_w_desc_valid = w_desc_valid;
+    s_w_desc_ready = w_desc_ready;
+    s_w_desc_data  = w_desc_data;
+    s_e_valid      = e_valid;
+    s_e_ready      = e_ready;
+    s_e_data       = e_data;
+    s_e_last       = e_last;
+    s_e_desc       = e_desc;
+    s_axi_slave_ready_valid = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid};
+    s_axi_slave_data        = {1'b0, axi_bresp, axi_rresp, axi_rdata};
+    s_axi_master = {axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_bready,
+                    axi_arvalid, axi_araddr, axi_rready};
+
+    // reset pins
+    if (!s_rst_n) begin
+      if (rst_low_count == 0)
+        core_reset_begin();
+      rst_low_count++;
+      rst_high_count = 0;
+      rst_low_run    = rst_low_count;
+    end else begin
+      rst_low_count = 0;
+      rst_high_count++;
+    end
+    if (!s_cfg_rst_n) begin
+      if (cfg_low_count == 0)
+        cfg_reset_begin();
+      cfg_low_count++;
+      cfg_high_count = 0;
+      cfg_low_run    = cfg_low_count;
+    end else begin
+      cfg_low_count = 0;
+      cfg_high_count++;
+    end
+    if (!checks_on && rst_low_count >= RESET_CERTAIN_LOW && cfg_low_count >= RESET_CERTAIN_LOW)
+      checks_on = 1'b1;
+
+    // west readies in reset
+    if (checks_on && core_in_reset_certain() && (s_w_op_ready !== 1'b0 || s_w_desc_ready !== 1'b0))
+      fail("w_op_ready or w_desc_ready high while the core is in reset");
+
+    // configuration clock and AXI4-Lite
+    cfg_edge_now = checks_on && s_cfg_phase === 1'b1 && cfg_low_count == 0;
+    check_cfg();
+    if (cfg_edge_now) begin
+      // the port takes a request at the first configuration edge
+      if (cfg_first_edge < 0) begin
+        cfg_first_edge = cycle;
+        if (s_axi_slave_ready_valid[4:2] !== 3'b111)
+          fail("AXI4-Lite not ready at the first configuration edge after the reset");
+      end
+      check_axi_edge();
+    end
+
+    // streams
+    if (checks_on) begin
+      check_west();
+      check_east();
+    end
+    if (held_segments() == 0)
+      held_since = cycle;
+
+    // watchdogs
+    if (cycle >= max_cycles) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+      finish_run();
+    end
+    if (cycle - last_progress_cycle > PROGRESS_LIMIT) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles", PROGRESS_LIMIT));
+      finish_run();
+    end
+
+    p_cfg_phase             = s_cfg_phase;
+    p_cfg_edge              = cfg_edge_now;
+    p_e_valid               = s_e_valid;
+    p_e_ready               = s_e_ready;
+    p_e_data                = s_e_data;
+    p_e_last                = s_e_last;
+    p_e_desc                = s_e_desc;
+    p_axi_slave_ready_valid = s_axi_slave_ready_valid;
+    p_axi_slave_data        = s_axi_slave_data;
+    p_axi_master            = s_axi_master;
+  end
+
+  // ===========================================================================
+  // Drivers: every input changes at the falling edge
+  // ===========================================================================
+
+  function automatic bit op_lead_allows(op_entry_t entry);
+    int lead = 0;
+    int first;
+    if (entry.beat != 0 || desc_queue.size() == 0)
+      return 1'b1;
+    first = desc_queue[0];
+    if (entry.segment < first)
+      return 1'b1;
+    for (int s = first; s <= entry.segment; s++)
+      lead += (segs[s].beats_sent + BEATS_PER_TOKEN - 1) / BEATS_PER_TOKEN;
+    return lead + 1 < TOKEN_LEAD_LIMIT;
+  endfunction
+
+  function automatic void drive_west();
+    int id;
+
+    // operands
+    if (core_reset_request) begin
+      w_op_valid    = 1'b0;
+      op_offer_open = 1'b0;
+    end else if (!(w_op_valid && op_offer_open)) begin
+      if (!op_paused && op_queue.size() > 0 && op_lead_allows(op_queue[0]) &&
+          !chance(op_gap_percent)) begin
+        w_op_valid    = 1'b1;
+        w_op_data     = op_queue[0].data;
+        op_offer_open = 1'b1;
+      end else begin
+        w_op_valid = 1'b0;
+        w_op_data  = {random32(), random32(), random32(), random32(), random32()};
+      end
+    end
+
+    // descriptors, never waiting on w_op_ready
+    if (core_reset_request) begin
+      w_desc_valid    = 1'b0;
+      desc_offer_open = 1'b0;
+    end else if (!(w_desc_valid && desc_offer_open)) begin
+      id = (desc_queue.size() > 0) ? desc_queue[0] : -1;
+      if (id >= 0 && segs[id].tokens_sent >= segs[id].offer_after && !chance(desc_gap_percent)) begin
+        w_desc_valid    = 1'b1;
+        w_desc_data     = segs[id].desc;
+        desc_offer_open = 1'b1;
+      end else begin
+        w_desc_valid = 1'b0;
+        w_desc_data  = {random32(), random32()};
+      end
+    end
+  endfunction
+
+  function automatic void drive_east();
+    if (e_ready_pulse > 0) begin
+      e_ready       = 1'b1;
+      e_ready_pulse = e_ready_pulse - 1;
+    end else if (e_ready_block) begin
+      e_ready = 1'b0;
+    end else begin
+      e_ready = chance(e_ready_percent);
+    end
+  endfunction
+
+  // The master acts only right after a configuration edge
+  function automatic void drive_axi();
+    if (!cfg_edge_now)
+      return;
+    if (!aw_active && !b_pending && axi_write_queue.size() > 0) begin
+      aw_request = axi_write_queue.pop_front();
+      aw_active  = 1'b1;
+    end
+    if (!ar_active && !r_pending && axi_read_queue.size() > 0) begin
+      ar_request = axi_read_queue.pop_front();
+      ar_active  = 1'b1;
+    end
+    axi_awvalid = aw_active;
+    axi_wvalid  = aw_active;
+    axi_awaddr  = aw_active ? aw_request.address : 12'(random32());
+    axi_wdata   = aw_active ? aw_request.data : random32();
+    axi_wstrb   = aw_active ? aw_request.strobe : 4'(random32());
+    axi_arvalid = ar_active;
+    axi_araddr  = ar_active ? ar_request.address : 12'(random32());
+    axi_bready  = axi_ready_random ? chance(60) : 1'b1;
+    axi_rready  = axi_ready_random ? chance(60) : 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    rst_n     = !core_reset_request;
+    cfg_rst_n = !cfg_reset_request;
+    drive_west();
+    drive_east();
+    drive_axi();
+  end
+
+  // ===========================================================================
+  // Common sequences
+  // ===========================================================================
+
+  task automatic reset_both(bit core_first);
+    core_reset_request = 1'b1;
+    cfg_reset_request  = 1'b1;
+    tick(10);
+    if (core_first) begin
+      core_reset_request = 1'b0;
+      tick(3);
+      cfg_reset_request = 1'b0;
+    end else begin
+      cfg_reset_request = 1'b0;
+      tick(3);
+      core_reset_request = 1'b0;
+    end
+    tick(12);
+    last_progress_cycle = cycle;
+  endtask
+
+  task automatic wait_traffic_done();
+    while (!traffic_done())
+      tick();
+  endtask
+
+  task automatic check_all_registers();
+    for (int a = 0; a < 8; a++)
+      axi_check(12'(4 * a));
+  endtask
+
+  // Hold e_ready low at the last beat of the next block
+  task automatic stop_at_last_beat();
+    e_ready_block = 1'b0;
+    while (!(east_beat_index >= BEATS_PER_BLOCK - 2 && east_segment < segs.size()))
+      tick();
+    e_ready_block = 1'b1;
+    tick(2);
+    while (east_beat_index != BEATS_PER_BLOCK - 1) begin
+      e_ready_pulse = 1;
+      tick();
+    end
+    while (!s_e_valid)
+      tick();
+  endtask
+
+  // Releases the held last beat so that it is taken at an edge that is, or
+  // is not, a configuration edge
+  task automatic release_last_beat(bit on_cfg_edge);
+    // the beat is taken at the next edge; it is a configuration edge when
+    // cfg_phase is high in the current cycle, which is low in the last one
+    while (!(p_cfg_phase == !on_cfg_edge))
+      tick();
+    e_ready_pulse = 1;
+    tick();
+  endtask
+
+  // ===========================================================================
+  // Test: workload
+  // ===========================================================================
+
+  task automatic test_workload();
+    real macs;
+    int  window;
+    int  idle;
+
+    max_cycles = 20000;
+    reset_both(1'b1);
+    axi_check(ADDR_ID);
+    check_latency = 1'b1;
+    for (int s = 0; s < 72; s++)
+      void'(plan_random_segment(16, VALUES_NORMAL));
+    measure = 1'b1;
+    wait_traffic_done();
+    measure = 1'b0;
+
+    window = op_last_cycle - op_first_cycle + 1;
+    if (op_window_gaps != 0)
+      fail($sformatf("bench: source dropped w_op_valid %0d times in the window", op_window_gaps));
+    macs = 256.0 * tokens_measured / window;
+    idle = op_window_idle + east_idle_at_last;
+    $display("workload: %0d segments, %0d tokens, window %0d cycles, west idle %0d, east idle %0d",
+             blocks_received, tokens_measured, window, op_window_idle, east_idle_at_last);
+
+    tick(40);
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_NAN_COUNT);
+    axi_check(ADDR_STALL_COUNT);
+    axi_check(ADDR_STATUS);
+    if (model_block_count != 72)
+      fail($sformatf("bench: %0d blocks counted by the model", model_block_count));
+
+    $display("FIGURE macs_per_cycle %0.2f", macs);
+    $display("FIGURE array_idle_cycles %0d", idle);
+    $display("FIGURE segment_latency_cycles %0d", latency_worst);
+  endtask
+
+  // ===========================================================================
+  // Test: stalls
+  // ===========================================================================
+
+  bit background_stop = 1'b0;
+
+  task automatic east_bursts();
+    while (!background_stop) begin
+      tick(random_range(200, 700));
+      e_ready_block = 1'b1;
+      tick(random_range(50, 400));
+      e_ready_block = 1'b0;
+    end
+  endtask
+
+  // Counter reads during traffic. The model counts at the same configuration
+  // edges, so a read next to a block event is still exact.
+  task automatic counter_reads();
+    while (!background_stop) begin
+      tick(random_range(100, 400));
+      axi_check(chance(50) ? ADDR_BLOCK_COUNT : ADDR_NAN_COUNT);
+      axi_check(ADDR_CONTROL);
+    end
+  endtask
+
+  task automatic test_stalls();
+    int          long_position;
+    int          count;
+    int          offer_after;
+    logic [31:0] first;
+    logic [31:0] second;
+
+    max_cycles = 60000;
+    reset_both(seed[0]);
+    stall_known      = 1'b0;
+    op_gap_percent   = 25;
+    desc_gap_percent = 40;
+    e_ready_percent  = 70;
+    axi_ready_random = 1'b1;
+    long_position    = random_range(5, 25);
+    for (int s = 0; s < 36; s++) begin
+      count       = (s == long_position) ? random_range(520, 640) : random_range(0, 15);
+      offer_after = chance(60) ? 0 : random_range(0, (count < 480) ? count : 480);
+      void'(plan_random_segment(count, chance(20) ? VALUES_SPECIAL : VALUES_WIDE, offer_after));
+    end
+    fork
+      east_bursts();
+      counter_reads();
+    join_none
+    wait_traffic_done();
+    background_stop = 1'b1;
+    e_ready_block   = 1'b0;
+    tick(500);
+
+    // idle: STALL_COUNT holds, then clears
+    axi_read(ADDR_STALL_COUNT, first);
+    tick(20);
+    axi_read(ADDR_STALL_COUNT, second);
+    if (first != second)
+      fail($sformatf("STALL_COUNT moved while idle: %0d then %0d", first, second));
+    $display("stalls: %0d blocks, %0d NaN blocks, STALL_COUNT %0d", blocks_received,
+             nan_blocks_received, first);
+    axi_write(ADDR_COMMAND, 32'h1);
+    stall_known = 1'b1;
+    stall_value = '0;
+    check_all_registers();
+  endtask
+
+  // ===========================================================================
+  // Test: fp
+  // ===========================================================================
+
+  typedef struct packed {
+    fp32_t accumulator;
+    bf16_t activation;
+    bf16_t gradient;
+    fp32_t result;
+  } fp_case_t;
+
+  fp_case_t fp_cases[$];
+
+  function automatic void read_fp_cases();
+    int       file;
+    int       fields;
+    int       line_number = 0;
+    string    line;
+    fp_case_t entry;
+    logic [31:0] accumulator, result;
+    logic [15:0] activation, gradient;
+
+    file = $fopen("tests/cases/fp_cases.txt", "r");
+    if (file == 0) begin
+      fail("cannot open tests/cases/fp_cases.txt");
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n" || line[0] == " ")
+        continue;
+      fields = $sscanf(line, "%h %h %h %h", accumulator, activation, gradient, result);
+      if (fields != 4) begin
+        fail($sformatf("fp_cases.txt line %0d not parsed", line_number));
+        continue;
+      end
+      entry = '{accumulator, activation, gradient, result};
+      if (!is_accumulator_state(entry.accumulator))
+        fail($sformatf("fp_cases.txt line %0d: %h is no accumulator state", line_number,
+                       entry.accumulator));
+      else if (accumulate(entry.accumulator, entry.activation, entry.gradient) !== entry.result)
+        fail($sformatf("model disagrees with fp_cases.txt line %0d: %h", line_number,
+                       accumulate(entry.accumulator, entry.activation, entry.gradient)));
+      fp_cases.push_back(entry);
+    end
+    $fclose(file);
+    if (fp_cases.size() < 50)
+      fail($sformatf("only %0d cases read from fp_cases.txt", fp_cases.size()));
+  endfunction
+
+  // Products that bring a fresh element to the accumulator state A. The
+  // significand is added in three 8-bit parts, largest first, so every
+  // partial sum is exact and normal.
+  typedef struct packed {
+    bf16_t activation;
+    bf16_t gradient;
+  } factor_pair_t;
+
+  function automatic void accumulator_prefix(fp32_t accumulator, ref factor_pair_t pairs[$]);
+    logic [23:0] significand;
+    int          exponent;
+    int          chunk;
+    int          msb;
+    int          total;
+    int          half;
+    pairs.delete();
+    if (accumulator == 32'h0000_0000)
+      return;
+    if (accumulator == 32'h8000_0000) begin
+      pairs.push_back('{16'h8D80, 16'h0D80});
+      return;
+    end
+    if (accumulator[30:23] == 8'hFF) begin
+      pairs.push_back('{(accumulator == FP32_QNAN) ? 16'h7FC0 : {accumulator[31], 15'h7F80},
+                        16'h3F80});
+      return;
+    end
+    significand = {1'b1, accumulator[22:0]};
+    exponent    = int'(accumulator[30:23]) - 127 - 23;
+    for (int part = 2; part >= 0; part--) begin
+      chunk = int'(significand[8*part +: 8]);
+      if (chunk == 0)
+        continue;
+      msb = 0;
+      for (int b = 0; b < 8; b++)
+        if (chunk[b])
+          msb = b;
+      total = exponent + 8 * part + msb;
+      half  = (total >= 0) ? total / 2 : -((1 - total) / 2);
+      pairs.push_back('{{accumulator[31], 8'(half + 127), 7'((chunk << (7 - msb)) & 8'h7F)},
+                        {1'b0, 8'(total - half + 127), 7'd0}});
+    end
+  endfunction
+
+  // Cases placed in one segment: case k at row rows[k], column columns[k].
+  // Idle activations are -0.0 and idle gradients +0.0, so an element of
+  // another case takes -0.0 products, which leave every accumulator state
+  // as it is.
+  task automatic plan_fp_segment(int indices[$], int rows[$], int columns[$], bit fill_final);
+    token_t       tokens[$];
+    token_t       token;
+    factor_pair_t pairs[$];
+    int           id;
+    fp32_t        element;
+
+    foreach (indices[k]) begin
+      accumulator_prefix(fp_cases[indices[k]].accumulator, pairs);
+      element = 32'h0;
+      foreach (pairs[p]) begin
+        token = '0;
+        for (int r = 0; r < ROWS; r++)
+          token.act[r] = 16'h8000;
+        token.act[rows[k]]     = pairs[p].activation;
+        token.grad[columns[k]] = pairs[p].gradient;
+        element = accumulate(element, pairs[p].activation, pairs[p].gradient);
+        tokens.push_back(token);
+      end
+      if (element !== fp_cases[indices[k]].accumulator)
+        fail($sformatf("bench: prefix for %h builds %h", fp_cases[indices[k]].accumulator, element));
+    end
+    token = fill_final ? random_token(VALUES_SPECIAL) : '0;
+    if (!fill_final)
+      for (int r = 0; r < ROWS; r++)
+        token.act[r] = 16'h8000;
+    foreach (indices[k]) begin
+      token.act[rows[k]]     = fp_cases[indices[k]].activation;
+      token.grad[columns[k]] = fp_cases[indices[k]].gradient;
+    end
+    tokens.push_back(token);
+    id = plan_segment(tokens, chance(30) ? tokens.size() : 0);
+    foreach (indices[k])
+      expect_element(id, rows[k], columns[k], fp_cases[indices[k]].result);
+  endtask
+
+  task automatic test_fp();
+    int indices[$];
+    int rows[$];
+    int columns[$];
+    token_t tokens[$];
+    token_t token;
+    int id;
+
+    max_cycles = 60000;
+    read_fp_cases();
+    reset_both(1'b0);
+    e_ready_percent  = 90;
+    op_gap_percent   = 10;
+
+    // every case's product as a one-token segment
+    foreach (fp_cases[c]) begin
+      int row    = c % ROWS;
+      int column = (c * 5) % COLUMNS;
+      tokens.delete();
+      token = random_token(VALUES_SPECIAL);
+      token.act[row]     = fp_cases[c].activation;
+      token.grad[column] = fp_cases[c].gradient;
+      tokens.push_back(token);
+      id = plan_segment(tokens);
+      expect_element(id, row, column, accumulate(32'h0, token.act[row], token.grad[column]));
+      if (fp_cases[c].accumulator == 32'h0)
+        expect_element(id, row, column, fp_cases[c].result);
+    end
+    wait_traffic_done();
+
+    // every case alone, its accumulator built by earlier tokens
+    foreach (fp_cases[c]) begin
+      indices = '{c};
+      rows    = '{(c * 3) % ROWS};
+      columns = '{(c * 7) % COLUMNS};
+      plan_fp_segment(indices, rows, columns, 1'b1);
+    end
+    wait_traffic_done();
+
+    // eight cases a segment
+    for (int c = 0; c < fp_cases.size(); c += ROWS) begin
+      indices.delete();
+      rows.delete();
+      columns.delete();
+      for (int k = 0; k < ROWS && c + k < fp_cases.size(); k++) begin
+        indices.push_back(c + k);
+        rows.push_back((k + c / ROWS) % ROWS);
+        columns.push_back(4 * k + (c / ROWS) % 4);
+      end
+      plan_fp_segment(indices, rows, columns, 1'b0);
+    end
+    wait_traffic_done();
+
+    // special values at random
+    for (int s = 0; s < 30; s++)
+      void'(plan_random_segment(random_range(1, 12), VALUES_SPECIAL));
+    wait_traffic_done();
+    tick(40);
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_NAN_COUNT);
+    $display("fp: %0d cases, %0d blocks, %0d NaN blocks", fp_cases.size(), blocks_received,
+             nan_blocks_received);
+  endtask
+
+  // ===========================================================================
+  // Test: rowmap
+  // ===========================================================================
+
+  task automatic test_rowmap();
+    token_t tokens[$];
+    token_t token;
+    int     id;
+
+    max_cycles = 20000;
+    reset_both(1'b1);
+
+    // one-hot activations, one-token segments
+    for (int hot = 0; hot < ROWS; hot++) begin
+      token = '0;
+      token.act[hot] = int_to_bf16(hot + 1);
+      for (int n = 0; n < COLUMNS; n++)
+        token.grad[n] = int_to_bf16(n + 1);
+      tokens = '{token};
+      id = plan_segment(tokens);
+      for (int e = 0; e < ROWS * COLUMNS; e++)
+        expect_element(id, e / COLUMNS, e % COLUMNS,
+                       (e / COLUMNS == hot) ? int_to_fp32((hot + 1) * (e % COLUMNS + 1)) : 32'h0);
+    end
+
+    // every row distinct
+    token = '0;
+    for (int r = 0; r < ROWS; r++)
+      token.act[r] = int_to_bf16(r + 1);
+    for (int n = 0; n < COLUMNS; n++)
+      token.grad[n] = int_to_bf16(n + 1);
+    tokens = '{token};
+    id = plan_segment(tokens);
+    for (int e = 0; e < ROWS * COLUMNS; e++)
+      expect_element(id, e / COLUMNS, e % COLUMNS, int_to_fp32((e / COLUMNS + 1) * (e % COLUMNS + 1)));
+
+    // one-hot rows summed over two tokens
+    for (int hot = 0; hot < ROWS; hot++) begin
+      tokens.delete();
+      token = '0;
+      token.act[hot] = int_to_bf16(1);
+      for (int n = 0; n < COLUMNS; n++)
+        token.grad[n] = int_to_bf16(n + 1);
+      tokens.push_back(token);
+      token = '0;
+      token.act[ROWS - 1 - hot] = int_to_bf16(2);
+      for (int n = 0; n < COLUMNS; n++)
+        token.grad[n] = int_to_bf16(32 - n);
+      tokens.push_back(token);
+      id = plan_segment(tokens);
+      for (int e = 0; e < ROWS * COLUMNS; e++) begin
+        int value = 0;
+        if (e / COLUMNS == hot)
+          value += e % COLUMNS + 1;
+        if (e / COLUMNS == ROWS - 1 - hot)
+          value += 2 * (32 - e % COLUMNS);
+        expect_element(id, e / COLUMNS, e % COLUMNS, int_to_fp32(value));
+      end
+    end
+
+    // one-hot gradients, so each column is told apart
+    for (int hot = 0; hot < COLUMNS; hot += 5) begin
+      token = '0;
+      for (int r = 0; r < ROWS; r++)
+        token.act[r] = int_to_bf16(r + 1);
+      token.grad[hot] = int_to_bf16(3);
+      tokens = '{token};
+      id = plan_segment(tokens);
+      for (int e = 0; e < ROWS * COLUMNS; e++)
+        expect_element(id, e / COLUMNS, e % COLUMNS,
+                       (e % COLUMNS == hot) ? int_to_fp32(3 * (e / COLUMNS + 1)) : 32'h0);
+    end
+    wait_traffic_done();
+    tick(30);
+    axi_check(ADDR_BLOCK_COUNT);
+  endtask
+
+  // ===========================================================================
+  // Test: late_desc
+  // ===========================================================================
+
+  task automatic test_late_desc();
+    int counts[$];
+    max_cycles = 40000;
+    reset_both(1'b0);
+    stall_known     = 1'b0;
+    e_ready_percent = 100;
+    counts = '{16, 16, 3, 700, 16, 0, 40, 520, 1, 16, 16, 200, 8};
+    foreach (counts[s]) begin
+      int offer_after;
+      if (counts[s] > 480)
+        offer_after = (counts[s] == 700) ? 480 : 300;
+      else
+        offer_after = (s % 3 == 0) ? counts[s] : counts[s] / 2;
+      void'(plan_random_segment(counts[s], VALUES_NORMAL, offer_after));
+    end
+    wait_traffic_done();
+    tick(40);
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_STATUS);
+  endtask
+
+  // ===========================================================================
+  // Test: core_reset
+  // ===========================================================================
+
+  // Asserts rst_n with the west offers withdrawn, checks the port during
+  // the reset, then restarts at a segment start with an operand beat and a
+  // descriptor offered in the first cycle after rst_n rises.
+  task automatic core_reset_pulse(int length);
+    core_reset_request = 1'b1;
+    tick(RESET_CERTAIN_LOW + 4);
+
+    // AXI4-Lite keeps working
+    stall_known = 1'b1;
+    stall_value = '0;
+    full_expect = -1;
+    axi_check(ADDR_STATUS);
+    axi_check(ADDR_STALL_COUNT);
+    axi_check(ADDR_CONTROL);
+    axi_check(ADDR_BLOCK_COUNT);
+    while (rst_low_count < length)
+      tick();
+
+    // restart
+    op_gap_percent = 0;
+    for (int s = 0; s < 6; s++)
+      void'(plan_random_segment(random_range(1, 24), VALUES_WIDE));
+    core_reset_request = 1'b0;
+    tick();
+    if (!(w_op_valid && w_desc_valid))
+      fail("bench: no offer in the first cycle after rst_n rose");
+  endtask
+
+  task automatic test_core_reset();
+    max_cycles = 40000;
+    reset_both(1'b1);
+    stall_known = 1'b0;
+
+    // 1: mid-segment on the west, mid-block on the east
+    e_ready_percent = 80;
+    op_gap_percent  = 10;
+    for (int s = 0; s < 24; s++)
+      void'(plan_random_segment(random_range(4, 30), VALUES_WIDE));
+    while (!(s_e_valid && east_beat_index >= 8 && east_beat_index <= 40 &&
+             op_queue.size() > 0 && op_queue[0].token > 0))
+      tick();
+    core_reset_pulse(40);
+    stall_known = 1'b0;
+    wait_traffic_done();
+
+    // 2: inside a long segment, with descriptors queued behind it
+    e_ready_percent = 60;
+    void'(plan_random_segment(300, VALUES_NORMAL));
+    for (int s = 0; s < 10; s++)
+      void'(plan_random_segment(random_range(0, 6), VALUES_NORMAL));
+    while (!(segs.size() > 6 && segs[6].beats_sent > 400 && east_beat_index < 50))
+      tick();
+    core_reset_pulse(25);
+    stall_known = 1'b0;
+    wait_traffic_done();
+
+    // 3: blocks held in the output slots by the receiver
+    e_ready_block = 1'b1;
+    for (int s = 0; s < 6; s++)
+      void'(plan_random_segment(16, VALUES_NORMAL));
+    while (op_queue.size() > 0)
+      tick();
+    tick(200);
+    axi_check(ADDR_STATUS);
+    core_reset_pulse(30);
+    e_ready_block = 1'b0;
+    stall_known   = 1'b0;
+    wait_traffic_done();
+
+    tick(40);
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_NAN_COUNT);
+    axi_check(ADDR_STATUS);
+    $display("core_reset: %0d blocks checked", blocks_received);
+  endtask
+
+  // ===========================================================================
+  // Test: cfg_reset
+  // ===========================================================================
+
+  // NaN in activation 0 of one token: row 0 of the block reads 0x7FC00000
+  function automatic int plan_nan_segment(int count);
+    token_t tokens[$];
+    token_t token;
+    for (int t = 0; t < count; t++) begin
+      token = random_token(VALUES_NORMAL);
+      if (t == count / 2)
+        token.act[0] = 16'h7FC0;
+      tokens.push_back(token);
+    end
+    return plan_segment(tokens);
+  endfunction
+
+  task automatic test_cfg_reset();
+    int          blocks_at_entry;
+    int          nan_at_entry;
+    int          read_id;
+    int          write_id;
+    int          first_edge;
+
+    max_cycles = 30000;
+    reset_both(1'b0);
+    stall_known     = 1'b1;
+    stall_value     = '0;
+    e_ready_percent = 100;
+
+    // traffic through the reset, NaN blocks at 2 and 6
+    for (int s = 0; s < 12; s++)
+      if (s == 2 || s == 6)
+        void'(plan_nan_segment(16));
+      else
+        void'(plan_random_segment(16, VALUES_NORMAL));
+    while (blocks_received < 2)
+      tick();
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_NAN_COUNT);
+    axi_write(ADDR_CONTROL, 32'h0);
+
+    // reset entry in mid-block, blocks and a NaN block sent while in reset
+    while (blocks_received < 4 || east_beat_index < 20)
+      tick();
+    blocks_at_entry = blocks_received;
+    nan_at_entry    = nan_blocks_received;
+    cfg_reset_request = 1'b1;
+    tick(196);
+    e_ready_block = 1'b1;
+    tick(4);
+    if (blocks_received - blocks_at_entry < 2 || nan_blocks_received - nan_at_entry < 1)
+      fail($sformatf("bench: %0d blocks and %0d NaN blocks sent during the reset",
+                     blocks_received - blocks_at_entry, nan_blocks_received - nan_at_entry));
+
+    // an access in the first configuration edge after the reset
+    read_id  = axi_post(1'b0, ADDR_BLOCK_COUNT);
+    write_id = axi_post(1'b1, ADDR_CONTROL, 32'h0);
+    cfg_reset_request = 1'b0;
+    tick(5);
+    e_ready_block = 1'b0;
+    axi_wait(read_id);
+    axi_wait(write_id);
+    first_edge = cfg_first_edge;
+    if (axi_taken[read_id] != first_edge + 2 || axi_taken[write_id] != first_edge + 2)
+      fail($sformatf("first access after the configuration reset taken at %0d and %0d, expected %0d",
+                     axi_taken[read_id], axi_taken[write_id], first_edge + 2));
+    axi_check(ADDR_CONTROL);
+    axi_check(ADDR_NAN_COUNT);
+    axi_check(ADDR_STALL_COUNT);
+
+    // traffic after, counted from zero
+    for (int s = 0; s < 5; s++)
+      if (s == 1)
+        void'(plan_nan_segment(16));
+      else
+        void'(plan_random_segment(16, VALUES_NORMAL));
+    wait_traffic_done();
+    tick(30);
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_NAN_COUNT);
+    if (model_block_count < 5 || model_nan_count < 1)
+      fail("bench: blocks after the configuration reset not counted by the model");
+
+    // CONTROL.hold reads 0 from the reset on, and the held segment goes
+    axi_write(ADDR_CONTROL, 32'h1);
+    axi_check(ADDR_CONTROL);
+    void'(plan_random_segment(16, VALUES_NORMAL));
+    tick(150);
+    if (east_segment == segs.size() && segs.size() > 0)
+      fail("block sent while CONTROL.hold was set");
+    cfg_reset_request = 1'b1;
+    tick(20);
+    cfg_reset_request = 1'b0;
+    tick(10);
+    axi_check(ADDR_CONTROL);
+    wait_traffic_done();
+    tick(30);
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_STATUS);
+    $display("cfg_reset: %0d blocks checked, %0d counted after the reset", blocks_received,
+             model_block_count);
+  endtask
+
+  // ===========================================================================
+  // Test: axi
+  // ===========================================================================
+
+  task automatic test_axi();
+    logic [31:0] first;
+    logic [31:0] second;
+    int          write_id;
+    int          read_id;
+    int          met = 0;
+    int          accepted;
+    int          edge_at;
+    logic [11:0] unlisted [6] = '{12'h020, 12'h024, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
+
+    max_cycles = 40000;
+    reset_both(1'b0);
+    axi_ready_random = 1'b1;
+
+    // reset values and the map
+    check_all_registers();
+    axi_check(12'h001);
+    axi_check(12'h006);
+    foreach (unlisted[a]) begin
+      axi_check(unlisted[a]);
+      axi_write(unlisted[a], 32'hFFFF_FFFF);
+    end
+    check_all_registers();
+
+    // writes to read-only registers
+    axi_write(ADDR_ID, 32'h0);
+    axi_write(ADDR_PARAMS, 32'h0);
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    axi_write(ADDR_BLOCK_COUNT, 32'h1234);
+    axi_write(ADDR_STALL_COUNT, 32'h1234);
+    check_all_registers();
+
+    // CONTROL strobes and unused bits
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'hE);
+    axi_check(ADDR_CONTROL);
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'h1);
+    axi_check(ADDR_CONTROL);
+    axi_write(ADDR_CONTROL, 32'h0, 4'hE);
+    axi_check(ADDR_CONTROL);
+    axi_write(12'h00B, 32'h0, 4'h1);
+    axi_check(ADDR_CONTROL);
+
+    // read and write of one register at one edge
+    axi_ready_random = 1'b0;
+    for (int trial = 0; trial < 4; trial++) begin
+      tick(trial);
+      write_id = axi_post(1'b1, ADDR_CONTROL, {31'd0, !model_hold});
+      read_id  = axi_post(1'b0, ADDR_CONTROL);
+      axi_wait(write_id);
+      axi_wait(read_id);
+      if (axi_taken[write_id] == axi_taken[read_id])
+        met++;
+    end
+    if (met == 0)
+      fail("a read and a write offered together were never taken at one edge");
+    axi_write(ADDR_CONTROL, 32'h0);
+
+    // events in both clk cycles of a configuration period, clear meeting them
+    stall_known = 1'b1;
+    stall_value = '0;
+    e_ready_block = 1'b1;
+    for (int s = 0; s < 10; s++)
+      if (s % 3 == 1)
+        void'(plan_nan_segment(16));
+      else
+        void'(plan_random_segment(16, VALUES_NORMAL));
+    for (int b = 0; b < 4; b++) begin
+      stop_at_last_beat();
+      release_last_beat(b[0]);
+      tick(8);
+      axi_check(ADDR_BLOCK_COUNT);
+      axi_check(ADDR_NAN_COUNT);
+    end
+    // the clear is posted at edge E0 + 2, launched after it and taken at
+    // E0 + 4; the last beat goes at E0 + 1 to E0 + 4
+    for (int offset = 1; offset <= 4; offset++) begin
+      stop_at_last_beat();
+      while (!cfg_edge_now)
+        tick();
+      edge_at = cycle;
+      while (cycle < edge_at + 4) begin
+        if (cycle == edge_at + offset - 1)
+          e_ready_pulse = 1;
+        if (cycle == edge_at + 2)
+          write_id = axi_post(1'b1, ADDR_COMMAND, 32'h1);
+        tick();
+      end
+      axi_wait(write_id);
+      tick(8);
+      axi_check(ADDR_BLOCK_COUNT);
+      axi_check(ADDR_NAN_COUNT);
+    end
+    if (!clear_met_event)
+      fail("no block event met a clear at one configuration edge");
+    e_ready_block = 1'b0;
+    wait_traffic_done();
+    tick(30);
+    check_all_registers();
+
+    // STALL_COUNT: exact while the output slots are full
+    e_ready_block = 1'b1;
+    for (int s = 0; s < 7; s++)
+      void'(plan_random_segment(16, VALUES_NORMAL));
+    while (op_queue.size() > 0)
+      tick();
+    tick(300);
+    stall_known = 1'b0;
+    read_id = axi_post(1'b0, ADDR_STALL_COUNT);
+    axi_wait(read_id);
+    first   = axi_data[read_id];
+    edge_at = axi_taken[read_id];
+    tick(37);
+    read_id = axi_post(1'b0, ADDR_STALL_COUNT);
+    axi_wait(read_id);
+    second  = axi_data[read_id];
+    if (first == 0 || second - first != axi_taken[read_id] - edge_at)
+      fail($sformatf("STALL_COUNT %0d then %0d over %0d cycles of stall", first, second,
+                     axi_taken[read_id] - edge_at));
+    write_id = axi_post(1'b1, ADDR_COMMAND, 32'h1);
+    axi_wait(write_id);
+    read_id = axi_post(1'b0, ADDR_STALL_COUNT);
+    axi_wait(read_id);
+    if (axi_data[read_id] > axi_taken[read_id] - axi_taken[write_id] + 4 ||
+        axi_data[read_id] + 4 < axi_taken[read_id] - axi_taken[write_id])
+      fail($sformatf("STALL_COUNT %0d, %0d cycles after the clear", axi_data[read_id],
+                     axi_taken[read_id] - axi_taken[write_id]));
+    axi_check(ADDR_STATUS);
+    e_ready_block = 1'b0;
+    wait_traffic_done();
+    tick(30);
+    read_id = axi_post(1'b0, ADDR_STALL_COUNT);
+    axi_wait(read_id);
+    first = axi_data[read_id];
+    tick(21);
+    axi_read(ADDR_STALL_COUNT, second);
+    if (first != second)
+      fail("STALL_COUNT moved while idle");
+    axi_write(ADDR_COMMAND, 32'h1, 4'hE);
+    axi_read(ADDR_STALL_COUNT, second);
+    if (first != second)
+      fail("COMMAND write without strobe 0 cleared STALL_COUNT");
+    axi_write(ADDR_COMMAND, 32'h1);
+    stall_known = 1'b1;
+    stall_value = '0;
+    check_all_registers();
+
+    // CONTROL.hold in mid-segment: the started token completes, a finished
+    // block still leaves, and the held tokens are no swap stall
+    begin
+      int finished;
+      int open;
+      finished = plan_random_segment(16, VALUES_NORMAL);
+      open     = plan_random_segment(40, VALUES_NORMAL);
+      while (segs[open].tokens_sent < 10)
+        tick();
+      axi_write(ADDR_CONTROL, 32'h1);
+      tick(300);
+      if (east_segment <= finished)
+        fail("finished block held back by CONTROL.hold");
+      if (east_segment > open || segs[open].presented)
+        fail("block sent while CONTROL.hold was set");
+      axi_check(ADDR_STALL_COUNT);
+      axi_write(ADDR_CONTROL, 32'h0);
+      wait_traffic_done();
+    end
+
+    // CONTROL.hold: a segment waits, the buffer fills at 512 tokens
+    axi_write(ADDR_CONTROL, 32'h1);
+    void'(plan_random_segment(600, VALUES_NORMAL));
+    tick(100);
+    while (cycle - last_transfer_cycle < 200)
+      tick();
+    if (segs[segs.size() - 1].beats_sent != 512 * BEATS_PER_TOKEN)
+      fail($sformatf("%0d operand beats taken while held, expected %0d",
+                     segs[segs.size() - 1].beats_sent, 512 * BEATS_PER_TOKEN));
+    if (east_segment == segs.size() || s_e_valid)
+      fail("block sent while CONTROL.hold was set");
+    full_expect = 1;
+    axi_check(ADDR_STATUS);
+    axi_check(ADDR_STALL_COUNT);
+    full_expect = -1;
+    axi_write(ADDR_CONTROL, 32'h0);
+    wait_traffic_done();
+    tick(30);
+    full_expect = 0;
+    axi_check(ADDR_STATUS);
+    full_expect = -1;
+
+    // descriptor queue depth, with one-token segments that cost swap stalls
+    stall_known = 1'b0;
+    op_paused   = 1'b1;
+    for (int s = 0; s < 20; s++)
+      void'(plan_random_segment(1, VALUES_NORMAL));
+    tick(100);
+    accepted = 20 - desc_queue.size();
+    if (accepted < 16 || accepted > 17)
+      fail($sformatf("%0d descriptors taken with no tokens, expected 16 queued", accepted));
+    op_paused = 1'b0;
+    wait_traffic_done();
+    tick(30);
+    axi_write(ADDR_COMMAND, 32'h1);
+    stall_known = 1'b1;
+    stall_value = '0;
+    check_all_registers();
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.833;
+    forever begin
+      #(period_ns - real'($rtoi(period_ns * 500.0)) / 1000.0) clk = 1'b1;
+      #(real'($rtoi(period_ns * 500.0)) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    void'(random32());
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":   test_workload();
+      "stalls":     test_stalls();
+      "fp":         test_fp();
+      "core_reset": test_core_reset();
+      "cfg_reset":  test_cfg_reset();
+      "axi":        test_axi();
+      "rowmap":     test_rowmap();
+      "late_desc":  test_late_desc();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (!traffic_done())
+      fail("traffic left over at the end of the run");
+    $display("%s: %0d blocks, %0d operand beats, %0d descriptors, %0d cycles", test_name,
+             blocks_received, op_beats_total, desc_total, cycle);
+    finish_run();
+  end
+
+endmodule
