@@ -354,10 +354,14 @@ be outstanding at a time.
 7.3 Events from the core
 ------------------------
 
-A block sent and a NaN block are events of the core domain. Each is held in the
-core until the next cycle in which ``cfg_phase`` is high, and then counted once,
-so an event in either ``clk`` cycle of a ``cfg_clk`` period is counted exactly
-once. While the configuration reset is in effect the held events are cleared
+A block sent and a NaN block are events of the core domain. Each is carried
+from the east edge to the configuration registers through register stages,
+held in the core until a cycle in which ``cfg_phase`` is high, and then
+counted once, so an event in either ``clk`` cycle of a ``cfg_clk`` period is
+counted exactly once. A block is counted at the first ``cfg_clk`` edge that
+comes at least four ``clk`` edges after the edge that transfers its last beat.
+A read taken at that edge or later includes it, and a clear taken at an
+earlier ``cfg_clk`` edge does not remove it. While the configuration reset is in effect the held events are cleared
 and new ones are dropped, so blocks sent during a configuration reset are not
 counted. A strobe from the configuration registers into the core (the clear of
 ``STALL_COUNT``) acts in one ``clk`` cycle only.

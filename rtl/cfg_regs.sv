@@ -251,12 +251,12 @@ module cfg_regs
   // ---------------------------------------------------------------------------
 
   clear_acts_once : assert property (
-    @(posedge clk) disable iff (!core_rst_n || !cfg_reset_n)
+    @(posedge clk) disable iff (core_rst_n !== 1'b1 || cfg_reset_n !== 1'b1)
     stall_clear |=> !stall_clear
   );
 
   events_are_pulses : assert property (
-    @(posedge clk) disable iff (!core_rst_n)
+    @(posedge clk) disable iff (core_rst_n !== 1'b1)
     block_sent |=> !block_sent
   );
 

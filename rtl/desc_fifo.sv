@@ -77,10 +77,10 @@ module desc_fifo
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_valid |-> (write_pointer_q - read_pointer_q) != (INDEX_WIDTH+1)'(DESC_QUEUE_DEPTH));
 
 endmodule

@@ -232,7 +232,7 @@ module segment_sequencer
   // ---------------------------------------------------------------------------
 
   // Phases of a token are never split.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue_valid_q && (issue_phase_q != LAST_PHASE)
     |=> issue_valid_q && (issue_phase_q == $past(issue_phase_q) + 1'b1));
 

@@ -88,6 +88,6 @@ module tile_drain
 
   // The top issues two last tokens at least 32 cycles apart, so a new drain
   // never starts before the previous one has read its last column.
-  drain_spacing : assert property (@(posedge clk) disable iff (!reset_walk_n) start_delay[START_DELAY-1] |-> walk[BLOCK_COLUMNS-2:0] == '0);
+  drain_spacing : assert property (@(posedge clk) disable iff (reset_walk_n !== 1'b1) start_delay[START_DELAY-1] |-> walk[BLOCK_COLUMNS-2:0] == '0);
 
 endmodule

@@ -251,10 +251,10 @@ module token_buffer
   // ---------------------------------------------------------------------------
 
   // A deferred write always finds its SRAM free.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (deferred_q & (read_request | write_request)) == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(conflict));
 
 endmodule
