@@ -23,3 +23,6 @@ lay_out = laypnr -threads 4 -no_init -no_splash -exit -log $(2) $(1)
 
 SIMULATOR   := poppy sim
 EQUIVALENCE := eqcheck --config
+
+# Simulation of a file list: $(call simulate,LIST,TOP)
+simulate = $(SIMULATOR) -f $(1) --top $(2) --threads 3
