@@ -107,6 +107,33 @@ proc port_buffer {block name input location} {
     return $output
 }
 
+proc remove_dead_cone {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            return
+        }
+    }
+    set inputs {}
+    if {$driver ne ""} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dead_cone $input
+    }
+}
+
 proc inside_core {block bterm} {
     set core [$block getCoreArea]
     set pin  [$bterm getBBox]
@@ -135,26 +162,12 @@ foreach index $chains order $orders {
         set last_box $box
     }
 
-    # The RTL ties the scan output low; that tie cell goes.
+    # The RTL ties the scan output low, through the port buffer. The port
+    # leaves that net, and its driver cone, now without loads, goes too.
     set tied [$scan_out getNet]
     if {$tied ne "NULL"} {
         $scan_out disconnect
-        set ties   {}
-        set others 0
-        foreach iterm [$tied getITerms] {
-            set cell [$iterm getInst]
-            if {[regexp {^TIE} [[$cell getMaster] getName]]} {
-                lappend ties $cell
-            } else {
-                incr others
-            }
-        }
-        if {$others == 0 && [llength [$tied getBTerms]] == 0} {
-            foreach cell $ties {
-                odb::dbInst_destroy $cell
-            }
-            odb::dbNet_destroy $tied
-        }
+        remove_dead_cone $tied
     }
     set buffered [port_buffer $block "scan_out_buffer_$index" $previous [inside_core $block $scan_out]]
     $scan_out connect $buffered
