@@ -51,12 +51,15 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
+      "+test=stalls +seed=3",
       "+test=fp",
       "+test=core_reset",
+      "+test=core_reset +seed=2",
       "+test=cfg_reset",
       "+test=axi",
-      "+test=rowmap",
-      "+test=late_desc"
+      "+test=rowmap,late_desc",
+      "+test=short_reset",
+      "+test=count_edge"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.gen_tile[0].u_tile"

@@ -115,6 +115,7 @@ module wgrad_top_tb;
   localparam int RESET_CERTAIN_LOW  = 5;
   localparam int RESET_CERTAIN_HIGH = 2;
 
+  localparam int EVENT_EDGES      = 4;
   localparam int TOKEN_LEAD_LIMIT = 500;
   localparam int LATENCY_LIMIT    = 27;
   localparam int PROGRESS_LIMIT   = 4000;
@@ -134,6 +135,7 @@ module wgrad_top_tb;
   int    errors     = 0;
   int    cycle      = 0;
   int    max_cycles = 200000;
+  int    test_start = 0;
   real   period_ns  = 0.833;
   bit    checks_on  = 1'b0;
   bit    verbose    = 1'b0;
@@ -210,6 +212,7 @@ module wgrad_top_tb;
   int  op_beats_total     = 0;
   int  desc_total         = 0;
   int  blocks_received    = 0;
+  int  last_block_cycle   = -1;
   int  nan_blocks_received = 0;
   int  latency_worst      = -1;
   bit  check_latency      = 1'b0;
@@ -233,11 +236,7 @@ module wgrad_top_tb;
 
   int unsigned random_state = 32'h2545_F491;
 
-  // Large pure functions carry a pragma that keeps them out of line. The
-  // simulator would otherwise expand them in every unrolled loop of the
-  // bench, and the build would run out of memory.
   function automatic int unsigned xorshift32(int unsigned state);
-    /* verilator no_inline_task */
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
@@ -268,10 +267,8 @@ module wgrad_top_tb;
     16'hFF7F, 16'h1A00, 16'h9A00, 16'h3980, 16'h5980, 16'h2000
   };
 
-  // A token is drawn from its own generator state in one call, to keep the
-  // simulator from expanding it at every call site.
+  // A token is drawn from its own generator state in one call
   function automatic bf16_t shape_bf16(value_kind_t kind, ref int unsigned state);
-    /* verilator no_inline_task */
     bf16_t value;
     state = xorshift32(state);
     value = bf16_t'(state);
@@ -296,7 +293,6 @@ module wgrad_top_tb;
   endfunction
 
   function automatic token_t shape_token(value_kind_t kind, int unsigned state);
-    /* verilator no_inline_task */
     token_t token;
     for (int k = 0; k < ROWS + COLUMNS; k++)
       if (k < ROWS)
@@ -311,7 +307,6 @@ module wgrad_top_tb;
   endfunction
 
   function automatic bf16_t int_to_bf16(int value);
-    /* verilator no_inline_task */
     int msb = 0;
     for (int b = 0; b < 8; b++)
       if (value[b])
@@ -320,7 +315,6 @@ module wgrad_top_tb;
   endfunction
 
   function automatic fp32_t int_to_fp32(int value);
-    /* verilator no_inline_task */
     int msb = 0;
     if (value == 0)
       return 32'h0;
@@ -366,8 +360,8 @@ module wgrad_top_tb;
     segment.count           = tokens.size();
     segment.desc            = {16'(random32()), 16'(segment_serial), 16'(random32()),
                                16'(tokens.size())};
-    segment.block           = segment_block(tokens);
-    segment.has_nan         = block_has_nan(segment.block);
+    segment.block           = wgrad_model::segment_block(tokens);
+    segment.has_nan         = wgrad_model::block_has_nan(segment.block);
     segment.offer_after     = (offer_after > tokens.size()) ? tokens.size() : offer_after;
     segment.beats_sent      = 0;
     segment.tokens_sent     = 0;
@@ -379,7 +373,7 @@ module wgrad_top_tb;
     id = segs.size() - 1;
     foreach (tokens[t])
       for (int b = 0; b < BEATS_PER_TOKEN; b++)
-        op_queue.push_back('{operand_beat(tokens[t], b), id, t, b});
+        op_queue.push_back('{wgrad_model::operand_beat(tokens[t], b), id, t, b});
     desc_queue.push_back(id);
     return id;
   endfunction
@@ -414,6 +408,7 @@ module wgrad_top_tb;
   int e_ready_pulse      = 0;
   bit axi_ready_random   = 1'b0;
 
+  bit west_withdrawn  = 1'b0;
   bit op_offer_open   = 1'b0;
   bit desc_offer_open = 1'b0;
 
@@ -433,8 +428,10 @@ module wgrad_top_tb;
   bit          stall_known       = 1'b1;
   logic [31:0] stall_value       = '0;
   int          full_expect       = -1;
-  int          clear_edge        = -1;
+  int          counted_now       = 0;
+  int          counted_nan_now   = 0;
   bit          clear_met_event   = 1'b0;
+  int          last_cfg_edge     = -1;
 
   function automatic bit register_listed(logic [11:0] address);
     return address[11:2] <= 10'd7;
@@ -668,7 +665,7 @@ module wgrad_top_tb;
       fail($sformatf("block %0d presented before its descriptor was taken", east_segment));
     if (segment.tokens_sent < segment.count)
       fail($sformatf("block %0d presented before its last token was taken", east_segment));
-    expected = east_beat(segment.block, east_beat_index);
+    expected = wgrad_model::east_beat(segment.block, east_beat_index);
     if (s_e_data !== expected)
       fail($sformatf("block %0d beat %0d: e_data %h, expected %h", east_segment,
                      east_beat_index, s_e_data, expected));
@@ -736,6 +733,7 @@ module wgrad_top_tb;
         if (east_beat_index == BEATS_PER_BLOCK - 1) begin
           if (east_segment < segs.size()) begin
             pending_event(segs[east_segment].has_nan);
+            last_block_cycle = cycle;
             blocks_received++;
             if (segs[east_segment].has_nan)
               nan_blocks_received++;
@@ -752,8 +750,9 @@ module wgrad_top_tb;
     p_east_judged = judged;
   endfunction
 
-  // A block event is counted at the first configuration edge after its
-  // last beat, unless the configuration reset drops it.
+  // A block is counted at the first configuration edge at least
+  // EVENT_EDGES clk edges after the edge of its last beat, unless the
+  // configuration reset drops it.
   function automatic void pending_event(bit nan);
     if (cfg_low_count > 0 || (cfg_high_count <= 1 && cfg_low_run > 0))
       return;
@@ -764,14 +763,23 @@ module wgrad_top_tb;
       $display("cycle %0d: block %0d sent%s", cycle, east_segment, nan ? " with NaN" : "");
   endfunction
 
+  function automatic bit event_due(event_t entry);
+    return cycle - entry.t >= EVENT_EDGES;
+  endfunction
+
+  // Events counted at this edge are seen by a read at this edge and survive
+  // a clear at this edge.
   function automatic void count_events();
-    while (pending_events.size() > 0 && pending_events[0].t < cycle) begin
-      event_t e = pending_events.pop_front();
-      if (clear_edge == cycle)
-        clear_met_event = 1'b1;
+    counted_now     = 0;
+    counted_nan_now = 0;
+    while (pending_events.size() > 0 && event_due(pending_events[0])) begin
+      event_t entry = pending_events.pop_front();
+      counted_now++;
       model_block_count++;
-      if (e.nan)
+      if (entry.nan) begin
+        counted_nan_now++;
         model_nan_count++;
+      end
     end
   endfunction
 
@@ -782,9 +790,10 @@ module wgrad_top_tb;
       10'd2: if (request.strobe[0]) model_hold = request.data[0];
       10'd3: begin
         if (request.strobe[0] && request.data[0]) begin
-          model_block_count = '0;
-          model_nan_count   = '0;
-          clear_edge        = cycle;
+          model_block_count = counted_now;
+          model_nan_count   = counted_nan_now;
+          if (counted_now > 0)
+            clear_met_event = 1'b1;
           if (stall_known)
             stall_value = '0;
         end
@@ -843,6 +852,9 @@ module wgrad_top_tb;
     bit          read_taken;
     axi_request_t taken_write;
 
+    last_cfg_edge = cycle;
+    count_events();
+
     // write response
     if (bvalid === 1'b1) begin
       if (!b_pending)
@@ -895,7 +907,8 @@ module wgrad_top_tb;
     p_rvalid_waiting = (rvalid === 1'b1) && !axi_rready;
     p_rresp_data = {rresp, rdata};
 
-    // requests taken at this edge; a read sees the registers before it
+    // requests taken at this edge; a read returns the value before a write
+    // taken at the same edge
     write_taken = aw_active && axi_awvalid && axi_wvalid &&
                   s_axi_slave_ready_valid[4] === 1'b1 && s_axi_slave_ready_valid[3] === 1'b1;
     read_taken  = ar_active && axi_arvalid && s_axi_slave_ready_valid[2] === 1'b1;
@@ -920,7 +933,6 @@ module wgrad_top_tb;
       if (verbose)
         $display("cycle %0d: write of %h to %h taken", cycle, aw_request.data, aw_request.address);
     end
-    count_events();
   endfunction
 
   always @(posedge clk) begin
@@ -996,7 +1008,7 @@ module wgrad_top_tb;
       held_since = cycle;
 
     // watchdogs
-    if (cycle >= max_cycles) begin
+    if (cycle - test_start >= max_cycles) begin
       fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
       finish_run();
     end
@@ -1038,7 +1050,7 @@ module wgrad_top_tb;
     int id;
 
     // operands
-    if (core_reset_request) begin
+    if (core_reset_request || west_withdrawn) begin
       w_op_valid    = 1'b0;
       op_offer_open = 1'b0;
     end else if (!(w_op_valid && op_offer_open)) begin
@@ -1054,7 +1066,7 @@ module wgrad_top_tb;
     end
 
     // descriptors, never waiting on w_op_ready
-    if (core_reset_request) begin
+    if (core_reset_request || west_withdrawn) begin
       w_desc_valid    = 1'b0;
       desc_offer_open = 1'b0;
     end else if (!(w_desc_valid && desc_offer_open)) begin
@@ -1169,6 +1181,66 @@ module wgrad_top_tb;
     tick();
   endtask
 
+  // Takes the held last beat at edge L, so that the block is counted at
+  // E = L + EVENT_EDGES + delay, and has a counter read taken at
+  // E + read_offset and, when asked, a clear at E + clear_offset. The model
+  // judges the read and the counters read after it.
+  task automatic count_edge_trial(int delay, int read_offset, bit with_clear, int clear_offset);
+    int          last_edge;
+    int          count_edge;
+    int          read_id  = -1;
+    int          write_id = -1;
+    logic [11:0] address;
+
+    stop_at_last_beat();
+    address = segs[east_segment].has_nan ? ADDR_NAN_COUNT : ADDR_BLOCK_COUNT;
+    while ((cycle + 1 - last_cfg_edge) % 2 != delay)
+      tick();
+    e_ready_pulse = 1;
+    last_edge     = cycle + 1;
+    count_edge    = last_edge + EVENT_EDGES + delay;
+
+    // A request posted after edge T - 3 is launched after the configuration
+    // edge T - 2 and taken at T.
+    while (read_id < 0 || (with_clear && write_id < 0)) begin
+      if (read_id < 0 && cycle >= count_edge + read_offset - 3)
+        read_id = axi_post(1'b0, address);
+      if (with_clear && write_id < 0 && cycle >= count_edge + clear_offset - 3)
+        write_id = axi_post(1'b1, ADDR_COMMAND, 32'h1);
+      if (read_id < 0 || (with_clear && write_id < 0))
+        tick();
+    end
+    axi_wait(read_id);
+    if (with_clear)
+      axi_wait(write_id);
+
+    if (last_block_cycle != last_edge)
+      fail($sformatf("bench: held last beat taken at %0d, wanted %0d", last_block_cycle,
+                     last_edge));
+    if (axi_taken[read_id] != count_edge + read_offset)
+      fail($sformatf("bench: read taken at %0d, wanted %0d", axi_taken[read_id],
+                     count_edge + read_offset));
+    if (with_clear && axi_taken[write_id] != count_edge + clear_offset)
+      fail($sformatf("bench: clear taken at %0d, wanted %0d", axi_taken[write_id],
+                     count_edge + clear_offset));
+    if (verbose)
+      $display("cycle %0d: last beat at %0d, counted at %0d, read at %0d", cycle, last_edge,
+               count_edge, axi_taken[read_id]);
+    tick(8);
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_NAN_COUNT);
+  endtask
+
+  // Sixteen finished blocks wait at the east port
+  task automatic plan_held_blocks();
+    e_ready_block = 1'b1;
+    for (int s = 0; s < 16; s++)
+      if (s % 3 == 1)
+        void'(plan_nan_segment(16));
+      else
+        void'(plan_random_segment(16, VALUES_NORMAL));
+  endtask
+
   // ===========================================================================
   // Test: workload
   // ===========================================================================
@@ -1203,6 +1275,8 @@ module wgrad_top_tb;
     axi_check(ADDR_STATUS);
     if (model_block_count != 72)
       fail($sformatf("bench: %0d blocks counted by the model", model_block_count));
+    if (idle != 0)
+      fail($sformatf("%0d idle cycles on back-to-back segments of 16 tokens", idle));
 
     $display("FIGURE macs_per_cycle %0.2f", macs);
     $display("FIGURE array_idle_cycles %0d", idle);
@@ -1314,12 +1388,14 @@ module wgrad_top_tb;
         continue;
       end
       entry = '{accumulator, activation, gradient, result};
-      if (!is_accumulator_state(entry.accumulator))
+      if (!wgrad_model::is_accumulator_state(entry.accumulator))
         fail($sformatf("fp_cases.txt line %0d: %h is no accumulator state", line_number,
                        entry.accumulator));
-      else if (accumulate(entry.accumulator, entry.activation, entry.gradient) !== entry.result)
+      else if (wgrad_model::accumulate(entry.accumulator, entry.activation,
+                                       entry.gradient) !== entry.result)
         fail($sformatf("model disagrees with fp_cases.txt line %0d: %h", line_number,
-                       accumulate(entry.accumulator, entry.activation, entry.gradient)));
+                       wgrad_model::accumulate(entry.accumulator, entry.activation,
+                                               entry.gradient)));
       fp_cases.push_back(entry);
     end
     $fclose(file);
@@ -1391,7 +1467,7 @@ module wgrad_top_tb;
           token.act[r] = 16'h8000;
         token.act[rows[k]]     = pairs[p].activation;
         token.grad[columns[k]] = pairs[p].gradient;
-        element = accumulate(element, pairs[p].activation, pairs[p].gradient);
+        element = wgrad_model::accumulate(element, pairs[p].activation, pairs[p].gradient);
         tokens.push_back(token);
       end
       if (element !== fp_cases[indices[k]].accumulator)
@@ -1435,7 +1511,8 @@ module wgrad_top_tb;
       token.grad[column] = fp_cases[c].gradient;
       tokens.push_back(token);
       id = plan_segment(tokens);
-      expect_element(id, row, column, accumulate(32'h0, token.act[row], token.grad[column]));
+      expect_element(id, row, column,
+                     wgrad_model::accumulate(32'h0, token.act[row], token.grad[column]));
       if (fp_cases[c].accumulator == 32'h0)
         expect_element(id, row, column, fp_cases[c].result);
     end
@@ -1609,6 +1686,40 @@ module wgrad_top_tb;
       fail("bench: no offer in the first cycle after rst_n rose");
   endtask
 
+  // rst_n low for one or two edges. The core enters reset only after rst_n
+  // has risen again, so the source waits until the reset has certainly
+  // ended before it restarts, and the receiver holds e_ready low meanwhile
+  // to keep every last beat clear of the reset.
+  task automatic core_reset_short(int low_edges);
+    if (verbose)
+      $display("cycle %0d: rst_n low for %0d edges", cycle + 1, low_edges);
+    e_ready_block      = 1'b1;
+    west_withdrawn     = 1'b1;
+    core_reset_request = 1'b1;
+    tick(low_edges);
+    core_reset_request = 1'b0;
+    while (rst_high_count <= RESET_CERTAIN_HIGH + 1)
+      tick();
+    for (int s = 0; s < 3; s++)
+      void'(plan_random_segment(random_range(1, 20), VALUES_WIDE));
+    west_withdrawn = 1'b0;
+    e_ready_block  = 1'b0;
+  endtask
+
+  // A short reset two to six cycles after a segment's last beat, while its
+  // last token enters the tiles and their drains start
+  task automatic short_reset_after_segment(int delay, int low_edges);
+    int watched;
+    for (int s = 0; s < 3; s++)
+      void'(plan_random_segment(random_range(8, 20), VALUES_WIDE));
+    watched = segs.size() - 2;
+    while (segs[watched].last_beat_cycle < 0)
+      tick();
+    tick(delay);
+    core_reset_short(low_edges);
+    wait_traffic_done();
+  endtask
+
   task automatic test_core_reset();
     max_cycles = 40000;
     reset_both(1'b1);
@@ -1649,6 +1760,11 @@ module wgrad_top_tb;
     e_ready_block = 1'b0;
     stall_known   = 1'b0;
     wait_traffic_done();
+
+    // 4: rst_n low for two edges while drains start
+    e_ready_percent = 100;
+    for (int trial = 0; trial < 10; trial++)
+      short_reset_after_segment(2 + trial % 5, 2);
 
     tick(40);
     axi_check(ADDR_BLOCK_COUNT);
@@ -1825,12 +1941,7 @@ module wgrad_top_tb;
     // events in both clk cycles of a configuration period, clear meeting them
     stall_known = 1'b1;
     stall_value = '0;
-    e_ready_block = 1'b1;
-    for (int s = 0; s < 10; s++)
-      if (s % 3 == 1)
-        void'(plan_nan_segment(16));
-      else
-        void'(plan_random_segment(16, VALUES_NORMAL));
+    plan_held_blocks();
     for (int b = 0; b < 4; b++) begin
       stop_at_last_beat();
       release_last_beat(b[0]);
@@ -1838,24 +1949,15 @@ module wgrad_top_tb;
       axi_check(ADDR_BLOCK_COUNT);
       axi_check(ADDR_NAN_COUNT);
     end
-    // the clear is posted at edge E0 + 2, launched after it and taken at
-    // E0 + 4; the last beat goes at E0 + 1 to E0 + 4
-    for (int offset = 1; offset <= 4; offset++) begin
-      stop_at_last_beat();
-      while (!cfg_edge_now)
-        tick();
-      edge_at = cycle;
-      while (cycle < edge_at + 4) begin
-        if (cycle == edge_at + offset - 1)
-          e_ready_pulse = 1;
-        if (cycle == edge_at + 2)
-          write_id = axi_post(1'b1, ADDR_COMMAND, 32'h1);
-        tick();
-      end
-      axi_wait(write_id);
-      tick(8);
-      axi_check(ADDR_BLOCK_COUNT);
-      axi_check(ADDR_NAN_COUNT);
+
+    // reads and clears one configuration edge before and after the counting
+    // edge, and a clear at it, for a last beat four and five edges ahead
+    for (int delay = 0; delay < 2; delay++) begin
+      count_edge_trial(delay, -2, 1'b0, 0);
+      count_edge_trial(delay, 2, 1'b0, 0);
+      count_edge_trial(delay, -2, 1'b1, -2);
+      count_edge_trial(delay, -2, 1'b1, 0);
+      count_edge_trial(delay, 2, 1'b1, 2);
     end
     if (!clear_met_event)
       fail("no block event met a clear at one configuration edge");
@@ -1972,8 +2074,65 @@ module wgrad_top_tb;
   endtask
 
   // ===========================================================================
+  // Test: short_reset
+  // ===========================================================================
+
+  // rst_n low for a single edge while drains start
+  task automatic test_short_reset();
+    max_cycles = 20000;
+    reset_both(1'b1);
+    stall_known     = 1'b0;
+    e_ready_percent = 100;
+    for (int trial = 0; trial < 10; trial++)
+      short_reset_after_segment(2 + trial % 5, 1);
+    tick(40);
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_STATUS);
+  endtask
+
+  // ===========================================================================
+  // Test: count_edge
+  // ===========================================================================
+
+  // Counter reads taken exactly at the counting edge of a block, alone and
+  // with a clear at the same edge
+  task automatic test_count_edge();
+    max_cycles = 20000;
+    reset_both(1'b1);
+    stall_known = 1'b0;
+    plan_held_blocks();
+    for (int trial = 0; trial < 8; trial++)
+      count_edge_trial(trial % 2, 0, trial >= 4, 0);
+    if (!clear_met_event)
+      fail("no block event met a clear at one configuration edge");
+    e_ready_block = 1'b0;
+    wait_traffic_done();
+    tick(30);
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_NAN_COUNT);
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":    test_workload();
+      "stalls":      test_stalls();
+      "fp":          test_fp();
+      "core_reset":  test_core_reset();
+      "cfg_reset":   test_cfg_reset();
+      "axi":         test_axi();
+      "rowmap":      test_rowmap();
+      "late_desc":   test_late_desc();
+      "short_reset": test_short_reset();
+      "count_edge":  test_count_edge();
+      default:       fail($sformatf("unknown test %s", name));
+    endcase
+    if (!traffic_done())
+      fail($sformatf("traffic left over at the end of %s", name));
+  endtask
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1994,17 +2153,19 @@ module wgrad_top_tb;
     void'(random32());
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload":   test_workload();
-      "stalls":     test_stalls();
-      "fp":         test_fp();
-      "core_reset": test_core_reset();
-      "cfg_reset":  test_cfg_reset();
-      "axi":        test_axi();
-      "rowmap":     test_rowmap();
-      "late_desc":  test_late_desc();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may hold several tests, separated by commas, one after another
+    begin
+      string part = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          test_start = cycle;
+          run_test(part);
+          part = "";
+        end else begin
+          part = {part, string'(test_name[i])};
+        end
+      end
+    end
 
     if (!traffic_done())
       fail("traffic left over at the end of the run");
