@@ -226,8 +226,10 @@ than 8 tokens cost idle cycles. Four block slots buffer the east link.
 ``rst_n`` resets the core domain: the west ports, token buffer, descriptor
 queue, sequencer, array, block buffer and ``STALL_COUNT``. It is synchronized
 to ``clk`` inside the macro, so it takes effect two to three cycles after
-``rst_n`` falls and ends two to three cycles after ``rst_n`` rises. While the
-core is in reset, ``w_op_ready``, ``w_desc_ready`` and ``e_valid`` are low.
+``rst_n`` falls and ends two to three cycles after ``rst_n`` rises. A low
+level that the synchronizer samples at a single edge still holds the core in
+reset for four cycles. While the core is in reset, ``w_op_ready``,
+``w_desc_ready`` and ``e_valid`` are low.
 
 A core reset discards every token, descriptor, partial segment and block that
 the macro holds, including one whose east beats have started. The west source
@@ -244,7 +246,9 @@ reset.
 -----------------------
 
 ``cfg_rst_n`` resets the configuration domain: the AXI4-Lite port, ``CONTROL``,
-``BLOCK_COUNT``, ``NAN_COUNT`` and ``cfg_phase``. It is synchronized to ``clk``.
+``BLOCK_COUNT``, ``NAN_COUNT`` and ``cfg_phase``. It is synchronized to ``clk``
+as ``rst_n`` is, with the same latency, and is likewise held for at least four
+cycles once seen.
 While it is in effect ``cfg_phase`` is 0, the AXI4-Lite ready and valid outputs
 are 0, and core events are not recorded (section 7.3). A configuration reset
 alone leaves the core running: traffic continues, and ``CONTROL.hold`` reads as
@@ -360,8 +364,9 @@ held in the core until a cycle in which ``cfg_phase`` is high, and then
 counted once, so an event in either ``clk`` cycle of a ``cfg_clk`` period is
 counted exactly once. A block is counted at the first ``cfg_clk`` edge that
 comes at least four ``clk`` edges after the edge that transfers its last beat.
-A read taken at that edge or later includes it, and a clear taken at an
-earlier ``cfg_clk`` edge does not remove it. While the configuration reset is in effect the held events are cleared
+As for any register, a read taken at that edge returns the count from before
+it, so a read taken at the next ``cfg_clk`` edge or later includes the block.
+A clear taken at that edge or earlier does not remove it. While the configuration reset is in effect the held events are cleared
 and new ones are dropped, so blocks sent during a configuration reset are not
 counted. A strobe from the configuration registers into the core (the clear of
 ``STALL_COUNT``) acts in one ``clk`` cycle only.

@@ -504,35 +504,47 @@ module block_buffer
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks arm at the first edge with the reset asserted, so that a
+  // random power-up state is never judged.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   drain_into_reserved_slot : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     drain_valid |-> drain_pointer != reserve_pointer
   );
 
   // slot_free answers a request two cycles later, so requests must not
   // come in consecutive cycles (the sequencer spaces them by 32 or more).
   reserve_only_when_free : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     slot_reserve |-> slot_free
   );
 
   reserve_requests_spaced : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     slot_reserve |=> !slot_reserve
   );
 
   no_read_of_word_in_write : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (read_issue && drain_valid) |-> read_address != write_address
   );
 
   queue_never_overflows : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     flow_next.queue_count <= 2'(QUEUE_DEPTH)
   );
 
   copies_agree : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (stage_valid_copy == {ELEMENTS{stage_valid}}) && (queue_filled == {ELEMENTS{queue_count != '0}}) &&
     (queue_write_pointer == {ELEMENTS{queue_write_pointer[0]}}) && (queue_read_pointer == {ELEMENTS{queue_read_pointer[0]}}) &&
     (stage_cut == {ELEMENTS{stage_cut[0]}}) && (stage_odd == {ELEMENTS{stage_odd[0]}}) &&

@@ -250,13 +250,25 @@ module cfg_regs
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks arm at the first edge with the reset asserted, so that a
+  // random power-up state is never judged.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   clear_acts_once : assert property (
-    @(posedge clk) disable iff (core_rst_n !== 1'b1 || cfg_reset_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || core_rst_n !== 1'b1 || cfg_reset_n !== 1'b1)
     stall_clear |=> !stall_clear
   );
 
   events_are_pulses : assert property (
-    @(posedge clk) disable iff (core_rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
     block_sent |=> !block_sent
   );
 

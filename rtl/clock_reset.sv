@@ -55,17 +55,33 @@ module clock_reset
   assign tile_rst_n    = tile_copy_n;
   assign core_in_reset = core_reset_flag;
 
+  // A reset pulse of a single cycle would reach the distribution copies one
+  // cycle apart and leave units reset out of step, so every reset that is
+  // seen is held for at least four cycles.
+  logic [2:0] core_history_n;
+  logic [2:0] cfg_history_n;
+  logic       core_held_n;
+  logic       cfg_held_n;
+
   always_ff @(posedge clk) begin
-    core_copy_n     <= core_sync_n;
-    tile_copy_n     <= {TILES{core_sync_n}};
-    core_reset_flag <= !core_sync_n;
-    cfg_reset_n     <= cfg_sync_n;
+    core_history_n <= {core_history_n[1:0], core_sync_n};
+    cfg_history_n  <= {cfg_history_n[1:0], cfg_sync_n};
+  end
+
+  assign core_held_n = core_sync_n && (&core_history_n);
+  assign cfg_held_n  = cfg_sync_n && (&cfg_history_n);
+
+  always_ff @(posedge clk) begin
+    core_copy_n     <= core_held_n;
+    tile_copy_n     <= {TILES{core_held_n}};
+    core_reset_flag <= !core_held_n;
+    cfg_reset_n     <= cfg_held_n;
   end
 
   // The AXI ready registers leave reset one cycle ahead of the rest of the
   // configuration registers. They then take their first live value at the
   // last held-open edge and are ready at the first divided edge.
-  assign cfg_port_reset_n = cfg_sync_n;
+  assign cfg_port_reset_n = cfg_held_n;
 
   // ---------------------------------------------------------------------------
   // Divider

@@ -77,10 +77,22 @@ module desc_fifo
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks arm at the first edge with the reset asserted, so that a
+  // random power-up state is never judged.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     pop |-> head_valid);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     write_valid |-> (write_pointer_q - read_pointer_q) != (INDEX_WIDTH+1)'(DESC_QUEUE_DEPTH));
 
 endmodule

@@ -231,8 +231,20 @@ module segment_sequencer
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks arm at the first edge with the reset asserted, so that a
+  // random power-up state is never judged.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Phases of a token are never split.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     issue_valid_q && (issue_phase_q != LAST_PHASE)
     |=> issue_valid_q && (issue_phase_q == $past(issue_phase_q) + 1'b1));
 

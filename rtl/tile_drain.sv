@@ -86,8 +86,20 @@ module tile_drain
     drain_out_data <= {drain_in_data, own_value};
   end
 
+  // The checks arm at the first edge with the reset asserted, so that a
+  // random power-up state is never judged.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_walk_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The top issues two last tokens at least 32 cycles apart, so a new drain
   // never starts before the previous one has read its last column.
-  drain_spacing : assert property (@(posedge clk) disable iff (reset_walk_n !== 1'b1) start_delay[START_DELAY-1] |-> walk[BLOCK_COLUMNS-2:0] == '0);
+  drain_spacing : assert property (@(posedge clk) disable iff (!checks_armed || reset_walk_n !== 1'b1) start_delay[START_DELAY-1] |-> walk[BLOCK_COLUMNS-2:0] == '0);
 
 endmodule

@@ -250,11 +250,23 @@ module token_buffer
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks arm at the first edge with the reset asserted, so that a
+  // random power-up state is never judged.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A deferred write always finds its SRAM free.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (deferred_q & (read_request | write_request)) == '0);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     $onehot0(conflict));
 
 endmodule

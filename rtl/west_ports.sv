@@ -142,17 +142,29 @@ module west_ports
   // Checks
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks arm at the first edge with the reset asserted, so that a
+  // random power-up state is never judged.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     token_free |-> beats_held_q + op_valid_q >= BEAT_COUNT_WIDTH'(BEATS_PER_TOKEN));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     desc_pop |-> descs_held_q + desc_valid_q != '0);
 
   // Never more held than the buffer and the queue can take
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     op_ready_q |-> beats_held_q + op_valid_q < BEATS_FULL);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     desc_ready_q |-> descs_held_q + desc_valid_q < DESCS_FULL);
 
 endmodule
