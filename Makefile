@@ -21,7 +21,8 @@ RTL := $(wildcard rtl/*.sv)
 
 .DEFAULT_GOAL := views-tile
 
-.PHONY: synth-tile floorplan-tile power-tile scan-tile place-tile views-tile synth-top clean-tile
+.PHONY: synth-tile floorplan-tile power-tile scan-tile place-tile cts-tile route-tile eco-tile \
+        final-tile gds-tile views-tile synth-top clean-tile
 
 # ------------------------------------------------------------------------------
 # MAC tile
@@ -32,14 +33,22 @@ floorplan-tile: $(TILE)/1_floorplan.odb
 power-tile:     $(TILE)/2_1_power.odb
 scan-tile:      $(TILE)/2_2_scan.odb
 place-tile:     $(TILE)/3_place.odb
-views-tile:     $(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib $(TILE)/wgrad_tile_ff.lib
+cts-tile:       $(TILE)/5_cts.odb
+route-tile:     $(TILE)/6_route.odb
+eco-tile:       $(TILE)/7_eco.odb
+final-tile:     $(TILE)/final.def
+gds-tile:       $(TILE)/final.gds
+views-tile:     $(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib $(TILE)/wgrad_tile_tt.lib $(TILE)/wgrad_tile_ff.lib
 
 TILE_SOURCES := rtl/wgrad_pkg.sv rtl/wgrad_tile.sv
 
 # The tile has no macros. Its stages clear the macro views, which a top target
 # that waits for them would else pass down.
 TILE_FILES := $(TILE)/synth.v $(TILE)/1_floorplan.odb $(TILE)/2_1_power.odb $(TILE)/2_2_scan.odb \
-              $(TILE)/3_place.odb $(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib $(TILE)/wgrad_tile_ff.lib
+              $(TILE)/3_place.odb $(TILE)/5_cts.odb $(TILE)/6_route.odb $(TILE)/7_eco.odb \
+              $(TILE)/final.def $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.spef \
+              $(TILE)/final.gds $(TILE)/wgrad_tile.lef \
+              $(TILE)/wgrad_tile_ss.lib $(TILE)/wgrad_tile_tt.lib $(TILE)/wgrad_tile_ff.lib
 
 $(TILE_FILES): export KIT_MACRO_LEFS    =
 $(TILE_FILES): export KIT_MACRO_LIBS_SS =
@@ -71,11 +80,36 @@ $(TILE)/2_2_scan.odb: $(TILE)/2_1_power.odb flow/tile/2_scan.tcl flow/scan_swap.
 $(TILE)/3_place.odb: $(TILE)/2_2_scan.odb flow/tile/3_place.tcl flow/scan_stitch.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
 	$(call lay_out,flow/tile/3_place.tcl,$(TILE)/3_place.log)
 
-$(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib &: $(TILE)/3_place.odb flow/tile/4_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
-	KIT_CORNER=ss $(call lay_out,flow/tile/4_views.tcl,$(TILE)/4_views_ss.log)
+$(TILE)/5_cts.odb: $(TILE)/3_place.odb flow/tile/5_cts.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
+	$(call lay_out,flow/tile/5_cts.tcl,$(TILE)/5_cts.log)
 
-$(TILE)/wgrad_tile_ff.lib: $(TILE)/3_place.odb flow/tile/4_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
-	KIT_CORNER=ff $(call lay_out,flow/tile/4_views.tcl,$(TILE)/4_views_ff.log)
+$(TILE)/6_route.odb: $(TILE)/5_cts.odb flow/tile/6_route.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
+	$(call lay_out,flow/tile/6_route.tcl,$(TILE)/6_route.log)
+
+$(TILE)/7_eco.odb: $(TILE)/6_route.odb flow/tile/7_eco.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
+	$(call lay_out,flow/tile/7_eco.tcl,$(TILE)/7_eco.log)
+
+$(TILE)/final.def $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/7_eco.odb flow/tile/8_final.tcl flow/kit.tcl
+	$(call lay_out,flow/tile/8_final.tcl,$(TILE)/8_final.log)
+
+# The cells' layouts are read in place from the kit, with its layer map.
+TILE_CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+TILE_LAYERS   := $(KIT_DIR)/KLayout/asap7.lyt
+
+$(TILE)/final.gds: $(TILE)/final.def scripts/stream_gds.py flow/kit.mk
+	python3 scripts/stream_gds.py --def $< --tech $(TILE_LAYERS) \
+	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --cells $(TILE_CELL_GDS) \
+	    --out $@ 2>&1 | tee $(TILE)/final_gds.log
+
+# Each corner's view is written in a session of its own.
+$(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib &: $(TILE)/final.odb $(TILE)/final.spef flow/tile/9_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
+	KIT_CORNER=ss $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_ss.log)
+
+$(TILE)/wgrad_tile_tt.lib: $(TILE)/final.odb $(TILE)/final.spef flow/tile/9_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
+	KIT_CORNER=tt $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_tt.log)
+
+$(TILE)/wgrad_tile_ff.lib: $(TILE)/final.odb $(TILE)/final.spef flow/tile/9_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
+	KIT_CORNER=ff $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_ff.log)
 
 clean-tile:
 	rm -rf $(TILE)
@@ -98,3 +132,12 @@ $(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_
 	$(call synthesize,wgrad_top) 2>&1 | tee $(TOP)/synth.log
 
 -include flow/top.mk
+-include scripts/checks.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

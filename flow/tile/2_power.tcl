@@ -35,7 +35,14 @@ define_pdn_grid -name tile -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+# The M5 straps are centred across the core, so that no cell at the west or
+# east edge lies more than half a pitch from a strap pair. Only the rails fed
+# the port buffers at the east edge when the pairs started at the west edge.
+set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
+set pair_width [expr {2 * 0.12 + 0.072}]
+set strap_gaps [expr {int(($core_width - $pair_width) / 5.4)}]
+set m5_offset  [expr {($core_width - $pair_width - $strap_gaps * 5.4) / 2.0}]
+add_pdn_stripe -grid tile -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid tile -layers {M1 M2}

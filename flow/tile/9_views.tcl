@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
-# 4_views.tcl
-# MAC tile abstract and timing model for the top
+# 9_views.tcl
+# MAC tile abstract and timing models for the top
 # ------------------------------------------------------------------------------
 
 source flow/kit.tcl
@@ -11,9 +11,9 @@ set corner [string tolower $env(KIT_CORNER)]
 # One corner a session: with several loaded, every model gets the slow
 # corner's clock-to-output.
 read_kit_libraries $corner
-read_db $build/3_place.odb
+read_db $build/final.odb
 
-# The model is written from the functional constraints without
+# The models are written from the functional constraints without
 # set_driving_cell, which would put the driver of the clock port into every
 # arc. The top brings its own drivers.
 set source [open constraints/wgrad_tile_func.sdc]
@@ -23,14 +23,15 @@ set kept [open $build/views_func_$corner.sdc w]
 puts $kept [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
 close $kept
 
+set ::clock_tree_built 1
 read_sdc $build/views_func_$corner.sdc
 set_kit_wires
-estimate_parasitics -placement
+read_spef $build/final.spef
 
 write_timing_model -library_name wgrad_tile_$corner -cell_name wgrad_tile $build/wgrad_tile_$corner.lib
 
-# The placed tile has no signal routes yet, so every layer that it will route
-# on is blocked over the die.
+# Every layer that the tile routes on is blocked over the die, so the top
+# routes across it on M7 alone.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $build/wgrad_tile.lef
 }

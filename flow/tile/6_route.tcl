@@ -1,0 +1,81 @@
+# ------------------------------------------------------------------------------
+# 6_route.tcl
+# MAC tile global and detailed routing, fill
+# ------------------------------------------------------------------------------
+
+source flow/kit.tcl
+
+set build build/wgrad_tile
+
+define_corners ss ff
+foreach corner {ss ff} {
+    foreach lib $env(KIT_LIBS_[string toupper $corner]) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/wgrad_tile_func.sdc
+set_kit_wires
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# M6 is the tile's top layer, and its supply straps are the pins that the top
+# joins from M7.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+global_route -verbose -congestion_report_file $build/6_route_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+# scan_en's tree is repaired with its case analysis lifted, as after the
+# clock tree.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -hold -setup_margin 5 -hold_margin 12 -skip_pin_swap
+detailed_placement
+global_route -end_incremental -verbose -congestion_report_file $build/6_route_congestion_repair.rpt
+
+check_placement
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M6 \
+    -output_drc           $build/6_route_drc.rpt \
+    -verbose              1
+
+# ASAP7 has no antenna rules. The check still runs, so that a rule of another
+# kit would show here.
+check_antennas -report_file $build/6_route_antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Plain fillers only, because decap cells placed after routing can break
+# spacing to the wires. The taps stay where they are.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db  $build/6_route.odb
+write_def $build/6_route.def

@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------------------
+# 7_eco.tcl
+# MAC tile timing ECO on the routed database
+# ------------------------------------------------------------------------------
+
+source flow/kit.tcl
+
+set build build/wgrad_tile
+
+define_corners ss ff
+foreach corner {ss ff} {
+    foreach lib $env(KIT_LIBS_[string toupper $corner]) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+read_db $build/6_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/wgrad_tile_func.sdc
+set_kit_wires
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Extraction drops the router's patches from the database, so the routed
+# database is written before each extraction.
+write_db  $build/7_eco.odb
+write_def $build/7_eco.def
+
+# ------------------------------------------------------------------------------
+# Misses on extracted wires
+# ------------------------------------------------------------------------------
+
+# Limits count with the case analysis on scan_en lifted, since its net is
+# held to them in both modes.
+proc count_misses {} {
+    set misses [dict create \
+        setup [sta::endpoint_violation_count max] \
+        hold  [sta::endpoint_violation_count min]]
+    unset_case_analysis [get_ports scan_en]
+    dict set misses slew        [sta::max_slew_violation_count]
+    dict set misses capacitance [sta::max_capacitance_violation_count]
+    dict set misses fanout      [sta::max_fanout_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    return $misses
+}
+
+extract_parasitics -ext_model_file $env(KIT_RCX_RULES)
+write_spef $build/7_eco_before.spef
+read_spef $build/7_eco_before.spef
+set before [count_misses]
+set report $build/7_eco.rpt
+set summary [open $report w]
+puts $summary "before: $before"
+puts $summary [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+close $summary
+
+# ------------------------------------------------------------------------------
+# Repair round
+# ------------------------------------------------------------------------------
+
+# One round of repair on the failing ends, placed among the existing cells
+# and routed again only where nets changed. A clean database passes through
+# unchanged.
+set misses [tcl::mathop::+ {*}[dict values $before]]
+if {$misses > 0} {
+    remove_fillers
+
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -hold -setup_margin 5 -hold_margin 12 -skip_pin_swap
+    detailed_placement
+    global_route -end_incremental -verbose
+
+    detailed_route \
+        -bottom_routing_layer M2 \
+        -top_routing_layer    M6 \
+        -output_drc           $build/7_eco_drc.rpt \
+        -verbose              1
+    check_antennas -report_file $build/7_eco_antenna.rpt
+
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    global_connect
+    check_placement
+
+    write_db  $build/7_eco.odb
+    write_def $build/7_eco.def
+    extract_parasitics -ext_model_file $env(KIT_RCX_RULES)
+    write_spef $build/7_eco_after.spef
+    read_spef $build/7_eco_after.spef
+}
+
+set after [count_misses]
+set summary [open $report a]
+puts $summary "after: $after"
+puts $summary [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+close $summary
