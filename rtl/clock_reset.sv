@@ -56,20 +56,27 @@ module clock_reset
   assign core_in_reset = core_reset_flag;
 
   // A reset pulse of a single cycle would reach the distribution copies one
-  // cycle apart and leave units reset out of step, so every reset that is
-  // seen is held for at least four cycles.
-  logic [2:0] core_history_n;
-  logic [2:0] cfg_history_n;
+  // cycle apart and leave units reset out of step, so a reset is held for at
+  // least four cycles from the cycle it is first seen. A longer reset ends
+  // with its synchronizer, without delay.
+  logic [3:0] core_seen_n;
+  logic [3:0] cfg_seen_n;
+  logic       core_recent;
+  logic       cfg_recent;
   logic       core_held_n;
   logic       cfg_held_n;
 
   always_ff @(posedge clk) begin
-    core_history_n <= {core_history_n[1:0], core_sync_n};
-    cfg_history_n  <= {cfg_history_n[1:0], cfg_sync_n};
+    core_seen_n <= {core_seen_n[2:0], core_sync_n};
+    cfg_seen_n  <= {cfg_seen_n[2:0], cfg_sync_n};
   end
 
-  assign core_held_n = core_sync_n && (&core_history_n);
-  assign cfg_held_n  = cfg_sync_n && (&cfg_history_n);
+  // a reset that began one, two or three cycles ago
+  assign core_recent = (!core_seen_n[0] && core_seen_n[1]) || (!core_seen_n[1] && core_seen_n[2]) || (!core_seen_n[2] && core_seen_n[3]);
+  assign cfg_recent  = (!cfg_seen_n[0] && cfg_seen_n[1]) || (!cfg_seen_n[1] && cfg_seen_n[2]) || (!cfg_seen_n[2] && cfg_seen_n[3]);
+
+  assign core_held_n = core_sync_n && !core_recent;
+  assign cfg_held_n  = cfg_sync_n && !cfg_recent;
 
   always_ff @(posedge clk) begin
     core_copy_n     <= core_held_n;
