@@ -5,11 +5,12 @@
 
 TILE_LEF    := $(TILE)/wgrad_tile.lef
 TILE_LIB_SS := $(TILE)/wgrad_tile_ss.lib
+TILE_LIB_FF := $(TILE)/wgrad_tile_ff.lib
 TILE_PLACED := $(TILE)/3_place.def
 
 TOP_STAGES := flow/kit.tcl flow/top/settings.tcl
 
-.PHONY: floorplan-top taps-top grid-top scan-top place-top \
+.PHONY: floorplan-top taps-top grid-top scan-top place-top cts-top route-top eco-top final-top gds-top \
         check-floorplan-top check-floorplan-tile check-floorplan-cases
 
 # ------------------------------------------------------------------------------
@@ -21,9 +22,19 @@ taps-top:      $(TOP)/2_taps.odb
 grid-top:      $(TOP)/3_grid.odb
 scan-top:      $(TOP)/4_scan.odb
 place-top:     $(TOP)/5_place.odb
+cts-top:       $(TOP)/6_cts.odb
+route-top:     $(TOP)/7_route.odb
+eco-top:       $(TOP)/8_eco.odb
+final-top:     $(TOP)/final.odb
+gds-top:       $(TOP)/final.gds
 
-$(TOP)/%.odb: export KIT_MACRO_LEFS    = $(KIT_SRAM_LEFS) $(TILE_LEF)
-$(TOP)/%.odb: export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE_LIB_SS)
+# The final views are made in one session with the database, under any of
+# their names.
+TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
+
+$(TOP)/%.odb $(TOP_FINAL): export KIT_MACRO_LEFS    = $(KIT_SRAM_LEFS) $(TILE_LEF)
+$(TOP)/%.odb $(TOP_FINAL): export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE_LIB_SS)
+$(TOP)/%.odb $(TOP_FINAL): export KIT_MACRO_LIBS_FF = $(KIT_SRAM_LIBS) $(TILE_LIB_FF)
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB_SS) flow/top/1_floorplan.tcl $(TOP_STAGES)
 	$(call lay_out,flow/top/1_floorplan.tcl,$(TOP)/1_floorplan.log)
@@ -37,8 +48,39 @@ $(TOP)/3_grid.odb: $(TOP)/2_taps.odb flow/top/3_grid.tcl $(TOP_STAGES)
 $(TOP)/4_scan.odb: $(TOP)/3_grid.odb flow/top/4_scan.tcl flow/scan_swap.tcl
 	$(call lay_out,flow/top/4_scan.tcl,$(TOP)/4_scan.log)
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/top/5_place.tcl flow/scan_stitch.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/top/5_place.tcl flow/clone_registers.tcl flow/top/scan_order.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
 	$(call lay_out,flow/top/5_place.tcl,$(TOP)/5_place.log)
+
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TILE_LIB_FF) flow/top/6_cts.tcl flow/top/clock_report.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
+	$(call lay_out,flow/top/6_cts.tcl,$(TOP)/6_cts.log)
+
+$(TOP)/7_route.odb: $(TOP)/6_cts.odb flow/top/7_route.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
+	$(call lay_out,flow/top/7_route.tcl,$(TOP)/7_route.log)
+
+$(TOP)/8_eco.odb: $(TOP)/7_route.odb flow/top/8_eco.tcl flow/top/clock_report.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
+	$(call lay_out,flow/top/8_eco.tcl,$(TOP)/8_eco.log)
+
+$(TOP_FINAL) &: $(TOP)/8_eco.odb flow/top/9_final.tcl flow/top/clock_report.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
+	$(call lay_out,flow/top/9_final.tcl,$(TOP)/9_final.log)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The tile's own layout holds the kit cells that it uses, which merge with the
+# kit's. The SRAMs have no layout and stay empty cells, which sign-off reads as
+# black boxes. LEF paths are absolute, since the reader takes them from the
+# DEF's folder.
+TOP_CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+TOP_LAYERS   := $(KIT_DIR)/KLayout/asap7.lyt
+TILE_GDS     := $(TILE)/final.gds
+STREAM_GDS   ?= scripts/stream_gds.py
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(STREAM_GDS) flow/kit.mk
+	python3 $(STREAM_GDS) --def $< --tech $(TOP_LAYERS) \
+	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS) $(abspath $(TILE_LEF)) \
+	    --cells $(TOP_CELL_GDS) --macros $(TILE_GDS) --allow-empty 'fakeram_*' 'fakeregfile_*' \
+	    --out $@ 2>&1 | tee $(TOP)/final_gds.log
 
 # ------------------------------------------------------------------------------
 # Floorplan checks

@@ -5,6 +5,7 @@
 # ------------------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import sys
 
 import klayout.db as db
@@ -16,6 +17,8 @@ def parse_arguments():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the kit's layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell LEFs")
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the kit's cells")
+    parser.add_argument("--macros", nargs="*", default=[], help="GDS files of hardened blocks, whose kit cells merge with the kit's")
+    parser.add_argument("--allow-empty", nargs="*", default=[], help="name patterns of macros without layout, left as empty cells")
     parser.add_argument("--out", required=True, help="GDS file to write")
     return parser.parse_args()
 
@@ -74,6 +77,27 @@ def main():
                 target.ghost_cell = False
                 wanted.discard(cell.name)
 
+    # Hardened blocks
+    # A block's GDS holds the kit cells it uses under their own names. Those
+    # already taken from the kit are kept, and the block's cell fills its
+    # reference in the DEF.
+    macro_options = db.LoadLayoutOptions()
+    macro_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for path in arguments.macros:
+        before = {cell.name for cell in layout.each_cell() if not cell.is_ghost_cell()}
+        layout.read(path, macro_options)
+        for name in list(wanted):
+            cell = layout.cell(name)
+            if cell is not None and not cell.is_ghost_cell() and not cell.is_empty() and name not in before:
+                wanted.discard(name)
+
+    # Macros without layout
+    # These stay empty cells, so that sign-off reads them as black boxes.
+    empty = {name for name in wanted if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.allow_empty)}
+    for name in empty:
+        layout.cell(name).ghost_cell = False
+    wanted -= empty
+
     if wanted:
         sys.exit("stream_gds: no layout for cells " + " ".join(sorted(wanted)))
 
@@ -86,7 +110,8 @@ def main():
     save.gds2_write_timestamps = False
     layout.write(arguments.out, save)
     print(f"stream_gds: {arguments.out}, top cell {top.name}, "
-          f"{layout.cells()} cells, pin shapes of {pin_layers} layers copied to drawing")
+          f"{layout.cells()} cells, pin shapes of {pin_layers} layers copied to drawing, "
+          f"empty: {' '.join(sorted(empty)) or 'none'}")
 
 
 if __name__ == "__main__":

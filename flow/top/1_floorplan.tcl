@@ -80,11 +80,14 @@ proc facing_orientation {master facing} {
     error "[$master getName]: pins on the $edge edge cannot face $facing by mirroring"
 }
 
+# The macro placer moves a macro onto the routing tracks of its pins, which
+# the router needs to reach them. The place taken is returned, in um.
 proc place_at {inst x y orientation} {
     $inst setPlacementStatus PLACED
-    $inst setOrient $orientation
-    $inst setLocation [to_dbu $x] [to_dbu $y]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] placed_x placed_y
+    return [list [um $placed_x] [um $placed_y]]
 }
 
 foreach lib [$db getLibs] {
@@ -148,8 +151,11 @@ proc core_grid {core_area {min_width 0} {min_height 0}} {
     return [list $rows $sites]
 }
 
+# The tracks come with each outline, since the macro placer puts macros on
+# them.
 proc init_outline {rows sites} {
     initialize_floorplan -site $::env(KIT_SITE) -rows $rows -sites $sites -core_space $::top_margin
+    source $::env(KIT_TRACKS)
     set core [$::block getCoreArea]
     set ::core_x0 [um [$core xMin]]
     set ::core_y0 [um [$core yMin]]
@@ -175,8 +181,9 @@ proc place_macros {} {
             set orientation [facing_orientation [$inst getMaster] [lindex $facing $column]]
             place_at $inst $x $y $orientation
             lassign [master_size $inst] width height
-            set y [expr {$y + $height}]
+            set y [expr {$y + $height + $::sram_stack_gap}]
         }
+        set y [expr {$y - $::sram_stack_gap}]
         set x [expr {$x + $width}]
         if {$column + 1 < $::sram_columns} {
             if {[lindex $facing $column] eq "east" && [lindex $facing $column+1] eq "west"} {
@@ -190,14 +197,23 @@ proc place_macros {} {
     set ::stack_top $y
 
     set x [snap_x [expr {$x + $::feed_channel}]]
-    set ::tile_channel [expr {floor($::tile_channel_max / $site_width) * $site_width}]
-    set ::tile_row_x0 $x
+    # Moving a tile onto its tracks can widen the channel before it, so the
+    # channel aimed at leaves room for that under the limit.
+    set ::tile_channel [expr {floor(($::tile_channel_max - $::tile_track_room) / $site_width) * $site_width}]
+    set ::tile_channels {}
+    set previous ""
     foreach inst $tiles {
-        place_at $inst $x $core_y0 $::tile_orientation
+        lassign [place_at $inst $x $core_y0 $::tile_orientation] placed_x
         lassign [master_size $inst] width ::tile_height
-        set x [expr {$x + $width + $::tile_channel}]
+        if {$previous eq ""} {
+            set ::tile_row_x0 $placed_x
+        } else {
+            lappend ::tile_channels [expr {$placed_x - $previous}]
+        }
+        set previous [expr {$placed_x + $width}]
+        set x [expr {$previous + $::tile_channel}]
     }
-    set ::tile_row_x1 [expr {$x - $::tile_channel}]
+    set ::tile_row_x1 $previous
 
     # Block SRAMs stand on the east edge, spread evenly over the height.
     lassign [master_size [lindex $blocks 0]] width height
@@ -241,7 +257,6 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $tap_area + $macro_area) / $top_utilization}]
 lassign [core_grid $core_area $min_width $min_height] rows sites
 init_outline $rows $sites
-source $env(KIT_TRACKS)
 place_macros
 
 set core_width  [expr {$core_x1 - $core_x0}]
@@ -250,8 +265,8 @@ puts [format "Top core %.3f x %.3f um (%.2f:1, least %.3f x %.3f): cells %.1f um
     $core_width $core_height [expr {$core_width / $core_height}] $min_width $min_height \
     $cell_area $tap_area $macro_area \
     [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
-puts [format "Regions: SRAM columns to %.2f, tile row %.2f to %.2f (channels %.3f), east region from %.2f, north strip %.2f, above the SRAMs %.2f" \
-    $west_end $tile_row_x0 $tile_row_x1 $tile_channel $east_x0 \
+puts [format "Regions: SRAM columns to %.2f, tile row %.2f to %.2f (channels %s), east region from %.2f, north strip %.2f, above the SRAMs %.2f" \
+    $west_end $tile_row_x0 $tile_row_x1 [join [lmap channel $tile_channels {format %.3f $channel}] " "] $east_x0 \
     [expr {$core_y1 - $core_y0 - $tile_height}] [expr {$core_y1 - $stack_top}]]
 
 # The outline follows from the areas, so the regions are checked against it.
@@ -265,6 +280,9 @@ if {$core_y1 - $stack_top < $northwest_min} {
 if {$east_x0 - $tile_row_x1 < $east_channel_min} {
     lappend misses "block_buffer channel under $east_channel_min um"
 }
+if {[tcl::mathfunc::max {*}$tile_channels] > $tile_channel_max} {
+    lappend misses "tile channel over $tile_channel_max um"
+}
 if {[llength $misses]} {
     error "floorplan does not fit the outline: [join $misses {, }]"
 }
@@ -275,21 +293,35 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Reserved strips
 # ------------------------------------------------------------------------------
 
-# Soft blockages keep global placement out of the north strip and the tile
-# channels, which are left to the clock spine, resets, scan enable and the
-# hold buffers across the channels. The legalizer and later steps may still
-# place cells there.
+# Soft blockages keep global placement out of the tile channels, which are
+# left to the straight wires across and their hold buffers. The legalizer and
+# later steps may still place cells there. The north strip stays open, since
+# the reset copies and the register stages that cross the die stand in it.
 proc soft_blockage {x0 y0 x1 y1} {
     set blockage [odb::dbBlockage_create $::block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
     $blockage setSoft
 }
 
-soft_blockage $tile_row_x0 [expr {$core_y0 + $tile_height}] $tile_row_x1 $core_y1
-set x $tile_row_x0
-foreach inst [lrange $tiles 0 end-1] {
-    set x [expr {$x + [lindex [master_size $inst] 0]}]
-    soft_blockage $x $core_y0 [expr {$x + $tile_channel}] [expr {$core_y0 + $tile_height}]
-    set x [expr {$x + $tile_channel}]
+foreach inst [lrange $tiles 0 end-1] channel $tile_channels {
+    set x [um [[$inst getBBox] xMax]]
+    soft_blockage $x $core_y0 [expr {$x + $channel}] [expr {$core_y0 + $tile_height}]
+}
+
+# In a channel between two facing SRAM columns, every write and read bit
+# joins a pin of the lower bank to the same pin of the upper one, and the
+# select logic of both gathers at the join of the banks. A band there is kept
+# free of cells, so that those wires have the tracks and pins do not crowd
+# them.
+for {set column 0} {$column + 1 < $sram_columns} {incr column} {
+    if {[lindex $sram_pin_facing $column] ne "east" || [lindex $sram_pin_facing $column+1] ne "west"} continue
+    set west_lower [lindex $buffers [expr {2 * $column}]]
+    set west_upper [lindex $buffers [expr {2 * $column + 1}]]
+    set east_lower [lindex $buffers [expr {2 * $column + 2}]]
+    set x0   [expr {[um [[$west_lower getBBox] xMax]] + $halo_pin_edge}]
+    set x1   [expr {[um [[$east_lower getBBox] xMin]] - $halo_pin_edge}]
+    set join [expr {([um [[$west_lower getBBox] yMax]] + [um [[$west_upper getBBox] yMin]]) / 2}]
+    odb::dbBlockage_create $block [to_dbu $x0] [to_dbu [expr {$join - $sram_join_keepout / 2}]] \
+        [to_dbu $x1] [to_dbu [expr {$join + $sram_join_keepout / 2}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -416,11 +448,18 @@ spread [lsort -dictionary [dict get $groups west]] west $core_y0 $core_y1
 spread [lsort -dictionary [dict get $groups east]] east $core_y0 $core_y1
 spread [lsort -dictionary [dict get $groups axi]] north $core_x0 $west_end
 
-# The top's own chains hold the registers of the west region and the feed
-# channel for the most part, so their ports stand above those.
+# The top's own chains hold the registers of the west region, and the last
+# ones those of the north strip and the east region, so their ports stand
+# above those. An east chain starts at the west end of the north strip.
 set chains [lsort -dictionary [dict get $groups chains]]
 set chains [concat {*}[lmap name [lsearch -all -inline $chains scan_in*] {list $name [string map {scan_in scan_out} $name]}]]
-spread $chains north $core_x0 $tile_row_x0
+set west_pins [lrange $chains 0 end-[expr {2 * $east_chains}]]
+set east_pins [lrange $chains end-[expr {2 * $east_chains - 1}] end]
+spread $west_pins north $core_x0 $tile_row_x0
+foreach {scan_in scan_out} $east_pins {
+    put_pin $scan_in north $tile_row_x0
+    put_pin $scan_out north [expr {($east_x0 + $core_x1) / 2}]
+}
 
 # Resets and test controls close to the clock.
 set control [lsort -dictionary [dict get $groups control]]

@@ -77,6 +77,26 @@ foreach row [$block getRows] {
 puts "Taps added in row pieces out of reach: $added"
 
 # ------------------------------------------------------------------------------
+# Keep-out bands
+# ------------------------------------------------------------------------------
+
+# No cell may stand under a hard blockage, and no cell will need a tap there.
+set removed 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set band [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $tap_master} continue
+        set box [$inst getBBox]
+        if {[$box xMax] > [$band xMin] && [$box xMin] < [$band xMax] && [$box yMax] > [$band yMin] && [$box yMin] < [$band yMax]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+puts "Taps and end caps taken out of keep-out bands: $removed"
+
+# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 

@@ -100,13 +100,105 @@ foreach inst [$block getInsts] {
 puts "Registers started in their regions: $seeded"
 
 # ------------------------------------------------------------------------------
+# Anchored registers
+# ------------------------------------------------------------------------------
+
+proc region_centre {name} {
+    lassign [dict get $::regions $name] x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set strip_y0   [expr {$tile_top + $halo_y}]
+set strip_y1   [$core yMax]
+set strip_row  [expr {[$core yMin] + (($strip_y0 + $strip_y1) / 2 - [$core yMin]) / $row_height * $row_height}]
+
+# A stage of a pipe is laid out as a block of rows at its point, above any
+# block already there.
+set per_row 16
+set taken {}
+proc overlaps {box} {
+    foreach other $::taken {
+        lassign $other x0 y0 x1 y1
+        if {[lindex $box 0] < $x1 && [lindex $box 2] > $x0 && [lindex $box 1] < $y1 && [lindex $box 3] > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set anchored {}
+foreach {pattern from to} $anchors {
+    set stages {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || ![string match $pattern [$inst getName]]} continue
+        set stage 0
+        regexp {\.stage\\?\[(\d+)} [$inst getName] -> stage
+        dict lappend stages $stage $inst
+    }
+    if {![dict size $stages]} {
+        error "anchor $pattern matches no register"
+    }
+    lassign [region_centre $from] from_x from_y
+    lassign [region_centre $to] to_x to_y
+    set count [dict size $stages]
+    foreach stage [lsort -integer [dict keys $stages]] {
+        set named    [lsort -dictionary -index 0 [lmap inst [dict get $stages $stage] {list [$inst getName] $inst}]]
+        set insts    [lmap entry $named {lindex $entry 1}]
+        set fraction [expr {($stage + 1.0) / ($count + 1)}]
+        set width    [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getMaster] getWidth}]]
+        set width    [expr {(($width + $site_width - 1) / $site_width) * $site_width}]
+        set columns  [expr {min([llength $insts], $per_row)}]
+        set rows     [expr {([llength $insts] + $per_row - 1) / $per_row}]
+        set x0 [expr {int($from_x + $fraction * ($to_x - $from_x)) - $columns * $width / 2}]
+        set x0 [expr {[$core xMin] + ($x0 - [$core xMin]) / $site_width * $site_width}]
+        set y0 $strip_row
+        while {[overlaps [list $x0 $y0 [expr {$x0 + $columns * $width}] [expr {$y0 + $rows * $row_height}]]]} {
+            set y0 [expr {$y0 + $row_height}]
+        }
+        if {$y0 + $rows * $row_height > $strip_y1} {
+            error "no room in the north strip for $pattern stage $stage"
+        }
+        lappend taken [list $x0 $y0 [expr {$x0 + $columns * $width}] [expr {$y0 + $rows * $row_height}]]
+        set index 0
+        foreach inst $insts {
+            $inst setLocation [expr {$x0 + ($index % $per_row) * $width}] [expr {$y0 + ($index / $per_row) * $row_height}]
+            $inst setPlacementStatus FIRM
+            lappend anchored $inst
+            incr index
+        }
+        puts [format "Anchored %3d registers of %s stage %d at (%.1f, %.1f)" [llength $insts] $pattern $stage \
+            [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Global placement and scan chains
 # ------------------------------------------------------------------------------
 
 # Clocks stay ideal until the tree is built.
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 
-source flow/scan_stitch.tcl
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+}
+
+source flow/clone_registers.tcl
+source flow/top/scan_order.tcl
+
+# The port buffers, the scan ports' too, are kept from here on, since timing
+# repair would else take some of them out again (w_op_valid lost its own).
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[regexp {^BUF} [[$cell getMaster] getName]]} {
+            set_dont_touch [get_cells [$cell getName]]
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Repair and legal placement
@@ -114,6 +206,7 @@ source flow/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 global_connect
@@ -131,10 +224,10 @@ set report $build/5_place_timing.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay max -format end -group_path_count 20 >> $report
 report_checks -path_delay min -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
-report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
 report_tns -digits 1 >> $report
 report_design_area >> $report
 puts "setup violators [sta::endpoint_violation_count max]"
-report_wns -digits 1
+report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area

@@ -29,12 +29,19 @@ set top_margin      2.16
 # second, and column 4 faces the feed channel against tile 0. A channel holds
 # the staging, read and address registers of four SRAMs (about 1,070 flops)
 # and their hold buffers (five on each of 4 x 139 inputs, about 2,800), some
-# 900 um2 over 168 um, and needs room for 4 x 267 pins to escape.
-set sram_columns     5
-set sram_channel     15.12
-set sram_back_gap    1.08
-set sram_pin_facing  {east west east west east}
-set northwest_min    20.0
+# 900 um2 over 168 um, and needs room for 4 x 267 pins to escape. The two
+# SRAMs of a column stand two rows apart, because the top pin of the lower
+# one cannot be reached beside the upper one's obstruction. The second
+# channel also carries the write data to columns 2 to 4 and the read data of
+# columns 0 and 1 across it, and at 15 um it overflowed at the join of the two
+# banks, so both channels are 20.5 um wide.
+set sram_columns      5
+set sram_channel      20.52
+set sram_back_gap     1.08
+set sram_stack_gap    0.54
+set sram_join_keepout 12.0
+set sram_pin_facing   {east west east west east}
+set northwest_min     20.0
 
 # Sequencer, array_feed and the read side of column 4, against tile 0.
 set feed_channel     24.30
@@ -46,9 +53,9 @@ set feed_channel     24.30
 # Channels between tiles are 12 um at most. The widest on the site grid is
 # taken, for the straight wires across and their hold buffers.
 set tile_channel_max 12.0
+set tile_track_room  0.1
 set tile_orientation R0
 set north_strip_min  8.0
-
 
 # ------------------------------------------------------------------------------
 # East region
@@ -88,6 +95,11 @@ set pin_sides {
 }
 set pin_layer_west_east M6
 set pin_layer_north     M5
+
+# The last top chain holds the north strip and the east region. Its input
+# stands at the west end of the north strip, its output above the east
+# region.
+set east_chains 1
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -153,3 +165,61 @@ set unit_regions {
     u_cfg_regs.*          northwest
     u_clock_reset.*       clock
 }
+
+# Register stages that cross the die stand in the north strip, at even steps
+# between the regions that they join, and the core reset copy halfway between
+# the west ports and the block buffer. They are held there through global
+# placement, so that the cells around them follow.
+set anchors {
+    u_reserve_pipe.*          feed_channel east_channel
+    u_slot_free_pipe.*        east_channel feed_channel
+    u_event_pipe.*            east_channel northwest
+    u_clock_reset.core_copy_n* west_channel east_channel
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# LVT buffers alone, so that every branch tracks the same corner. The clock
+# is estimated on M5, where it is routed, rather than on the kit's average.
+# Skew is bounded, because the tree builder otherwise spends it on data
+# paths, and the registers on port paths must lie within 30 ps of their mean.
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_estimate_layer M5
+set clock_max_skew       25
+set clock_sink_slew      45
+
+# SRAM clock pins hang this many levels above the nearest register leaf.
+set sram_clock_lead 2
+
+# Hold into the SRAMs needs about 50 ps at every corner, which the repair
+# after the tree buffers. Setup keeps a little in hand for the routes.
+set cts_setup_margin 10
+set cts_hold_margin  15
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+# The router takes a quarter of the tracks of M2 to M5 off its estimate, as
+# the kit's own flow does, and a tenth of M6 and M7, which are less crowded by
+# pins and supply vias, so that long wires rise off the SRAM channels. Repair
+# on the global routes keeps a little in hand for the detailed routes.
+set route_adjustments  {M2-M5 0.25 M6-M7 0.10}
+set route_setup_margin 5
+set route_hold_margin  5
+
+# The ECO round on the routed database aims at these margins, and runs only
+# where an end misses on extracted wires.
+set eco_setup_margin 5
+set eco_hold_margin  5
+
+# Fill of each threshold voltage that the rows hold: the divider's clock gate
+# is an RVT cell.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# The router gives up on a call once a few rounds gain nothing, and up to
+# this many further calls go on from its wires.
+set route_extra_calls 2

@@ -1,0 +1,97 @@
+# ------------------------------------------------------------------------------
+# 7_route.tcl
+# Engine top global and detailed routing, fill
+# ------------------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/top/settings.tcl
+
+set build build/wgrad_top
+
+define_corners ss ff
+foreach corner {ss ff} {
+    foreach lib [concat $env(KIT_LIBS_[string toupper $corner]) $env(KIT_MACRO_LIBS_[string toupper $corner])] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+read_db $build/6_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/wgrad_top_func.sdc
+set_kit_wires
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Signals on M2 to M7, M8 and M9 for the supplies alone. The router stops on
+# any overflow.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+global_route -verbose -congestion_report_file $build/7_route_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+# Slew, load and fanout were repaired after placement and the tree. Another
+# round of design repair here only buffers long wires and wires over the
+# SRAMs, which no limit asks for, and those buffers crowd the SRAM channels
+# until they overflow. Timing alone is repaired.
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin -skip_pin_swap
+detailed_placement
+global_route -end_incremental -verbose -congestion_report_file $build/7_route_congestion_repair.rpt
+
+check_placement
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+proc router_violations {report} {
+    set channel [open $report]
+    set count [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# The router gives up on a call once a few rounds gain nothing. A further
+# call goes on from its wires, and may close what is left.
+for {set call 0} {$call <= $route_extra_calls} {incr call} {
+    detailed_route \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer    $signal_top_layer \
+        -output_drc           $build/7_route_drc.rpt \
+        -verbose              1
+    set violations [router_violations $build/7_route_drc.rpt]
+    puts "Router violations after call [expr {$call + 1}]: $violations"
+    if {$violations == 0} break
+}
+
+# ASAP7 has no antenna rules; the check runs so that a rule of another kit
+# would show here.
+check_antennas -report_file $build/7_route_antenna.rpt
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires. The taps stay where they are.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db  $build/7_route.odb
+write_def $build/7_route.def

@@ -1,0 +1,231 @@
+# ------------------------------------------------------------------------------
+# clock_report.tcl
+# Engine top clock budgets and slack by corner
+# ------------------------------------------------------------------------------
+
+# Sourced after the tree is built, with clocks propagated and the corners ss
+# and ff loaded. report_clock_budgets writes, for each corner, the spread of
+# the top's registers, of the registers on port paths, of the SRAM clock pins
+# and of the tiles, and the skew across the hierarchy.
+
+# ------------------------------------------------------------------------------
+# Slack
+# ------------------------------------------------------------------------------
+
+# Worst setup (max) or hold (min) slack of a corner over all path groups, ps.
+proc worst_slack {kind corner} {
+    with_output_to_variable text [list report_checks -path_delay $kind -scene $corner -format slack_only -digits 3]
+    set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]
+    if {![llength $slacks]} {
+        error "no $kind slack at $corner in: $text"
+    }
+    return [tcl::mathfunc::min {*}$slacks]
+}
+
+proc report_slack {{channel stdout}} {
+    foreach corner {ss ff} {
+        puts $channel [format "%s setup %.1f ps, hold %.1f ps" $corner [worst_slack max $corner] [worst_slack min $corner]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+
+# Rising-edge arrival at a pin, midway between early and late, in ps.
+proc rise_arrival {pin corner clock} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "no rising arrival of $clock at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc rise_slew {pin} {
+    return [get_property $pin slew_max_rise]
+}
+
+# Numbers of the quoted list that follows a position in a Liberty file.
+proc quoted_list {text from} {
+    set open  [string first "\"" $text $from]
+    set close [string first "\"" $text [expr {$open + 1}]]
+    return [split [string map {" " ""} [string range $text [expr {$open + 1}] [expr {$close - 1}]]] ,]
+}
+
+# The tile's own clock latency, from the clock tree path arcs of its Liberty
+# view at the given clock slew: {min max} in ps.
+proc tile_latency {corner slew} {
+    global env tile_master
+    foreach lib $env(KIT_MACRO_LIBS_[string toupper $corner]) {
+        if {[string match *${tile_master}_* [file tail $lib]]} {
+            set path $lib
+        }
+    }
+    if {![info exists ::liberty_text($path)]} {
+        set channel [open $path]
+        set ::liberty_text($path) [read $channel]
+        close $channel
+    }
+    set text $::liberty_text($path)
+    set result {}
+    foreach kind {min max} {
+        set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+        if {$at < 0} {
+            error "no ${kind}_clock_tree_path arc in $path"
+        }
+        set values   [quoted_list $text [string first "values(" $text $at]]
+        set rise     [string first "cell_rise(" $text $at]
+        set template [string range $text [expr {$rise + 10}] [expr {[string first ")" $text $rise] - 1}]]
+        set defined  [string first "lu_table_template($template)" $text]
+        set slews    [quoted_list $text [string first "index_1(" $text $defined]]
+        set value [lindex $values end]
+        for {set i 0} {$i < [llength $slews] - 1} {incr i} {
+            set low  [lindex $slews $i]
+            set high [lindex $slews [expr {$i + 1}]]
+            if {$slew <= $high || $i == [llength $slews] - 2} {
+                set share [expr {max(0.0, ($slew - $low) / ($high - $low))}]
+                set value [expr {[lindex $values $i] + $share * ([lindex $values [expr {$i + 1}]] - [lindex $values $i])}]
+                break
+            }
+        }
+        lappend result $value
+    }
+    return $result
+}
+
+# ------------------------------------------------------------------------------
+# Register groups
+# ------------------------------------------------------------------------------
+
+# The SRAMs' Liberty views do not mark them as macros, so they are left out
+# by their cells.
+proc register_clock_pins {clock} {
+    global buffer_master block_master tile_master
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} continue
+        if {[get_property $cell ref_name] in [list $buffer_master $block_master $tile_master]} continue
+        if {[string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Registers that a port reaches or that reach a port, clocks aside.
+proc port_register_pins {} {
+    set cells {}
+    foreach port [all_inputs -no_clocks] {
+        foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+            dict set cells [get_full_name $cell] $cell
+        }
+    }
+    foreach port [all_outputs] {
+        foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+            dict set cells [get_full_name $cell] $cell
+        }
+    }
+    set pins {}
+    dict for {name cell} $cells {
+        if {$name eq "" || [get_property $cell is_macro]} continue
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {$clock_pin ne ""} {
+            lappend pins $clock_pin
+        }
+    }
+    return $pins
+}
+
+proc spread {values} {
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    return [list $low $high $mean]
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+proc report_clock_budgets {{channel stdout}} {
+    global buffer_master block_master tile_master
+    set config    [register_clock_pins cfg_clk]
+    set registers [lmap pin [register_clock_pins clk] {expr {$pin in $config ? [continue] : $pin}}]
+    set ports     [port_register_pins]
+    set srams     [get_pins -of_objects [get_cells -filter "ref_name == $buffer_master || ref_name == $block_master"] -filter "name =~ *clk"]
+    set tiles     {}
+    foreach cell [get_cells -filter "ref_name == $tile_master"] {
+        lappend tiles [list [get_full_name $cell] [get_pins -of_objects $cell -filter "name == clk"]]
+    }
+    set tiles [lmap entry [lsort -dictionary -index 0 $tiles] {lindex $entry 1}]
+
+    foreach corner {ss ff} {
+        set top {}
+        foreach pin $registers {
+            dict set top [get_full_name $pin] [rise_arrival $pin $corner clk]
+        }
+        lassign [spread [dict values $top]] low high mean
+        puts $channel [format "%s clk registers: %d, arrival %.1f to %.1f ps, mean %.1f, skew %.1f" \
+            $corner [dict size $top] $low $high $mean [expr {$high - $low}]]
+
+        set config_arrivals {}
+        foreach pin $config {
+            dict set config_arrivals [get_full_name $pin] [rise_arrival $pin $corner cfg_clk]
+        }
+        lassign [spread [dict values $config_arrivals]] low high config_mean
+        puts $channel [format "%s cfg_clk registers: %d, arrival %.1f to %.1f ps, mean %.1f" \
+            $corner [dict size $config_arrivals] $low $high $config_mean]
+
+        # Each port register is held to the mean of its own clock.
+        set worst 0.0
+        set worst_pin ""
+        foreach pin $ports {
+            set name [get_full_name $pin]
+            if {[dict exists $top $name]} {
+                set gap [expr {[dict get $top $name] - $mean}]
+            } elseif {[dict exists $config_arrivals $name]} {
+                set gap [expr {[dict get $config_arrivals $name] - $config_mean}]
+            } else {
+                continue
+            }
+            if {abs($gap) > abs($worst)} {
+                set worst $gap
+                set worst_pin $name
+            }
+        }
+        puts $channel [format "%s port registers: %d, farthest from the mean of their clock %+.1f ps (%s)" \
+            $corner [llength $ports] $worst $worst_pin]
+
+        set sram_gaps [lmap pin $srams {expr {[rise_arrival $pin $corner clk] - $mean}}]
+        lassign [spread $sram_gaps] low high
+        puts $channel [format "%s SRAM clock pins: %d, %+.1f to %+.1f ps from the register mean" \
+            $corner [llength $srams] $low $high]
+
+        set tile_arrivals {}
+        set inner_low  {}
+        set inner_high {}
+        foreach pin $tiles {
+            set arrival [rise_arrival $pin $corner clk]
+            lassign [tile_latency $corner [rise_slew $pin]] inner_min inner_max
+            lappend tile_arrivals $arrival
+            lappend inner_low  [expr {$arrival + $inner_min}]
+            lappend inner_high [expr {$arrival + $inner_max}]
+            set tap   [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set loads [expr {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] - 1}]
+            puts $channel [format "%s tile %s: pin %.1f ps, own latency %.1f to %.1f, registers %.1f to %.1f, tap %s with %d load(s)" \
+                $corner [get_full_name [$pin instance]] $arrival $inner_min $inner_max \
+                [expr {$arrival + $inner_min}] [expr {$arrival + $inner_max}] [get_full_name $tap] $loads]
+        }
+        set adjacent 0.0
+        foreach left [lrange $tile_arrivals 0 end-1] right [lrange $tile_arrivals 1 end] {
+            set adjacent [expr {max($adjacent, abs($right - $left))}]
+        }
+        puts $channel [format "%s adjacent tiles: largest step %.1f ps" $corner $adjacent]
+
+        lassign [spread [concat [dict values $top] $inner_low $inner_high]] low high
+        puts $channel [format "%s skew across the hierarchy: %.1f ps (registers of the top and of the tiles, %.1f to %.1f)" \
+            $corner [expr {$high - $low}] $low $high]
+    }
+}
