@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
 # Clocks stay ideal until the tree is built.
 global_placement -timing_driven -incremental -density 0.76
 
+source flow/clone_registers.tcl
 source flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
