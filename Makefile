@@ -11,9 +11,6 @@ SHELL       := /bin/bash
 include flow/kit.mk
 include tools/tools.mk
 
-# build/ is a link to a cache folder outside the work tree.
-BUILD_CACHE ?= /var/cache/wgrad/build
-
 TILE := build/wgrad_tile
 TOP  := build/wgrad_top
 
@@ -55,15 +52,20 @@ $(TILE_FILES): export KIT_MACRO_LIBS_SS =
 $(TILE_FILES): export KIT_MACRO_LIBS_FF =
 $(TILE_FILES): export KIT_MACRO_LIBS_TT =
 
+# A fresh checkout builds into a plain build/ folder. A work tree may make
+# build/ a link to a cache folder by hand instead.
 build:
-	mkdir -p $(BUILD_CACHE)
-	ln -s $(BUILD_CACHE) build
+	mkdir -p build
 
 $(TILE) $(TOP): | build
 	mkdir -p $@
 
-$(TILE)/rtl.f: Makefile | $(TILE)
-	printf '%s\n' $(TILE_SOURCES) > $@
+# A file list is rewritten only when its content changes, so that an edit
+# elsewhere in this file does not redo synthesis.
+write_if_changed = printf '%s\n' $(2) > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
+$(TILE)/rtl.f: FORCE | $(TILE)
+	@$(call write_if_changed,$@,$(TILE_SOURCES))
 
 $(TILE)/synth.v: $(TILE)/rtl.f $(RTL) constraints/wgrad_tile_func.sdc tools/synth.tcl flow/kit.mk
 	$(call synthesize,wgrad_tile) 2>&1 | tee $(TILE)/synth.log
@@ -77,7 +79,7 @@ $(TILE)/2_1_power.odb: $(TILE)/1_floorplan.odb flow/tile/2_power.tcl flow/kit.tc
 $(TILE)/2_2_scan.odb: $(TILE)/2_1_power.odb flow/tile/2_scan.tcl flow/scan_swap.tcl flow/kit.tcl
 	$(call lay_out,flow/tile/2_scan.tcl,$(TILE)/2_2_scan.log)
 
-$(TILE)/3_place.odb: $(TILE)/2_2_scan.odb flow/tile/3_place.tcl flow/scan_stitch.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
+$(TILE)/3_place.odb: $(TILE)/2_2_scan.odb flow/tile/3_place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
 	$(call lay_out,flow/tile/3_place.tcl,$(TILE)/3_place.log)
 
 $(TILE)/5_cts.odb: $(TILE)/3_place.odb flow/tile/5_cts.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
@@ -120,8 +122,8 @@ clean-tile:
 
 TOP_SOURCES := rtl/wgrad_pkg.sv rtl/wgrad_top.sv
 
-$(TOP)/rtl.f: Makefile | $(TOP)
-	printf '%s\n' $(TOP_SOURCES) > $@
+$(TOP)/rtl.f: FORCE | $(TOP)
+	@$(call write_if_changed,$@,$(TOP_SOURCES))
 
 synth-top: $(TOP)/synth.v
 
@@ -133,11 +135,27 @@ $(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_
 
 -include flow/top.mk
 -include scripts/checks.mk
+-include tools/equiv.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: ci
+.PHONY: ci FORCE
 ci:
 	scripts/ci.sh
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Layout picture for the README
+# ------------------------------------------------------------------------------
+
+.PHONY: picture
+picture: doc/pictures/wgrad_top.png
+
+doc/pictures/wgrad_top.png: $(TOP)/final.def $(TILE)/wgrad_tile.lef scripts/layout_picture.py
+	mkdir -p $(@D)
+	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP)/final.def \
+	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS) $(abspath $(TILE)/wgrad_tile.lef)" \
+	    -rd out=$@ -rd width=1000

@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# ci.sh
+# Runs the integration steps and counts them
+# ------------------------------------------------------------------------------
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - started)) s)"
+    fi
+}
+
+# sign-off verdicts: PARTIAL and OPEN exit 0, FAIL and ERROR do not
+signoff_step() {
+    local config=$1 out=$2
+    shift 2
+    signoff run "$config" --out "$out" "$@"
+}
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+step "tile function" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_function --only lock,design,bench
+step "top function"  signoff_step signoff/wgrad_top.toml  build/signoff/ci_top_function  --only lock,design,bench,mutants
+
+# ------------------------------------------------------------------------------
+# Layout at full size, through detailed routing
+# ------------------------------------------------------------------------------
+
+step "tile layout" make final-tile gds-tile views-tile
+step "top layout"  make final-top gds-top
+
+# ------------------------------------------------------------------------------
+# Constraints, taps and floorplan
+# ------------------------------------------------------------------------------
+
+step "tile early" signoff run signoff/wgrad_tile.toml --early build/wgrad_tile/3_place.def
+step "top early"  signoff run signoff/wgrad_top.toml  --early build/wgrad_top/5_place.def
+step "floorplan check" make check-floorplan-tile check-floorplan-top
+step "floorplan check bad cases" make check-floorplan-cases
+
+# ------------------------------------------------------------------------------
+# Routed layout: router violations, opens, supplies, macros and slack
+# ------------------------------------------------------------------------------
+
+routed_checks=placement,macros,grid,routing,slack
+step "tile routed" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_routed --only $routed_checks
+step "top routed"  signoff_step signoff/wgrad_top.toml  build/signoff/ci_top_routed  --only $routed_checks
+
+# ------------------------------------------------------------------------------
+# Equivalence of the last netlists with the RTL
+# ------------------------------------------------------------------------------
+
+step "tile equivalence" make equiv-tile
+step "top equivalence"  make equiv-top
+step "equivalence bad case" make equiv-case
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+step "own checks" make check-fanout check-stages check-vt check-xprop check-scan-shift
+step "own checks bad cases" make check-own-cases
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
