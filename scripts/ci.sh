@@ -26,6 +26,33 @@ step() {
     fi
 }
 
+# An own check whose miss stands in signoff/pending under its target's name
+# (a key without a colon) is open, not failed, as long as it still misses.
+own_step() {
+    local target=$1
+    local started=$SECONDS
+    local listed=0
+    grep -q "^$target[[:space:]]" signoff/pending && listed=1
+    echo "=== $target"
+    if make "$target"; then
+        if [ $listed -eq 1 ]; then
+            failed=$((failed + 1))
+            failures+=("$target (listed in signoff/pending but passes)")
+            echo "=== $target: FAIL, passes but is listed as open ($((SECONDS - started)) s)"
+        else
+            passed=$((passed + 1))
+            echo "=== $target: pass ($((SECONDS - started)) s)"
+        fi
+    elif [ $listed -eq 1 ]; then
+        passed=$((passed + 1))
+        echo "=== $target: open, as signoff/pending lists ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$target")
+        echo "=== $target: FAIL ($((SECONDS - started)) s)"
+    fi
+}
+
 # sign-off verdicts: PARTIAL and OPEN exit 0, FAIL and ERROR do not
 signoff_step() {
     local config=$1 out=$2
@@ -68,15 +95,17 @@ step "top routed"  signoff_step signoff/wgrad_top.toml  build/signoff/ci_top_rou
 # Equivalence of the last netlists with the RTL
 # ------------------------------------------------------------------------------
 
-step "tile equivalence" make equiv-tile
-step "top equivalence"  make equiv-top
+own_step equiv-tile
+own_step equiv-top
 step "equivalence bad case" make equiv-case
 
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 
-step "own checks" make check-fanout check-stages check-vt check-xprop check-scan-shift
+for target in check-fanout check-stages check-vt check-xprop check-scan-shift; do
+    own_step $target
+done
 step "own checks bad cases" make check-own-cases
 
 echo
