@@ -115,6 +115,19 @@ module wgrad_top_tb;
   localparam int RESET_CERTAIN_LOW  = 5;
   localparam int RESET_CERTAIN_HIGH = 2;
 
+  // The configuration reset ends two to three cycles after cfg_rst_n rises
+  // and cfg_phase is first high in the second cycle after that, sampled
+  // four or five edges after the one that first samples cfg_rst_n high.
+  // A pulse shorter than four edges is held four cycles from its effect,
+  // which moves that window by the missing edges.
+  localparam int CFG_PHASE_FIRST_MIN = 4;
+  localparam int CFG_PHASE_FIRST_MAX = 5;
+  localparam int RESET_HELD_EDGES    = 4;
+
+  // Likewise the core reset has ended when the edge R + 3 has passed, so a
+  // STATUS read taken at R + 4 or later reads core_reset 0.
+  localparam int CORE_RESET_ENDED = 5;
+
   localparam int EVENT_EDGES      = 4;
   localparam int TOKEN_LEAD_LIMIT = 500;
   localparam int LATENCY_LIMIT    = 27;
@@ -216,6 +229,16 @@ module wgrad_top_tb;
   int  nan_blocks_received = 0;
   int  latency_worst      = -1;
   bit  check_latency      = 1'b0;
+
+  // readies and e_valid all low, one bit a cycle from the edge that first
+  // samples rst_n low
+  int          pulse_fall  = -1;
+  logic [15:0] pulse_quiet = '0;
+
+  // cfg_phase low, one bit a cycle from the edge that first samples
+  // cfg_rst_n low
+  int          cfg_pulse_fall  = -1;
+  logic [15:0] cfg_pulse_quiet = '0;
 
   // workload window
   bit  measure            = 1'b0;
@@ -452,8 +475,10 @@ module wgrad_top_tb;
     if (rst_low_count >= 8) begin
       mask[2:0]  = 3'b111;
       value[2:0] = 3'b001;
-    end else if (rst_high_count >= 8) begin
+    end else if (rst_high_count >= CORE_RESET_ENDED) begin
       mask[0] = 1'b1;
+    end
+    if (rst_high_count >= 8) begin
       if (held_segments() > 0 && cycle - held_since >= 8) begin
         mask[1]  = 1'b1;
         value[1] = 1'b1;
@@ -767,8 +792,8 @@ module wgrad_top_tb;
     return cycle - entry.t >= EVENT_EDGES;
   endfunction
 
-  // Events counted at this edge are seen by a read at this edge and survive
-  // a clear at this edge.
+  // A read taken at the counting edge returns the count from before it, and
+  // a clear taken at that edge acts first, so the event survives it.
   function automatic void count_events();
     counted_now     = 0;
     counted_nan_now = 0;
@@ -814,12 +839,17 @@ module wgrad_top_tb;
       fail("cfg_phase high in two consecutive cycles (configuration edges one cycle apart)");
     if (in_reset && s_cfg_phase !== 1'b0)
       fail("cfg_phase high during a configuration reset");
-    if (cfg_low_count == 0 && cfg_low_run > 0 && !cfg_alternating) begin
+    // after a short pulse cfg_phase may alternate until the reset acts
+    if (cfg_low_count == 0 && cfg_low_run > 0 && !cfg_alternating &&
+        cycle - cfg_pulse_fall >= RESET_CERTAIN_LOW - 1) begin
       if (s_cfg_phase === 1'b1) begin
-        if (cfg_high_count < 4 || cfg_high_count > 5)
-          fail($sformatf("cfg_phase first high %0d cycles after cfg_rst_n rose", cfg_high_count));
+        int shift = (cfg_low_run < RESET_HELD_EDGES) ? RESET_HELD_EDGES - cfg_low_run : 0;
+        if (cfg_high_count < CFG_PHASE_FIRST_MIN + shift || cfg_high_count > CFG_PHASE_FIRST_MAX + shift)
+          fail($sformatf("cfg_phase first high at the edge %0d after the first that samples cfg_rst_n high, expected %0d to %0d (cfg_rst_n low for %0d edges)",
+                         cfg_high_count - 1, CFG_PHASE_FIRST_MIN - 1 + shift,
+                         CFG_PHASE_FIRST_MAX - 1 + shift, cfg_low_run));
         cfg_alternating = 1'b1;
-      end else if (cfg_high_count > 5) begin
+      end else if (cfg_high_count > 40) begin
         fail("cfg_phase did not rise after the configuration reset");
         cfg_alternating = 1'b1;
       end
@@ -853,7 +883,6 @@ module wgrad_top_tb;
     axi_request_t taken_write;
 
     last_cfg_edge = cycle;
-    count_events();
 
     // write response
     if (bvalid === 1'b1) begin
@@ -908,7 +937,7 @@ module wgrad_top_tb;
     p_rresp_data = {rresp, rdata};
 
     // requests taken at this edge; a read returns the value before a write
-    // taken at the same edge
+    // or a count at the same edge
     write_taken = aw_active && axi_awvalid && axi_wvalid &&
                   s_axi_slave_ready_valid[4] === 1'b1 && s_axi_slave_ready_valid[3] === 1'b1;
     read_taken  = ar_active && axi_arvalid && s_axi_slave_ready_valid[2] === 1'b1;
@@ -922,6 +951,7 @@ module wgrad_top_tb;
         $display("cycle %0d: read of %h taken", cycle, ar_request.address);
       axi_taken[ar_request.id] = cycle;
     end
+    count_events();
     if (write_taken) begin
       taken_write = aw_request;
       b_request   = aw_request;
@@ -985,6 +1015,20 @@ module wgrad_top_tb;
     // west readies in reset
     if (checks_on && core_in_reset_certain() && (s_w_op_ready !== 1'b0 || s_w_desc_ready !== 1'b0))
       fail("w_op_ready or w_desc_ready high while the core is in reset");
+
+    if (!s_rst_n && rst_low_count == 1) begin
+      pulse_fall  = cycle;
+      pulse_quiet = '0;
+    end
+    if (pulse_fall >= 0 && cycle - pulse_fall < 16)
+      pulse_quiet[cycle - pulse_fall] = s_w_op_ready === 1'b0 && s_w_desc_ready === 1'b0 &&
+                                        s_e_valid === 1'b0;
+    if (!s_cfg_rst_n && cfg_low_count == 1) begin
+      cfg_pulse_fall  = cycle;
+      cfg_pulse_quiet = '0;
+    end
+    if (cfg_pulse_fall >= 0 && cycle - cfg_pulse_fall < 16)
+      cfg_pulse_quiet[cycle - cfg_pulse_fall] = s_cfg_phase === 1'b0;
 
     // configuration clock and AXI4-Lite
     cfg_edge_now = checks_on && s_cfg_phase === 1'b1 && cfg_low_count == 0;
@@ -1684,13 +1728,38 @@ module wgrad_top_tb;
     tick();
     if (!(w_op_valid && w_desc_valid))
       fail("bench: no offer in the first cycle after rst_n rose");
+
+    // STATUS at the first configuration edge at which the reset has ended
+    begin
+      int rise = cycle;
+      int target;
+      int read_id;
+      target = rise + CORE_RESET_ENDED - 1;
+      if ((target - last_cfg_edge) % 2 != 0)
+        target++;
+      while (cycle < target - 3)
+        tick();
+      read_id = axi_post(1'b0, ADDR_STATUS);
+      axi_wait(read_id);
+      if (axi_taken[read_id] != target)
+        fail($sformatf("bench: STATUS read taken at %0d, wanted %0d", axi_taken[read_id], target));
+    end
   endtask
 
-  // rst_n low for one or two edges. The core enters reset only after rst_n
-  // has risen again, so the source waits until the reset has certainly
-  // ended before it restarts, and the receiver holds e_ready low meanwhile
-  // to keep every last beat clear of the reset.
+  // rst_n low for one or two edges. A pulse that the synchronizer sees
+  // holds the core in reset for four cycles, taking effect two to three
+  // cycles after rst_n falls, so both readies and e_valid must be low in
+  // four consecutive cycles that start by F + 4 (F: the first edge that
+  // samples rst_n low). The receiver holds e_ready low meanwhile to keep
+  // every last beat clear of the reset. After the reset has certainly
+  // ended, with the receiver ready and nothing planned, no old block may
+  // leave and STATUS must read idle before the source restarts.
   task automatic core_reset_short(int low_edges);
+    int fall;
+    bit quiet_found = 1'b0;
+
+    if (held_segments() == 0)
+      fail("bench: nothing held at a short reset");
     if (verbose)
       $display("cycle %0d: rst_n low for %0d edges", cycle + 1, low_edges);
     e_ready_block      = 1'b1;
@@ -1698,23 +1767,46 @@ module wgrad_top_tb;
     core_reset_request = 1'b1;
     tick(low_edges);
     core_reset_request = 1'b0;
-    while (rst_high_count <= RESET_CERTAIN_HIGH + 1)
+    fall = pulse_fall;
+    while (cycle - fall < 16)
       tick();
+    for (int k = 1; k <= 4; k++)
+      if (&pulse_quiet[k +: 4])
+        quiet_found = 1'b1;
+    if (!quiet_found)
+      fail($sformatf("rst_n low for %0d edges from cycle %0d: w_op_ready, w_desc_ready and e_valid not low together for four cycles (all low at edges F+15..F+0: %b)",
+                     low_edges, fall, pulse_quiet));
+    if (verbose)
+      $display("cycle %0d: port quiet after the pulse at edges F+15..F+0: %b", cycle, pulse_quiet);
+
+    // nothing held before the pulse comes out
+    e_ready_block = 1'b0;
+    tick(24);
+    axi_check(ADDR_STATUS);
+
     for (int s = 0; s < 3; s++)
       void'(plan_random_segment(random_range(1, 20), VALUES_WIDE));
     west_withdrawn = 1'b0;
-    e_ready_block  = 1'b0;
   endtask
 
-  // A short reset two to six cycles after a segment's last beat, while its
-  // last token enters the tiles and their drains start
-  task automatic short_reset_after_segment(int delay, int low_edges);
+  // A short reset two to eleven cycles after a segment's last beat, while
+  // its last token enters the tiles and their drains start. The delays put
+  // the drain start of each tile, tile 7 included, one or two cycles ahead
+  // of the reset reaching it. With hold_east the receiver stops inside the
+  // first block, so a block whose east beats have started is held at the
+  // pulse.
+  task automatic short_reset_after_segment(int delay, int low_edges, bit hold_east = 1'b0);
     int watched;
+    int first;
+    first = segs.size();
     for (int s = 0; s < 3; s++)
       void'(plan_random_segment(random_range(8, 20), VALUES_WIDE));
     watched = segs.size() - 2;
-    while (segs[watched].last_beat_cycle < 0)
+    while (segs[watched].last_beat_cycle < 0) begin
+      if (hold_east && east_segment == first && east_beat_index >= 8)
+        e_ready_block = 1'b1;
       tick();
+    end
     tick(delay);
     core_reset_short(low_edges);
     wait_traffic_done();
@@ -1764,7 +1856,7 @@ module wgrad_top_tb;
     // 4: rst_n low for two edges while drains start
     e_ready_percent = 100;
     for (int trial = 0; trial < 10; trial++)
-      short_reset_after_segment(2 + trial % 5, 2);
+      short_reset_after_segment(2 + trial, 2);
 
     tick(40);
     axi_check(ADDR_BLOCK_COUNT);
@@ -1875,6 +1967,49 @@ module wgrad_top_tb;
     axi_check(ADDR_STATUS);
     $display("cfg_reset: %0d blocks checked, %0d counted after the reset", blocks_received,
              model_block_count);
+
+    // pulses of one and two edges on an idle port, CONTROL.hold set and
+    // blocks counted before each
+    for (int low_edges = 1; low_edges <= 2; low_edges++) begin
+      void'(plan_random_segment(4, VALUES_NORMAL));
+      wait_traffic_done();
+      tick(30);
+      axi_write(ADDR_CONTROL, 32'h1);
+      axi_check(ADDR_CONTROL);
+      axi_check(ADDR_BLOCK_COUNT);
+      cfg_reset_short(low_edges);
+      axi_check(ADDR_CONTROL);
+      axi_check(ADDR_BLOCK_COUNT);
+      axi_check(ADDR_NAN_COUNT);
+      axi_write(ADDR_CONTROL, 32'h0);
+    end
+  endtask
+
+  // cfg_rst_n low for one or two edges. The pulse holds the configuration
+  // domain in reset for four cycles, taking effect two to three cycles after
+  // cfg_rst_n falls, so cfg_phase must be low in four consecutive cycles
+  // that start by F + 4. The first rise of cfg_phase and the first access
+  // after it are judged by the monitor, the reset register values by the
+  // reads that follow.
+  task automatic cfg_reset_short(int low_edges);
+    int fall;
+    bit quiet_found = 1'b0;
+
+    cfg_reset_request = 1'b1;
+    tick(low_edges);
+    cfg_reset_request = 1'b0;
+    fall = cfg_pulse_fall;
+    while (cycle - fall < 16)
+      tick();
+    for (int k = 1; k <= 4; k++)
+      if (&cfg_pulse_quiet[k +: 4])
+        quiet_found = 1'b1;
+    if (!quiet_found)
+      fail($sformatf("cfg_rst_n low for %0d edges from cycle %0d: cfg_phase not low for four cycles (low at edges F+15..F+0: %b)",
+                     low_edges, fall, cfg_pulse_quiet));
+    if (verbose)
+      $display("cycle %0d: cfg_phase low after the pulse at edges F+15..F+0: %b", cycle,
+               cfg_pulse_quiet);
   endtask
 
   // ===========================================================================
@@ -2084,7 +2219,7 @@ module wgrad_top_tb;
     stall_known     = 1'b0;
     e_ready_percent = 100;
     for (int trial = 0; trial < 10; trial++)
-      short_reset_after_segment(2 + trial % 5, 1);
+      short_reset_after_segment(2 + trial, 1, trial % 2);
     tick(40);
     axi_check(ADDR_BLOCK_COUNT);
     axi_check(ADDR_STATUS);
@@ -2094,8 +2229,10 @@ module wgrad_top_tb;
   // Test: count_edge
   // ===========================================================================
 
-  // Counter reads taken exactly at the counting edge of a block, alone and
-  // with a clear at the same edge
+  // Counter reads taken exactly at the counting edge of a block return the
+  // count without it, alone and with a clear at the same edge. A read one
+  // configuration edge later includes the block, also after a clear at the
+  // counting edge.
   task automatic test_count_edge();
     max_cycles = 20000;
     reset_both(1'b1);
@@ -2103,6 +2240,8 @@ module wgrad_top_tb;
     plan_held_blocks();
     for (int trial = 0; trial < 8; trial++)
       count_edge_trial(trial % 2, 0, trial >= 4, 0);
+    for (int delay = 0; delay < 2; delay++)
+      count_edge_trial(delay, 2, 1'b1, 0);
     if (!clear_met_event)
       fail("no block event met a clear at one configuration edge");
     e_ready_block = 1'b0;
