@@ -24,14 +24,14 @@ R1   high     Tiles, SRAMs and top cells make           Utilization counted as t
               over the core, leaves no room for seven   about 112,600 um2, 580 x 194 um, with
               channels and 7 um above the SRAM stacks.  12 um channels.
 R2   high     Ten SRAMs at 4 mW put 1.76 W/mm2 on the   IR budget split 0.5% in the tile and 2.5%  Sign-off ``ir`` at both levels with the
-              west region. One feed point a bump read   in the top. Bumps fed as points along the  feed points of the specification (open:
-              2.7% against a 2% top share.              M9 straps under each 16 um pad.            first run with the routed levels)
+              west region. One feed point a bump read   in the top. Bumps fed as points along the  feed points of the specification
+              2.7% against a 2% top share.              M9 straps under each 16 um pad.
 R3   medium   One multiply stage met 800 ps only with   Two multiply stages. First east beat at    Tile timing at placement (``runs/``) and
               16% SLVT and 715 ps only with 36% SLVT,   c22 of 27. Accumulate loop unchanged.      the stage and threshold checks
               against 750 ps and a 28% cap.
-R4   medium   Port registers 470 um apart can sit       Sub-budgets: port registers within 30 ps,  Sign-off ``clocks`` check and the flat
-              60 ps from their mean. Adjacent tiles     adjacent tiles within 30 ps, SRAM clock    timing script (open: needs the clock
-              120 ps apart need about 20,000 hold       pins on the register tree.                 tree)
+R4   medium   Port registers 470 um apart can sit       Sub-budgets: port registers within 30 ps,  Sign-off ``clocks`` check, the top's
+              60 ps from their mean. Adjacent tiles     adjacent tiles within 30 ps, SRAM clock    clock report and the flat timing script
+              120 ps apart need about 20,000 hold       pins on the register tree.                 (``make check-flat-timing``)
               buffers.
 R5   medium   Tile 0's row reaches tile 7's east edge   Tile k owns row k. The activation bus      ``rowmap``
               in lane 7. Stored as lane order, row 0    rotates, and ``block_buffer`` stores

@@ -267,12 +267,12 @@ reset on the ports is specified in the interface document, section 5.
 
 The design has two modes, listed in the following table.
 
-======== ============= ========= ========== ==================================
-Mode     ``test_mode`` ``scan_en`` ``clk``  Notes
-======== ============= ========= ========== ==================================
-func     0             0         833 ps     ``cfg_clk`` at 1,666 ps
-shift    1             1         10 ns      Divider gate passes every edge
-======== ============= ========= ========== ==================================
+======== ============= =========== ========== ================================
+Mode     ``test_mode`` ``scan_en`` ``clk``    Notes
+======== ============= =========== ========== ================================
+func     0             0           833 ps     ``cfg_clk`` at 1,666 ps
+shift    1             1           10 ns      Divider gate passes every edge
+======== ============= =========== ========== ================================
 
 Scan is full, with four chains in each tile and four in the top (36 chains,
 ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for tile k, chains 32 to 35 in the
