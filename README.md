@@ -10,7 +10,11 @@ FP32 sums, and sends the block east. Eight copies of one hardened MAC tile
 (`wgrad_top`) holds the tiles, a 512-token buffer in ten SRAMs, the sequencer,
 a four-block output buffer in four SRAMs and an AXI4-Lite register port.
 
-![Placed top level](doc/pictures/wgrad_top.png)
+![Routed top level](doc/pictures/wgrad_top.png)
+
+The routed top level, west to east: the ten buffer SRAMs in five columns, the
+eight tiles, and the four block SRAMs (picture made by `make picture` from the
+final DEF).
 
 The design is specified in `doc/specification.rst` and `doc/interface.rst`,
 and the plan's review in `doc/design_review.rst`.
