@@ -28,7 +28,7 @@ PASS yet. Every open item stands in `signoff/pending` with its figure.
 | Level | Reached | Last whole sign-off run | Open |
 |---|---|---|---|
 | `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF | run 09: 25 checks pass; gatesim and record fail | gatesim (random-start runs fired an RTL check of a top unit, mended since), record, own stage check at 750.1 ps |
-| `wgrad_top` | GDS | run 10: see `runs/10_top_signoff.rst` | electrical (slew on the scan enable net at cloned registers), IR drop on VSS 4.31% against 2.5% at the east SRAM column, levels, record, own equivalence proof of the final netlist undecided |
+| `wgrad_top` | GDS | run 10: 24 checks pass; electrical and ir fail; see `runs/10_top_signoff.rst` | electrical (slew on the scan enable net at cloned registers), IR drop on VSS 4.31% against 2.5% at the east SRAM column, levels, record, own equivalence proof of the final netlist undecided |
 
 RTL is not yet frozen. The plan's cell estimates are about twice the synthesized
 counts (tile 18,919 against 38,000, top about 12,000 against 30,000), and the
@@ -36,13 +36,15 @@ outline follows the synthesized areas at the starting utilizations.
 
 ## Targets and results
 
-Measured figures come from the runs named in the last column, on the build of
-commit 5a13772 (the layout) and 8b8697e (the RTL checks), unless stated.
+Measured figures come from the runs named in the last column. Both levels'
+layouts were built from commit 5a13772. Whole sign-off run 09 (tile) ran on
+that commit's RTL, run 10 (top) on the RTL and bench of commit 8f19710, whose
+RTL changes touch assertions only. The runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +85.5 ps; top +24.0 ps | tile: whole sign-off; top: flow's final timing on extracted wires |
-| Hold at FF, func | slack >= 0 | tile +9.1 ps; top +10.6 ps | as above |
+| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +85.5 ps; top +22.4 ps | whole sign-off runs 09 and 10 |
+| Hold at FF | slack >= 0 | tile +9.1 ps; top +13.9 ps (func), +11.9 ps (shift) | whole sign-off runs 09 and 10 |
 | Scan shift, 100 MHz | slack >= 0 | tile setup +5,641.7 ps, hold +9.1 ps | tile whole sign-off |
 | Throughput | 64 MAC/cycle, no idle cycle | 64.00 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens |
 | Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload` |
@@ -50,7 +52,7 @@ commit 5a13772 (the layout) and 8b8697e (the RTL checks), unless stated.
 | Register fanout after cloning | <= 32 sinks | 31 at both levels | `make check-fanout` |
 | Tile stage | <= 750 ps | 750.1 ps (open) | `make check-stages`, routed tile |
 | SLVT share | <= 28% | 0% at both levels | `make check-vt` |
-| Skew across the hierarchy | <= 120 ps | 63.6 ps SS, 34.4 ps FF | top flow's clock report |
+| Skew across the hierarchy | <= 120 ps | 114.7 ps at SS with the SRAM clock pins, 63.6 ps over the registers alone | `make check-flat-timing` (func, SS); top flow's clock report |
 | Adjacent tiles | <= 30 ps | 6.0 ps SS, 6.7 ps FF | top flow's clock report |
 | Port registers from their mean | <= 30 ps | tile 8.3 ps; top 30.4 ps SS at the core reset synchronizer's first stage, whose pin is asynchronous | tile whole sign-off; top clock report |
 | Static IR drop | tile 0.5%, top 2.5% | tile 0.438%; top VDD within, VSS 4.31% (open) | whole sign-off runs 09 and 10 |
