@@ -23,16 +23,23 @@ and the plan's review in `doc/design_review.rst`.
 
 The design is built at full size (C = 8) and taken through routing and GDS at
 both levels. It is **not signed off**: no whole sign-off run has given SIGNOFF
-PASS yet. Every open item stands in `signoff/pending` with its figure.
+PASS yet, and the RTL is not frozen. Every open item stands in
+`signoff/pending` with its figure.
 
 | Level | Reached | Last whole sign-off run | Open |
 |---|---|---|---|
-| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF | run 09: 25 checks pass; gatesim and record fail | gatesim (random-start runs fired an RTL check of a top unit, mended since), record, own stage check at 750.1 ps |
-| `wgrad_top` | GDS | run 10: 24 checks pass; electrical and ir fail; see `runs/10_top_signoff.rst` | electrical (slew on the scan enable net at cloned registers), IR drop on VSS 4.31% against 2.5% at the east SRAM column, levels, record, own equivalence proof of the final netlist undecided |
+| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF | run 09: 25 checks pass; gatesim and record fail | gatesim (random-start runs fired an RTL check of a top unit, mended since and not yet re-run), record, own stage check at 750.1 ps |
+| `wgrad_top` | GDS | run 10: 25 checks pass, electrical and ir fail; drc, levels, goals, faults and record had not finished | electrical (slew on the scan enable net at the reset register's placement copies), IR drop on VSS 4.31% against 2.5% at the east SRAM column, levels, record, own equivalence proof of the final netlist undecided, own flat timing check aborts after its skew figure |
 
-RTL is not yet frozen. The plan's cell estimates are about twice the synthesized
-counts (tile 18,919 against 38,000, top about 12,000 against 30,000), and the
-outline follows the synthesized areas at the starting utilizations.
+Closed at both levels: function (bench, coverage, mutants), timing in both
+modes at SS and FF (slack, clocks, sdc, constrained, exceptions),
+equivalence and RTL match, structure, crossings, placement, grid, routing and
+LVS; at the top also gate simulation and power. CI (`make ci`) passed on a
+clean clone of commit 8f19710 in 44 minutes with 19 steps passed, two own
+checks open as listed. The plan's cell estimates are about twice the
+synthesized counts (tile 18,919 against 38,000, top about 12,000 against
+30,000), and the outline follows the synthesized areas at the starting
+utilizations.
 
 ## Targets and results
 
