@@ -34,7 +34,7 @@ routing       pass     no router violation, open or short
 lvs           pass     SRAMs as black boxes, tiles traced to their pins
 parasitics    pass
 corners       pass
-slack         pass     setup +22.4 ps (func, SS), hold +11.9 ps (shift, FF)
+slack         pass     setup +1.9 ps (func, SS), hold +11.9 ps (FF, both modes)
 clocks        pass
 sdc           pass
 constrained   pass
@@ -50,9 +50,11 @@ The slack by mode and corner is given in the following table, in ps.
 ====== ====== ====== ======
 Mode   Corner Setup  Hold
 ====== ====== ====== ======
-func   SS     +22.4  +38.7
-func   FF     +213.3 +13.9
+func   SS     +1.9   +29.7
+func   TT     +127.3 +19.4
+func   FF     +195.1 +11.9
 shift  SS     +356.0 +29.7
+shift  TT     +479.7 +19.4
 shift  FF     +546.8 +11.9
 ====== ====== ====== ======
 
@@ -69,5 +71,17 @@ west of the block SRAMs, and the M8 and M9 straps carry the current of the
 whole east column there. The grid needs denser straps near the east edge, or
 the feed points a review of their map against the die.
 
-Not finished when this record was written: drc, mutants, levels, goals,
-faults and record. The run table gives the figures of the checks above.
+The run then finished with drc and mutants passing (the deck on 216 of the
+die's 1,080 windows, with markers of the rules that stock blocks break too
+left out), goals passing (64 MACs per cycle, no idle cycle, latency 22), and
+two further misses::
+
+    FAIL  levels       fail wgrad_tile: build/signoff/wgrad_tile/report.json says FAIL,
+                       but changed since: rtl/tile_drain.sv, ...
+    ERROR record       runs/signoff.csv has no row for wgrad_top
+    SIGNOFF FAIL wgrad_top (not signed off): 26 passed; failed: ir, electrical, levels, record
+
+Other figures: 62.4% utilization, 276.8 mW at TT, clock skew 46.9 ps over the
+top's registers, port registers within 28.5 ps of their mean. The setup
+margin at SS is thin (+1.9 ps, func), so the next layout change must be
+timed again before it lands.

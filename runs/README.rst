@@ -29,7 +29,7 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 07  ``wgrad_top``  whole sign-off   +24.0     0         +9.7      0          0       n/a      ``07_top_signoff.rst``
 08  both           equivalence      n/a       n/a       n/a       n/a        n/a     n/a      ``08_equivalence.rst``
 09  ``wgrad_tile`` whole sign-off   +85.5     0         +9.1 FF   0          0       3,854    ``09_tile_signoff.rst``
-10  ``wgrad_top``  whole sign-off   +22.4     0         +11.9 FF  0          0       n/a      ``10_top_signoff.rst``
+10  ``wgrad_top``  whole sign-off   +1.9      0         +11.9 FF  0          0       n/a      ``10_top_signoff.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC

@@ -29,12 +29,12 @@ PASS yet, and the RTL is not frozen. Every open item stands in
 | Level | Reached | Last whole sign-off run | Open |
 |---|---|---|---|
 | `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF | run 09: 25 checks pass; gatesim and record fail | gatesim (random-start runs fired an RTL check of a top unit, mended since and not yet re-run), record, own stage check at 750.1 ps |
-| `wgrad_top` | GDS | run 10: 25 checks pass, electrical and ir fail; drc, levels, goals, faults and record had not finished | electrical (slew on the scan enable net at the reset register's placement copies), IR drop on VSS 4.31% against 2.5% at the east SRAM column, levels, record, own equivalence proof of the final netlist undecided, own flat timing check aborts after its skew figure |
+| `wgrad_top` | GDS | run 10: 26 checks pass (drc included); electrical, ir, levels and record fail | electrical (slew on the scan enable net at the reset register's placement copies), IR drop on VSS 4.31% against 2.5% at the east SRAM column, levels, record, own equivalence proof of the final netlist undecided, own flat timing check aborts after its skew figure |
 
 Closed at both levels: function (bench, coverage, mutants), timing in both
 modes at SS and FF (slack, clocks, sdc, constrained, exceptions),
 equivalence and RTL match, structure, crossings, placement, grid, routing and
-LVS; at the top also gate simulation and power. CI (`make ci`) passed on a
+LVS, and at the top also gate simulation, power, DRC and the workload goals. CI (`make ci`) passed on a
 clean clone of commit 8f19710 in 44 minutes with 19 steps passed, two own
 checks open as listed. The plan's cell estimates are about twice the
 synthesized counts (tile 18,919 against 38,000, top about 12,000 against
@@ -50,8 +50,8 @@ RTL changes touch assertions only. The runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +85.5 ps; top +22.4 ps | whole sign-off runs 09 and 10 |
-| Hold at FF | slack >= 0 | tile +9.1 ps; top +13.9 ps (func), +11.9 ps (shift) | whole sign-off runs 09 and 10 |
+| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +85.5 ps; top +1.9 ps | whole sign-off runs 09 and 10 |
+| Hold at FF | slack >= 0 | tile +9.1 ps; top +11.9 ps (func and shift) | whole sign-off runs 09 and 10 |
 | Scan shift, 100 MHz | slack >= 0 | tile setup +5,641.7 ps, hold +9.1 ps | tile whole sign-off |
 | Throughput | 64 MAC/cycle, no idle cycle | 64.00 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens |
 | Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload` |
@@ -61,7 +61,7 @@ RTL changes touch assertions only. The runs are recorded in `runs/`.
 | SLVT share | <= 28% | 0% at both levels | `make check-vt` |
 | Skew across the hierarchy | <= 120 ps | 114.7 ps at SS with the SRAM clock pins, 63.6 ps over the registers alone | `make check-flat-timing` (func, SS); top flow's clock report |
 | Adjacent tiles | <= 30 ps | 6.0 ps SS, 6.7 ps FF | top flow's clock report |
-| Port registers from their mean | <= 30 ps | tile 8.3 ps; top 30.4 ps SS at the core reset synchronizer's first stage, whose pin is asynchronous | tile whole sign-off; top clock report |
+| Port registers from their mean | <= 30 ps | tile 8.3 ps; top 28.5 ps | whole sign-off runs 09 and 10 (port_skew) |
 | Static IR drop | tile 0.5%, top 2.5% | tile 0.438%; top VDD within, VSS 4.31% (open) | whole sign-off runs 09 and 10 |
 | Utilization at placement | tile 68%, top 62% | tile 70.7%, top 62.0% | `make check-floorplan-tile check-floorplan-top` |
 | Channels between tiles | <= 12 um | 11.988 um | floorplan check |
