@@ -61,7 +61,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -setup -hold -setup_margin 10 -hold_margin 12 -skip_pin_swap
+# A register-to-register stage in the tile may use 750 ps of the 833 ps
+# period, so setup is repaired with the difference and some room for the
+# routes.
+repair_timing -setup -hold -setup_margin 95 -hold_margin 12 -skip_pin_swap
 detailed_placement
 check_placement
 global_connect
