@@ -54,10 +54,31 @@ module west_ports
   logic [BEAT_COUNT_WIDTH-1:0] beats_next;
   logic                        op_accept;
   logic                        op_ready_next;
+  logic [BEAT_COUNT_WIDTH-1:0] beats_choice [4];
+  logic [3:0]                  beats_below_full;
+  logic [3:0]                  beats_below_last;
+  logic [3:0]                  beats_empty;
+  logic [1:0]                  beats_select;
+
+  // The four counts that the next cycle can bring, and their compares, are
+  // formed from the count register alone. The beat taken and the token freed
+  // then only select among them, so that no carry chain runs between the
+  // count and the ready and status registers.
+  assign beats_choice[0] = beats_held_q;
+  assign beats_choice[1] = beats_held_q - BEAT_COUNT_WIDTH'(BEATS_PER_TOKEN);
+  assign beats_choice[2] = beats_held_q + 1'b1;
+  assign beats_choice[3] = beats_held_q + 1'b1 - BEAT_COUNT_WIDTH'(BEATS_PER_TOKEN);
+
+  for (genvar choice = 0; choice < 4; choice++) begin : gen_beat_choice
+    assign beats_below_full[choice] = beats_choice[choice] < BEATS_FULL;
+    assign beats_below_last[choice] = beats_choice[choice] < BEATS_FULL - 1'b1;
+    assign beats_empty[choice]      = beats_choice[choice] == '0;
+  end
 
   assign op_accept     = w_op_valid && op_ready_q;
-  assign beats_next    = beats_held_q + op_valid_q - (token_free ? BEAT_COUNT_WIDTH'(BEATS_PER_TOKEN) : '0);
-  assign op_ready_next = op_accept ? (beats_next < BEATS_FULL - 1'b1) : (beats_next < BEATS_FULL);
+  assign beats_select  = {op_valid_q, token_free};
+  assign beats_next    = beats_choice[beats_select];
+  assign op_ready_next = op_accept ? beats_below_last[beats_select] : beats_below_full[beats_select];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,7 +141,7 @@ module west_ports
       busy_q <= 1'b0;
     end else begin
       full_q <= !op_ready_next;
-      busy_q <= (beats_next != '0) || op_accept || (descs_next != '0) || desc_accept;
+      busy_q <= !beats_empty[beats_select] || op_accept || (descs_next != '0) || desc_accept;
     end
   end
 
