@@ -189,8 +189,12 @@ read_sdc constraints/wgrad_top_func.sdc
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
+# scan_en's tree is repaired with its case analysis lifted, as after
+# placement.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin -skip_pin_swap
 detailed_placement
 check_placement

@@ -38,8 +38,13 @@ proc extract {} {
 
 source flow/top/clock_report.tcl
 
+# Limits count with the case analysis on scan_en lifted, since its net is
+# held to them in both modes.
 proc electrical {} {
-    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    unset_case_analysis [get_ports scan_en]
+    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    set_case_analysis 0 [get_ports scan_en]
+    return $counts
 }
 
 extract
@@ -76,7 +81,9 @@ if {$misses} {
 
     remove_fillers
     global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_pin_swap
     detailed_placement
 
