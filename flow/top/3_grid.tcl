@@ -37,11 +37,9 @@ proc strap_offset {core_edge pitch width phase} {
     return [format %.3f [expr {$centre - $core_edge}]]
 }
 
-# M9 pairs: VDD at x = 0 and VSS at x = 5 modulo 10, so that each bump's pad
-# covers two straps of its rail.
-set m9_offset  [strap_offset $core_x0 $m9_pitch $m9_width 0.0]
+set m9_offset  [strap_offset $core_x0 $m9_pitch $m9_width $m9_vdd_phase]
 set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
-set m8_offset  [strap_offset $core_y0 $m8_pitch $m8_width 0.0]
+set m8_offset  [strap_offset $core_y0 $m8_pitch $m8_width $m8_vdd_phase]
 set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
 set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
 set m6_spacing [expr {$m6_pitch / 2 - $m6_width}]
@@ -71,9 +69,22 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 
 # The SRAMs' supply pins run across them on M4, under the core's M5 straps.
-define_pdn_grid -name sram -macro -cells [list $buffer_master $block_master] \
+define_pdn_grid -name sram -macro -cells [list $buffer_master] \
     -voltage_domains CORE -halo [list $halo_pin_edge $halo_edge $halo_pin_edge $halo_edge]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The block SRAMs take denser straps of their own on M5 to M7 in place of the
+# core's.
+define_pdn_grid -name block_sram -macro -cells [list $block_master] \
+    -voltage_domains CORE -halo [list $halo_pin_edge $halo_edge $halo_pin_edge $halo_edge]
+foreach {layer width pitch offset} $block_sram_straps {
+    add_pdn_stripe -grid block_sram -layer $layer -width $width -pitch $pitch -offset $offset \
+        -spacing [expr {$pitch / 2 - $width}]
+}
+add_pdn_connect -grid block_sram -layers {M4 M5}
+add_pdn_connect -grid block_sram -layers {M5 M6}
+add_pdn_connect -grid block_sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid block_sram -layers {M7 M8}
 
 # The tiles' supply pins are their M6 straps, under the core's M7 straps.
 define_pdn_grid -name tile -macro -cells [list $tile_master] \

@@ -115,28 +115,42 @@ set supply_only_layers  {M8 M9}
 # ------------------------------------------------------------------------------
 
 # Bumps lie on a 50 um pitch for each rail, VSS half a pitch off VDD in x and
-# y. M9 pairs at a 10 um pitch put two straps of the right rail under every
-# 16 um pad: VDD at x = 20, 30 under a VDD bump at 25, VSS at 45, 55 under a
-# VSS bump at 50 (die coordinates).
+# y (die coordinates). M8 and M9 carry power only, VDD and VSS straps side by
+# side at a 5 um pitch, each 1.5 um wide with 1 um between them, the widest
+# that the deck's spacing to long wires allows. VSS straps stand at multiples
+# of 5 um, so that three lie under each VSS pad (x = 45, 50, 55 under the
+# bump at 50) and two VDD straps under each VDD pad (22.5 and 27.5 under the
+# bump at 25). VSS is given the centred straps because its nearest bump
+# column lies 30 um west of the block SRAMs on the east edge, the worst
+# point of the grid, where VDD has a bump column above them.
 set bump_pitch      50.0
 set bump_vdd_offset 25.0
 set bump_vss_offset 50.0
 set bump_pad        16.0
 
-set m9_width  1.6
-set m9_pitch  10.0
-set m8_width  1.6
-set m8_pitch  10.0
-set m7_width  0.544
-set m7_pitch  5.4
+set m9_width     1.5
+set m9_pitch     5.0
+set m9_vdd_phase 2.5
+set m8_width     1.5
+set m8_pitch     5.0
+set m8_vdd_phase 2.5
+set m7_width     0.544
+set m7_pitch     5.4
 
 # Three VDD straps on M5 cross each SRAM's M4 supply pins, for the 4 mW that
-# each SRAM is taken to draw. The block SRAMs on the east edge are the worst
-# point of the grid.
+# each SRAM is taken to draw.
 set m6_width  0.288
 set m6_pitch  5.4
 set m5_width  0.12
 set m5_pitch  2.7
+
+# Over the block SRAMs on the east edge the straps of M5 to M7 are twice as
+# dense, since their column is the far end of the VSS grid.
+set block_sram_straps {
+    M5 0.12  1.35 0.300
+    M6 0.288 2.7  0.513
+    M7 0.544 2.7  1.000
+}
 
 # ------------------------------------------------------------------------------
 # Taps
