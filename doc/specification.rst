@@ -311,7 +311,26 @@ With the long side west to east at about 3:1, the core is about 580 x 194 um.
 The flow computes the final outline from the synthesized cell areas and the
 tile's abstract, and the floorplan check holds it to these utilizations.
 
-8.2 Regions
+8.2 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen. The synthesized netlists hold 18,919 cells in a tile and
+12,400 at the top, about half of the plan's estimate, so the outline that
+the starting utilizations give is smaller than the one above. It is fixed
+as shown in the following table, and later changes keep it.
+
+=========== ======================= ======================= ================
+Level       Die (um)                Core (um)               Die area (um2)
+=========== ======================= ======================= ================
+Tile        33.966 x 161.190        31.806 x 159.030        5,475
+Top         539.082 x 193.050       534.762 x 188.730       104,070
+=========== ======================= ======================= ================
+
+The top's core is 2.83 times as wide as it is tall, set by the SRAM stacks
+and the tile row. A die margin of 1.08 um in the tile and 2.16 um at the top
+keeps edge pins clear of the supply straps.
+
+8.3 Regions
 -----------
 
 The regions of the top are listed in the following table.
@@ -340,7 +359,7 @@ at the same heights, so each connection runs straight across a channel. The
 AXI4-Lite, scan, test, reset and clock pins are on the north edge, with
 ``clk`` at its middle.
 
-8.3 Layers and power
+8.4 Layers and power
 --------------------
 
 Tiles route on M1 to M6, with supply straps up to M6. The top routes signals
@@ -348,6 +367,28 @@ on M1 to M7, and M8 and M9 carry power only. Static IR drop is 3% per rail,
 shared as 0.5% inside a tile and 2.5% in the top, because the drops add. Each
 SRAM is taken as 4 mW. The top is fed by bumps at a 50 um pitch, each taken as
 feed points along the M9 straps under its 16 um pad.
+
+The bumps of each rail lie on a 50 um grid from the die origin, VSS at
+multiples of 50 um and VDD 25 um off in x and y. The top's grid is given in
+the following table.
+
+======== =============================== =====================================
+Layer    Straps                          Purpose
+======== =============================== =====================================
+M9       1.5 um, VDD and VSS each 5 um   Supply pins under the bumps, three
+         (VSS at multiples of 5 um)      VSS or two VDD straps under a pad
+M8       1.5 um, each rail every 5 um    Spreads bump current west to east
+M7       0.544 um, each rail every       Joins the tiles' M6 straps
+         5.4 um (2.7 um over the block
+         SRAMs)
+M5, M6   0.12 and 0.288 um, every 2.7    Feed the cell rails and the SRAMs'
+         and 5.4 um (halved over the     M4 pins
+         block SRAMs)
+======== =============================== =====================================
+
+The nearest VSS bump column lies about 30 um west of the block SRAMs on the
+east edge, whose four SRAMs draw 16 mW, so that column is the worst point of
+the VSS grid, and the straps over it are twice as dense.
 
 9 Budgets
 =========
