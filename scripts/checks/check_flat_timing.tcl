@@ -205,16 +205,11 @@ if {[llength $inputs]} {
 }
 if {[llength $outputs]} {
     foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-        set launch ""
-        foreach pin [[$end path] pins] {
-            if {[get_property $pin is_register_clock]} {
-                set launch $pin
-            }
-        }
-        if {$launch eq ""} continue
-        foreach clock [get_property $launch clocks] {
-            dict set port_registers [get_name $clock] [get_full_name $launch] 1
-        }
+        set launch [get_pins -quiet [get_full_name [get_property $end startpoint]]]
+        if {![llength $launch] || ![get_property $launch is_register_clock]} continue
+        set clock [get_property $end startpoint_clock]
+        if {$clock eq ""} continue
+        dict set port_registers [get_name $clock] [get_full_name $launch] 1
     }
 }
 

@@ -1,0 +1,16 @@
+name,figure,value
+wgrad_tile,bench_array_idle_cycles,0
+wgrad_tile,bench_macs_per_cycle,64
+wgrad_tile,bench_segment_latency_cycles,22
+wgrad_tile,cell_area_um2,3864.02
+wgrad_tile,core_area_um2,5058.11
+wgrad_tile,die_area_um2,5474.98
+wgrad_tile,excepted_endpoints,0
+wgrad_tile,exceptions,2
+wgrad_tile,hold_slack_ns,0.010151
+wgrad_tile,period_ns,0.833
+wgrad_tile,power_mw,17.4879
+wgrad_tile,setup_slack_ns,0.110191
+wgrad_tile,synth_cells,18919
+wgrad_tile,timed_endpoints,23820
+wgrad_tile,wire_length_um,125517
