@@ -64,8 +64,9 @@ signoff_step() {
 # Function
 # ------------------------------------------------------------------------------
 
-step "tile function" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_function --only lock,design,bench
-step "top function"  signoff_step signoff/wgrad_top.toml  build/signoff/ci_top_function  --only lock,design,bench,mutants
+# Coverage is judged from the RTL freeze on.
+step "tile function" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_function --only lock,design,bench,coverage
+step "top function"  signoff_step signoff/wgrad_top.toml  build/signoff/ci_top_function  --only lock,design,bench,coverage,mutants
 
 # ------------------------------------------------------------------------------
 # Layout at full size, through detailed routing
