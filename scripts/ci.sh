@@ -84,6 +84,11 @@ step "top early"  signoff run signoff/wgrad_top.toml  --early build/wgrad_top/5_
 step "floorplan check" make check-floorplan-tile check-floorplan-top
 step "floorplan check bad cases" make check-floorplan-cases
 
+# The sign-off configuration lists the grid's feed points, which the grid
+# stage writes again on every build.
+step "feed points" python3 scripts/check_feed_points.py signoff/wgrad_top.toml build/wgrad_top/feed_points.toml
+step "feed points bad case" bash -c '! python3 scripts/check_feed_points.py tests/cases/feed_points_stale.toml build/wgrad_top/feed_points.toml'
+
 # ------------------------------------------------------------------------------
 # Routed layout: router violations, opens, supplies, macros and slack
 # ------------------------------------------------------------------------------
