@@ -120,9 +120,12 @@ endif
 
 # The reset pins are bounded from the pin by set_max_delay, whatever the
 # latency, so their registers do not set a port budget. The scan ports carry
-# nothing in func, where scan_en is 0.
+# nothing in func, where scan_en is 0. In shift they reach the first and last
+# flops of the tiles' chains, which the 30 ps spread of the port registers
+# does not bind: that spread budgets the functional ports, whose registers
+# are judged in both modes.
 FLAT_EXCLUDED_func  := rst_n cfg_rst_n scan_in* scan_out*
-FLAT_EXCLUDED_shift := rst_n cfg_rst_n
+FLAT_EXCLUDED_shift := rst_n cfg_rst_n scan_in* scan_out*
 
 # $(call placed_views,LEVEL,DEF,LEFS,LIBS)
 placed_views = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" CHECK_LIBS="$(4)" CHECK_OUT=$(FLAT_VIEWS) \

@@ -92,6 +92,22 @@ foreach block $blocks {
 }
 read_sdc $env(FLAT_SDC)
 
+# In shift the clock gates' test enables are held at 1, and the timer passes
+# no rising edge through a gate whose test enable is constant high, so the
+# registers behind the gates would stay unclocked. The timer is given 0 on
+# those pins instead, which lets the clock through the gates as their enable
+# does, with the same arcs.
+if {$mode eq "shift"} {
+    set gate_enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ $clock_gate_pattern"] \
+        -filter "name == SE"]
+    if {![llength $gate_enables]} {
+        puts "MISS inputs: no test enable pin of a clock gate ($clock_gate_pattern) found"
+        exit 1
+    }
+    set_case_analysis 0 $gate_enables
+    puts "     shift: [llength $gate_enables] clock gate test enables given 0 for the timer"
+}
+
 puts "Flat timing of $env(FLAT_TOP), mode $mode, corner $corner, [expr {$clock_tree_built ? "propagated" : "ideal"}] clocks"
 foreach netlist $env(FLAT_NETLISTS) {
     puts "     netlist $netlist"
