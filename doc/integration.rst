@@ -59,4 +59,8 @@ scan shift check (``make check-scan-shift``).
 
 The supply is fed from bumps at a 50 um pitch onto the M9 straps. The
 static IR-drop budget of 3% per rail is shared as 2.5% in the top and 0.5% in
-each tile, with each SRAM taken as 4 mW.
+each tile, with each SRAM taken as 4 mW. The grid assumes VSS bumps at
+multiples of 50 um from the die origin and VDD bumps 25 um off in x and y
+(specification section 8.4). The VSS drop of the block SRAMs on the east
+edge, 2.32% at sign-off, is the top's largest, so a bump map that moves the
+VSS column nearest the east edge needs the drop checked again.

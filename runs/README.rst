@@ -30,8 +30,13 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 08  both           equivalence      n/a       n/a       n/a       n/a        n/a     n/a      ``08_equivalence.rst``
 09  ``wgrad_tile`` whole sign-off   +85.5     0         +9.1 FF   0          0       3,854    ``09_tile_signoff.rst``
 10  ``wgrad_top``  whole sign-off   +1.9      0         +11.9 FF  0          0       n/a      ``10_top_signoff.rst``
+11  ``wgrad_tile`` whole sign-off   +110.2    0         +10.2 FF  0          0       3,864    ``11_tile_signoff.rst``
+12  ``wgrad_tile`` whole sign-off   +110.2    0         +10.2 FF  0          0       3,864    ``11_tile_signoff.rst``
+13  ``wgrad_top``  whole sign-off   +25.7     0         +8.6 FF   0          0       3,547    ``13_top_signoff.rst``
+14  ``wgrad_top``  whole sign-off   +25.7     0         +8.6 FF   0          0       3,547    ``13_top_signoff.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC
 counts the router's violations after detailed routing. Hold is at SS unless
-marked FF.
+marked FF. From run 11 on, area is the cell area that sign-off reports,
+without macros.

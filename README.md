@@ -21,53 +21,54 @@ and the plan's review in `doc/design_review.rst`.
 
 ## Status
 
-The design is built at full size (C = 8) and taken through routing and GDS at
-both levels. It is **not signed off**: no whole sign-off run has given SIGNOFF
-PASS yet, and the RTL is not frozen. Every open item stands in
-`signoff/pending` with its figure.
+The design is built at full size (C = 8) from RTL to GDS at both levels, and
+the RTL is frozen at commit 5ecd546 (specification section 8.2, which also
+gives the outline). From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+Both levels are signed off: the last whole sign-off run of each level gave
+SIGNOFF PASS. The project's own flat timing check across the hierarchy and its
+equivalence proof of the top's final netlist are still open, and stand in
+`signoff/pending` with their figures.
 
 | Level | Reached | Last whole sign-off run | Open |
 |---|---|---|---|
-| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF | run 09: 25 checks pass; gatesim and record fail | gatesim (random-start runs fired an RTL check of a top unit, mended since and not yet re-run), record, own stage check at 750.1 ps |
-| `wgrad_top` | GDS | run 10: 26 checks pass (drc included); electrical, ir, levels and record fail | electrical (slew on the scan enable net at the reset register's placement copies), IR drop on VSS 4.31% against 2.5% at the east SRAM column, levels, record, own equivalence proof of the final netlist undecided, own flat timing check aborts after its skew figure |
+| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF | run 12: SIGNOFF PASS, 27 checks | none |
+| `wgrad_top` | GDS | run 14: SIGNOFF PASS, 30 checks | own flat timing (hold at FF on a west port path, -6.5 ps flat against +9.2 ps in the top's own run), own equivalence proof of the final netlist undecided |
 
-Closed at both levels: function (bench, coverage, mutants), timing in both
-modes at SS and FF (slack, clocks, sdc, constrained, exceptions),
-equivalence and RTL match, structure, crossings, placement, grid, routing and
-LVS, and at the top also gate simulation, power, DRC and the workload goals. CI (`make ci`) passed on a
-clean clone of commit 8f19710 in 44 minutes with 19 steps passed, two own
-checks open as listed. The plan's cell estimates are about twice the
-synthesized counts (tile 18,919 against 38,000, top about 12,000 against
-30,000), and the outline follows the synthesized areas at the starting
-utilizations.
+The tile's run 12 was made on the routed tile of commit c6b41a4 and the RTL of
+commit 5ecd546. The top's run 14 was made on the routed top of commit 648c77a,
+whose RTL is the frozen RTL, with the feed points of commit bf1e09d. CI
+(`make ci`) passed on a clean clone of commit 2a2d48f in 57 minutes with 19
+steps passed, one own check open as listed. The plan's cell estimates are
+about twice the synthesized counts (tile 18,919 against 38,000, top 12,367
+against 30,000), and the outline follows the synthesized areas at the
+starting utilizations.
 
 ## Targets and results
 
-Measured figures come from the runs named in the last column. Both levels'
-layouts were built from commit 5a13772. Whole sign-off run 09 (tile) ran on
-that commit's RTL, run 10 (top) on the RTL and bench of commit 8f19710, whose
-RTL changes touch assertions only. The runs are recorded in `runs/`.
+Measured figures come from the runs named in the last column, which are
+recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +85.5 ps; top +1.9 ps | whole sign-off runs 09 and 10 |
-| Hold at FF | slack >= 0 | tile +9.1 ps; top +11.9 ps (func and shift) | whole sign-off runs 09 and 10 |
-| Scan shift, 100 MHz | slack >= 0 | tile setup +5,641.7 ps, hold +9.1 ps | tile whole sign-off |
-| Throughput | 64 MAC/cycle, no idle cycle | 64.00 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens |
+| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +110.2 ps; top +25.7 ps | whole sign-off runs 12 and 14 |
+| Hold at FF | slack >= 0 | tile +10.2 ps; top +9.2 ps func, +8.6 ps shift | whole sign-off runs 12 and 14 |
+| Scan shift, 100 MHz | slack >= 0 | top setup +388.5 ps at SS, hold +8.6 ps at FF | top whole sign-off |
+| Throughput | 64 MAC/cycle, no idle cycle | 64.00 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens, RTL and both netlists |
 | Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload` |
 | Accumulator read to write-back | <= 4 cycles | 4 cycles (T0+3 to T0+7) | RTL pipeline, specification section 5 |
 | Register fanout after cloning | <= 32 sinks | 31 at both levels | `make check-fanout` |
-| Tile stage | <= 750 ps | 750.1 ps (open) | `make check-stages`, routed tile |
+| Tile stage | <= 750 ps | 729.4 ps | `make check-stages`, routed tile |
 | SLVT share | <= 28% | 0% at both levels | `make check-vt` |
-| Skew across the hierarchy | <= 120 ps | 114.7 ps at SS with the SRAM clock pins, 63.6 ps over the registers alone | `make check-flat-timing` (func, SS); top flow's clock report |
-| Adjacent tiles | <= 30 ps | 6.0 ps SS, 6.7 ps FF | top flow's clock report |
-| Port registers from their mean | <= 30 ps | tile 8.3 ps; top 28.5 ps | whole sign-off runs 09 and 10 (port_skew) |
-| Static IR drop | tile 0.5%, top 2.5% | tile 0.438%; top VDD within, VSS 4.31% (open) | whole sign-off runs 09 and 10 |
+| Skew across the hierarchy | <= 120 ps | 96.6 ps at SS, 64.5 ps at FF, SRAM clock pins included | `make check-flat-timing` on runs 12 and 13 |
+| Adjacent tiles | <= 30 ps | 6.7 ps SS, 8.6 ps FF | `make check-flat-timing` |
+| Port registers from their mean | <= 30 ps | top 24.4 ps (sign-off), 29.3 ps flat at SS | run 14 (port_skew), `make check-flat-timing` |
+| Static IR drop | tile 0.5%, top 2.5% | tile 0.408% (VDD), 0.379% (VSS); top VDD 0.860%, VSS 2.324% (block SRAMs, east edge) | whole sign-off runs 12 and 14 |
 | Utilization at placement | tile 68%, top 62% | tile 70.7%, top 62.0% | `make check-floorplan-tile check-floorplan-top` |
-| Channels between tiles | <= 12 um | 11.988 um | floorplan check |
-| Outline | about 3:1 | top core 534.8 x 188.7 um (2.83:1); tile core 31.8 x 159.0 um | floorplan stage |
+| Channels between tiles | <= 12 um | 11.922 um | floorplan check |
+| Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2 |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 15 of 20 | sign-off mutants check, runs of commit 8f19710 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 15 of 20 | sign-off mutants check, runs 12 and 14 |
 
 ## Building and testing
 
@@ -99,7 +100,7 @@ own checks and pictures; and the ASAP7 kit of the OpenROAD flow scripts
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | Simulation models of the two SRAM macros |
 | `model/` | Bit-exact reference model |
-| `tb/` | Self-checking top-level testbench and its pending list |
+| `tb/` | Self-checking top-level testbench |
 | `tests/` | Directed cases and bad inputs of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout stages of both levels |
