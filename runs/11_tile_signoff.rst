@@ -47,3 +47,6 @@ The stage figure comes from ``make check-stages`` on the flow's routed tile
 and its own extraction (worst stage from
 ``column[5].u_pe.u_add.align_subtract`` to
 ``column[5].u_pe.u_add.sum_exact_zero``).
+
+The routed tile of these runs is drawn in ``doc/pictures/wgrad_tile.png``
+(``make picture``), with the PE columns stacked from south to north.
