@@ -38,8 +38,8 @@ equivalence proof of the top's final netlist are still open, and stand in
 The tile's run 12 was made on the routed tile of commit c6b41a4 and the RTL of
 commit 5ecd546. The top's run 14 was made on the routed top of commit 648c77a,
 whose RTL is the frozen RTL, with the feed points of commit bf1e09d. CI
-(`make ci`) passed on a clean clone of commit 2a2d48f in 57 minutes with 19
-steps passed, one own check open as listed. The plan's cell estimates are
+(`make ci`) passed on a clean clone of commit a72711b in 52 minutes with 21
+steps passed, the top's own equivalence proof open as listed. The plan's cell estimates are
 about twice the synthesized counts (tile 18,919 against 38,000, top 12,367
 against 30,000), and the outline follows the synthesized areas at the
 starting utilizations.
