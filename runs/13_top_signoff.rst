@@ -107,8 +107,9 @@ flow sets on that view do not cover the flat design. A trial ECO, not kept,
 lowered the input ports' minimum delays by 20 ps in the ECO stage: it added
 276 hold buffers, took the flow's setup at SS from +30.8 to +12.8 ps, and
 moved the worst flat hold at FF to -5.0 ps on an internal scan input
-(``u_array_feed.feed_grad_data[117]``). The miss stays open; its fix lies in
-the tile view's clock load and a top rebuilt on it.
+(``u_array_feed.feed_grad_data[117]``). The miss stays open; the next step is
+to test the tile view's clock load against the tile's clock net, and to
+rebuild the top on a corrected view.
 
 In shift mode the check first read 17,514 gated registers as unclocked,
 since the timer passes no rising edge through a clock gate whose test
