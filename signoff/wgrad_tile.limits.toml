@@ -31,3 +31,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# die 33.966 x 161.190 um, from the synthesized tile at 68% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 5475.0

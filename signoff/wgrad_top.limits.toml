@@ -110,3 +110,12 @@ max    = 0
 [[goal]]
 figure = "bench_segment_latency_cycles"
 max    = 27
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# die 539.082 x 193.050 um, from the synthesized top at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 104070.0
