@@ -287,37 +287,76 @@ SRAMs, clock gates and synchronizers sit behind wrappers (``sram_token``,
 8 Floorplan
 ===========
 
-8.1 Outline
------------
+8.1 Utilization
+---------------
 
-Utilization is counted as the flow counts it: cells, taps and macro footprints
-(tiles and SRAMs) over the core. The starting utilization is 68% in the tiles
-and 62% in the top. At 0.1145 um2 per cell, a tile of 38,000 cells needs
-4,351 um2 of cells and so about 6,400 um2 of core, about 36 x 180 um. The top
-then holds the sums given in the following table.
+Utilization is the area of the cells and macros in the core divided by the
+whole core area. Every standard cell counts, whichever step placed it: logic,
+flops, buffers and inverters (port buffers, register copies and repair
+buffers included), tie cells, and the well taps and end caps. Tiles and SRAMs
+count by their full footprint. Filler cells are inserted only after routing,
+so they never count. The core area is taken whole, with nothing deducted for
+macros, halos or placement blockages.
 
-========================== ===================================== ============
-Item                       Derivation                            Area (um2)
-========================== ===================================== ============
-Tiles                      8 x 6,400                             51,200
-Token buffer SRAMs         10 x 16.72 x 84.0                     14,045
-Block buffer SRAMs         4 x 8.36 x 33.6                       1,124
-Top cells                  30,000 x 0.1145                       3,436
-Total                                                            69,805
-Core at 62%                69,805 / 0.62                         112,600
-========================== ===================================== ============
+The floorplan stage sizes the core before any cell is placed. It counts the
+synthesized netlist with each flop taken as the scan flop that replaces it
+before placement, and it estimates the taps from a trial tap placement on the
+outline. After placement the floorplan check (``make check-floorplan-tile
+check-floorplan-top``) counts the placed DEF in the same way, now with the
+port buffers, register copies, repair buffers and tie cells of the placement
+stage and the real taps. The two figures therefore differ only by what
+placement adds and by the estimate of the taps. The check passes a placed
+figure from 2 points under to 4 points over the starting utilization, which
+is 66% to 72% in the tile and 60% to 66% at the top.
 
-With the long side west to east at about 3:1, the core is about 580 x 194 um.
-The flow computes the final outline from the synthesized cell areas and the
-tile's abstract, and the floorplan check holds it to these utilizations.
+The build of commit d7a7f5a gives the figures in the following table, taken
+from the floorplan stage logs and from the floorplan check on the placed
+DEFs.
+
+======= ========== ============ ========== ============ ============ ===========
+Level   Stage      Cells (um2)  Taps (um2) Macros (um2) Core (um2)   Utilization
+======= ========== ============ ========== ============ ============ ===========
+Tile    Floorplan       3,397.6       43.0          0.0      5,058.1       68.0%
+Tile    Placement       3,532.3       43.0          0.0      5,058.1       70.7%
+Top     Floorplan       2,172.2      426.1     58,968.2    100,925.6       61.0%
+Top     Placement       3,221.4      420.1     58,968.2    100,925.6       62.0%
+======= ========== ============ ========== ============ ============ ===========
+
+In the tile, placement adds 134.7 um2 of cells, or 2.7 points: 1,006 port
+buffers (73.4 um2), 43 register copies (16.5 um2), and the buffers and sizing
+of timing-driven placement and repair (44.8 um2). At the top it adds
+1,049 um2, or 1.0 point, nearly all of it buffers (984 um2 with the port
+buffers), besides 54 register copies and 478 tie cells. The top's floorplan
+figure lies under 62% because its core is set by the regions rather than by
+the area (section 8.2). Note that the legalizer reports 62.2% for the placed
+top, because it counts each macro by the whole sites and rows that it touches
+(59,092.5 um2 in place of 58,968.2 um2).
 
 8.2 Outline at RTL freeze
 -------------------------
 
 The RTL is frozen. The synthesized netlists hold 18,919 cells in a tile and
-12,400 at the top, about half of the plan's estimate, so the outline that
-the starting utilizations give is smaller than the one above. It is fixed
-as shown in the following table, and later changes keep it.
+12,367 at the top, against the plan's estimates of 38,000 and 30,000. From
+those estimates, at 0.1145 um2 a cell, the plan had sized tiles of about
+36 x 180 um and a top core of about 580 x 194 um (112,600 um2). The outline
+is instead derived from the synthesized areas, and later changes keep it.
+
+The tile's core is sized for 68% at a height of five times its width. Cells
+of 3,397.6 um2 and taps of 43.0 um2 need 5,059.7 um2, which is 589 sites by
+589 rows, or 31.806 x 159.030 um.
+
+At 62% the top's core would need about 99,300 um2. The least width of its
+regions holds the SRAM columns with their channels, the feed channel, the
+tile row, the east channel of 20 um and the block SRAMs (534.742 um). The
+least height holds the SRAM stacks and 20 um above them (188.540 um). No
+outline of 99,300 um2 has both, so the core takes both and is 9,903 sites by
+699 rows, 534.762 x 188.730 um, and 2.83 times as wide as it is tall. The
+tile row with the least north strip of 8 um would need only 169.19 um, so the
+north strip is 27.54 um tall.
+
+A die margin of 1.08 um in the tile and 2.16 um at the top keeps edge pins
+clear of the supply straps that end at the core. The outline is given in the
+following table.
 
 =========== ======================= ======================= ================
 Level       Die (um)                Core (um)               Die area (um2)
@@ -326,38 +365,92 @@ Tile        33.966 x 161.190        31.806 x 159.030        5,475
 Top         539.082 x 193.050       534.762 x 188.730       104,070
 =========== ======================= ======================= ================
 
-The top's core is 2.83 times as wide as it is tall, set by the SRAM stacks
-and the tile row. A die margin of 1.08 um in the tile and 2.16 um at the top
-keeps edge pins clear of the supply straps.
-
 8.3 Regions
 -----------
 
-The regions of the top are listed in the following table.
+The regions of the top are listed from west to east in the following table,
+in die coordinates with the origin at the south-west corner. The core spans
+x = 2.160 to 536.922 um and y = 2.160 to 190.890 um.
 
-================ ========================= =====================================
-Region           Place                     Contents
-================ ========================= =====================================
-West region      x 0 to about 130 um       West port pins and registers, ten
-                                           buffer SRAMs in five columns of two
-                                           (168 um tall), pins facing shared
-                                           channels, sequencer and
-                                           ``array_feed`` against tile 0
-North strip      about 10 um above the     Clock spine, reset and scan enable
-                 tile row                  distribution, tile scan connections
-Tile row         about 140 to 520 um       Eight tiles of about 36 x 180 um,
-                                           channels of 12 um at most
-East region      about 520 to 580 um       Four output SRAMs in a column with
-                                           pins facing west, ``block_buffer``,
-                                           east port pins
-North-west       above the SRAM stacks     ``cfg_regs``, AXI4-Lite pins
-================ ========================= =====================================
+================= ================== ================== ========================
+Region            x (um)             y (um)             Contents
+================= ================== ================== ========================
+SRAM column 0     2.160 to 18.880    2.160 to 170.736   Two buffer SRAMs, pins
+                                                        facing east
+West channel      18.880 to 39.420   2.160 to 170.736   ``west_ports``, part of
+                                                        the ``token_buffer``
+                                                        registers
+SRAM columns 1, 2 39.420 to 56.140,  2.160 to 170.736   Four buffer SRAMs back
+                  57.240 to 73.960                      to back, pins facing
+                                                        west and east
+Second channel    73.960 to 94.500   2.160 to 170.736   ``token_buffer``
+                                                        registers
+SRAM columns 3, 4 94.500 to 111.220, 2.160 to 170.736   Four buffer SRAMs back
+                  112.320 to 129.040                    to back, pins facing
+                                                        west and east
+Feed channel      129.040 to 153.360 2.160 to 190.890   ``desc_fifo``,
+                                                        ``segment_sequencer``,
+                                                        ``array_feed``, read
+                                                        side of column 4
+Tile row          153.360 to 508.542 2.160 to 163.350   Tiles 0 to 7
+East channel      508.542 to 528.552 2.160 to 190.890   ``block_buffer``
+Block SRAM column 528.552 to 536.912 8.928 to 184.032   Four block SRAMs, pins
+                                                        facing west
+North strip       153.360 to 508.542 163.350 to 190.890 ``clock_reset``
+                                                        registers at ``clk``,
+                                                        core reset copy, stages
+                                                        that cross the die
+                                                        (``u_reserve_pipe``,
+                                                        ``u_slot_free_pipe``,
+                                                        ``u_event_pipe``)
+North-west        2.160 to 129.040   170.736 to 190.890 ``cfg_regs``
+================= ================== ================== ========================
 
-A tile places its PE columns from south to north, each next to its gradient
-lane's pins. Gradient, activation and drain pins of the west and east edges sit
-at the same heights, so each connection runs straight across a channel. The
-AXI4-Lite, scan, test, reset and clock pins are on the north edge, with
-``clk`` at its middle.
+Each SRAM column holds two buffer SRAMs of 16.72 x 84.0 um at y = 2.160 and
+86.736 um. They stand 0.576 um apart, because the top pin of the lower one
+cannot be reached beside the upper one's obstruction. The channels between
+facing columns are 20.54 um wide, and columns that stand back to back are
+1.10 um apart. Each channel has a placement keep-out band 12 um tall at the
+join of the banks (y = 80.448 to 92.448 um), where every write and read bit
+joins a pin of the lower bank to the same pin of the upper one, so that
+those wires have the tracks. The tiles stand on the south edge of the core at
+a pitch of 45.888 um, so each channel between tiles is 11.922 um wide. These
+channels are soft placement blockages, kept for the straight wires across and
+their hold buffers. The four block SRAMs (8.36 x 33.6 um) stand at y = 8.928,
+56.160, 103.440 and 150.432 um, spread evenly over the core height. Cells
+stay 2.16 um from the west and east edges of every macro, where its pins are,
+and 1.08 um from its north and south edges.
+
+The west and east pins are on M6, spread evenly over the core height. The
+north pins are on M5. The AXI4-Lite and configuration pins stand above the
+north-west region (x = 2.748 to 128.460 um), and ``clk`` at the middle of
+the edge (x = 269.580 um) with ``rst_n``, ``scan_en`` and ``test_mode``
+beside it. A scan port wired to a tile stands above that tile's pin. The
+top's own chains start and end west of the tile row, except the last, which
+starts at the west end of the north strip and ends above the east region.
+
+The tile's core spans x = 1.080 to 32.886 um and y = 1.080 to 160.110 um.
+Its west and east pins on M4 share 519 slots of 0.306 um, and their bands
+are listed from south to north in the following table.
+
+================== ===================== =====================================
+Band               y (um)                Pins
+================== ===================== =====================================
+Lanes 0 to 3       1.212 to 79.356       Gradient, activation and drain lanes
+                                         0 to 3, 64 slots each
+Controls           79.692 to 81.516      ``grad_*_valid``, ``grad_*_phase``,
+                                         ``grad_*_first``, ``grad_*_last``,
+                                         ``act_*_load``, ``drain_out_valid``
+Lanes 4 to 7       81.804 to 159.948     Gradient, activation and drain lanes
+                                         4 to 7, 64 slots each
+================== ===================== =====================================
+
+PE column j starts placement in the eighth of the core height that holds lane
+j, so that it starts next to its gradient lane's pins. Gradient, activation
+and drain pins of the west and east edges sit at the same heights, so each
+connection runs straight across a channel. The north pins (``clk``,
+``rst_n``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``) stand on M5
+from x = 11.964 to 22.044 um, with ``clk`` at the middle of the edge.
 
 8.4 Layers and power
 --------------------
