@@ -158,9 +158,9 @@ doc/pictures/wgrad_top.png: $(TOP)/final.def $(TILE)/wgrad_tile.lef scripts/layo
 	mkdir -p $(@D)
 	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP)/final.def \
 	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS) $(abspath $(TILE)/wgrad_tile.lef)" \
-	    -rd out=$@ -rd width=1000
+	    -rd out=$@ -rd width=1200
 
 doc/pictures/wgrad_tile.png: $(TILE)/final.def scripts/layout_picture.py
 	mkdir -p $(@D)
 	klayout -zz -r scripts/layout_picture.py -rd def=$(TILE)/final.def \
-	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" -rd out=$@ -rd width=240
+	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS)" -rd out=$@ -rd width=240 -rd group=column
