@@ -260,6 +260,7 @@ foreach inst [$block getInsts] {
 
 set repeater_copies 0
 set register_copies 0
+set register_pairs  {}
 foreach candidate $candidates {
     lassign $candidate original output before
     set root [$output getNet]
@@ -313,6 +314,7 @@ foreach candidate $candidates {
             set net    [new_net "[$driver getName]_[[$pin getMTerm] getName]"]
             $pin connect $net
             dict set group_roots $group $net
+            lappend register_pairs [list [$driver getName] [$original getName]]
             incr register_copies
         }
         lappend drivers $driver
@@ -372,3 +374,15 @@ foreach line $left_alone {
 }
 puts [format "Register cloning: %d registers over %d sinks, %d register copies and %d buffer or inverter copies added, %d left alone" \
     [llength $candidates] $sink_limit $register_copies $repeater_copies [llength $left_alone]]
+
+# ------------------------------------------------------------------------------
+# Copy map
+# ------------------------------------------------------------------------------
+
+# One line per register copy, the copy's name and then its original's. The
+# equivalence proof pairs them through this file.
+set map [open $build/clones.txt w]
+foreach pair $register_pairs {
+    puts $map [join $pair " "]
+}
+close $map
