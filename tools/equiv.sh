@@ -5,9 +5,9 @@
 # ------------------------------------------------------------------------------
 
 # Usage: tools/equiv.sh LEVEL NETLIST OUTDIR
-# The variables EQUIV_SOURCES, EQUIV_LIBS, EQUIV_REF_OPTIONS and EQUIV_BUDGET
-# come from tools/equiv.mk. The exit code is that of the first job that does
-# not pass, or 0.
+# The variables EQUIV_SOURCES, EQUIV_LIBS, EQUIV_REF_OPTIONS, EQUIV_BUDGET and
+# EQUIV_THREADS come from tools/equiv.mk. The exit code is that of the first
+# job that does not pass, or 0.
 
 set -u -o pipefail
 
@@ -28,7 +28,15 @@ if [ "$netlist" -ot "$synth/synth.v" ]; then
     exit 4
 fi
 
-rm -rf "$out/in" "$out"/*.json "$out"/*.log "$out"/*.out "$out"/*.yaml "$out/status.txt"
+# The placement stage writes the map of its register copies. A map older than
+# the synthesis netlist belongs to an earlier layout.
+copy_map="$synth/clones.txt"
+if [ ! -f "$copy_map" ] || [ "$copy_map" -ot "$synth/synth.v" ]; then
+    echo "equiv: $level: build/$level/clones.txt is missing or older than build/$level/synth.v"
+    exit 4
+fi
+
+rm -rf "$out/in" "$out"/*.json "$out"/*.log "$out"/*.out "$out"/*.yaml "$out/status.txt" "$out/differences.txt"
 mkdir -p "$out/in"
 
 # ------------------------------------------------------------------------------
@@ -52,12 +60,43 @@ gatesyn ref --top "$level" "${lib_options[@]}" $EQUIV_REF_OPTIONS \
 
 # Fill and tap cells have no pins and leave the copy.
 python3 "$tools/equiv_netlist.py" --top "$level" --remove-port scan_out \
-    --drop-cells 'FILLER\w*|TAPCELL\w*|DECAP\w*' "$netlist" "$out/in/net.v" || exit 4
+    --drop-cells 'FILLER\w*|TAPCELL\w*|DECAP\w*' "$netlist" "$out/in/final.v" || exit 4
 python3 "$tools/equiv_netlist.py" --top "$level" --remove-port scan_out \
     "$synth/hints/copies/single.v" "$out/in/single.v" || exit 4
 
 cp -r "$synth/stages" "$out/in/stages"
-cp -r "$synth/hints/copies/alike" "$out/in/alike"
+
+# ------------------------------------------------------------------------------
+# Register copies
+# ------------------------------------------------------------------------------
+
+# Synthesis copies registers with more than 32 readers and lists each copy
+# with its source in the copy hints. They join the placement copies in one
+# map of the same form.
+awk '$1 == "word" {name = $4; sub(/^[AB]:@q:/, "", name); word[$2] = name}
+     $1 == "map" && word[$2] != word[$4] {print word[$2], word[$4]}' \
+    "$synth"/hints/copies/alike/*.lec > "$out/in/synthesis_copies.txt" || exit 4
+
+# The copies job compares the clock, data and scan enable cones of every copy
+# with its original's. All state is cut to free inputs, and a copy reads its
+# original's state point. Equal cones keep every copy equal to its original
+# from a state in which they agree, so the layout job takes the netlist with
+# each copy merged into its original and pairs registers one to one. The scan
+# input differs by the chain order and is left out, like scan_out.
+copy_options=(--top "$level" --map "$copy_map" --map "$out/in/synthesis_copies.txt")
+for lib in $EQUIV_LIBS; do
+    copy_options+=(--liberty "$lib")
+done
+python3 scripts/register_copies.py "${copy_options[@]}" merge "$out/in/final.v" "$out/in/net.v" || exit 4
+
+jobs="rtl layout"
+if [ -s "$copy_map" ] || [ -s "$out/in/synthesis_copies.txt" ]; then
+    for side in original copy; do
+        python3 scripts/register_copies.py "${copy_options[@]}" cones --side $side --skip-pin SI \
+            --table "$out/in/pairs.txt" "$out/in/final.v" "$out/in/cones_$side.v" || exit 4
+    done
+    jobs="copies rtl layout"
+fi
 
 # ------------------------------------------------------------------------------
 # Jobs
@@ -66,9 +105,11 @@ cp -r "$synth/hints/copies/alike" "$out/in/alike"
 liberty=$(printf "'%s', " $EQUIV_LIBS)
 liberty="[${liberty%, }]"
 
-for job in rtl layout; do
+for job in $jobs; do
+    template="$tools/equiv/$level.$job.yaml"
+    [ -f "$template" ] || template="$tools/equiv/$job.yaml"
     sed -e "s|@TOP@|$level|g" -e "s|@LIBERTY@|$liberty|" -e "s|@BUDGET@|$EQUIV_BUDGET|" \
-        "$tools/equiv/$level.$job.yaml" > "$out/$job.yaml"
+        -e "s|@THREADS@|$EQUIV_THREADS|" "$template" > "$out/$job.yaml"
     start=$(date +%s)
     (cd "$out" && eqcheck --config "$job.yaml" > "$job.out" 2>&1)
     status=$?
@@ -77,6 +118,13 @@ for job in rtl layout; do
     grep -E 'Verdict|diagnosis|Found difference' "$out/$job.out" | sed 's/^\[[^]]*\] \[[^]]*\] \[eqcheck\] /  /' ||
         tail -n 20 "$out/$job.out"
     echo "$job $status $seconds" >> "$out/status.txt"
+
+    # Compare points of the copies job name pairs by number.
+    if [ "$job" = copies ] && [ "$status" -eq 1 ]; then
+        grep -oE 'Found difference for PO: \w+' "$out/copies.out" | awk '{print $NF}' | sort -u |
+            awk 'NR == FNR {differs[$1] = 1; next} $1 in differs' - "$out/in/pairs.txt" > "$out/differences.txt"
+        awk '{print "  copy " $2 " differs from " $3 " at pin " $4}' "$out/differences.txt"
+    fi
     if [ "$status" -ne 0 ]; then
         exit "$status"
     fi
