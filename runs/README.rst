@@ -34,6 +34,7 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 12  ``wgrad_tile`` whole sign-off   +110.2    0         +10.2 FF  0          0       3,864    ``11_tile_signoff.rst``
 13  ``wgrad_top``  whole sign-off   +25.7     0         +8.6 FF   0          0       3,547    ``13_top_signoff.rst``
 14  ``wgrad_top``  whole sign-off   +25.7     0         +8.6 FF   0          0       3,547    ``13_top_signoff.rst``
+15  both           equivalence      n/a       n/a       n/a       n/a        n/a     n/a      ``15_register_copies.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC

@@ -104,6 +104,7 @@ step "top routed"  signoff_step signoff/wgrad_top.toml  build/signoff/ci_top_rou
 own_step equiv-tile
 own_step equiv-top
 step "equivalence bad case" make equiv-case
+step "equivalence copy bad case" make equiv-copy-case
 
 # ------------------------------------------------------------------------------
 # Own checks

@@ -26,14 +26,15 @@ the RTL is frozen at commit 5ecd546 (specification section 8.2, which also
 gives the outline). From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 Both levels are signed off: the last whole sign-off run of each level gave
-SIGNOFF PASS. The project's own flat timing check across the hierarchy and its
-equivalence proof of the top's final netlist are still open, and stand in
-`signoff/pending` with their figures.
+SIGNOFF PASS. The project's own flat timing check across the hierarchy is
+still open, and stands in `signoff/pending` with its figures. The final
+netlists of both levels, register copies included, are proved equal to the
+RTL (run 15).
 
 | Level | Reached | Last whole sign-off run | Open |
 |---|---|---|---|
 | `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF | run 12: SIGNOFF PASS, 27 checks | none |
-| `wgrad_top` | GDS | run 14: SIGNOFF PASS, 30 checks | own flat timing (hold at FF on a west port path, -6.5 ps flat against +9.2 ps in the top's own run), own equivalence proof of the final netlist undecided |
+| `wgrad_top` | GDS | run 14: SIGNOFF PASS, 30 checks | own flat timing (hold at FF on a west port path, -6.5 ps flat against +9.2 ps in the top's own run) |
 
 The tile's run 12 was made on the routed tile of commit c6b41a4 and the RTL of
 commit 5ecd546. The top's run 14 was made on the routed top of commit 648c77a,
