@@ -16,13 +16,11 @@ gds-top``).
 
 The first attempts did not route. With SRAM channels of 15.1 um the global
 router's first routes overflowed by 2,634 tracks, all in the channel between
-SRAM columns 2 and 3, and after repair on the global routes by 13,083:
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 2050 nets must cross the edge of the area from (67.8, 85.5)
-   to (83.8, 106.6) um, but at these settings the router counts 1574 tracks across it
-   [ERROR GRT-0232] Routing congestion too high.
+SRAM columns 2 and 3, and after repair on the global routes by 13,083. The
+router reported that 2050 nets must cross the edge of the area from (67.8,
+85.5) to (83.8, 106.6) um, across which it counts 1574 tracks at those
+settings, and stopped on routing congestion. The log excerpt is in
+``tools/log_excerpts.rst``, section Run 05.
 
 Every write and read bit of the gradient columns joins a pin of the lower
 bank to the same pin of the upper one, and the second channel also carries
