@@ -3,7 +3,9 @@
 # Command lines of the four design tools
 # ------------------------------------------------------------------------------
 
-# Each run is pinned to four threads, so that it repeats.
+# Each run is pinned to four threads, so that it repeats. A session that shares
+# the machine may pin fewer with LAYOUT_THREADS.
+LAYOUT_THREADS ?= 4
 
 # ------------------------------------------------------------------------------
 # Synthesis: $(call synthesize,LEVEL)
@@ -15,7 +17,7 @@ synthesize = gatesyn --run-record build/$(1)/synth.run.json tools/synth.tcl $(1)
 # Place and route: $(call lay_out,SCRIPT,LOG)
 # ------------------------------------------------------------------------------
 
-lay_out = laypnr -threads 4 -no_init -no_splash -exit -log $(2) $(1)
+lay_out = laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(2) $(1)
 
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
