@@ -134,6 +134,7 @@ $(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_
 	$(call synthesize,wgrad_top) 2>&1 | tee $(TOP)/synth.log
 
 -include flow/top.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include tools/equiv.mk
 

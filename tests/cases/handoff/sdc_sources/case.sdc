@@ -1,0 +1,18 @@
+# ------------------------------------------------------------------------------
+# case.sdc
+# Hand-off SDC case: port budgets through the sign-off helper
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports d]
+set_load 10 [get_ports q]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay  {*}$outside -max 250 [get_ports d]
+set_input_delay  {*}$outside -min 0   [get_ports d]
+set_output_delay {*}$outside -max 250 [get_ports q]
+set_output_delay {*}$outside -min 0   [get_ports q]
