@@ -10,57 +10,303 @@ Abutment-WGRAD integration notes
 1 Macro
 =======
 
-``wgrad_top`` is delivered as a hard macro with its GDS, abstract LEF, netlist,
-SDC for each mode, and Liberty views at SS and FF. It is one of 64 engines of
-the accelerator and has no connection to the others. The ports and their
-protocols are specified in the interface document, and the timing budgets in
-the specification, section 9.
+``wgrad_top`` is a hard macro of 539.082 x 193.050 um (specification, section
+8.2) and one of the 64 engines of the accelerator. It has no connection to the
+other engines. It holds eight copies of the hardened tile ``wgrad_tile`` and
+fourteen SRAMs, and is delivered with the views listed in section 8. The ports
+and their protocols are specified in the interface document. Figures below
+name their source: the specification, the constraints in ``constraints/``,
+the flow settings in ``flow/top/settings.tcl``, or a build.
 
-2 Clocks and resets
-===================
+2 Placement
+===========
 
-``clk`` is the only clock input. The macro makes ``cfg_clk`` internally and
-gives its phase on ``cfg_phase``. The chip's constraints should declare
-``clk`` at the macro pin and leave ``cfg_clk`` to the macro's own SDC, which
-declares it as a generated clock on the divider's clock gate.
+2.1 Orientation and grid
+------------------------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous inputs with their own
-synchronizers. ``clk`` must run while either reset is asserted, and each reset
-must be held for at least four ``clk`` cycles so that every distribution copy
-takes it.
+The macro is placed in R0 only. A mirror or a rotation would turn its west to
+east data flow away from the neighbours of section 2.2, and would move its
+supply straps off the bump grid. The origin must lie on the chip's bump grid,
+so that VSS bumps fall at multiples of 50 um from it in x and y and VDD bumps
+25 um off in both (section 3).
 
-3 AXI4-Lite master on clk
-=========================
+The abstract blocks M1 to M9 over the whole die, so no chip wire crosses the
+macro. Its pins sit on the die edge. The top keeps cells 2.16 um from the pin
+edges of its own macros and 1.08 um from their other edges
+(``flow/top/settings.tcl``), and the same halo is suggested around this macro.
 
-The AXI4-Lite port is timed on ``cfg_clk``, with 917 ps of each 1,666 ps
-period given to the outside in each direction. A master that runs on
-``clk`` must change the AXI4-Lite inputs of the macro only on the ``clk``
-edge that ends a cycle in which ``cfg_phase`` is high, and must sample the
-macro's AXI4-Lite outputs only on such an edge (interface section 7.2). Under
-that rule the paths between the master and the macro are two ``clk`` cycles
-long, and the chip's timing may declare a multicycle path of two for setup
-(and one for hold) on them. The exception is true only for a master that keeps
-the rule, which the macro's testbench asserts for its own master. A master
-that changes its outputs on any other edge needs the single-cycle path, which
-leaves it only 84 ps, so it must not be given the exception.
+2.2 Edges
+---------
 
-4 Scan
-======
+Each edge faces the neighbour that its budget assumes, as shown in the
+following table. Pin counts are those of the abstract.
 
-The macro has 36 scan chains. Chain 4k to 4k+3 run through tile k, chains 32
-to 35 through the top's own flip-flops. In shift mode ``test_mode`` and
-``scan_en`` are 1 and ``clk`` runs at up to 100 MHz. ASAP7's scan flip-flop has
-only an inverted output, so the data inverts at every other stage of a chain.
-The chain lengths and the inversion parity of each chain are given by the
-scan shift check (``make check-scan-shift``).
+====== ======= ======== =====================================================
+Edge   Layer   Pins     Ports and neighbour
+====== ======= ======== =====================================================
+West   M6      228      ``w_*``, the sorter, which abuts the macro
+East   M6      195      ``e_*``, the reduction fabric, a cluster away
+North  M5      184      ``axi_*``, ``clk``, ``rst_n``, ``cfg_rst_n``,
+                        ``cfg_phase``, ``test_mode``, ``scan_en``, ``scan_*``
+South  none    0        No pins
+====== ======= ======== =====================================================
 
-5 Power
+``clk`` stands at x = 269.580 um, the middle of the north edge. The AXI4-Lite
+pins lie between x = 2.7 and 126.1 um, above the north-west region, and the
+scan pins are spread along the whole north edge (final DEF of the build named
+in section 8).
+
+3 Power
 =======
 
-The supply is fed from bumps at a 50 um pitch onto the M9 straps. The
-static IR-drop budget of 3% per rail is shared as 2.5% in the top and 0.5% in
-each tile, with each SRAM taken as 4 mW. The grid assumes VSS bumps at
-multiples of 50 um from the die origin and VDD bumps 25 um off in x and y
-(specification section 8.4). The VSS drop of the block SRAMs on the east
-edge, 2.32% at sign-off, is the top's largest, so a bump map that moves the
-VSS column nearest the east edge needs the drop checked again.
+The macro is fed from bumps at a 50 um pitch for each rail, placed straight
+on its M9 straps. M8 and M9 carry power alone. The supply pins of the abstract
+are the M9 straps, which run north to south over the full height of the core.
+The grid is given in the following table (specification, section 8.4).
+
+======== ================================= ====================================
+Layer    Straps                            Role
+======== ================================= ====================================
+M9       1.5 um, each rail every 5 um,     Supply pins, under the bumps
+         VSS at x = 5i um, VDD at
+         x = 2.5 + 5i um
+M8       1.5 um, each rail every 5 um      Spreads current west to east
+M7       0.544 um, every 5.4 um            Joins the tiles' M6 straps
+======== ================================= ====================================
+
+VSS bumps stand at (50i, 50j) um from the macro's origin and VDD bumps at
+(25 + 50i, 25 + 50j) um, each pad 16 um wide, so that three VSS straps or two
+VDD straps lie under each pad. The static IR-drop budget is 3% of the supply
+per rail, shared as 0.5% inside each tile and 2.5% in the top, because the
+drops add. Each SRAM is taken as 4 mW. The last whole sign-off runs measured
+0.408% (VDD) and 0.379% (VSS) in the tile (run 12) and 0.860% (VDD) and
+2.324% (VSS) in the top (run 14). The top's VSS drop is largest at the block
+SRAMs on the east edge, whose nearest VSS bump column lies about 30 um west of
+them, so a bump map that moves that column needs the drop checked again. The
+drop in the chip's bumps and package is not part of these shares.
+
+4 Clocks
+========
+
+4.1 Core clock
+--------------
+
+``clk`` is the only clock input. It runs at 833 ps in func and 10 ns in shift,
+with 25 ps of setup and 8 ps of hold uncertainty in both modes
+(``constraints/``). The chip declares ``clk`` at the macro pin. Inside the
+macro the registers on port paths lie within 30 ps of their mean arrival, and
+all registers within 120 ps of each other (specification, section 9.5). The
+port budgets of section 7.2 count from that mean, which the timing models
+place behind the clock pin as internal latency.
+
+4.2 Configuration clock
+-----------------------
+
+The macro makes ``cfg_clk`` itself, by a clock gate on ``clk`` whose enable is
+the divider register, and shows its phase on ``cfg_phase``. ``cfg_clk`` rises
+on every second rising edge of ``clk``, at the end of each ``clk`` cycle in
+which ``cfg_phase`` is high. The macro's own SDC declares it as a generated
+clock on the gate's output. The timing models have no such pin, so their
+AXI4-Lite arcs are given against ``clk`` (sections 4.3 and 7.1).
+
+4.3 AXI4-Lite master on clk
+---------------------------
+
+The AXI4-Lite port is sampled on ``cfg_clk`` edges only. A master that runs on
+``clk`` must change the macro's AXI4-Lite inputs only on a ``clk`` edge that
+ends a cycle in which ``cfg_phase`` is high, and must sample the macro's
+AXI4-Lite outputs only on such an edge (interface, section 7.2). Under that
+rule the paths between the master and the macro are two ``clk`` cycles long,
+and the chip's timing may declare a multicycle path of two for setup and one
+for hold on them, from the AXI4-Lite inputs and to the AXI4-Lite outputs. The
+exception is true only for a master that keeps the rule, which the macro's
+testbench asserts for its own master. A master that changes its outputs on
+any other edge needs the single-cycle path, which leaves it 84 ps, so it must
+not be given the exception.
+
+5 Resets
+========
+
+``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins. Each
+passes a two-stage synchronizer on ``clk`` inside the macro, so ``clk`` must
+run while either is asserted. Inside the macro the path from each pin to its
+synchronizer is bounded at 833 ps (``constraints/``), and the pins have no
+hold requirement. What each reset does alone is given in the following table
+(interface, section 5).
+
+============= ==================================== ===============================
+Reset         Resets                               Leaves running
+============= ==================================== ===============================
+``rst_n``     West ports, token buffer, descriptor ``cfg_clk``, ``cfg_phase``,
+              queue, sequencer, array, block       the AXI4-Lite port and every
+              buffer, ``STALL_COUNT``              configuration register
+``cfg_rst_n`` AXI4-Lite port, ``CONTROL``,         The core, whose traffic goes on
+              ``BLOCK_COUNT``, ``NAN_COUNT``,
+              ``cfg_phase``
+============= ==================================== ===============================
+
+A reset takes effect two to three ``clk`` cycles after its pin falls and ends
+two to three cycles after it rises. A low level seen at a single edge still
+holds its domain in reset for four cycles. With both asserted the whole macro
+is reset, and they may be released in either order. While the core is in
+reset ``w_op_ready``, ``w_desc_ready`` and ``e_valid`` are low, and while the
+configuration domain is in reset ``cfg_phase`` and the AXI4-Lite ready and
+valid outputs are low.
+
+6 Scan
+======
+
+The macro is full scan with 36 chains, each from ``scan_in[i]`` to
+``scan_out[i]``. In shift mode ``test_mode`` and ``scan_en`` are both 1 and
+``clk`` runs at up to 100 MHz. ``test_mode`` holds the divider's clock gate
+open, so the configuration registers shift on every ``clk`` edge, and
+``scan_en`` holds every bank clock gate open. In func both are 0. ASAP7's scan
+flip-flop has only an inverted output, so the data inverts along a chain. The
+chains are listed in the following table, as the scan chain trace
+(``make check-scan-shift``) gives them on the final layout of the build named
+in section 8. The top's chains are stitched by location, so their lengths
+change with each layout of the top.
+
+============ =============== ========== =====================================
+Chains       Runs through    Stages     Inversions from scan in to scan out
+============ =============== ========== =====================================
+4k           Tile k          1,415      1,423
+4k + 1       Tile k          1,415      1,425
+4k + 2       Tile k          1,415      1,419
+4k + 3       Tile k          1,416      1,426
+32           Top             864        864
+33           Top             865        865
+34           Top             865        865
+35           Top             1,089      1,089
+============ =============== ========== =====================================
+
+A full load therefore takes 1,416 shift cycles, the length of the longest
+chain. In the top, chain 35 holds the north strip and the east region, and no
+chain ends on a synchronizer's first stage.
+
+7 Timing
+========
+
+7.1 Corners and derates
+-----------------------
+
+The timing models are written for the corners in the following table. The
+kit has one set of RC rules, so one extraction of the final layout stands for
+maximum RC at SS and minimum RC at FF, and for TT.
+
+====== ========= ============ ========================================
+Corner Supply    Temperature  Use
+====== ========= ============ ========================================
+SS     0.63 V    100 C        Setup, with maximum RC
+FF     0.77 V    0 C          Hold, with minimum RC
+TT     0.70 V    25 C         Power and clock slew
+====== ========= ============ ========================================
+
+The models hold the macro's internal clock latency and the clock pin's load,
+but neither the uncertainty nor on-chip variation. The chip applies its own uncertainty, and a derate of
+0.95 early and 1.05 late on the macro's cell delays as on its own cells, which
+is what the level's own constraints do to the tile's model.
+Inside the macro the SRAMs, which have typical views only, are derated by 10%
+instead. The models of func and shift are separate files, with the same pins.
+A shift model is read with ``test_mode`` and ``scan_en`` held at 1.
+
+Every AXI4-Lite arc is given against ``clk`` and is timed with the two-cycle
+exception of section 4.3. In func the macro's own run times these inputs on
+``cfg_clk``, whose port delays carry the clock gate's source latency, and the
+timer credits the early and late spread of that latency back to both setup
+and hold as reconvergence pessimism. A model cannot carry that credit, so its
+AXI4-Lite inputs are pessimistic by the spread of ``cfg_clk``'s source latency
+that the SDC header gives, at each corner. The models do not carry the 833 ps
+bound from ``rst_n`` and ``cfg_rst_n`` to their synchronizers, because that
+bound counts from the pin without the clock's latency. The chip times the
+reset inputs as asynchronous ones.
+
+7.2 Port budgets
+----------------
+
+Each port's budget counts from the mean clock arrival at the macro's
+registers, not from the clock pin. The budgets are given in the following
+table (specification, section 9.2). Every input is driven by a
+BUFx4_ASAP7_75t_L and every output loaded with 10 fF.
+
+==================== =================== =========== ===================
+Ports                Func                Clock       Shift
+==================== =================== =========== ===================
+``w_*``              333 ps              ``clk``     4.0 ns
+``e_*``              375 ps              ``clk``     4.0 ns
+``axi_*``            917 ps              ``cfg_clk`` 4.0 ns
+Other inputs         333 ps              ``clk``     4.0 ns
+Other outputs        375 ps              ``clk``     4.0 ns
+==================== =================== =========== ===================
+
+The hand-off SDC writes each budget as a plain port delay, which adds the
+arrival of a register near the mean to the budget for an input and takes it
+off for an output. The arrival differs by corner, so there is one SDC for each
+mode and corner, and its header gives the register and the arrival used. A
+delay on ``cfg_clk`` counts from the clock gate's output, whose own latency
+the header also gives.
+
+8 Views
+=======
+
+``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``
+from the final databases of the build, and ``make handoff-check`` checks
+them. The views of ``wgrad_top`` are listed in the following table. The tile's
+are named alike, and its functional models and abstract are those that the
+top was built with.
+
+============================== ==================================================
+File                           Contents
+============================== ==================================================
+``wgrad_top.gds``              Merged layout, with every cell resolved and the
+                               SRAMs as empty cells (the kit has no SRAM layout)
+``wgrad_top.lef``              Abstract: size, pins, obstructions, supply pins
+``wgrad_top.v``                Final netlist, with taps and fillers
+``wgrad_top_logic.v``          Final netlist without taps, fillers and decaps
+``wgrad_top_ss.spef``          Parasitics at maximum RC
+``wgrad_top_ff.spef``          Parasitics at minimum RC
+``wgrad_top_MODE_CORNER.lib``  Timing model, func or shift, at SS, FF or TT
+``wgrad_top_MODE_CORNER.sdc``  Stand-alone constraints, func or shift, at SS,
+                               FF or TT
+============================== ==================================================
+
+The checks are listed in the following table. Each was seen to fail on a bad
+input kept in ``tests/cases/handoff/`` (``make handoff-cases``).
+
+================ ================================================================
+View             Check
+================ ================================================================
+GDS              One top cell, no cell referenced and not defined, no empty cell
+                 but the SRAMs, every master of the final DEF present
+LEF              Size equal to the outline of specification section 8.2, pins
+                 equal to the final DEF's in name, direction, layer and edge,
+                 supply pins on the level's top supply layer, M1 to the supply
+                 layer blocked
+SDC              No file sourced and no reference pin. Read with the logic
+                 netlist, the parasitics and the models below it, every name
+                 matches an object, no endpoint is unconstrained, and every
+                 port's slack equals that of the level's own constraints
+                 within 0.05 ps
+Liberty          In a wrapper with the SDC's drivers and loads, every port's
+                 setup and hold slack is within 5 ps of the level's own run,
+                 at every mode and corner
+================ ================================================================
+
+The clock arrival at the registers on port paths is reported beside the
+Liberty check, for the model, the level's own run and the flat design, and is
+not judged there. The top's models miss the Liberty check on the AXI4-Lite
+inputs in func, by the reconvergence credit that section 7.1 describes, and
+the misses stand in the pending list with their figures.
+
+The views of record and their checks come from the build in the following
+table.
+
+======================== =========================================
+Item                     Value
+======================== =========================================
+Commit                   (to be filled)
+Tile sign-off run        (to be filled)
+Top sign-off run         (to be filled)
+``make handoff``         (to be filled)
+``make handoff-check``   (to be filled)
+======================== =========================================

@@ -83,6 +83,10 @@ project's own checks, and ends with a line `ci: N passed, N failed`.
 The main make targets are `synth-tile`, `place-tile`, `final-tile`,
 `views-tile`, `synth-top`, `place-top`, `final-top`, the project's own checks
 (`check-own`, `check-floorplan-tile`, `check-floorplan-top`) and `picture`.
+`make handoff` writes the views for chip integration of both levels to
+`build/handoff/` from the final databases, without rebuilding any stage, and
+`make handoff-check` and `make handoff-cases` check them
+(`doc/integration.rst`, section 8).
 Every stage writes its database and DEF under `build/`, which may be a link to
 a cache folder. Runs are pinned to four threads.
 
