@@ -29,7 +29,9 @@ equiv-top: $(TOP)/final.v $(TOP)/synth.v
 # ------------------------------------------------------------------------------
 
 # One gate of a copy of the tile's final netlist is inverted. The target passes
-# only where eqcheck ends with exit 1 (not equivalent) on that copy.
+# only where eqcheck ends with exit 1 (not equivalent) on that copy. Only the
+# layout job runs, since the rtl job does not read the final netlist and
+# equiv-tile runs it already.
 EQUIV_CASE := tests/cases/equiv_tile_gate
 
 equiv-case: $(TILE)/final.v $(TILE)/synth.v
@@ -37,7 +39,7 @@ equiv-case: $(TILE)/final.v $(TILE)/synth.v
 	python3 $(EQUIV_CASE)/break_gate.py $$(cat $(EQUIV_CASE)/gate.txt) \
 	    $(TILE)/final.v $(TILE)/equiv_case/final_broken.v
 	status=0; \
-	EQUIV_SOURCES="$(TILE_SOURCES)" EQUIV_LIBS="$(KIT_LIBS_SS)" EQUIV_REF_OPTIONS="" \
+	EQUIV_SOURCES="$(TILE_SOURCES)" EQUIV_LIBS="$(KIT_LIBS_SS)" EQUIV_REF_OPTIONS="" EQUIV_JOBS=layout \
 	EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv.sh wgrad_tile $(TILE)/equiv_case/final_broken.v \
 	    $(TILE)/equiv_case/run 2>&1 | tee $(TILE)/equiv_case.log || status=$$?; \
 	if [ $$status -ne 1 ]; then \

@@ -6,8 +6,8 @@
 
 # Usage: tools/equiv.sh LEVEL NETLIST OUTDIR
 # The variables EQUIV_SOURCES, EQUIV_LIBS, EQUIV_REF_OPTIONS and EQUIV_BUDGET
-# come from tools/equiv.mk. The exit code is that of the first job that does
-# not pass, or 0.
+# come from tools/equiv.mk, and EQUIV_JOBS may narrow the jobs (rtl layout).
+# The exit code is that of the first job that does not pass, or 0.
 
 set -u -o pipefail
 
@@ -22,9 +22,12 @@ out=$(realpath "$3")
 synth=$(realpath "build/$level")
 
 # The layout job pairs the netlist with the register record of the synthesis
-# run, so a netlist from an earlier synthesis cannot be checked.
-if [ "$netlist" -ot "$synth/synth.v" ]; then
-    echo "equiv: $level: $2 is older than build/$level/synth.v, rebuild the layout first"
+# run, so a netlist from an earlier synthesis cannot be checked. The content
+# stamp of the floorplan stage holds the sum of the netlist that the layout
+# was built from.
+sum=$(sha256sum < "$synth/synth.v" | cut -d ' ' -f 1)
+if ! grep -q "^$sum  build/$level/synth.v\$" "$synth/stamps/1_floorplan.odb" 2> /dev/null; then
+    echo "equiv: $level: the layout of $2 was not built from build/$level/synth.v, rebuild the layout first"
     exit 4
 fi
 
@@ -66,7 +69,7 @@ cp -r "$synth/hints/copies/alike" "$out/in/alike"
 liberty=$(printf "'%s', " $EQUIV_LIBS)
 liberty="[${liberty%, }]"
 
-for job in rtl layout; do
+for job in ${EQUIV_JOBS:-rtl layout}; do
     sed -e "s|@TOP@|$level|g" -e "s|@LIBERTY@|$liberty|" -e "s|@BUDGET@|$EQUIV_BUDGET|" \
         "$tools/equiv/$level.$job.yaml" > "$out/$job.yaml"
     start=$(date +%s)

@@ -26,3 +26,15 @@ EQUIVALENCE := eqcheck --config
 
 # Simulation of a file list: $(call simulate,LIST,TOP)
 simulate = $(SIMULATOR) -f $(1) --top $(2) --threads 3
+
+# ------------------------------------------------------------------------------
+# Releases
+# ------------------------------------------------------------------------------
+
+# $(call tool_release,COMMAND) gives the release of each build tool that
+# COMMAND runs. The content stamp of a stage holds it, so that a new release
+# redoes the stages that the tool runs and no others.
+release_gatesyn := $(shell gatesyn --version 2>&1)
+release_laypnr  := $(shell laypnr -version 2>&1)
+
+tool_release = $(strip $(foreach tool,gatesyn laypnr,$(if $(filter $(tool),$(1)),$(release_$(tool)))))
