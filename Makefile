@@ -64,54 +64,84 @@ $(TILE) $(TOP): | build
 # elsewhere in this file does not redo synthesis.
 write_if_changed = printf '%s\n' $(2) > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
 
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(call stage,OUTPUTS,COMMAND) runs COMMAND unless the stamp of OUTPUTS holds
+# the same command, tool release, KIT_* settings and prerequisite sums as the
+# last good run. File dates play no part, so a restored build folder or a
+# touched checkout redoes nothing, and a stage that writes the same outputs
+# again does not redo the stages after it. Every stage target lists FORCE, so
+# that make always reaches this comparison.
+stamp_of = $(dir $(firstword $(1)))stamps/$(notdir $(firstword $(1)))
+quoted   = '$(subst ','\'',$(1))'
+
+stage = stamp=$(call stamp_of,$(1)); mkdir -p $$(dirname $$stamp); \
+        { printf '%s\n' $(call quoted,$(2)) $(call quoted,$(call tool_release,$(2))); \
+          env | grep '^KIT_' | LC_ALL=C sort; \
+          sha256sum $(filter-out FORCE,$^); } > $$stamp.$$$$ || exit 1; \
+        if cmp -s $$stamp.$$$$ $$stamp $(foreach output,$(1),&& [ -e $(output) ]); then \
+            rm $$stamp.$$$$; echo "unchanged: $(1)"; \
+        else \
+            rm -f $$stamp; echo $(call quoted,$(2)); \
+            if { $(2); }; then mv $$stamp.$$$$ $$stamp; else status=$$?; rm $$stamp.$$$$; exit $$status; fi; \
+        fi
+
 $(TILE)/rtl.f: FORCE | $(TILE)
 	@$(call write_if_changed,$@,$(TILE_SOURCES))
 
-$(TILE)/synth.v: $(TILE)/rtl.f $(RTL) constraints/wgrad_tile_func.sdc tools/synth.tcl flow/kit.mk
-	$(call synthesize,wgrad_tile) 2>&1 | tee $(TILE)/synth.log
+$(TILE)/synth.v: $(TILE)/rtl.f $(RTL) constraints/wgrad_tile_func.sdc tools/synth.tcl FORCE
+	@$(call stage,$@,$(call synthesize,wgrad_tile) 2>&1 | tee $(TILE)/synth.log)
 
-$(TILE)/1_floorplan.odb: $(TILE)/synth.v flow/tile/1_floorplan.tcl flow/kit.tcl
-	$(call lay_out,flow/tile/1_floorplan.tcl,$(TILE)/1_floorplan.log)
+$(TILE)/1_floorplan.odb: $(TILE)/synth.v flow/tile/1_floorplan.tcl flow/kit.tcl FORCE
+	@$(call stage,$@,$(call lay_out,flow/tile/1_floorplan.tcl,$(TILE)/1_floorplan.log))
 
-$(TILE)/2_1_power.odb: $(TILE)/1_floorplan.odb flow/tile/2_power.tcl flow/kit.tcl
-	$(call lay_out,flow/tile/2_power.tcl,$(TILE)/2_1_power.log)
+$(TILE)/2_1_power.odb: $(TILE)/1_floorplan.odb flow/tile/2_power.tcl flow/kit.tcl FORCE
+	@$(call stage,$@,$(call lay_out,flow/tile/2_power.tcl,$(TILE)/2_1_power.log))
 
-$(TILE)/2_2_scan.odb: $(TILE)/2_1_power.odb flow/tile/2_scan.tcl flow/scan_swap.tcl flow/kit.tcl
-	$(call lay_out,flow/tile/2_scan.tcl,$(TILE)/2_2_scan.log)
+$(TILE)/2_2_scan.odb: $(TILE)/2_1_power.odb flow/tile/2_scan.tcl flow/scan_swap.tcl flow/kit.tcl FORCE
+	@$(call stage,$@,$(call lay_out,flow/tile/2_scan.tcl,$(TILE)/2_2_scan.log))
 
-$(TILE)/3_place.odb: $(TILE)/2_2_scan.odb flow/tile/3_place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
-	$(call lay_out,flow/tile/3_place.tcl,$(TILE)/3_place.log)
+$(TILE)/3_place.odb: $(TILE)/2_2_scan.odb flow/tile/3_place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl \
+                    flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
+	@$(call stage,$@,$(call lay_out,flow/tile/3_place.tcl,$(TILE)/3_place.log))
 
-$(TILE)/5_cts.odb: $(TILE)/3_place.odb flow/tile/5_cts.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
-	$(call lay_out,flow/tile/5_cts.tcl,$(TILE)/5_cts.log)
+$(TILE)/5_cts.odb: $(TILE)/3_place.odb flow/tile/5_cts.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
+	@$(call stage,$@,$(call lay_out,flow/tile/5_cts.tcl,$(TILE)/5_cts.log))
 
-$(TILE)/6_route.odb: $(TILE)/5_cts.odb flow/tile/6_route.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
-	$(call lay_out,flow/tile/6_route.tcl,$(TILE)/6_route.log)
+$(TILE)/6_route.odb: $(TILE)/5_cts.odb flow/tile/6_route.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
+	@$(call stage,$@,$(call lay_out,flow/tile/6_route.tcl,$(TILE)/6_route.log))
 
-$(TILE)/7_eco.odb: $(TILE)/6_route.odb flow/tile/7_eco.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
-	$(call lay_out,flow/tile/7_eco.tcl,$(TILE)/7_eco.log)
+$(TILE)/7_eco.odb: $(TILE)/6_route.odb flow/tile/7_eco.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
+	@$(call stage,$@,$(call lay_out,flow/tile/7_eco.tcl,$(TILE)/7_eco.log))
 
-$(TILE)/final.def $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.spef &: $(TILE)/7_eco.odb flow/tile/8_final.tcl flow/kit.tcl
-	$(call lay_out,flow/tile/8_final.tcl,$(TILE)/8_final.log)
+TILE_FINAL := $(TILE)/final.def $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.spef
+
+$(TILE_FINAL) &: $(TILE)/7_eco.odb flow/tile/8_final.tcl flow/kit.tcl FORCE
+	@$(call stage,$(TILE_FINAL),$(call lay_out,flow/tile/8_final.tcl,$(TILE)/8_final.log))
 
 # The cells' layouts are read in place from the kit, with its layer map.
 TILE_CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 TILE_LAYERS   := $(KIT_DIR)/KLayout/asap7.lyt
 
-$(TILE)/final.gds: $(TILE)/final.def scripts/stream_gds.py flow/kit.mk
-	python3 scripts/stream_gds.py --def $< --tech $(TILE_LAYERS) \
+$(TILE)/final.gds: $(TILE)/final.def scripts/stream_gds.py FORCE
+	@$(call stage,$@,python3 scripts/stream_gds.py --def $< --tech $(TILE_LAYERS) \
 	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) --cells $(TILE_CELL_GDS) \
-	    --out $@ 2>&1 | tee $(TILE)/final_gds.log
+	    --out $@ 2>&1 | tee $(TILE)/final_gds.log)
 
 # Each corner's view is written in a session of its own.
-$(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib &: $(TILE)/final.odb $(TILE)/final.spef flow/tile/9_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
-	KIT_CORNER=ss $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_ss.log)
+TILE_VIEWS_SS    := $(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib
+TILE_VIEW_INPUTS := $(TILE)/final.odb $(TILE)/final.spef flow/tile/9_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
 
-$(TILE)/wgrad_tile_tt.lib: $(TILE)/final.odb $(TILE)/final.spef flow/tile/9_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
-	KIT_CORNER=tt $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_tt.log)
+$(TILE_VIEWS_SS) &: $(TILE_VIEW_INPUTS)
+	@$(call stage,$(TILE_VIEWS_SS),KIT_CORNER=ss $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_ss.log))
 
-$(TILE)/wgrad_tile_ff.lib: $(TILE)/final.odb $(TILE)/final.spef flow/tile/9_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc
-	KIT_CORNER=ff $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_ff.log)
+$(TILE)/wgrad_tile_tt.lib: $(TILE_VIEW_INPUTS)
+	@$(call stage,$@,KIT_CORNER=tt $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_tt.log))
+
+$(TILE)/wgrad_tile_ff.lib: $(TILE_VIEW_INPUTS)
+	@$(call stage,$@,KIT_CORNER=ff $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_ff.log))
 
 clean-tile:
 	rm -rf $(TILE)
@@ -130,8 +160,8 @@ synth-top: $(TOP)/synth.v
 # The top reads each tile as a black box by its Liberty view. The setting is
 # private, so that the tile stages that it waits for do not see it.
 $(TOP)/synth.v: private export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE)/wgrad_tile_ss.lib
-$(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_top_func.sdc tools/synth.tcl flow/kit.mk
-	$(call synthesize,wgrad_top) 2>&1 | tee $(TOP)/synth.log
+$(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_top_func.sdc tools/synth.tcl FORCE
+	@$(call stage,$@,$(call synthesize,wgrad_top) 2>&1 | tee $(TOP)/synth.log)
 
 -include flow/top.mk
 -include scripts/checks.mk

@@ -10,6 +10,9 @@ TILE_PLACED := $(TILE)/3_place.def
 
 TOP_STAGES := flow/kit.tcl flow/top/settings.tcl
 
+# Stages from placement on time the design with the tile's Liberty views.
+TOP_TIMED := $(TOP_STAGES) $(TILE_LIB_SS) $(TILE_LIB_FF)
+
 .PHONY: floorplan-top taps-top grid-top scan-top place-top cts-top route-top eco-top final-top gds-top \
         check-floorplan-top check-floorplan-tile check-floorplan-cases
 
@@ -36,32 +39,36 @@ $(TOP)/%.odb $(TOP_FINAL): export KIT_MACRO_LEFS    = $(KIT_SRAM_LEFS) $(TILE_LE
 $(TOP)/%.odb $(TOP_FINAL): export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE_LIB_SS)
 $(TOP)/%.odb $(TOP_FINAL): export KIT_MACRO_LIBS_FF = $(KIT_SRAM_LIBS) $(TILE_LIB_FF)
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB_SS) flow/top/1_floorplan.tcl $(TOP_STAGES)
-	$(call lay_out,flow/top/1_floorplan.tcl,$(TOP)/1_floorplan.log)
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB_SS) flow/top/1_floorplan.tcl $(TOP_STAGES) FORCE
+	@$(call stage,$@,$(call lay_out,flow/top/1_floorplan.tcl,$(TOP)/1_floorplan.log))
 
-$(TOP)/2_taps.odb: $(TOP)/1_floorplan.odb flow/top/2_taps.tcl $(TOP_STAGES)
-	$(call lay_out,flow/top/2_taps.tcl,$(TOP)/2_taps.log)
+$(TOP)/2_taps.odb: $(TOP)/1_floorplan.odb flow/top/2_taps.tcl $(TOP_STAGES) FORCE
+	@$(call stage,$@,$(call lay_out,flow/top/2_taps.tcl,$(TOP)/2_taps.log))
 
-$(TOP)/3_grid.odb: $(TOP)/2_taps.odb flow/top/3_grid.tcl $(TOP_STAGES)
-	$(call lay_out,flow/top/3_grid.tcl,$(TOP)/3_grid.log)
+$(TOP)/3_grid.odb: $(TOP)/2_taps.odb flow/top/3_grid.tcl $(TOP_STAGES) FORCE
+	@$(call stage,$@,$(call lay_out,flow/top/3_grid.tcl,$(TOP)/3_grid.log))
 
-$(TOP)/4_scan.odb: $(TOP)/3_grid.odb flow/top/4_scan.tcl flow/scan_swap.tcl
-	$(call lay_out,flow/top/4_scan.tcl,$(TOP)/4_scan.log)
+$(TOP)/4_scan.odb: $(TOP)/3_grid.odb flow/top/4_scan.tcl flow/scan_swap.tcl flow/kit.tcl FORCE
+	@$(call stage,$@,$(call lay_out,flow/top/4_scan.tcl,$(TOP)/4_scan.log))
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/top/5_place.tcl flow/clone_registers.tcl flow/top/scan_order.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
-	$(call lay_out,flow/top/5_place.tcl,$(TOP)/5_place.log)
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/top/5_place.tcl flow/clone_registers.tcl flow/top/scan_order.tcl \
+                    constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
+	@$(call stage,$@,$(call lay_out,flow/top/5_place.tcl,$(TOP)/5_place.log))
 
-$(TOP)/6_cts.odb: $(TOP)/5_place.odb $(TILE_LIB_FF) flow/top/6_cts.tcl flow/top/clock_report.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
-	$(call lay_out,flow/top/6_cts.tcl,$(TOP)/6_cts.log)
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/top/6_cts.tcl flow/top/clock_report.tcl \
+                  constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
+	@$(call stage,$@,$(call lay_out,flow/top/6_cts.tcl,$(TOP)/6_cts.log))
 
-$(TOP)/7_route.odb: $(TOP)/6_cts.odb flow/top/7_route.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
-	$(call lay_out,flow/top/7_route.tcl,$(TOP)/7_route.log)
+$(TOP)/7_route.odb: $(TOP)/6_cts.odb flow/top/7_route.tcl constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
+	@$(call stage,$@,$(call lay_out,flow/top/7_route.tcl,$(TOP)/7_route.log))
 
-$(TOP)/8_eco.odb: $(TOP)/7_route.odb flow/top/8_eco.tcl flow/top/clock_report.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
-	$(call lay_out,flow/top/8_eco.tcl,$(TOP)/8_eco.log)
+$(TOP)/8_eco.odb: $(TOP)/7_route.odb flow/top/8_eco.tcl flow/top/clock_report.tcl \
+                  constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
+	@$(call stage,$@,$(call lay_out,flow/top/8_eco.tcl,$(TOP)/8_eco.log))
 
-$(TOP_FINAL) &: $(TOP)/8_eco.odb flow/top/9_final.tcl flow/top/clock_report.tcl constraints/wgrad_top_func.sdc $(TOP_STAGES)
-	$(call lay_out,flow/top/9_final.tcl,$(TOP)/9_final.log)
+$(TOP_FINAL) &: $(TOP)/8_eco.odb flow/top/9_final.tcl flow/top/clock_report.tcl \
+                constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
+	@$(call stage,$(TOP_FINAL),$(call lay_out,flow/top/9_final.tcl,$(TOP)/9_final.log))
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -76,11 +83,11 @@ TOP_LAYERS   := $(KIT_DIR)/KLayout/asap7.lyt
 TILE_GDS     := $(TILE)/final.gds
 STREAM_GDS   ?= scripts/stream_gds.py
 
-$(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(STREAM_GDS) flow/kit.mk
-	python3 $(STREAM_GDS) --def $< --tech $(TOP_LAYERS) \
+$(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(STREAM_GDS) FORCE
+	@$(call stage,$@,python3 $(STREAM_GDS) --def $< --tech $(TOP_LAYERS) \
 	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS) $(abspath $(TILE_LEF)) \
 	    --cells $(TOP_CELL_GDS) --macros $(TILE_GDS) --allow-empty 'fakeram_*' 'fakeregfile_*' \
-	    --out $@ 2>&1 | tee $(TOP)/final_gds.log
+	    --out $@ 2>&1 | tee $(TOP)/final_gds.log)
 
 # ------------------------------------------------------------------------------
 # Floorplan checks

@@ -184,10 +184,10 @@ scan_files = printf '%s\n' +incdir+$(1) $(SCAN_CELLS) scripts/checks/clock_gate_
 # $(call shift_run,OUT,NETLISTS)
 shift_run = $(call scan_files,$(1),$(2)) && $(call simulate,$(1)/files.f,scan_shift_tb)
 
-$(SCAN_CELLS): flow/kit.mk
+$(SCAN_CELLS): FORCE
 	@mkdir -p $(SCAN)
-	@yosys -q -l $(SCAN)/cells.log \
-	    -p "$(foreach lib,$(CHECK_LIBS_SS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+	@$(call stage,$@,yosys -q -l $(SCAN)/cells.log \
+	    -p "$(foreach lib,$(CHECK_LIBS_SS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@")
 
 # The tile's chain table gives the top the figures of the chains through the
 # tiles, and its netlist stands in every tile instance.
