@@ -103,8 +103,8 @@ $(TILE)/2_1_power.odb: $(TILE)/1_floorplan.odb flow/tile/2_power.tcl flow/kit.tc
 $(TILE)/2_2_scan.odb: $(TILE)/2_1_power.odb flow/tile/2_scan.tcl flow/scan_swap.tcl flow/kit.tcl FORCE
 	@$(call stage,$@,$(call lay_out,flow/tile/2_scan.tcl,$(TILE)/2_2_scan.log))
 
-$(TILE)/3_place.odb: $(TILE)/2_2_scan.odb flow/tile/3_place.tcl flow/clone_registers.tcl flow/scan_stitch.tcl \
-                    flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
+$(TILE)/3_place.odb: $(TILE)/2_2_scan.odb flow/tile/3_place.tcl flow/clone_registers.tcl flow/tile/scan_order.tcl \
+                    flow/scan_stitch.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
 	@$(call stage,$@,$(call lay_out,flow/tile/3_place.tcl,$(TILE)/3_place.log))
 
 $(TILE)/5_cts.odb: $(TILE)/3_place.odb flow/tile/5_cts.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE

@@ -52,7 +52,7 @@ $(TOP)/4_scan.odb: $(TOP)/3_grid.odb flow/top/4_scan.tcl flow/scan_swap.tcl flow
 	@$(call stage,$@,$(call lay_out,flow/top/4_scan.tcl,$(TOP)/4_scan.log))
 
 $(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/top/5_place.tcl flow/clone_registers.tcl flow/top/scan_order.tcl \
-                    constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
+                    flow/scan_stitch.tcl constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
 	@$(call stage,$@,$(call lay_out,flow/top/5_place.tcl,$(TOP)/5_place.log))
 
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/top/6_cts.tcl flow/top/clock_report.tcl \

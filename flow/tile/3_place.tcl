@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -incremental -density 0.76
 
 source flow/clone_registers.tcl
-source flow/scan_stitch.tcl
+source flow/tile/scan_order.tcl
 
 # ------------------------------------------------------------------------------
 # Repair and legal placement

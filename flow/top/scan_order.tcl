@@ -7,34 +7,17 @@
 # settings. The tiles' chains pass straight through the top and stay as the
 # RTL connects them.
 
+source flow/scan_stitch.tcl
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-# ------------------------------------------------------------------------------
-# Free chains and open flops
-# ------------------------------------------------------------------------------
-
-set chains {}
-foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-        lappend chains $index
-    }
-}
-set chains [lsort -integer $chains]
+set chains [free_scan_chains $block]
 if {[llength $chains] <= $east_chains} {
     error "scan order: [llength $chains] free scan inputs for $east_chains east chains"
 }
-
-set flops {}
-foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
-    if {[[$inst findITerm SI] getNet] ne "NULL"} continue
-    set box [$inst getBBox]
-    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
-}
+set flops [open_scan_flops $block]
 
 # ------------------------------------------------------------------------------
 # Chains by region
@@ -146,107 +129,10 @@ proc from_port {inst} {
 # Connections
 # ------------------------------------------------------------------------------
 
-proc port_net {bterm} {
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block [$bterm getName]]
-        $bterm connect $net
-    }
-    return $net
-}
-
-proc output_net {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# Scan ports get a buffer each beside the pin, like the other ports.
-proc port_buffer {name input bterm} {
-    set master [[ord::get_db] findMaster $::env(KIT_PORT_BUFFER)]
-    set buffer [odb::dbInst_create $::block $master $name]
-    set output [odb::dbNet_create $::block "${name}_net"]
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    set pin [$bterm getBBox]
-    set x [expr {min(max([$pin xMin], [$::core xMin]), [$::core xMax] - 1000)}]
-    set y [expr {min(max([$pin yMin], [$::core yMin]), [$::core yMax] - 1000)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $output
-}
-
-# A net that nothing reads goes, with the cells that drive it and, in turn,
-# their own input nets once those are left without loads.
-proc remove_dead_cone {net} {
-    if {[llength [$net getBTerms]] > 0} {
-        return
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } else {
-            return
-        }
-    }
-    set inputs {}
-    if {$driver ne ""} {
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
-    foreach input $inputs {
-        remove_dead_cone $input
-    }
-}
-
-# Each flop's QN feeds the next SI, so the chain inverts at every flop.
 foreach index $chains {
     set order [curve_order [dict get $members $index]]
     if {[llength $order] > 1 && [from_port [lindex $order end]]} {
         set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
-
-    set scan_in  [$block findBTerm "scan_in\[$index\]"]
-    set scan_out [$block findBTerm "scan_out\[$index\]"]
-    if {$scan_out eq "NULL"} {
-        error "scan order: scan_in\[$index\] has no scan_out\[$index\]"
-    }
-
-    set previous [port_buffer "scan_in_buffer_$index" [port_net $scan_in] $scan_in]
-    set length   0
-    set longest  0
-    set last_box [$scan_in getBBox]
-    foreach flop $order {
-        [$flop findITerm SI] connect $previous
-        set previous [output_net [$flop findITerm QN]]
-        set box [$flop getBBox]
-        set hop [expr {abs([$box xMin] - [$last_box xMin]) + abs([$box yMin] - [$last_box yMin])}]
-        incr length $hop
-        set longest [expr {max($longest, $hop)}]
-        set last_box $box
-    }
-    set out_hop [expr {abs([[$scan_out getBBox] xMin] - [$last_box xMin]) + abs([[$scan_out getBBox] yMin] - [$last_box yMin])}]
-
-    # The RTL ties the scan output low, through the port buffer. The port
-    # leaves that net, and its driver cone, now without loads, goes too, so
-    # that no net of the port's name stays behind with a driver of its own.
-    set tied [$scan_out getNet]
-    if {$tied ne "NULL"} {
-        $scan_out disconnect
-        remove_dead_cone $tied
-    }
-    $scan_out connect [port_buffer "scan_out_buffer_$index" $previous $scan_out]
-
-    puts [format "Scan chain %d: %d flops, %.0f um of hops, longest %.0f um, %.0f um from the last flop to scan_out" \
-        $index [llength $order] [expr {$length / double($dbu)}] [expr {$longest / double($dbu)}] \
-        [expr {$out_hop / double($dbu)}]]
+    stitch_scan_chain $block $index $order
 }
