@@ -14,7 +14,7 @@ include tools/tools.mk
 TILE := build/wgrad_tile
 TOP  := build/wgrad_top
 
-RTL := $(wildcard rtl/*.sv)
+RTL := $(wildcard rtl/*.sv rtl/*.svh)
 
 .DEFAULT_GOAL := views-tile
 

@@ -23,7 +23,9 @@
     "rtl/pipe_register.sv",
     "rtl/wgrad_top.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

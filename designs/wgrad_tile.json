@@ -10,7 +10,9 @@
     "rtl/tile_drain.sv",
     "rtl/wgrad_tile.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

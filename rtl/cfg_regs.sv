@@ -250,25 +250,8 @@ module cfg_regs
   // Checks
   // ---------------------------------------------------------------------------
 
-  // The checks arm once the reset has been asserted for four edges in a row,
-  // so that neither a random power-up state nor the first edges of the reset
-  // synchronizers, which can still pass a stray high, are judged.
-  logic [2:0] reset_edges;
-  logic       checks_armed;
-
-  initial reset_edges = '0;
-  initial checks_armed = 1'b0;
-
-  always @(posedge clk) begin
-    if (core_rst_n !== 1'b0) begin
-      reset_edges <= '0;
-    end else if (reset_edges != 3'd4) begin
-      reset_edges <= reset_edges + 3'd1;
-    end
-    if (reset_edges == 3'd4) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  `define ARMING_RESET core_rst_n
+  `include "assert_arming.svh"
 
   clear_acts_once : assert property (
     @(posedge clk) disable iff (!checks_armed || core_rst_n !== 1'b1 || cfg_reset_n !== 1'b1)

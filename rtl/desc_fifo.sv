@@ -77,25 +77,8 @@ module desc_fifo
   // Checks
   // ---------------------------------------------------------------------------
 
-  // The checks arm once the reset has been asserted for four edges in a row,
-  // so that neither a random power-up state nor the first edges of the reset
-  // synchronizers, which can still pass a stray high, are judged.
-  logic [2:0] reset_edges;
-  logic       checks_armed;
-
-  initial reset_edges = '0;
-  initial checks_armed = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_n !== 1'b0) begin
-      reset_edges <= '0;
-    end else if (reset_edges != 3'd4) begin
-      reset_edges <= reset_edges + 3'd1;
-    end
-    if (reset_edges == 3'd4) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  `define ARMING_RESET rst_n
+  `include "assert_arming.svh"
 
   assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     pop |-> head_valid);

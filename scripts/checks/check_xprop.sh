@@ -30,9 +30,11 @@ done
 # ------------------------------------------------------------------------------
 
 # Memory models and the kit's clock gate model first, then the RTL in the
-# order of the design description, with its folder replaced by RTL.
+# order of the design description, with its folder replaced by RTL, which
+# also holds the RTL's include files.
 mkdir -p "$out"
 {
+    echo "+incdir+$rtl"
     ls macros/*.sv
     echo "$cell_model"
     python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
