@@ -1,122 +1,199 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
 # ci.sh
-# Runs the integration steps and counts them
+# Runs the integration steps side by side and counts them
 # ------------------------------------------------------------------------------
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+# Steps run side by side within CI_THREADS threads. Each step names the
+# threads that it takes and the steps whose results it reads, and starts as
+# soon as both allow, in the order of the list below.
+CI_THREADS=${CI_THREADS:-$(nproc)}
+LOGS=build/ci
+
+order=()
+declare -A threads needs command
 
 step() {
     local name=$1
-    shift
-    local started=$SECONDS
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: pass ($((SECONDS - started)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - started)) s)"
-    fi
-}
-
-# An own check whose miss stands in signoff/pending under its target's name
-# (a key without a colon) is open, not failed, as long as it still misses.
-own_step() {
-    local target=$1
-    local started=$SECONDS
-    local listed=0
-    grep -q "^$target[[:space:]]" signoff/pending && listed=1
-    echo "=== $target"
-    if make "$target"; then
-        if [ $listed -eq 1 ]; then
-            failed=$((failed + 1))
-            failures+=("$target (listed in signoff/pending but passes)")
-            echo "=== $target: FAIL, passes but is listed as open ($((SECONDS - started)) s)"
-        else
-            passed=$((passed + 1))
-            echo "=== $target: pass ($((SECONDS - started)) s)"
-        fi
-    elif [ $listed -eq 1 ]; then
-        passed=$((passed + 1))
-        echo "=== $target: open, as signoff/pending lists ($((SECONDS - started)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$target")
-        echo "=== $target: FAIL ($((SECONDS - started)) s)"
-    fi
+    order+=("$name")
+    threads[$name]=$2
+    needs[$name]=$3
+    shift 3
+    command[$name]="$*"
 }
 
 # sign-off verdicts: PARTIAL and OPEN exit 0, FAIL and ERROR do not
 signoff_step() {
     local config=$1 out=$2
     shift 2
-    signoff run "$config" --out "$out" "$@"
+    signoff run "$config" --out "$out" -j "$STEP_THREADS" "$@"
+}
+
+# An own check whose miss stands in signoff/pending under its target's name
+# (a key without a colon) is open, not failed, as long as it still misses.
+own_step() {
+    local target=$1
+    if ! grep -q "^$target[[:space:]]" signoff/pending; then
+        make "$target"
+    elif make "$target"; then
+        echo "FAIL, passes but is listed as open" > "$STEP_NOTE"
+        return 1
+    else
+        echo "open, as signoff/pending lists" > "$STEP_NOTE"
+    fi
 }
 
 # ------------------------------------------------------------------------------
-# Function
+# Steps
 # ------------------------------------------------------------------------------
 
-# Coverage is judged from the RTL freeze on.
-step "tile function" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_function --only lock,design,bench,coverage
-step "top function"  signoff_step signoff/wgrad_top.toml  build/signoff/ci_top_function  --only lock,design,bench,coverage,mutants
+# The list is in order of priority: the chain of the top's layout and its
+# routed checks is the longest, so it comes first.
 
-# ------------------------------------------------------------------------------
 # Layout at full size, through detailed routing
-# ------------------------------------------------------------------------------
+step "tile layout" 4 ""            make final-tile gds-tile views-tile
+step "top layout"  4 "tile layout" make final-top gds-top
 
-step "tile layout" make final-tile gds-tile views-tile
-step "top layout"  make final-top gds-top
+# Routed layout: router violations, opens, supplies, macros and slack
+routed_checks=placement,macros,grid,routing,slack
+step "top routed"  6 "top layout"  signoff_step signoff/wgrad_top.toml build/signoff/ci_top_routed --only $routed_checks
+step "tile routed" 3 "tile layout" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_routed --only $routed_checks
 
-# ------------------------------------------------------------------------------
+# Function. Coverage is judged from the RTL freeze on.
+step "top function"  5 "" signoff_step signoff/wgrad_top.toml build/signoff/ci_top_function \
+    --only lock,design,bench,coverage,mutants
+step "tile function" 3 "" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_function \
+    --only lock,design,bench,coverage
+
 # Constraints, taps and floorplan
-# ------------------------------------------------------------------------------
-
-step "tile early" signoff run signoff/wgrad_tile.toml --early build/wgrad_tile/3_place.def
-step "top early"  signoff run signoff/wgrad_top.toml  --early build/wgrad_top/5_place.def
-step "floorplan check" make check-floorplan-tile check-floorplan-top
-step "floorplan check bad cases" make check-floorplan-cases
+step "tile early" 2 "tile layout" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_early \
+    --early build/wgrad_tile/3_place.def
+step "top early"  2 "top layout"  signoff_step signoff/wgrad_top.toml build/signoff/ci_top_early \
+    --early build/wgrad_top/5_place.def
+step "floorplan check"           4 "tile layout,top layout" make check-floorplan-tile check-floorplan-top
+step "floorplan check bad cases" 4 ""                       make check-floorplan-cases
 
 # The sign-off configuration lists the grid's feed points, which the grid
 # stage writes again on every build.
-step "feed points" python3 scripts/check_feed_points.py signoff/wgrad_top.toml build/wgrad_top/feed_points.toml
-step "feed points bad case" bash -c '! python3 scripts/check_feed_points.py tests/cases/feed_points_stale.toml build/wgrad_top/feed_points.toml'
+step "feed points"          1 "top layout" \
+    python3 scripts/check_feed_points.py signoff/wgrad_top.toml build/wgrad_top/feed_points.toml
+step "feed points bad case" 1 "top layout" \
+    "! python3 scripts/check_feed_points.py tests/cases/feed_points_stale.toml build/wgrad_top/feed_points.toml"
 
-# ------------------------------------------------------------------------------
-# Routed layout: router violations, opens, supplies, macros and slack
-# ------------------------------------------------------------------------------
-
-routed_checks=placement,macros,grid,routing,slack
-step "tile routed" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_routed --only $routed_checks
-step "top routed"  signoff_step signoff/wgrad_top.toml  build/signoff/ci_top_routed  --only $routed_checks
-
-# ------------------------------------------------------------------------------
 # Equivalence of the last netlists with the RTL
+step "equiv-top"            4 "top layout"  own_step equiv-top
+step "equiv-tile"           4 "tile layout" own_step equiv-tile
+step "equivalence bad case" 4 "tile layout" make equiv-case
+
+# Own checks. The scan check and the bad cases share the cell models, which
+# the first of them writes.
+step "check-scan-shift"     3 "tile layout,top layout" own_step check-scan-shift
+step "own checks bad cases" 3 "check-scan-shift"       make check-own-cases
+step "check-fanout"         3 "tile layout,top layout" own_step check-fanout
+step "check-stages"         3 "tile layout"            own_step check-stages
+step "check-vt"             3 "tile layout,top layout" own_step check-vt
+step "check-xprop"          3 ""                       own_step check-xprop
+
+# ------------------------------------------------------------------------------
+# Schedule
 # ------------------------------------------------------------------------------
 
-own_step equiv-tile
-own_step equiv-top
-step "equivalence bad case" make equiv-case
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
 
-# ------------------------------------------------------------------------------
-# Own checks
-# ------------------------------------------------------------------------------
+declare -A state started step_of
+passed=0
+failed=0
+failures=()
+used=0
+begun=$SECONDS
 
-for target in check-fanout check-stages check-vt check-xprop check-scan-shift; do
-    own_step $target
+log_of() {
+    echo "$LOGS/${1// /_}.log"
+}
+
+# A step that needs more threads than the whole budget runs alone.
+width_of() {
+    local width=${threads[$1]}
+    echo $(( width < CI_THREADS ? width : CI_THREADS ))
+}
+
+ready() {
+    local need
+    local IFS=,
+    for need in ${needs[$1]}; do
+        [ "${state[$need]:-}" = done ] || return 1
+    done
+}
+
+start_ready() {
+    local name width pid
+    for name in "${order[@]}"; do
+        [ -z "${state[$name]:-}" ] || continue
+        ready "$name" || continue
+        width=$(width_of "$name")
+        [ $((used + width)) -le "$CI_THREADS" ] || continue
+        (
+            export STEP_THREADS=$width STEP_NOTE=$LOGS/${name// /_}.note
+            eval "${command[$name]}"
+        ) > "$(log_of "$name")" 2>&1 < /dev/null &
+        pid=$!
+        state[$name]=running
+        started[$name]=$SECONDS
+        step_of[$pid]=$name
+        used=$((used + width))
+    done
+}
+
+finish() {
+    local name=$1 status=$2
+    local seconds=$((SECONDS - ${started[$name]}))
+    local note=$LOGS/${name// /_}.note
+    local verdict
+    state[$name]=done
+    used=$((used - $(width_of "$name")))
+
+    if [ $status -eq 0 ]; then
+        passed=$((passed + 1))
+        verdict=pass
+        [ -f "$note" ] && verdict=$(cat "$note")
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        verdict=FAIL
+        [ -f "$note" ] && verdict=$(cat "$note")
+        echo "--- log of $name ($(log_of "$name"))"
+        cat "$(log_of "$name")"
+        echo "--- end of the log of $name"
+    fi
+    echo "=== $name: $verdict ($seconds s, $((SECONDS - begun)) s into the run)"
+}
+
+echo "ci: ${#order[@]} steps within $CI_THREADS threads, logs in $LOGS"
+while [ $((passed + failed)) -lt ${#order[@]} ]; do
+    start_ready
+    if [ "$used" -eq 0 ]; then
+        echo "ci: no step can start"
+        break
+    fi
+    wait -n -p pid
+    status=$?
+    finish "${step_of[$pid]}" $status
 done
-step "own checks bad cases" make check-own-cases
 
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
+for name in "${order[@]}"; do
+    if [ -z "${state[$name]:-}" ]; then
+        failed=$((failed + 1))
+        echo "failed: $name (not started)"
+    fi
+done
+echo "ci: $((SECONDS - begun)) s in all"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
