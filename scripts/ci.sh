@@ -59,7 +59,7 @@ step "top layout"  4 "tile layout" make final-top gds-top
 
 # Routed layout: router violations, opens, supplies, macros and slack
 routed_checks=placement,macros,grid,routing,slack
-step "top routed"  6 "top layout"  signoff_step signoff/wgrad_top.toml build/signoff/ci_top_routed --only $routed_checks
+step "top routed"  8 "top layout"  signoff_step signoff/wgrad_top.toml build/signoff/ci_top_routed --only $routed_checks
 step "tile routed" 3 "tile layout" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_routed --only $routed_checks
 
 # Function. Coverage is judged from the RTL freeze on.
