@@ -24,7 +24,10 @@ and the plan's review in `doc/design_review.rst`.
 The design is built at full size (C = 8) from RTL to GDS at both levels, and
 the RTL is frozen at commit 5ecd546 (specification section 8.2, which also
 gives the outline). From the freeze on, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+report, a review or a failing test, named in its commit. Since then the
+assertion arming of seven modules has moved into `rtl/assert_arming.svh`,
+for the duplicates report, and both levels synthesize to the same netlists,
+byte for byte.
 Both levels are signed off: the last whole sign-off run of each level gave
 SIGNOFF PASS. The project's own flat timing check across the hierarchy and its
 equivalence proof of the top's final netlist are still open, and stand in
@@ -39,7 +42,12 @@ The tile's run 12 was made on the routed tile of commit c6b41a4 and the RTL of
 commit 5ecd546. The top's run 14 was made on the routed top of commit 648c77a,
 whose RTL is the frozen RTL, with the feed points of commit bf1e09d. CI
 (`make ci`) passed on a clean clone of commit a72711b in 52 minutes with 21
-steps passed, the top's own equivalence proof open as listed. The plan's cell estimates are
+steps passed, the top's own equivalence proof open as listed, with the steps
+run one after the other. With the steps side by side, a clean clone of
+commit 219937d passed the same 21 steps in 31 minutes within four threads
+(`CI_THREADS=4`). From the step times of that run, the CI machine's 15
+cores are estimated to take 10 minutes, and 12 minutes if the sign-off runs
+gain nothing from more than four threads. The plan's cell estimates are
 about twice the synthesized counts (tile 18,919 against 38,000, top 12,367
 against 30,000), and the outline follows the synthesized areas at the
 starting utilizations.
@@ -78,13 +86,23 @@ The test command, which `.ci/run` calls, is:
 
 It runs the sign-off command's function checks on both levels, the flow at
 full size on both levels, the early sign-off of each placed level and the
-project's own checks, and ends with a line `ci: N passed, N failed`.
+project's own checks, and ends with a line `ci: N passed, N failed`. The
+steps run side by side within the machine's cores (`CI_THREADS`, by default
+all of them). Each step starts once the steps whose results it reads have
+ended, writes its log to `build/ci/` and prints one line when it ends,
+followed by the whole log if it failed.
 
 The main make targets are `synth-tile`, `place-tile`, `final-tile`,
 `views-tile`, `synth-top`, `place-top`, `final-top`, the project's own checks
 (`check-own`, `check-floorplan-tile`, `check-floorplan-top`) and `picture`.
 Every stage writes its database and DEF under `build/`, which may be a link to
 a cache folder. Runs are pinned to four threads.
+
+A stage runs only when its inputs change. Its stamp in `build/LEVEL/stamps/`
+holds the command, the release of the tool, the exported `KIT_*` settings
+and the SHA-256 of each prerequisite, and file dates are not read. A new
+checkout with a restored build folder therefore redoes nothing, and a stage
+that writes the same output again does not redo the stages after it.
 
 Required tools, all installed on the build machine: the synthesis, place and
 route, simulation and equivalence tools listed with their versions and steps in
