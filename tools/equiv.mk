@@ -44,14 +44,16 @@ equiv_fails = status=0; \
     fi; \
     grep -q 'NOT-EQUIVALENT' $(3)/$(4).out || { echo "$@: the $(4) job did not report a difference"; exit 1; }
 
-# One gate of a copy of the tile's final netlist is inverted.
+# One gate of a copy of the tile's final netlist is inverted. Only the layout
+# job runs, since the others do not read the broken gate's cone or repeat
+# equiv-tile.
 EQUIV_CASE := tests/cases/equiv_tile_gate
 
 equiv-case: $(TILE)/final.v $(TILE)/synth.v $(TILE)/clones.txt
 	mkdir -p $(TILE)/equiv_case
 	python3 $(EQUIV_CASE)/break_gate.py $$(cat $(EQUIV_CASE)/gate.txt) \
 	    $(TILE)/final.v $(TILE)/equiv_case/final_broken.v | tee $(TILE)/equiv_case.log
-	$(call equiv_fails,$(EQUIV_TILE),$(TILE)/equiv_case/final_broken.v,$(TILE)/equiv_case/run,layout,$(TILE)/equiv_case.log)
+	$(call equiv_fails,EQUIV_JOBS=layout $(EQUIV_TILE),$(TILE)/equiv_case/final_broken.v,$(TILE)/equiv_case/run,layout,$(TILE)/equiv_case.log)
 	@echo "equiv-case: the broken netlist fails as required"
 
 # The data input of the first placement copy of the top is inverted, so that

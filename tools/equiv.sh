@@ -6,8 +6,9 @@
 
 # Usage: tools/equiv.sh LEVEL NETLIST OUTDIR
 # The variables EQUIV_SOURCES, EQUIV_LIBS, EQUIV_REF_OPTIONS, EQUIV_BUDGET and
-# EQUIV_THREADS come from tools/equiv.mk. The exit code is that of the first
-# job that does not pass, or 0.
+# EQUIV_THREADS come from tools/equiv.mk, and EQUIV_JOBS may narrow the jobs
+# (copies rtl layout). The exit code is that of the first job that does not
+# pass, or 0.
 
 set -u -o pipefail
 
@@ -22,17 +23,21 @@ out=$(realpath "$3")
 synth=$(realpath "build/$level")
 
 # The layout job pairs the netlist with the register record of the synthesis
-# run, so a netlist from an earlier synthesis cannot be checked.
-if [ "$netlist" -ot "$synth/synth.v" ]; then
-    echo "equiv: $level: $2 is older than build/$level/synth.v, rebuild the layout first"
+# run, so a netlist from an earlier synthesis cannot be checked. The content
+# stamp of the floorplan stage holds the sum of the netlist that the layout
+# was built from.
+sum=$(sha256sum < "$synth/synth.v" | cut -d ' ' -f 1)
+if ! grep -q "^$sum  build/$level/synth.v\$" "$synth/stamps/1_floorplan.odb" 2> /dev/null; then
+    echo "equiv: $level: the layout of $2 was not built from build/$level/synth.v, rebuild the layout first"
     exit 4
 fi
 
-# The placement stage writes the map of its register copies. A map older than
-# the synthesis netlist belongs to an earlier layout.
+# The placement stage writes the map of its register copies. A map from
+# another layout names cells that the netlist lacks, or misses copies that it
+# holds, and is refused when the netlists are paired.
 copy_map="$synth/clones.txt"
-if [ ! -f "$copy_map" ] || [ "$copy_map" -ot "$synth/synth.v" ]; then
-    echo "equiv: $level: build/$level/clones.txt is missing or older than build/$level/synth.v"
+if [ ! -f "$copy_map" ]; then
+    echo "equiv: $level: build/$level/clones.txt is missing"
     exit 4
 fi
 
@@ -97,6 +102,7 @@ if [ -s "$copy_map" ] || [ -s "$out/in/synthesis_copies.txt" ]; then
     done
     jobs="copies rtl layout"
 fi
+jobs=${EQUIV_JOBS:-$jobs}
 
 # ------------------------------------------------------------------------------
 # Jobs
