@@ -58,7 +58,7 @@
       "+test=cfg_reset",
       "+test=axi",
       "+test=rowmap,late_desc",
-      "+test=short_reset",
+      "+test=short_reset,reset_flight",
       "+test=count_edge"
     ],
     "timescale": "1ns/1ps",

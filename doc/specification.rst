@@ -456,3 +456,108 @@ interface document. Its runs are named by their ``+test=`` argument. The
 workload run measures ``macs_per_cycle``, ``array_idle_cycles`` and
 ``segment_latency_cycles`` at the ports, over back-to-back segments of 16
 tokens.
+
+10.1 Mutants that no port shows
+-------------------------------
+
+The sign-off mutants check inverts or sticks one bit of the RTL at a time and
+counts a mutant as caught when a bench run fails. The mutants in the
+following table survive every run, and each is shown below to change no
+port, for any traffic that keeps to the interface document. They are the
+survivors of the draws of ``signoff/wgrad_top.toml`` and
+``signoff/wgrad_tile.toml`` (the tile's draw mutates all eight tiles at
+once), named by place and change as the check names them.
+
+======= ======= ============================ =====================================================  ========
+Level   Draw    Place                        Change                                                 Argument
+======= ======= ============================ =====================================================  ========
+top     all     ``rtl/pe_column.sv:27``      ``gen_tile[5].u_tile.column[0].u_pe.reset_n`` stuck    A
+                                             at 1
+top     control ``rtl/pe_column.sv:27``      ``gen_tile[2].u_tile.column[2].u_pe.reset_n`` stuck    A
+                                             at 1
+top     control ``rtl/pe_column.sv:58``      ``gen_tile[4].u_tile.column[5].u_pe.reset_n`` stuck    A
+                                             at 1 as the condition of ``valid_stage <= '0``
+top     control ``rtl/west_ports.sv:84``     ``rst_n`` stuck at 1 in ``if (!rst_n)``, in the logic  C
+                                             of ``u_west_ports.op_valid_q``
+tile    control ``rtl/wgrad_tile.sv:55``     ``input_load`` stuck at 1                              B
+tile    control ``rtl/pe_column.sv:27``      ``column[6].u_pe.reset_n`` stuck at 1                  A
+tile    control ``rtl/pe_column.sv:27``      ``column[5].u_pe.reset_n`` stuck at 1                  A
+tile    control ``rtl/pe_column.sv:58``      ``column[0].u_pe.reset_n`` stuck at 1 as the           A
+                                             condition of ``valid_stage <= '0``
+tile    control ``rtl/pe_column.sv:58``      ``column[5].u_pe.reset_n`` stuck at 1 as the           A
+                                             condition of ``valid_stage <= '0``
+======= ======= ============================ =====================================================  ========
+
+The arguments rest on these facts of the reset and the pipeline.
+
+- A core reset holds every tile's ``rst_n`` low for at least four cycles,
+  because ``clock_reset`` holds any reset for four cycles from the cycle in
+  which it is first seen (section 7.2), and every tile takes its copy at the
+  same edge as the top's core units.
+- A tile's input register clears ``input_valid`` and ``input_load`` with
+  ``rst_n`` itself, so from the first edge of a reset no PE column sees a
+  valid phase. A tile's gradient and activation controls come from the
+  previous tile's input register, or from the issue register in
+  ``array_feed`` for tile 0, which are cleared at the same edges.
+- The first phase after a reset reaches tile 0's input register no earlier
+  than the tenth edge after the reset ends (port register, credit, token
+  write, sequencer start, SRAM read, read data register, issue register,
+  tile input), and its first bank write comes seven edges after that
+  (section 5). A PE column's valid input is therefore low for at least
+  thirteen cycles around every reset.
+- The tile's drain and the block buffer are reset with the PE columns, so no
+  block whose drain has started leaves after a reset.
+- An accumulator bank is read only by a token whose first flag is clear, and
+  the first token of every segment writes each of its phase's banks before
+  such a read. A shadow bank is read only by a drain, which starts with the
+  last token of a segment, and that token writes every shadow bank of the
+  tile before the drain reads it (section 5).
+
+A. The reset copy ``reset_n`` of a PE column clears the valid pipeline
+``valid_stage`` and the two bank write enables. Stuck at 1, or lost as the
+condition of ``valid_stage`` alone, it lets the phases that were in the
+column's pipeline when the reset began go on to write their accumulator or
+shadow banks, where the design drops them. These are up to five writes, the
+last at the seventh edge from the reset's first. With the write enables still
+reset, at most one write is left, at that edge and only after a reset of four
+cycles. After that the valid pipeline holds only zeros, as in the design,
+because its input has been low since the reset's first edge. A bank written
+in this way is written again by the first (accumulator) or last (shadow)
+token of the next segment before anything reads it, and the blocks that were
+in drain are discarded, so no port can show the difference.
+
+B. ``input_load`` registers ``act_in_load`` and drives only ``act_out_load``,
+the activation load of the next tile. Tile 7's ``act_out_load`` is open in
+the top. Stuck at 1, it makes tile k + 1 load its activation word at every
+edge from tile k's register. Outside a reset, tile k's word changes only at
+an edge where its ``act_in_load`` was high, and its ``input_load`` is then
+high in the next cycle, so tile k + 1 takes the new word at the same edge in
+both designs, and at every other edge the mutant reloads the word that it
+already holds. In the first cycle of a reset tile k can still load a new
+word while its ``input_load`` is cleared, and only the mutant passes that
+word on. It then differs until tile k + 1's next load, which comes with
+phase 0 of the next token, in the same cycle as that token's first use of
+the word, while every phase in flight at the reset is dropped (argument A's
+facts). At the tile's own ports the mutant shows on ``act_out_load``, but
+the tile's check runs the top's bench, in which no port follows tile 7's
+``act_out_load``.
+
+C. ``op_valid_q`` in ``west_ports`` marks a beat taken at the last edge. Its
+reset matters only at the first edge of a core reset, and only if a beat is
+taken at that edge: ``op_ready_q`` is cleared there, so no later beat is
+taken. The interface document (section 5.1) has the source withdraw its
+offer when it drives ``rst_n`` low, two or more edges before the core's
+reset begins, so a source that keeps to it gives no such beat. A beat taken
+there anyway changes one SRAM write and nothing else. The token buffer, in
+reset from the same edge, writes the beat into token 0's beat 0 word
+(column 0, bank 0, address 0), and the first token after the reset writes
+that word again before it can be read, because a token issues only once all
+its beats are written. The credit counts, the beat counter and the token
+pointers, which do read ``op_valid_q``, are held in reset at that edge.
+
+The run ``test=short_reset,reset_flight`` drives the pattern that arguments
+A and B turn on: a core reset with the tokens of a segment in the tiles, at
+each of 20 offsets from the segment's first beat and with ``rst_n`` low for
+one, two, four and six edges, and the source offering again before the
+core's reset ends, so that its first beat is taken in the first cycle after
+it. All nine mutants pass that run, as the arguments say.

@@ -2252,6 +2252,59 @@ module wgrad_top_tb;
   endtask
 
   // ===========================================================================
+  // Test: reset_flight
+  // ===========================================================================
+
+  // A core reset while a segment's tokens are in the tiles, at each offset of
+  // the tile pipeline. The source offers again while the core is still in
+  // reset, so that its first beat is taken in the first cycle after it.
+  task automatic reset_in_flight(int delay, int low_edges);
+    int first;
+    int fall;
+
+    first = segs.size();
+    for (int s = 0; s < 3; s++)
+      void'(plan_random_segment(random_range(1, 12), VALUES_WIDE));
+    while (segs[first].tokens_sent < 1)
+      tick();
+    tick(delay);
+
+    // the receiver stops and the source withdraws with the pulse
+    e_ready_block      = 1'b1;
+    west_withdrawn     = 1'b1;
+    core_reset_request = 1'b1;
+    tick();
+    fall = cycle;
+    tick(low_edges - 1);
+    core_reset_request = 1'b0;
+
+    // From F + 4 the core is in reset for certain and stays so for at least
+    // one more edge, so offers made now are first taken when it ends.
+    while (cycle - fall < ((low_edges < RESET_CERTAIN_LOW - 1) ? RESET_CERTAIN_LOW - 1 : low_edges))
+      tick();
+    for (int s = 0; s < 3; s++)
+      void'(plan_random_segment(random_range(1, 12), VALUES_WIDE));
+    west_withdrawn = 1'b0;
+    e_ready_block  = 1'b0;
+    wait_traffic_done();
+  endtask
+
+  task automatic test_reset_flight();
+    int lengths[4] = '{1, 2, 4, 6};
+    max_cycles = 40000;
+    reset_both(1'b1);
+    stall_known     = 1'b0;
+    e_ready_percent = 100;
+    foreach (lengths[l])
+      for (int delay = 0; delay < 20; delay++)
+        reset_in_flight(delay, lengths[l]);
+    tick(40);
+    axi_check(ADDR_BLOCK_COUNT);
+    axi_check(ADDR_STATUS);
+    $display("reset_flight: %0d core resets, %0d blocks checked", 4 * 20, blocks_received);
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -2267,6 +2320,7 @@ module wgrad_top_tb;
       "late_desc":   test_late_desc();
       "short_reset": test_short_reset();
       "count_edge":  test_count_edge();
+      "reset_flight": test_reset_flight();
       default:       fail($sformatf("unknown test %s", name));
     endcase
     if (!traffic_done())
