@@ -136,6 +136,7 @@ $(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_
 -include flow/top.mk
 -include scripts/checks.mk
 -include tools/equiv.mk
+-include tools/workload.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

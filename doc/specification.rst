@@ -457,7 +457,25 @@ workload run measures ``macs_per_cycle``, ``array_idle_cycles`` and
 ``segment_latency_cycles`` at the ports, over back-to-back segments of 16
 tokens.
 
-10.1 Mutants that no port shows
+10.1 Workload on the routed netlists
+------------------------------------
+
+The workload run is repeated on the top's routed netlist, with each tile
+instance as the tile's routed netlist, the kit's cell models and the SRAM
+models, by ``make workload-routed``. It must give the figures of the RTL
+(64 MAC per cycle, no idle cycle, a latency of at most 27 cycles), and the
+target fails on a failed run or on a figure beyond its limit. The clock trees
+carry no delay in this run, and every sequential cell switches 10 ps after
+its clock edge, so the run checks the function and the cycle counts of the
+netlists, while their timing is signed off by static analysis.
+
+The same run dumps the nets of the top's own module in the workload window,
+from the start of the segments' traffic to their last block, for the power
+estimate of ``make workload-routed-power`` (the top at SS, with its routed
+extraction). The tile's timing view carries no power data, so that estimate
+holds the top's cells, nets and SRAMs and leaves out the tiles' own power.
+
+10.2 Mutants that no port shows
 -------------------------------
 
 The sign-off mutants check inverts or sticks one bit of the RTL at a time and
