@@ -106,6 +106,13 @@ own_step equiv-top
 step "equivalence bad case" make equiv-case
 
 # ------------------------------------------------------------------------------
+# Sustained workload on the routed netlists
+# ------------------------------------------------------------------------------
+
+step "workload routed" make workload-routed
+step "workload routed bad case" make workload-routed-case
+
+# ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 
