@@ -89,6 +89,10 @@ step "equiv-tile"           4 "tile layout" own_step equiv-tile
 step "equivalence bad case" 4 "tile layout" make equiv-case
 step "equivalence copy bad case" 4 "top layout" make equiv-copy-case
 
+# Sustained workload on the routed netlists
+step "workload routed"          2 "tile layout,top layout" make workload-routed
+step "workload routed bad case" 2 "tile layout,top layout" make workload-routed-case
+
 # Own checks. The scan check and the bad cases share the cell models, which
 # the first of them writes.
 step "check-scan-shift"     3 "tile layout,top layout" own_step check-scan-shift
