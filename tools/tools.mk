@@ -19,6 +19,9 @@ synthesize = gatesyn --run-record build/$(1)/synth.run.json tools/synth.tcl $(1)
 
 lay_out = laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(2) $(1)
 
+# The top's ECO stage sources this for its repair on the routed database.
+routed_repair := tools/routed_repair.tcl
+
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
 # ------------------------------------------------------------------------------
