@@ -497,8 +497,12 @@ maximum RC for setup, and at FF with minimum RC for hold.
 9.2 Ports of wgrad_top
 ----------------------
 
-Port delays count from the mean clock arrival at the registers. Each
-interface's budget holds in both directions, as shown in the following table.
+Port delays count from the mean clock arrival at the registers. Timed on its
+own, with each tile as a macro, the top counts its own registers, and timed
+flat it counts the tiles' registers too, which are nine in ten. The clock
+tree therefore brings the tiles' registers to the same mean as the top's
+(section 9.5), so that both give the same reference. Each interface's budget
+holds in both directions, as shown in the following table.
 Every port is driven by a BUFx4_ASAP7_75t_L and loaded with 10 fF.
 
 ================== ======================== =========== ======================
@@ -537,7 +541,10 @@ cloning. SLVT cells are at most 28% of the cells of each level.
 Skew across the hierarchy is at most 120 ps. Within it, the registers on port
 paths lie within 30 ps of their mean arrival, adjacent tiles lie within 30 ps
 of each other (one equal tap per tile from the spine), and the SRAM clock pins
-hang on the register tree, not on a tree of their own.
+hang on the register tree, not on a tree of their own. Each tile pin is
+delayed by one buffer, sized so that the tile's registers (the pin's arrival
+plus the midpoint of the clock tree latency that the tile's timing view
+states) meet the mean of the top's registers at SS.
 
 10 Verification
 ===============

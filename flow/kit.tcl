@@ -53,3 +53,26 @@ proc set_kit_wires {} {
 proc place_kit_taps {} {
     tapcell -distance 25 -tapcell_master $::env(KIT_TAP_CELL) -endcap_master $::env(KIT_TAP_CELL)
 }
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+proc router_violations {report} {
+    set channel [open $report]
+    set count [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# The router gives up on a call once a few rounds gain nothing. A further
+# call goes on from its wires, and may close what is left.
+proc route_in_detail {report layers extra_calls} {
+    lassign [split $layers -] bottom top
+    for {set call 0} {$call <= $extra_calls} {incr call} {
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report -verbose 1
+        set violations [router_violations $report]
+        puts "Router violations after call [expr {$call + 1}]: $violations"
+        if {$violations == 0} break
+    }
+}

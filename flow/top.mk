@@ -63,8 +63,8 @@ $(TOP)/7_route.odb: $(TOP)/6_cts.odb flow/top/7_route.tcl constraints/wgrad_top_
 	@$(call stage,$@,$(call lay_out,flow/top/7_route.tcl,$(TOP)/7_route.log))
 
 $(TOP)/8_eco.odb: $(TOP)/7_route.odb flow/top/8_eco.tcl flow/top/clock_report.tcl \
-                  constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
-	@$(call stage,$@,$(call lay_out,flow/top/8_eco.tcl,$(TOP)/8_eco.log))
+                  constraints/wgrad_top_func.sdc $(routed_repair) $(TOP_TIMED) FORCE
+	@$(call stage,$@,ROUTED_REPAIR=$(routed_repair) $(call lay_out,flow/top/8_eco.tcl,$(TOP)/8_eco.log))
 
 $(TOP_FINAL) &: $(TOP)/8_eco.odb flow/top/9_final.tcl flow/top/clock_report.tcl \
                 constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE

@@ -15,8 +15,6 @@ foreach corner {ss ff} {
 }
 
 read_db $build/5_cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/wgrad_tile_func.sdc
 set_kit_wires
 set_wire_rc -clock -layer M5
 
@@ -35,6 +33,13 @@ global_route -verbose -congestion_report_file $build/6_route_congestion.rpt
 # Repair on global routes
 # ------------------------------------------------------------------------------
 
+estimate_parasitics -global_routing
+
+# The port budgets' reference register is chosen when the constraints are
+# read, so they are read once the wires are annotated, and the parasitics are
+# then annotated again for the ports' loads.
+set ::clock_tree_built 1
+read_sdc constraints/wgrad_tile_func.sdc
 estimate_parasitics -global_routing
 
 # scan_en's tree is repaired with its case analysis lifted, as after the

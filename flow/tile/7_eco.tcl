@@ -15,8 +15,6 @@ foreach corner {ss ff} {
 }
 
 read_db $build/6_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/wgrad_tile_func.sdc
 set_kit_wires
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -46,6 +44,12 @@ proc count_misses {} {
 
 extract_parasitics -ext_model_file $env(KIT_RCX_RULES)
 write_spef $build/7_eco_before.spef
+
+# The port budgets' reference register is chosen when the constraints are
+# read, so they are read once the wires are annotated, and the parasitics are
+# then annotated again for the ports' loads.
+set ::clock_tree_built 1
+read_sdc constraints/wgrad_tile_func.sdc
 read_spef $build/7_eco_before.spef
 set before [count_misses]
 set report $build/7_eco.rpt

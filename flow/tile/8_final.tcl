@@ -15,8 +15,6 @@ foreach corner {ss ff} {
 }
 
 read_db $build/7_eco.odb
-set ::clock_tree_built 1
-read_sdc constraints/wgrad_tile_func.sdc
 set_kit_wires
 
 # ------------------------------------------------------------------------------
@@ -35,6 +33,12 @@ write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $build/final.v
 
 extract_parasitics -ext_model_file $env(KIT_RCX_RULES)
 write_spef $build/final.spef
+
+# The port budgets' reference register is chosen when the constraints are
+# read, so they are read once the wires are annotated, and the parasitics are
+# then annotated again for the ports' loads.
+set ::clock_tree_built 1
+read_sdc constraints/wgrad_tile_func.sdc
 read_spef $build/final.spef
 
 # ------------------------------------------------------------------------------

@@ -173,6 +173,61 @@ detailed_placement
 
 estimate_parasitics -placement
 source flow/top/clock_report.tcl
+
+# ------------------------------------------------------------------------------
+# Tile taps delayed to the register mean
+# ------------------------------------------------------------------------------
+
+# The tree builder reaches each tile pin early by the view's latency, which
+# left the tiles' registers about 20 ps (SS) ahead of the top's registers.
+# The top's own timing counts port budgets from the mean over its own
+# registers, flat timing from the mean over all registers, nine in ten of
+# which sit in the tiles. Each tile pin is therefore delayed by one buffer,
+# sized to bring its registers' mean nearest the top's mean at SS.
+set config_pins [register_clock_pins cfg_clk]
+set top_pins    [lmap pin [register_clock_pins clk] {expr {$pin in $config_pins ? [continue] : $pin}}]
+set top_mean    [lindex [spread [lmap pin $top_pins {rise_arrival $pin ss clk}]] 2]
+
+proc tile_register_mean {pin} {
+    lassign [tile_latency ss [rise_slew $pin]] inner_min inner_max
+    return [expr {[rise_arrival $pin ss clk] + ($inner_min + $inner_max) / 2}]
+}
+
+foreach cell [get_cells -filter "ref_name == $tile_master"] {
+    set name  [get_full_name $cell]
+    set pin   [get_pins -of_objects $cell -filter "name == clk"]
+    set index [regsub -all {[^0-9]} $name ""]
+    set box   [[[$block findInst $name] findITerm clk] getBBox]
+    set before [tile_register_mean $pin]
+    if {$top_mean - $before < $tile_delay_least} {
+        puts [format "tile %s: registers' mean %.1f ps against the top's mean %.1f (SS), no delay" $name $before $top_mean]
+        continue
+    }
+
+    # One buffer at the pin, of the size that lands nearest the mean
+    insert_buffer -buffer_cell [lindex $tile_delay_buffers 0] -load_pins $pin \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name tile_clock_buffer_$index -net_name tile_clock_delay_$index
+    set delay_net [[[$block findInst $name] findITerm clk] getNet]
+    $delay_net setSigType CLOCK
+    set buffer [get_cells [[driver_of $delay_net] getName]]
+    set best ""
+    foreach master $tile_delay_buffers {
+        replace_cell $buffer $master
+        estimate_parasitics -placement
+        set miss [expr {abs([tile_register_mean $pin] - $top_mean)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best      $master
+            set best_miss $miss
+        }
+    }
+    replace_cell $buffer $best
+    estimate_parasitics -placement
+    puts [format "tile %s: registers' mean %.1f ps, %.1f behind %s %s, against the top's mean %.1f (SS)" \
+        $name $before [tile_register_mean $pin] $best [get_full_name $buffer] $top_mean]
+}
+detailed_placement
+estimate_parasitics -placement
 puts "Clock budgets before repair:"
 report_clock_budgets
 

@@ -55,25 +55,7 @@ check_placement
 # Detailed route
 # ------------------------------------------------------------------------------
 
-proc router_violations {report} {
-    set channel [open $report]
-    set count [regexp -all {violation type:} [read $channel]]
-    close $channel
-    return $count
-}
-
-# The router gives up on a call once a few rounds gain nothing. A further
-# call goes on from its wires, and may close what is left.
-for {set call 0} {$call <= $route_extra_calls} {incr call} {
-    detailed_route \
-        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-        -top_routing_layer    $signal_top_layer \
-        -output_drc           $build/7_route_drc.rpt \
-        -verbose              1
-    set violations [router_violations $build/7_route_drc.rpt]
-    puts "Router violations after call [expr {$call + 1}]: $violations"
-    if {$violations == 0} break
-}
+route_in_detail $build/7_route_drc.rpt $signal_layers $route_extra_calls
 
 # ASAP7 has no antenna rules; the check runs so that a rule of another kit
 # would show here.

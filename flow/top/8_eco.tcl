@@ -16,8 +16,6 @@ foreach corner {ss ff} {
 }
 
 read_db $build/7_route.odb
-set ::clock_tree_built 1
-read_sdc constraints/wgrad_top_func.sdc
 set_kit_wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {
@@ -38,6 +36,13 @@ proc extract {} {
 
 source flow/top/clock_report.tcl
 
+# The port budgets' reference register is chosen when the constraints are
+# read, so they are read once the wires are annotated, and the parasitics are
+# then annotated again for the ports' loads.
+extract
+set ::clock_tree_built 1
+read_sdc constraints/wgrad_top_func.sdc
+
 # Limits count with the case analysis on scan_en lifted, since its net is
 # held to them in both modes.
 proc electrical {} {
@@ -47,84 +52,83 @@ proc electrical {} {
     return $counts
 }
 
-extract
 set report [open $build/8_eco.rpt w]
-foreach corner {ss ff} {
-    set setup_before($corner) [worst_slack max $corner]
-    set hold_before($corner)  [worst_slack min $corner]
-    puts $report [format "before %s: setup %.1f ps, hold %.1f ps" $corner $setup_before($corner) $hold_before($corner)]
-}
-set electrical_before [electrical]
-puts $report "before: slew, capacitance and fanout violations $electrical_before"
 
-# ------------------------------------------------------------------------------
-# Repair round
-# ------------------------------------------------------------------------------
-
-# A round runs only where an end misses at a corner or a net breaks a slew,
-# load or fanout limit. Cells that the repair
-# adds, sizes or moves have the wires of their nets taken off, and the router
-# rebuilds those from incremental global routes. Fill goes first and comes
-# back at the end.
-set misses [tcl::mathop::+ {*}$electrical_before]
-foreach corner {ss ff} {
-    if {$setup_before($corner) < 0 || $hold_before($corner) < 0} {
-        incr misses
+proc misses {report label} {
+    set count 0
+    foreach corner {ss ff} {
+        set setup [worst_slack max $corner]
+        set hold  [worst_slack min $corner]
+        puts $report [format "%s %s: setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
+        if {$setup < 0 || $hold < 0} {
+            incr count
+        }
     }
+    set electrical [electrical]
+    puts $report "$label: slew, capacitance and fanout violations $electrical"
+    return [expr {$count + [tcl::mathop::+ {*}$electrical]}]
 }
 
-if {$misses} {
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 
+# The repair runs only where an end misses at a corner or a net breaks a
+# slew, load or fanout limit. Fill goes first and comes back at the end.
+# Where the tools supply a routed repair (ROUTED_REPAIR), it works on the
+# extracted wires in rounds and undoes a round that loses slack. Else one
+# round repairs on incremental global routes: cells that it adds, sizes or
+# moves have the wires of their nets taken off, and the router rebuilds them.
+extract
+if {[misses $report before]} {
     remove_fillers
-    global_route -start_incremental
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_pin_swap
-    detailed_placement
+    if {[info exists env(ROUTED_REPAIR)] && $env(ROUTED_REPAIR) ne ""} {
+        source $env(ROUTED_REPAIR)
+        repair_routed_database $build/8_eco_drc.rpt
+    } else {
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        }
 
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
+        global_route -start_incremental
+        unset_case_analysis [get_ports scan_en]
+        repair_design
+        set_case_analysis 0 [get_ports scan_en]
+        repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_pin_swap
+        detailed_placement
+
+        set touched {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
             }
         }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        foreach net [dict values $touched] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
-    }
-    puts $report "repair round: wires of [dict size $touched] nets taken off and routed again"
+        puts $report "wires of [dict size $touched] nets taken off and routed again"
 
-    global_route -end_incremental -verbose
-    detailed_route \
-        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-        -top_routing_layer    $signal_top_layer \
-        -output_drc           $build/8_eco_drc.rpt \
-        -verbose              1
+        global_route -end_incremental -verbose
+        route_in_detail $build/8_eco_drc.rpt $signal_layers $route_extra_calls
+    }
+    puts $report "router violations [router_violations $build/8_eco_drc.rpt]"
     filler_placement $fill_cells
     global_connect
     check_placement
 
     extract
-    foreach corner {ss ff} {
-        puts $report [format "after %s: setup %.1f ps, hold %.1f ps" $corner [worst_slack max $corner] [worst_slack min $corner]]
-    }
-    puts $report "after: slew, capacitance and fanout violations [electrical]"
-    puts $report "router violations: [regexp -all {violation type:} [read [set channel [open $build/8_eco_drc.rpt]]]]"
-    close $channel
+    misses $report after
 } else {
-    puts $report "no end misses and no broken limit at either corner: the routed database stands"
+    puts $report "no end misses and no broken limit at either corner, the database stands"
 }
 close $report
 

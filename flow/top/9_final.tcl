@@ -16,8 +16,6 @@ foreach corner {ss ff} {
 }
 
 read_db $build/8_eco.odb
-set ::clock_tree_built 1
-read_sdc constraints/wgrad_top_func.sdc
 set_kit_wires
 
 # ------------------------------------------------------------------------------
@@ -33,6 +31,12 @@ write_verilog $build/final.v
 # Both corners read the one extraction, as at sign-off.
 extract_parasitics -ext_model_file $env(KIT_RCX_RULES)
 write_spef $build/final.spef
+
+# The port budgets' reference register is chosen when the constraints are
+# read, so they are read once the wires are annotated, and the parasitics are
+# then annotated again for the ports' loads.
+set ::clock_tree_built 1
+read_sdc constraints/wgrad_top_func.sdc
 foreach corner {ss ff} {
     read_spef -corner $corner $build/final.spef
 }

@@ -208,6 +208,11 @@ set clock_sink_slew      45
 # SRAM clock pins hang this many levels above the nearest register leaf.
 set sram_clock_lead 2
 
+# A tile pin whose registers lead the top's register mean by more than this
+# gets one delay buffer, of the size that brings them nearest the mean.
+set tile_delay_least   8.0
+set tile_delay_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # Hold into the SRAMs needs about 50 ps at every corner, which the repair
 # after the tree buffers. Setup keeps a little in hand for the routes.
 set cts_setup_margin 10
@@ -225,7 +230,7 @@ set route_adjustments  {M2-M5 0.25 M6-M7 0.10}
 set route_setup_margin 5
 set route_hold_margin  5
 
-# The ECO round on the routed database aims at these margins, and runs only
+# The ECO rounds on the routed database aim at these margins, and run only
 # where an end misses on extracted wires.
 set eco_setup_margin 5
 set eco_hold_margin  5
