@@ -544,7 +544,7 @@ of each other (one equal tap per tile from the spine), and the SRAM clock pins
 hang on the register tree, not on a tree of their own. Each tile pin is
 delayed by one buffer, sized so that the tile's registers (the pin's arrival
 plus the midpoint of the clock tree latency that the tile's timing view
-states) meet the mean of the top's registers at SS.
+states) lie nearest the mean of the top's registers at SS and FF.
 
 10 Verification
 ===============

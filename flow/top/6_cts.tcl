@@ -183,24 +183,40 @@ source flow/top/clock_report.tcl
 # The top's own timing counts port budgets from the mean over its own
 # registers, flat timing from the mean over all registers, nine in ten of
 # which sit in the tiles. Each tile pin is therefore delayed by one buffer,
-# sized to bring its registers' mean nearest the top's mean at SS.
+# sized to bring its registers' mean nearest the top's mean at both corners.
 set config_pins [register_clock_pins cfg_clk]
 set top_pins    [lmap pin [register_clock_pins clk] {expr {$pin in $config_pins ? [continue] : $pin}}]
-set top_mean    [lindex [spread [lmap pin $top_pins {rise_arrival $pin ss clk}]] 2]
-
-proc tile_register_mean {pin} {
-    lassign [tile_latency ss [rise_slew $pin]] inner_min inner_max
-    return [expr {[rise_arrival $pin ss clk] + ($inner_min + $inner_max) / 2}]
+foreach corner {ss ff} {
+    set top_mean($corner) [lindex [spread [lmap pin $top_pins {rise_arrival $pin $corner clk}]] 2]
 }
 
+proc tile_register_mean {pin corner} {
+    lassign [tile_latency $corner [rise_slew $pin]] inner_min inner_max
+    return [expr {[rise_arrival $pin $corner clk] + ($inner_min + $inner_max) / 2}]
+}
+
+# The larger gap of the two corners, in ps
+proc tile_gap {pin} {
+    set gap 0.0
+    foreach corner {ss ff} {
+        set gap [expr {max($gap, abs([tile_register_mean $pin $corner] - $::top_mean($corner)))}]
+    }
+    return $gap
+}
+
+proc tile_means {pin} {
+    return [format "%.1f (SS), %.1f (FF)" [tile_register_mean $pin ss] [tile_register_mean $pin ff]]
+}
+
+puts [format "top's register mean: %.1f ps (SS), %.1f ps (FF)" $top_mean(ss) $top_mean(ff)]
 foreach cell [get_cells -filter "ref_name == $tile_master"] {
     set name  [get_full_name $cell]
     set pin   [get_pins -of_objects $cell -filter "name == clk"]
     set index [regsub -all {[^0-9]} $name ""]
     set box   [[[$block findInst $name] findITerm clk] getBBox]
-    set before [tile_register_mean $pin]
-    if {$top_mean - $before < $tile_delay_least} {
-        puts [format "tile %s: registers' mean %.1f ps against the top's mean %.1f (SS), no delay" $name $before $top_mean]
+    set before [tile_means $pin]
+    if {$top_mean(ss) - [tile_register_mean $pin ss] < $tile_delay_least} {
+        puts "tile $name: registers' mean $before, no delay"
         continue
     }
 
@@ -215,7 +231,7 @@ foreach cell [get_cells -filter "ref_name == $tile_master"] {
     foreach master $tile_delay_buffers {
         replace_cell $buffer $master
         estimate_parasitics -placement
-        set miss [expr {abs([tile_register_mean $pin] - $top_mean)}]
+        set miss [tile_gap $pin]
         if {$best eq "" || $miss < $best_miss} {
             set best      $master
             set best_miss $miss
@@ -223,8 +239,7 @@ foreach cell [get_cells -filter "ref_name == $tile_master"] {
     }
     replace_cell $buffer $best
     estimate_parasitics -placement
-    puts [format "tile %s: registers' mean %.1f ps, %.1f behind %s %s, against the top's mean %.1f (SS)" \
-        $name $before [tile_register_mean $pin] $best [get_full_name $buffer] $top_mean]
+    puts "tile $name: registers' mean $before, [tile_means $pin] behind $best [get_full_name $buffer]"
 }
 detailed_placement
 estimate_parasitics -placement
