@@ -173,9 +173,14 @@ $(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: ci FORCE
+.PHONY: ci signoff FORCE
 ci:
 	scripts/ci.sh
+
+# Rebuilds both levels to GDS, signs each off in turn, and runs the own
+# checks and the hand-off views.
+signoff:
+	scripts/signoff.sh
 
 FORCE:
 
