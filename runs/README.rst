@@ -35,6 +35,9 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 13  ``wgrad_top``  whole sign-off   +25.7     0         +8.6 FF   0          0       3,547    ``13_top_signoff.rst``
 14  ``wgrad_top``  whole sign-off   +25.7     0         +8.6 FF   0          0       3,547    ``13_top_signoff.rst``
 15  both           equivalence      n/a       n/a       n/a       n/a        n/a     n/a      ``15_register_copies.rst``
+16  ``wgrad_top``  route, flat      +7.1      0         +6.2 FF   0          0       n/a      ``16_flat_clock_reference.rst``
+17  ``wgrad_tile`` whole sign-off   +108.1    0         +9.2 FF   0          0       3,877    ``17_closure_signoff.rst``
+18  ``wgrad_top``  whole sign-off   +11.6     0         +11.9 FF  0          0       3,636    ``17_closure_signoff.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC
