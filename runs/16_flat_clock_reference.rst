@@ -118,6 +118,19 @@ hierarchy counts the SRAM clock pins, which the tree leads on purpose by two
 buffer levels (specification section 9.5), and the early end of its span is
 an SRAM pin.
 
+On the netlists and extractions of sign-off runs 17 and 18, with the
+cut resistances of sign-off, the check also passed all four sessions
+(ps).
+
+====== ====== ======= ====== ====== ============= ==============
+Mode   Corner Setup   Hold   Skew   Port spread   Adjacent tiles
+====== ====== ======= ====== ====== ============= ==============
+func   SS     +14.5   +24.3  105.9  19.9          5.5
+func   FF     +193.6  +9.5   78.1   20.2          4.4
+shift  SS     +381.4  +25.8  105.9  16.3          5.5
+shift  FF     +555.2  +9.5   78.1   17.1          4.4
+====== ====== ======= ====== ====== ============= ==============
+
 Left open: the tile pins are matched on placement estimates, with one of
 five buffer sizes, so on the routed closure build the flat reference still
 lies 3.3 ps (SS) before and 1.6 ps (FF) after the top's own. The clock

@@ -12,12 +12,16 @@ a four-block output buffer in four SRAMs and an AXI4-Lite register port.
 
 ![Routed top level](doc/pictures/wgrad_top.png)
 
-The routed top level, west to east: the ten buffer SRAMs in five columns, the
-eight tiles, and the four block SRAMs (picture made by `make picture` from the
-final DEF).
+The routed top level, west to east: the ten buffer SRAMs (256x128) in five
+columns with their channels, the feed channel, the eight tiles with their
+11.922 um channels, the east channel and the four block SRAMs (128x64). The
+north strip runs above the tiles. Macros are drawn as labelled outlines over
+dimmed cells and routing (picture made by `make picture` from the final DEF,
+specification section 8.3).
 
 The design is specified in `doc/specification.rst` and `doc/interface.rst`,
-and the plan's review in `doc/design_review.rst`.
+the plan's review is in `doc/design_review.rst`, and the notes for chip
+integration are in `doc/integration.rst`.
 
 ## Status
 
@@ -28,56 +32,61 @@ report, a review or a failing test, named in its commit. Since then the
 assertion arming of seven modules has moved into `rtl/assert_arming.svh`,
 for the duplicates report, and both levels synthesize to the same netlists,
 byte for byte.
-Both levels are signed off: the last whole sign-off run of each level gave
-SIGNOFF PASS. The project's own flat timing check across the hierarchy is
-still open, and stands in `signoff/pending` with its figures. The final
-netlists of both levels, register copies included, are proved equal to the
-RTL (run 15).
+
+Both levels are signed off. On the closure build of commit 1e94f7c the whole
+sign-off gave SIGNOFF PASS at the tile (run 17, 27 checks) and at the top
+(run 18, 29 checks), and the project's own flat timing across the hierarchy
+passes in both modes at SS and FF. The final netlists of both levels,
+register copies included, are proved equal to the RTL (run 15). One item is
+open, as `signoff/pending` lists: the top's hand-off timing models are
+pessimistic by up to 46 ps on the AXI4-Lite inputs against the top's own
+run, where the check asks for 5 ps.
 
 | Level | Reached | Last whole sign-off run | Open |
 |---|---|---|---|
-| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF | run 12: SIGNOFF PASS, 27 checks | none |
-| `wgrad_top` | GDS | run 14: SIGNOFF PASS, 30 checks | own flat timing (hold at FF on a west port path, -6.5 ps flat against +9.2 ps in the top's own run) |
+| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 17: SIGNOFF PASS, 27 checks | none |
+| `wgrad_top` | GDS, hand-off views | run 18: SIGNOFF PASS, 29 checks | hand-off models of the AXI4-Lite inputs |
 
-The tile's run 12 was made on the routed tile of commit c6b41a4 and the RTL of
-commit 5ecd546. The top's run 14 was made on the routed top of commit 648c77a,
-whose RTL is the frozen RTL, with the feed points of commit bf1e09d. CI
-(`make ci`) passed on a clean clone of commit a72711b in 52 minutes with 21
-steps passed, the top's own equivalence proof open as listed, with the steps
-run one after the other. With the steps side by side, a clean clone of
-commit 219937d passed the same 21 steps in 31 minutes within four threads
-(`CI_THREADS=4`). From the step times of that run, the CI machine's 15
-cores are estimated to take 10 minutes, and 12 minutes if the sign-off runs
-gain nothing from more than four threads. The plan's cell estimates are
-about twice the synthesized counts (tile 18,919 against 38,000, top 12,367
-against 30,000), and the outline follows the synthesized areas at the
-starting utilizations.
+Flat timing had missed hold at FF by 6.5 ps on a west port. Run 16 measured
+the tile's views against the flat design: they give every clock pin of the
+top the flat arrival exactly, and the miss came from the port budgets'
+reference, the mean clock arrival at the registers, which flat timing takes
+over the tiles' registers too. The top's clock tree now delays each tile pin
+so that both means agree, and the flow reads its constraints on annotated
+wires.
+
+The plan's cell estimates are about twice the synthesized counts (tile
+18,919 against 38,000, top 12,505 against 30,000). The outline follows the
+synthesized areas: the tile starts at 68.0%, and the top's core is set by its
+regions and starts at 61.0% (specification sections 8.1 and 8.2).
 
 ## Targets and results
 
 Measured figures come from the runs named in the last column, which are
-recorded in `runs/`.
+recorded in `runs/`, on the closure build of commit 1e94f7c.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +110.2 ps; top +25.7 ps | whole sign-off runs 12 and 14 |
-| Hold at FF | slack >= 0 | tile +10.2 ps; top +9.2 ps func, +8.6 ps shift | whole sign-off runs 12 and 14 |
-| Scan shift, 100 MHz | slack >= 0 | top setup +388.5 ps at SS, hold +8.6 ps at FF | top whole sign-off |
-| Throughput | 64 MAC/cycle, no idle cycle | 64.00 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens, RTL and both netlists |
-| Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload` |
+| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +108.1 ps; top +11.6 ps | whole sign-off runs 17 and 18 |
+| Hold at FF | slack >= 0 | tile +9.2 ps; top +11.9 ps in func and shift | runs 17 and 18 |
+| Flat timing, func and shift | slack >= 0 at SS and FF | setup +14.5 ps (func, SS), hold +9.5 ps (FF, inside a tile) | `make check-flat-timing` on runs 17 and 18 |
+| Scan shift, 100 MHz | slack >= 0 | top setup +376.1 ps at SS (a reset bound, run 17's record), hold +11.9 ps at FF | run 18 |
+| Throughput | 64 MAC/cycle, no idle cycle | 64.00 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens, on the RTL, the netlists and `make workload-routed` |
+| Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, runs 17 and 18 |
 | Accumulator read to write-back | <= 4 cycles | 4 cycles (T0+3 to T0+7) | RTL pipeline, specification section 5 |
 | Register fanout after cloning | <= 32 sinks | 31 at both levels | `make check-fanout` |
 | Tile stage | <= 750 ps | 729.4 ps | `make check-stages`, routed tile |
 | SLVT share | <= 28% | 0% at both levels | `make check-vt` |
-| Skew across the hierarchy | <= 120 ps | 96.6 ps at SS, 64.5 ps at FF, SRAM clock pins included | `make check-flat-timing` on runs 12 and 13 |
-| Adjacent tiles | <= 30 ps | 6.7 ps SS, 8.6 ps FF | `make check-flat-timing` |
-| Port registers from their mean | <= 30 ps | top 24.4 ps (sign-off), 29.3 ps flat at SS | run 14 (port_skew), `make check-flat-timing` |
-| Static IR drop | tile 0.5%, top 2.5% | tile 0.408% (VDD), 0.379% (VSS); top VDD 0.860%, VSS 2.324% (block SRAMs, east edge) | whole sign-off runs 12 and 14 |
-| Utilization at placement | tile 68%, top 62% | tile 70.7%, top 62.0% | `make check-floorplan-tile check-floorplan-top` |
+| Skew across the hierarchy | <= 120 ps | 105.9 ps at SS, 78.1 ps at FF, SRAM clock pins included | `make check-flat-timing` on runs 17 and 18 |
+| Adjacent tiles | <= 30 ps | 5.5 ps SS, 4.4 ps FF | `make check-flat-timing` on runs 17 and 18 |
+| Port registers from their mean | <= 30 ps | top 20.1 ps (sign-off), 20.2 ps flat (FF) | run 18 (port_skew), `make check-flat-timing` on runs 17 and 18 |
+| Static IR drop | tile 0.5%, top 2.5% | tile 0.431% (VDD), 0.377% (VSS); top VDD 0.862%, VSS 2.327% (block SRAMs, east edge) | runs 17 and 18 |
+| Power at the workload, TT | estimate | tile 17.5 mW, top 277.7 mW (SRAMs on typical-only models) | runs 17 and 18 |
+| Utilization at placement | tile 68%, top 62% | floorplan tile 68.0%, top 61.0%; placed tile 70.7%, top 62.0% | `make check-floorplan-tile check-floorplan-top` |
 | Channels between tiles | <= 12 um | 11.922 um | floorplan check |
 | Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2 |
-| Coverage | 90% lines and branches | 100% of lines and branches at both levels | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 15 of 20 | sign-off mutants check, runs 12 and 14 |
+| Coverage | 90% lines and branches | 100% of lines and branches at both levels | runs 17 and 18 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 15 of 20 | runs 17 and 18; the survivors are argued in specification section 10.2 |
 
 ## Building and testing
 
@@ -92,6 +101,12 @@ steps run side by side within the machine's cores (`CI_THREADS`, by default
 all of them). Each step starts once the steps whose results it reads have
 ended, writes its log to `build/ci/` and prints one line when it ends,
 followed by the whole log if it failed.
+
+`make signoff` rebuilds both levels to GDS, runs the sign-off command on the
+tile and then on the top (`--record`), the floorplan checks, the own checks
+(`make check-own`), both equivalence proofs, the workload on the routed
+netlists and the hand-off views with their checks, and ends with a line
+`signoff: N passed, N failed`. Its logs go to `build/release/`.
 
 The main make targets are `synth-tile`, `place-tile`, `final-tile`,
 `views-tile`, `synth-top`, `place-top`, `final-top`, the project's own checks
