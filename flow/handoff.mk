@@ -108,8 +108,8 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: build/$(1)/$(1)_$(3).lib | $(HANDOFF)/$(1)
 	cp $$< $$@
 else
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: build/$(1)/final.odb $(call final_spef,$(1),$(3)) constraints/$(1)_$(2).sdc \
-        $(call macro_libs,$(1),$(2),$(3)) flow/handoff/views.tcl flow/kit.tcl | $(HANDOFF)/$(1) $(HANDOFF_WORK)
-	KIT_MACRO_LIBS_$(call upper,$(3))="$(call macro_libs,$(1),$(2),$(3))" \
+        $(call macro_libs,$(1),$(2),$(3)) flow/handoff/views.tcl flow/kit.tcl $(model_timing) | $(HANDOFF)/$(1) $(HANDOFF_WORK)
+	KIT_MACRO_LIBS_$(call upper,$(3))="$(call macro_libs,$(1),$(2),$(3))" HANDOFF_TIMING=$(model_timing) \
 	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DB=build/$(1)/final.odb \
 	HANDOFF_SPEF=$(call final_spef,$(1),$(3)) HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_LIB=$$@ \
 	HANDOFF_WORK=$(HANDOFF_WORK) $$(call lay_out,flow/handoff/views.tcl,$(HANDOFF_WORK)/$(1)_$(2)_$(3)_lib.log)

@@ -40,6 +40,12 @@ close $kept
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
+# A gate whose inputs carry one signal is timed as the level's own run
+# times it, input by input, so that the arcs hold the same gate delays.
+if {[info exists env(HANDOFF_TIMING)] && $env(HANDOFF_TIMING) ne ""} {
+    source $env(HANDOFF_TIMING)
+}
+
 # ------------------------------------------------------------------------------
 # Model
 # ------------------------------------------------------------------------------
