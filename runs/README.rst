@@ -38,6 +38,8 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 16  ``wgrad_top``  route, flat      +7.1      0         +6.2 FF   0          0       n/a      ``16_flat_clock_reference.rst``
 17  ``wgrad_tile`` whole sign-off   +108.1    0         +9.2 FF   0          0       3,877    ``17_closure_signoff.rst``
 18  ``wgrad_top``  whole sign-off   +11.6     0         +11.9 FF  0          0       3,636    ``17_closure_signoff.rst``
+19  ``wgrad_tile`` release 1.0      +108.1    0         +9.2 FF   0          0       3,877    ``19_release.rst``
+19  ``wgrad_top``  release 1.0      +11.6     0         +11.9 FF  0          0       3,636    ``19_release.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC
