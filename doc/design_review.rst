@@ -12,9 +12,11 @@ Abutment-WGRAD design review
 
 The plan was worked through case by case against the requirements, with its
 budgets recomputed, before the RTL was written. A second reading of the plan
-found four further cases (S1 to S4). Each case that failed, its severity, the
-fix now in the specification and the test or run that covers it are listed in
-the following table. Bench runs are named by their ``+test=`` argument.
+found four further cases (S1 to S4), and a reading of the landed design three
+more that concern the plan (F1 to F3). Each case that failed, its severity,
+the fix now in the specification and the test or run that covers it are
+listed in the following table. Bench runs are named by their ``+test=``
+argument.
 
 ==== ======== ========================================= ========================================== ==========================================
 ID   Severity Failing case                              Fix                                        Covered by
@@ -61,6 +63,19 @@ S3   medium   Underflow after rounding has two          Rounding is to 24 bits w
 S4   medium   Blocks sent during a configuration reset  Event holders cleared and new events       ``cfg_reset``
               are merged and counted after it.          dropped while the configuration reset is
                                                         in effect.
+F1   low      Section 8.3 gave the plan's regions (tile Regions taken from the floorplan scripts'  Specification section 8.3; floorplan check
+              row about 140 to 520 um, tiles about 36 x own figures and the placed database.       of both levels
+              180 um), not the built 539 x 193 um
+              outline with 34 x 161 um tiles.
+F2   low      Tile utilization read 70.7% at placement  Counting defined for the floorplan and     Specification section 8.1; floorplan check
+              against a starting 68%, with no rule for  after placement (cells, taps and macros
+              how either is counted.                    over the whole core).
+F3   high     Port budgets count from the mean clock    Each tile pin delayed by one buffer so     Run 16; ``make check-flat-timing`` in
+              arrival at the registers. The top alone   that the tiles' register mean meets the    release 1.0 (run 19)
+              counts its own registers, flat timing all top's (section 9.5); constraints read on
+              of them, nine in ten in the tiles, which  annotated wires.
+              sat 25 ps (SS) ahead, so flat hold missed
+              at FF.
 ==== ======== ========================================= ========================================== ==========================================
 
 The review also worked through, and found consistent, back-to-back 16-token
