@@ -31,8 +31,9 @@ tile (27 checks) and at the top (29 checks), and passed every own check
 (flat timing in both modes at SS and FF, skew sub-budgets, fanout, tile
 stage, SLVT share, four-state reset, scan shift through all 36 chains,
 floorplan and scan settings, equivalence at both levels, and the workload on
-the routed netlists). It then built the hand-off views of both levels. The
-block is signed off (run 19).
+the routed netlists). It then built the hand-off views of both levels, whose
+checks missed, so the run ended with 9 of its 10 steps passed. The block is
+signed off (run 19), and its hand-off timing models are not yet accepted.
 
 One item is open, as `signoff/pending` lists: the hand-off timing models
 differ from each level's own run by more than the 5 ps that their check
