@@ -128,9 +128,9 @@ project's own checks, and ends with a line `ci: N passed, N failed`. The
 steps run side by side within the machine's cores (`CI_THREADS`, by default
 all of them). Each step starts once the steps whose results it reads have
 ended, writes its log to `build/ci/` and prints one line when it ends,
-followed by the whole log if it failed. On a clean clone of commit 9fc4fda
-with 15 threads it passed 24 steps in 15 minutes, where the 21 steps of the
-earlier CI, one after the other, had taken 52 minutes.
+followed by the whole log if it failed. On clean clones of commits 9fc4fda
+and de1ca0c with 15 threads it passed 24 steps in 15 minutes, where the 21
+steps of the earlier CI, one after the other, had taken 52 minutes.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the
 tile and then on the top (`--record`), the floorplan checks, the own checks
