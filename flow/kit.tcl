@@ -41,7 +41,30 @@ proc read_kit_libraries {corner} {
 # Wire values need the technology, so this comes after read_db or read_lef.
 proc set_kit_wires {} {
     source $::env(KIT_WIRE_RC)
+    set_kit_cut_resistances
     set_dont_use $::env(KIT_DONT_USE)
+}
+
+# The kit's wire file gives each cut layer's resistance (in kOhm) to the
+# estimates only. Extraction takes a cut's resistance from the technology,
+# where the kit leaves it at zero, so the same values are set there, in Ohm,
+# as the sign-off extraction has them. A wire file without them stops the run.
+proc set_kit_cut_resistances {} {
+    set source [open $::env(KIT_WIRE_RC)]
+    set text [read $source]
+    close $source
+    set tech [ord::get_db_tech]
+    set cuts [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text]
+    if {![llength $cuts]} {
+        error "no cut resistance in $::env(KIT_WIRE_RC)"
+    }
+    foreach {line name kohm} $cuts {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+            error "$::env(KIT_WIRE_RC) names $name, which is no cut layer of the technology"
+        }
+        $layer setResistance [expr {$kohm * 1000.0}]
+    }
 }
 
 # ------------------------------------------------------------------------------
