@@ -246,6 +246,13 @@ on every other edge, so a one-cycle core event is held until a cycle in which
 ``cfg_phase`` is high, and a strobe from the configuration registers into the
 core is qualified with ``cfg_phase``.
 
+In each tile, ``clk`` enters at the middle of the north edge by one buffer
+beside the pin, which drives the root of the tile's tree 70 um further south.
+The top's driver of a tile pin thus sees one buffer input and a few microns of
+wire, which the tile's timing view gives exactly as the pin's capacitance.
+Every other switching port of the tile keeps the buffer beside its pin that
+placement gives it: repair after the tree takes out no buffer.
+
 7.2 Resets
 ----------
 

@@ -40,6 +40,24 @@ clock_tree_synthesis \
     -apply_ndr none
 
 # ------------------------------------------------------------------------------
+# Clock input buffer
+# ------------------------------------------------------------------------------
+
+# The clock enters by one buffer beside its pin, so that the chip's driver
+# sees one input and a few microns of wire. Without it, the 70 um of wire from
+# the pin at the north edge to the tree's root hung on the pin, and a timing
+# model, which gives the pin a plain capacitance, put the chip's driver and
+# that wire 5 ps away from the tile's own run at SS.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set clock_pin  [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set core       [$block getCoreArea]
+set clock_x    [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
+set clock_y    [expr {[$core yMax] / double($dbu) - 1.0}]
+insert_buffer -net clk -buffer_cell BUFx6f_ASAP7_75t_L -location [list $clock_x $clock_y] \
+    -buffer_name clk_input -net_name clk_input
+
+# ------------------------------------------------------------------------------
 # Constraints with the built tree
 # ------------------------------------------------------------------------------
 
@@ -63,8 +81,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # A register-to-register stage in the tile may use 750 ps of the 833 ps
 # period, so setup is repaired with the difference and some room for the
-# routes.
-repair_timing -setup -hold -setup_margin 95 -hold_margin 12 -skip_pin_swap
+# routes. Buffers stay, so that each port keeps the buffer beside its pin
+# (setup repair had taken scan_in[0]'s, leaving 80 um of wire on the pin).
+repair_timing -setup -hold -setup_margin 95 -hold_margin 12 -skip_pin_swap -skip_buffer_removal
 detailed_placement
 check_placement
 global_connect

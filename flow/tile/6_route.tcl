@@ -48,8 +48,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-# The stage limit of 750 ps holds setup 83 ps above the period.
-repair_timing -setup -hold -setup_margin 88 -hold_margin 12 -skip_pin_swap
+# The stage limit of 750 ps holds setup 83 ps above the period. Port buffers
+# stay, as after the tree.
+repair_timing -setup -hold -setup_margin 88 -hold_margin 12 -skip_pin_swap -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/6_route_congestion_repair.rpt
 

@@ -73,7 +73,7 @@ if {$misses > 0} {
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -hold -setup_margin 5 -hold_margin 12 -skip_pin_swap
+    repair_timing -setup -hold -setup_margin 5 -hold_margin 12 -skip_pin_swap -skip_buffer_removal
     detailed_placement
     global_route -end_incremental -verbose
 
