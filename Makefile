@@ -132,16 +132,17 @@ $(TILE)/final.gds: $(TILE)/final.def scripts/stream_gds.py FORCE
 
 # Each corner's view is written in a session of its own.
 TILE_VIEWS_SS    := $(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib
-TILE_VIEW_INPUTS := $(TILE)/final.odb $(TILE)/final.spef flow/tile/9_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
+TILE_VIEW_INPUTS := $(TILE)/final.odb $(TILE)/final.spef flow/tile/9_views.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc \
+                    $(model_timing) FORCE
 
 $(TILE_VIEWS_SS) &: $(TILE_VIEW_INPUTS)
-	@$(call stage,$(TILE_VIEWS_SS),KIT_CORNER=ss $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_ss.log))
+	@$(call stage,$(TILE_VIEWS_SS),KIT_CORNER=ss MODEL_TIMING=$(model_timing) $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_ss.log))
 
 $(TILE)/wgrad_tile_tt.lib: $(TILE_VIEW_INPUTS)
-	@$(call stage,$@,KIT_CORNER=tt $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_tt.log))
+	@$(call stage,$@,KIT_CORNER=tt MODEL_TIMING=$(model_timing) $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_tt.log))
 
 $(TILE)/wgrad_tile_ff.lib: $(TILE_VIEW_INPUTS)
-	@$(call stage,$@,KIT_CORNER=ff $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_ff.log))
+	@$(call stage,$@,KIT_CORNER=ff MODEL_TIMING=$(model_timing) $(call lay_out,flow/tile/9_views.tcl,$(TILE)/9_views_ff.log))
 
 clean-tile:
 	rm -rf $(TILE)

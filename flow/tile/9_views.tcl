@@ -28,6 +28,12 @@ read_sdc $build/views_func_$corner.sdc
 set_kit_wires
 read_spef $build/final.spef
 
+# A gate whose inputs carry one signal is timed input by input, as the
+# sign-off timer times it, so that the arcs hold the same gate delays.
+if {[info exists env(MODEL_TIMING)] && $env(MODEL_TIMING) ne ""} {
+    source $env(MODEL_TIMING)
+}
+
 write_timing_model -library_name wgrad_tile_$corner -cell_name wgrad_tile $build/wgrad_tile_$corner.lib
 
 # Every layer that the tile routes on is blocked over the die, so the top
