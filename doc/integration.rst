@@ -211,12 +211,16 @@ instead. The models of func and shift are separate files, with the same pins.
 A shift model is read with ``test_mode`` and ``scan_en`` held at 1.
 
 Every AXI4-Lite arc is given against ``clk`` and is timed with the two-cycle
-exception of section 4.3. In func the macro's own run times these inputs on
-``cfg_clk``, whose port delays carry the clock gate's source latency, and the
-timer credits the early and late spread of that latency back to both setup
-and hold as reconvergence pessimism. A model cannot carry that credit, so its
-AXI4-Lite inputs are pessimistic by the spread of ``cfg_clk``'s source latency
-that the SDC header gives, at each corner. The models do not carry the 833 ps
+exception of section 4.3. In func the macro's own run times these ports on
+``cfg_clk``, whose port delays count from the clock gate's output. There the
+launch and the capture of a port path both pass the gate, and the timer
+credits the early and late spread of the gate's latency back as reconvergence
+pessimism, so that a port delay counts from the same gate edge as the
+register inside. Moved onto ``clk`` with the latencies of the SDC header, an
+input's ``-max`` delay takes the early latency and its ``-min`` delay the late
+one, and an output's ``-max`` delay loses the late latency and its ``-min``
+delay the early one: each counts from the edge that the register inside sees,
+as the model's arc does. The models do not carry the 833 ps
 bound from ``rst_n`` and ``cfg_rst_n`` to their synchronizers, because that
 bound counts from the pin without the clock's latency. The chip times the
 reset inputs as asynchronous ones.

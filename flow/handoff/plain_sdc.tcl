@@ -159,6 +159,12 @@ dict for {clock times} $latencies {
     puts $out [format "# source latency of %s: %.4f ps early, %.4f ps late, at %s" $clock \
         [dict get $times min] [dict get $times max] [dict get $times pin]]
 }
+if {[dict size $latencies]} {
+    puts $out "# The own run credits the spread of a source latency back, so a delay moved onto the master clock"
+    puts $out "# counts from the edge that the register inside sees: an input's -max delay adds the early"
+    puts $out "# latency and its -min delay the late one; an output's -max delay takes off the late latency"
+    puts $out "# and its -min delay the early one."
+}
 puts $out ""
 puts $out [join $kept "\n"]
 if {[llength $gate_enables]} {

@@ -49,6 +49,19 @@ def wrapper_netlist(level, declarations):
 # multicycle of N for setup and N - 1 for hold, as the integration notes ask
 # of the chip. Its port delays count from its source pin, whose latency the
 # SDC's header gives, and are moved onto the master's edge.
+#
+# In the level's own run, the launch and the capture of such a port path both
+# pass the source pin, and the timer takes the early and late spread of its
+# latency off as reconvergence pessimism: the port delay then counts from the
+# same edge of the source pin as the macro's register inside. A model gives
+# the register's side against the master's pin, with the latency early where
+# the register captures a setup check and late where it captures a hold
+# check, and the reverse where it launches. A delay is moved by that same
+# latency, so that it counts from the edge that the register sees.
+INSIDE_LATENCY = {("input", "max"): "min", ("input", "min"): "max",
+                  ("output", "max"): "max", ("output", "min"): "min"}
+
+
 def generated_clocks(lines):
     latencies = {}
     for line in lines:
@@ -94,7 +107,7 @@ def wrapper_constraints(lines, clocks):
                     side = sides[0]
                     sign = 1 if delay.group(1) == "input" else -1
                     value = re.match(r"set_\w+ ([-0-9.]+) ", line).group(1)
-                    moved = float(value) + sign * latency[side]
+                    moved = float(value) + sign * latency[INSIDE_LATENCY[(delay.group(1), side)]]
                     ports = re.search(r"\[get_ports \{([^}]+)\}\]\s*$", line).group(1)
                     line = line.replace(clock_list.group(0), f"[get_clocks {{{master}}}]")
                     line = line.replace(f" {value} ", f" {moved:.4f} ", 1)
