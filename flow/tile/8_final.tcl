@@ -31,15 +31,17 @@ write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $build/final.v
 # Parasitics
 # ------------------------------------------------------------------------------
 
+# This extraction serves the report below. The extraction of the views and
+# the hand-off, final.spef, is the next stage's.
 extract_parasitics -ext_model_file $env(KIT_RCX_RULES)
-write_spef $build/final.spef
+write_spef $build/8_final.spef
 
 # The port budgets' reference register is chosen when the constraints are
 # read, so they are read once the wires are annotated, and the parasitics are
 # then annotated again for the ports' loads.
 set ::clock_tree_built 1
 read_sdc constraints/wgrad_tile_func.sdc
-read_spef $build/final.spef
+read_spef $build/8_final.spef
 
 # ------------------------------------------------------------------------------
 # Report
