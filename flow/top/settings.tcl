@@ -199,7 +199,13 @@ set anchors {
 # is estimated on M5, where it is routed, rather than on the kit's average.
 # Skew is bounded, because the tree builder otherwise spends it on data
 # paths, and the registers on port paths must lie within 30 ps of their mean.
-set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The smallest buffer is BUFx6f: the top's tree nets are long, and BUFx4
+# stages on them (64 ps into 24 fF, with an 83 ps slew) turned the routes'
+# extra length into latency that the tree builder's estimate had not seen.
+# With them the routed registers spread over 53 ps against 36 ps at the
+# tree, and the port registers lay 37.5 ps from their mean in flat timing;
+# without them the routed spread was 34 ps.
+set clock_buffers        {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
 set clock_estimate_layer M5
 set clock_max_skew       25
