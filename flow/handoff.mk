@@ -8,9 +8,12 @@
 # databases are taken as they stand in build/.
 ifndef HANDOFF_ALONE
 
+# Two timer sessions of three threads run side by side.
+HANDOFF_JOBS ?= 2
+
 .PHONY: handoff handoff-check handoff-cases
 handoff handoff-check handoff-cases:
-	@$(MAKE) --no-print-directory -f flow/handoff.mk HANDOFF_ALONE=1 $@
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) -f flow/handoff.mk HANDOFF_ALONE=1 $@
 
 else
 

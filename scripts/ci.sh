@@ -93,6 +93,10 @@ step "equivalence copy bad case" 4 "top layout" make equiv-copy-case
 step "workload routed"          2 "tile layout,top layout" make workload-routed
 step "workload routed bad case" 2 "tile layout,top layout" make workload-routed-case
 
+# Hand-off views of both levels, their checks and the checks' bad cases
+step "handoff-check"          6 "tile layout,top layout" own_step handoff-check
+step "hand-off bad cases"     3 "handoff-check"          make handoff-cases
+
 # Own checks. The scan check and the bad cases share the cell models, which
 # the first of them writes.
 step "check-scan-shift"     3 "tile layout,top layout" own_step check-scan-shift
