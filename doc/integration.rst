@@ -78,9 +78,9 @@ VSS bumps stand at (50i, 50j) um from the macro's origin and VDD bumps at
 (25 + 50i, 25 + 50j) um, each pad 16 um wide, so that three VSS straps or two
 VDD straps lie under each pad. The static IR-drop budget is 3% of the supply
 per rail, shared as 0.5% inside each tile and 2.5% in the top, because the
-drops add. Each SRAM is taken as 4 mW. The whole sign-off runs of the closure
-build measured 0.431% (VDD) and 0.377% (VSS) in the tile (run 17) and 0.862%
-(VDD) and 2.327% (VSS) in the top (run 18). The top's VSS drop is largest at the block
+drops add. Each SRAM is taken as 4 mW. The whole sign-off runs of release
+1.1 measured 0.443% (VDD) and 0.423% (VSS) in the tile and 0.860%
+(VDD) and 2.324% (VSS) in the top (run 21). The top's VSS drop is largest at the block
 SRAMs on the east edge, whose nearest VSS bump column lies about 30 um west of
 them, so a bump map that moves that column needs the drop checked again. The
 drop in the chip's bumps and package is not part of these shares.
@@ -297,28 +297,26 @@ Liberty          In a wrapper with the SDC's drivers and loads, every port's
 ================ ================================================================
 
 The clock arrival at the registers on port paths is reported beside the
-Liberty check, for the model, the level's own run and the flat design, and is
-not judged there. The top's models miss the Liberty check on the AXI4-Lite
-inputs in func, by the reconvergence credit that section 7.1 describes, and
-the misses stand in the pending list with their figures.
+Liberty check, for the model, the level's own run and the flat design, at
+each corner. The level's own run, which the model matches port by port, must
+give its port registers the flat design's mean arrival within 5 ps, early and
+late, at the top and at each tile instance. The model column gives the
+model's internal latency, which a timing model holds as one range for all
+its registers, and is not judged.
 
-The views of record and their checks come from release 1.0, as shown in
+The views of record and their checks come from release 1.1, as shown in
 the following table.
 
 ======================== ==========================================================
 Item                     Value
 ======================== ==========================================================
-Commit                   f93429d, release 1.0, built from a clean checkout
-Tile sign-off run        run 19, SIGNOFF PASS, 27 checks
-Top sign-off run         run 19, SIGNOFF PASS, 29 checks
-``make handoff``         run 19, 36 views in 220 s
-``make handoff-check``   run 19, 114 items passed and 20 missed, all on the models
+Commit                   c58dc07, release 1.1, built from a clean checkout
+Tile sign-off run        run 21, SIGNOFF PASS, 27 checks
+Top sign-off run         run 21, SIGNOFF PASS, 29 checks
+``make handoff``         run 21, 36 views
+``make handoff-check``   run 21, every item passed; the models within 0.62 ps
+                         (tile) and 1.22 ps (top) of each level's own run
 ======================== ==========================================================
 
-The model misses are those of ``signoff/pending``: the tile's functional
-models differ by up to 15.1 ps, since they are written on the flow's own
-extraction, and the top's models on the AXI4-Lite inputs by up to 46.2 ps,
-the reconvergence credit described above. The top's AXI4-Lite arcs err on
-the pessimistic side by that credit. The tile's models are used only inside
-the top, whose flat timing passes as well, and their hold arcs on
-``grad_out_data`` are up to 12.2 ps optimistic at SS.
+The tile's views are written on the tile's final extraction, which is the
+sign-off run's, and the top was built and signed off with them.

@@ -195,16 +195,19 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 # Clock arrivals at the port registers of both levels in the flat design,
 # func at each corner, beside those of each level's run and model.
-define flat_rules
-$(CHECKS)/flat_func_$(1).txt: $(foreach level,$(HANDOFF_LEVELS),$(CHECKS)/$(level)_func_$(1)_handoff.txt \
-        $(CHECKS)/$(level)_func_$(1)_model.txt $(HANDOFF)/$(level)/$(level)_logic.v) scripts/handoff/flat_arrivals.tcl
-	-FLAT_LIBS="$(KIT_LIBS_$(call upper,$(1))) $(KIT_SRAM_LIBS)" FLAT_TOP=wgrad_top FLAT_BLOCK=wgrad_tile \
+# $(call flat_arrivals,CORNER,TOP_TABLE,OUT)
+flat_arrivals = FLAT_LIBS="$(KIT_LIBS_$(call upper,$(1))) $(KIT_SRAM_LIBS)" FLAT_TOP=wgrad_top FLAT_BLOCK=wgrad_tile \
 	FLAT_NETLISTS="$(HANDOFF)/wgrad_tile/wgrad_tile_logic.v $(HANDOFF)/wgrad_top/wgrad_top_logic.v" \
 	FLAT_TOP_SPEF=$(call final_spef,wgrad_top,$(1)) FLAT_BLOCK_SPEF=$(call final_spef,wgrad_tile,$(1)) \
 	FLAT_SDC=$(HANDOFF)/wgrad_top/wgrad_top_func_$(1).sdc \
-	FLAT_TOP_TABLE=$(CHECKS)/wgrad_top_func_$(1)_handoff.txt FLAT_BLOCK_TABLE=$(CHECKS)/wgrad_tile_func_$(1)_handoff.txt \
+	FLAT_TOP_TABLE=$(2) FLAT_BLOCK_TABLE=$(CHECKS)/wgrad_tile_func_$(1)_handoff.txt \
 	FLAT_TOP_MODEL=$(CHECKS)/wgrad_top_func_$(1)_model.txt FLAT_BLOCK_MODEL=$(CHECKS)/wgrad_tile_func_$(1)_model.txt \
-	FLAT_OUT=$$@ $(timer) scripts/handoff/flat_arrivals.tcl > $(CHECKS)/flat_func_$(1).log 2>&1
+	FLAT_TOLERANCE=$(MODEL_TOLERANCE) FLAT_OUT=$(3) $(timer) scripts/handoff/flat_arrivals.tcl
+
+define flat_rules
+$(CHECKS)/flat_func_$(1).txt: $(foreach level,$(HANDOFF_LEVELS),$(CHECKS)/$(level)_func_$(1)_handoff.txt \
+        $(CHECKS)/$(level)_func_$(1)_model.txt $(HANDOFF)/$(level)/$(level)_logic.v) scripts/handoff/flat_arrivals.tcl
+	-$(call flat_arrivals,$(1),$(CHECKS)/wgrad_top_func_$(1)_handoff.txt,$$@) > $(CHECKS)/flat_func_$(1).log 2>&1
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call flat_rules,$(corner))))
@@ -234,7 +237,10 @@ handoff-check: $(HANDOFF_VIEWS) $(CHECK_TABLES) $(CHECK_FLAT)
 	    $(call view_checks,$(level),$(mode),$(corner))))) \
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	    echo "Flat design, func, $(corner)"; \
-	    cat $(CHECKS)/flat_func_$(corner).txt || { grep -h '^MISS' $(CHECKS)/flat_func_$(corner).log; status=1; };) \
+	    cat $(CHECKS)/flat_func_$(corner).txt || status=1; \
+	    grep -h '^PASS\|^MISS' $(CHECKS)/flat_func_$(corner).log; \
+	    grep -q '^MISS' $(CHECKS)/flat_func_$(corner).log && status=1; \
+	    grep -q '^PASS arrival' $(CHECKS)/flat_func_$(corner).log || status=1;) \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -263,10 +269,13 @@ case_check = case $$CHECK in \
                $(2)/$(CASE_LEVEL)_wrapper.sdc,$(2)/case.txt,) && \
            tclsh scripts/handoff/compare_ports.tcl case $(CHECKS)/$(CASE_LEVEL)_$(CASE_RUN)_handoff.txt $(2)/case.txt \
                $(MODEL_TOLERANCE) "" "" ;; \
+    flat)  python3 $(1)/shift_arrival.py $(CHECKS)/wgrad_top_func_ss_handoff.txt $(2)/case.txt $$SHIFT && \
+           $(call flat_arrivals,ss,$(2)/case.txt,$(2)/flat.txt) ;; \
     *)     echo "MISS case: unknown check $$CHECK"; false ;; \
     esac
 
-handoff-cases: $(HANDOFF)/$(CASE_LEVEL)/$(CASE_LEVEL)_$(CASE_RUN).lib $(CHECKS)/$(CASE_LEVEL)_$(CASE_RUN)_handoff.txt
+handoff-cases: $(HANDOFF)/$(CASE_LEVEL)/$(CASE_LEVEL)_$(CASE_RUN).lib $(CHECKS)/$(CASE_LEVEL)_$(CASE_RUN)_handoff.txt \
+        $(CHECKS)/flat_func_ss.txt
 	@set -e; for case in $(CASES)/*/; do \
 	    case=$${case%/}; name=$$(basename $$case); out=$(CASE_RUNS)/$$name; \
 	    unset CHECK EXPECT OUTLINE SUPPLY BLOCKED PIN SHIFT; . $$case/case.env; \

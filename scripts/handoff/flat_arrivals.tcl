@@ -6,7 +6,7 @@
 # The tables are each level's own run with the hand-off SDC (FLAT_*_TABLE)
 # and its model in the wrapper (FLAT_*_MODEL).
 foreach name {FLAT_LIBS FLAT_NETLISTS FLAT_TOP FLAT_BLOCK FLAT_TOP_SPEF FLAT_BLOCK_SPEF FLAT_SDC
-              FLAT_TOP_TABLE FLAT_BLOCK_TABLE FLAT_TOP_MODEL FLAT_BLOCK_MODEL FLAT_OUT} {
+              FLAT_TOP_TABLE FLAT_BLOCK_TABLE FLAT_TOP_MODEL FLAT_BLOCK_MODEL FLAT_TOLERANCE FLAT_OUT} {
     if {![info exists env($name)] || $env($name) eq ""} {
         puts "MISS inputs: $name is not set"
         exit 1
@@ -137,4 +137,39 @@ foreach block $blocks times $flat_blocks {
 }
 close $out
 puts [exec cat $env(FLAT_OUT)]
+
+# ------------------------------------------------------------------------------
+# Judgement
+# ------------------------------------------------------------------------------
+
+# Each level's own run, which its model matches port by port, must give its
+# port registers the clock arrival of the flat design, early and late, at
+# every instance: a level that is timed against another clock than the flat
+# design's hides hold misses at the level above.
+set misses 0
+proc judge {label own flat} {
+    global misses
+    set worst 0.0
+    foreach a $own b $flat {
+        set worst [expr {max($worst, abs($a - $b))}]
+    }
+    if {$worst > $::env(FLAT_TOLERANCE)} {
+        incr misses
+        puts [format "MISS arrival: %s %.2f ps from the flat design, limit %.2f ps" $label $worst $::env(FLAT_TOLERANCE)]
+    } else {
+        puts [format "PASS arrival: %s within %.2f ps of the flat design, limit %.2f ps" $label $worst $::env(FLAT_TOLERANCE)]
+    }
+}
+lassign [read_table $env(FLAT_TOP_TABLE)] - - own
+dict for {clock times} $flat_top {
+    judge "$env(FLAT_TOP) $clock" [dict get $own $clock] $times
+}
+lassign [read_table $env(FLAT_BLOCK_TABLE)] - - own
+foreach block $blocks times $flat_blocks {
+    judge "$env(FLAT_BLOCK) clk at $block" [dict get $own clk] $times
+}
+if {$misses} {
+    puts "Flat arrivals: $misses missed, $env(FLAT_OUT)"
+    exit 1
+}
 puts "Flat arrivals: $env(FLAT_OUT)"
