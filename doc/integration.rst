@@ -310,7 +310,7 @@ the following table.
 ======================== ==========================================================
 Item                     Value
 ======================== ==========================================================
-Commit                   c58dc07, release 1.1, built from a clean checkout
+Commit                   00dd632, release 1.1, built from a clean checkout
 Tile sign-off run        run 21, SIGNOFF PASS, 27 checks
 Top sign-off run         run 21, SIGNOFF PASS, 29 checks
 ``make handoff``         run 21, 36 views

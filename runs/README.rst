@@ -42,6 +42,8 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 19  ``wgrad_top``  release 1.0      +11.6     0         +11.9 FF  0          0       3,636    ``19_release.rst``
 20  ``wgrad_tile`` whole sign-off   +111.3    0         +9.9 FF   0          0       3,892    ``20_model_accuracy.rst``
 20  ``wgrad_top``  whole sign-off   +34.9     0         +12.6 FF  0          0       3,558    ``20_model_accuracy.rst``
+21  ``wgrad_tile`` release 1.1      +111.3    0         +9.9 FF   0          0       3,892    ``21_release.rst``
+21  ``wgrad_top``  release 1.1      +34.9     0         +12.6 FF  0          0       3,558    ``21_release.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC

@@ -25,49 +25,48 @@ integration are in `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is commit f93429d. From a clean checkout with an empty build
+Release 1.1 is commit 00dd632. From a clean checkout with an empty build
 folder, `make signoff` rebuilt both levels to GDS, gave SIGNOFF PASS at the
-tile (27 checks) and at the top (29 checks), and passed every own check
-(flat timing in both modes at SS and FF, skew sub-budgets, fanout, tile
-stage, SLVT share, four-state reset, scan shift through all 36 chains,
-floorplan and scan settings, equivalence at both levels, and the workload on
-the routed netlists). It then built the hand-off views of both levels, whose
-checks missed, so the run ended with 9 of its 10 steps passed. The block is
-signed off (run 19), and its hand-off timing models are not yet accepted.
+tile (27 checks) and at the top (29 checks), passed every own check (flat
+timing in both modes at SS and FF, skew sub-budgets, fanout, tile stage,
+SLVT share, four-state reset, scan shift through all 36 chains, floorplan
+and scan settings, equivalence at both levels, and the workload on the
+routed netlists), built the hand-off views of both levels and passed all of
+their checks: every timing model gives each port's slack within 1.22 ps of
+its level's own run, against 5 ps allowed, and each level's port registers
+see the flat design's clock arrival within 1.34 ps (run 21, 51 minutes).
+The block is signed off, and nothing stands open: `signoff/pending` is
+empty.
 
-One item is open, as `signoff/pending` lists: the hand-off timing models
-differ from each level's own run by more than the 5 ps that their check
-asks. The tile's functional models are written on the flow's own
-extraction, which takes no resistance on the vias, and differ by up to
-15.1 ps. The top's models on the AXI4-Lite inputs miss by up to 46.2 ps, the
-reconvergence credit on the configuration clock that the top's own run gives
-and no model carries. Commit ee8df77, after the release, brings the top's
-shift models within 1.05 ps. The layouts and their sign-off do not rest on
-the models' accuracy: flat timing on the sign-off extractions passes.
+Release 1.0 (commit f93429d, run 19) was signed off too, but its timing
+models missed their check by up to 46.2 ps. Run 20 found the four causes
+and fixed them: the flow's extraction now counts the kit's via resistances;
+the tile's clock enters by a buffer beside its pin, and every tile port
+keeps its port buffer, so that a model's plain pin capacitance is the load
+that the driver sees; the tile's parasitics for its views come from
+OpenROAD's extractor, which the sign-off run uses, since the router's own
+extractor gave some nets 5 to 9% more capacitance; and the check now moves
+the delays of the configuration clock's ports onto `clk` by the latency
+that the register inside sees. The rebuilt top then missed flat skew by
+12 ps, with BUFx4 stages in its tree, which the tree no longer uses.
 
-| Level | Reached | Release 1.0 sign-off | Open |
+| Level | Reached | Release 1.1 sign-off | Open |
 |---|---|---|---|
-| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 19: SIGNOFF PASS, 27 checks | functional timing models within 15.1 ps, not 5 |
-| `wgrad_top` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 19: SIGNOFF PASS, 29 checks | AXI4-Lite input arcs of the timing models |
+| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 21: SIGNOFF PASS, 27 checks | none |
+| `wgrad_top` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 21: SIGNOFF PASS, 29 checks | none |
 
 The RTL is frozen at commit 5ecd546 (specification section 8.2, which also
 gives the outline). From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Since then the
 assertion arming of seven modules has moved into `rtl/assert_arming.svh`,
 for the duplicates report, and both levels synthesize to the same netlists,
-byte for byte. The final netlists of both levels, register copies included,
-are proved equal to the RTL (run 15).
-
-Flat timing had missed hold at FF by 6.5 ps on a west port. Run 16 measured
-the tile's views against the flat design: they give every clock pin of the
-top the flat arrival exactly, and the miss came from the port budgets'
-reference, the mean clock arrival at the registers, which flat timing takes
-over the tiles' registers too. The top's clock tree now delays each tile pin
-so that both means agree, and the flow reads its constraints on annotated
-wires.
+byte for byte, from the same inputs. The top's synthesis reads the tile's
+slow timing model, so the top's netlist follows the tile's views (12,467
+cells in release 1.1). The final netlists of both levels, register copies
+included, are proved equal to the RTL.
 
 The plan's cell estimates are about twice the synthesized counts (tile
-18,919 against 38,000, top 12,505 against 30,000). The outline follows the
+18,919 against 38,000, top 12,467 against 30,000). The outline follows the
 synthesized areas: the tile starts at 68.0%, and the top's core is set by its
 regions and starts at 61.0% (specification sections 8.1 and 8.2).
 
@@ -75,7 +74,7 @@ regions and starts at 61.0% (specification sections 8.1 and 8.2).
 
 `make handoff` writes the views of both levels to `build/handoff/LEVEL/`
 from the final databases, and `make handoff-check` checks them
-(`doc/integration.rst`, section 8). The views of release 1.0 are listed in
+(`doc/integration.rst`, section 8). The views of release 1.1 are listed in
 the following table.
 
 | View | Files, for `wgrad_top` and likewise `wgrad_tile` |
@@ -89,32 +88,33 @@ the following table.
 
 ## Targets and results
 
-Measured figures come from release 1.0 (run 19, commit f93429d), whose
-sign-off figures equal those of runs 17 and 18 on the closure build. The
-runs are recorded in `runs/`.
+Measured figures come from release 1.1 (run 21, commit 00dd632), whose
+sign-off figures equal those of run 20, byte for byte. The runs are
+recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +108.1 ps; top +11.6 ps | run 19 |
-| Hold at FF | slack >= 0 | tile +9.2 ps; top +11.9 ps in func and shift | run 19 |
-| Flat timing, func and shift | slack >= 0 at SS and FF | setup +14.5 ps (func, SS), hold +9.5 ps (FF, inside a tile) | `make check-flat-timing`, run 19 |
-| Scan shift, 100 MHz | slack >= 0 | top setup +376.1 ps at SS (a reset bound, see run 17's record), hold +11.9 ps at FF | run 19 |
-| Throughput | 64 MAC/cycle, no idle cycle | 64.00 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens, on the RTL, the netlists and `make workload-routed`, run 19 |
-| Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 19 |
+| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +111.3 ps; top +34.9 ps | run 21 |
+| Hold at FF | slack >= 0 | tile +9.9 ps; top +12.6 ps in func and shift | run 21 |
+| Flat timing, func and shift | slack >= 0 at SS and FF | setup +34.9 ps (func, SS), hold +9.9 ps (FF, inside a tile) | `make check-flat-timing`, run 21 |
+| Scan shift, 100 MHz | slack >= 0 | top setup +380.1 ps at SS (a reset bound, see run 17's record), hold +12.6 ps at FF | run 21 |
+| Throughput | 64 MAC/cycle, no idle cycle | 64.00 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens, on the RTL, the netlists and `make workload-routed`, run 21 |
+| Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 21 |
 | Accumulator read to write-back | <= 4 cycles | 4 cycles (T0+3 to T0+7) | RTL pipeline, specification section 5 |
-| Register fanout after cloning | <= 32 sinks | 31 at both levels | `make check-fanout`, run 19 |
-| Tile stage | <= 750 ps | 730.5 ps | `make check-stages`, routed tile, run 19 |
-| SLVT share | <= 28% | 0% at both levels | `make check-vt`, run 19 |
-| Skew across the hierarchy | <= 120 ps | 105.9 ps at SS, 78.1 ps at FF, SRAM clock pins included | `make check-flat-timing`, run 19 |
-| Adjacent tiles | <= 30 ps | 5.5 ps SS, 4.4 ps FF | `make check-flat-timing`, run 19 |
-| Port registers from their mean | <= 30 ps | top 20.1 ps (sign-off), 20.2 ps flat (FF) | run 19 (port_skew and flat) |
-| Static IR drop | tile 0.5%, top 2.5% | tile 0.431% (VDD), 0.377% (VSS); top VDD 0.862%, VSS 2.327% (block SRAMs, east edge) | run 19 |
-| Power at the workload, TT | estimate | tile 17.5 mW, top 277.7 mW (SRAMs on typical-only models) | run 19 |
-| Utilization at placement | tile 68%, top 62% | floorplan tile 68.0%, top 61.0%; placed tile 70.7%, top 62.0% | `make check-floorplan-tile check-floorplan-top`, run 19 |
-| Channels between tiles | <= 12 um | 11.922 um | floorplan check, run 19 |
+| Register fanout after cloning | <= 32 sinks | 31 at both levels | `make check-fanout`, run 21 |
+| Tile stage | <= 750 ps | 721.7 ps | `make check-stages`, routed tile, run 21 |
+| SLVT share | <= 28% | 0% at both levels | `make check-vt`, run 21 |
+| Skew across the hierarchy | <= 120 ps | 100.8 ps at SS, 67.4 ps at FF, SRAM clock pins included | `make check-flat-timing`, run 21 |
+| Adjacent tiles | <= 30 ps | 2.2 ps SS, 4.7 ps FF | `make check-flat-timing`, run 21 |
+| Port registers from their mean | <= 30 ps | top 16.6 ps (sign-off), 11.7 ps SS and 12.8 ps FF flat | run 21 (port_skew and flat) |
+| Hand-off timing models | within 5 ps of each level's own run | tile 0.62 ps, top 1.22 ps, every mode and corner | `make handoff-check`, run 21 |
+| Static IR drop | tile 0.5%, top 2.5% | tile 0.443% (VDD), 0.423% (VSS); top VDD 0.860%, VSS 2.324% (block SRAMs, east edge) | run 21 |
+| Power at the workload, TT | estimate | tile 17.55 mW, top 277.5 mW (SRAMs on typical-only models) | run 21 |
+| Utilization at placement | tile 68%, top 62% | floorplan tile 68.0%, top 61.0% (specification section 8.1); placed tile 70.7%, top 62.0% | `make check-floorplan-tile check-floorplan-top`, run 21 |
+| Channels between tiles | <= 12 um | 11.922 um | floorplan check, run 21 |
 | Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2 |
-| Coverage | 90% lines and branches | 100% of lines and branches at both levels | run 19 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 15 of 20 | run 19; the survivors are argued in specification section 10.2 |
+| Coverage | 90% lines and branches | 100% of lines and branches at both levels | run 21 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 15 of 20 | run 21; the survivors are argued in specification section 10.2 |
 
 ## Building and testing
 
@@ -123,14 +123,15 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the sign-off command's function checks on both levels, the flow at
-full size on both levels, the early sign-off of each placed level and the
-project's own checks, and ends with a line `ci: N passed, N failed`. The
-steps run side by side within the machine's cores (`CI_THREADS`, by default
-all of them). Each step starts once the steps whose results it reads have
-ended, writes its log to `build/ci/` and prints one line when it ends,
-followed by the whole log if it failed. On clean clones of commits 9fc4fda
-and de1ca0c with 15 threads it passed 24 steps in 15 minutes, where the 21
-steps of the earlier CI, one after the other, had taken 52 minutes.
+full size on both levels, the early sign-off of each placed level, the
+project's own checks and the hand-off views with their checks, and ends with
+a line `ci: N passed, N failed`. The steps run side by side within the
+machine's cores (`CI_THREADS`, by default all of them). Each step starts once
+the steps whose results it reads have ended, writes its log to `build/ci/`
+and prints one line when it ends, followed by the whole log if it failed.
+On a clean clone of commit c58dc07, at six threads beside the release run,
+it passed 26 steps in 32 minutes; the 24 steps of commit de1ca0c had taken
+15 minutes at 15 threads.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the
 tile and then on the top (`--record`), the floorplan checks, the own checks
@@ -158,7 +159,8 @@ Required tools, all installed on the build machine: the synthesis, place and
 route, simulation and equivalence tools listed with their versions and steps in
 `tools/README.rst`; the sign-off command `signoff`, which is the project's
 sign-off; OpenROAD and OpenSTA, Verilator, Yosys and KLayout for the project's
-own checks and pictures; and the ASAP7 kit of the OpenROAD flow scripts
+own checks and pictures, and OpenROAD's extractor for the tile's final
+parasitics (`flow/tile/8_extract.tcl`); and the ASAP7 kit of the OpenROAD flow scripts
 (`$FLOW_HOME/platforms/asap7`), which is read in place.
 
 ## Layout of the repository
