@@ -129,9 +129,9 @@ a line `ci: N passed, N failed`. The steps run side by side within the
 machine's cores (`CI_THREADS`, by default all of them). Each step starts once
 the steps whose results it reads have ended, writes its log to `build/ci/`
 and prints one line when it ends, followed by the whole log if it failed.
-On a clean clone of commit c58dc07, at six threads beside the release run,
-it passed 26 steps in 32 minutes; the 24 steps of commit de1ca0c had taken
-15 minutes at 15 threads.
+On a clean clone of commit 36e90cc (the release record) with 15 threads it
+passed 26 steps in 18 minutes; on commit c58dc07, at six threads beside the
+release run, in 32 minutes.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the
 tile and then on the top (`--record`), the floorplan checks, the own checks
