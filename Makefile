@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # Makefile
-# Build stages of the MAC tile and the engine top
+# Build stages of the MAC tile and engine top
 # ------------------------------------------------------------------------------
 
 SHELL       := /bin/bash

@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // fakeregfile_128x64.sv
-// Simulation model of the 128 x 64 register file macro
+// Simulation model of the 128 x 64 register file
 // -----------------------------------------------------------------------------
 
 module fakeregfile_128x64 (

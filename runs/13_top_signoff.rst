@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------------
 .. 13_top_signoff.rst
-.. Top sign-off with the new grid and the scan enable repair
+.. Top sign-off, new grid and the scan enable repair
 .. ----------------------------------------------------------------------------
 
 ==================================

@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------------
 .. 20_model_accuracy.rst
-.. Timing models within 5 ps, both levels rebuilt and signed off
+.. Timing models within 5 ps, both levels signed off
 .. ----------------------------------------------------------------------------
 
 ===============================================================

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
 # signoff.sh
-# Full rebuild, sign-off at both levels, own checks and views
+# Full rebuild, sign-off of both levels, checks, views
 # ------------------------------------------------------------------------------
 
 set -uo pipefail

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # 8_extract.tcl
-# MAC tile parasitics for its timing views and the hand-off
+# MAC tile parasitics for its views and the hand-off
 # ------------------------------------------------------------------------------
 
 # The timing views of the tile, which the top is built and signed off with,

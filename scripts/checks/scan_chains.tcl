@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # scan_chains.tcl
-# Scan chain lengths and shift bench inputs of a level
+# Scan chain lengths and shift bench inputs per level
 # ------------------------------------------------------------------------------
 
 # Traces every chain from scan_in[i] to scan_out[i] in the stitched database,

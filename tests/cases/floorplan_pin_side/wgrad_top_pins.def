@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # wgrad_top_pins.def
-# Top pins with the east link's valid on the north edge
+# Top pins with e_valid on the north edge
 # ------------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;

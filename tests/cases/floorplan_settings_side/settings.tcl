@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # settings.tcl
-# Top settings with the east link assigned to the north edge
+# Top settings, east link assigned to the north edge
 # ------------------------------------------------------------------------------
 
 set top_utilization    0.62

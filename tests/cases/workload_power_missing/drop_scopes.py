@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
 # drop_scopes.py
-# Copy of a VCD without the scopes of some instances
+# Copies a VCD without some instances' scopes
 # ------------------------------------------------------------------------------
 
 import argparse

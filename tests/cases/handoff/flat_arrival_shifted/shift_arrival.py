@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
 # shift_arrival.py
-# Copies a port timing table with the clk registers' mean arrival moved
+# Copies port timing with the clk registers' arrival moved
 # ------------------------------------------------------------------------------
 
 import re

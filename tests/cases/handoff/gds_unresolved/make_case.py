@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
 # make_case.py
-# Writes a GDS that names a cell it never defines
+# Writes a GDS naming a cell it never defines
 # ------------------------------------------------------------------------------
 
 import sys
