@@ -46,7 +46,11 @@ set_load 10 $tile_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max 250 $tile_inputs
+# A path between abutted tiles takes the sending tile's 398 ps inside share
+# and the receiving tile's 358 ps, which with the 30 ps adjacent-tile skew
+# leave 22 ps of the 808 ps for the channel. Outputs hold 33 ps past the mean
+# edge, so a neighbour 30 ps late still sees its input change after its edge.
+set_input_delay  {*}$outside -max 450 $tile_inputs
 set_input_delay  {*}$outside -min 0   $tile_inputs
-set_output_delay {*}$outside -max 250 $tile_outputs
-set_output_delay {*}$outside -min 0   $tile_outputs
+set_output_delay {*}$outside -max 410 $tile_outputs
+set_output_delay {*}$outside -min -25 $tile_outputs

@@ -31,10 +31,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have typical timing views only.
+# The SRAMs have typical timing views only, so their delays and their setup
+# and hold checks take a 10% margin at every corner. A check's -late factor
+# scales the setup requirement and its -early factor the hold requirement.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # ------------------------------------------------------------------------------
 # Mode

@@ -528,12 +528,33 @@ synchronizer stage are bounded at 833 ps.
 -----------------------
 
 Every tile input goes into a register (or, for ``scan_en``, to scan and clock
-gate enables), and every tile output leaves from a register. Between two tiles
-a path is the driving register's clock-to-output, the wires across a channel of
-at most 12 um, and the receiving register's setup. The tile's budget is 250 ps
-on each side in func, which leaves 833 - 250 - 25 = 558 ps inside the tile
-for each half and keeps the sum of both tiles' shares and a 30 ps tile-to-tile
-skew well within one period. In shift every tile port has 4.0 ns.
+gate enables), and every tile output leaves from a register. Between two
+abutted tiles a path is the sending register's clock-to-output and port
+buffer, the wire across a channel of at most 12 um, and the receiving port
+buffer and register setup. Both tiles' shares, the channel and the 30 ps
+adjacent-tile skew must fit in one period less the 25 ps setup uncertainty,
+808 ps. The func budgets in the following table are chosen so.
+
+=================================  ==========  ======================
+Item                               Budget      Inside share (833 - 25
+                                   (ps)        - budget), ps
+=================================  ==========  ======================
+Input delay, max                   450         358
+Output delay, max                  410         398
+Adjacent-tile skew                 30
+Channel wire and slack             22
+Total                                          808
+Input delay, min                   0
+Output delay, min                  -25
+=================================  ==========  ======================
+
+The output budget's maximum left 207.9 ps of slack at 250 ps and the input's
+301.1 ps (release 1.1 layout, SS), so the shares were set about 40 ps and
+90 ps above what the tile needs. For hold, an output with a minimum delay of
+-25 ps must change at least 33 ps (25 ps plus the 8 ps hold uncertainty) after
+the mean clock edge. A receiving tile whose clock is up to 30 ps later than
+the sender's then still sees the change after its own edge, which is what its
+input minimum of 0 ps assumes. In shift every tile port has 4.0 ns.
 
 9.4 Stage, fanout and threshold limits
 --------------------------------------

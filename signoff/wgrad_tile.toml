@@ -31,8 +31,8 @@ sdc  = ["constraints/wgrad_tile_shift.sdc"]
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+input_ns  = [0.0, 0.45]
+output_ns = [-0.025, 0.41]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 

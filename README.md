@@ -38,6 +38,20 @@ see the flat design's clock arrival within 1.34 ps (run 21, 51 minutes).
 The block is signed off, and nothing stands open: `signoff/pending` is
 empty.
 
+Since release 1.1, main carries the first changes for release 1.2, which
+move the layout of both levels. The SRAMs' setup and hold checks now take
+the same 10% margin as their delays, at every corner and in both modes, and
+the tile's port budgets are set so that two abutted tiles' inside shares, the
+channel and the adjacent-tile skew fit in one period (input 450 ps, output
+410 ps, output hold -25 ps, specification section 9.3). The flow's own
+reports of the rebuild (run 22, not a sign-off run) give the top +30.5 ps
+setup at SS and +12.5 ps hold at FF (release 1.1 layout: +21.4 and +11.3 ps),
+and the tile +107.2 ps setup at SS. Neither level has been signed off again
+at this commit: release 1.1 stays the signed-off release, and the rest of
+the release 1.2 work (scan_en and capture timing, extraction in the flow,
+the clock spine, decaps, the layout scripts' options, the tile mutant, the
+copy proof and the documents) is open.
+
 Release 1.0 (commit f93429d, run 19) was signed off too, but its timing
 models missed their check by up to 46.2 ps. Run 20 found the four causes
 and fixed them: the flow's extraction now counts the kit's via resistances;
