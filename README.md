@@ -43,11 +43,11 @@ move the layout of both levels. The SRAMs' setup and hold checks now take
 the same 10% margin as their delays, at every corner and in both modes, and
 the tile's port budgets are set so that two abutted tiles' inside shares, the
 channel and the adjacent-tile skew fit in one period (input 450 ps, output
-410 ps, output hold -25 ps, specification section 9.3). The flow's own
-reports of the rebuild (run 22, not a sign-off run) give the top +30.5 ps
-setup at SS and +12.5 ps hold at FF (release 1.1 layout: +21.4 and +11.3 ps),
-and the tile +107.2 ps setup at SS. Neither level has been signed off again
-at this commit: release 1.1 stays the signed-off release, and the rest of
+410 ps, output hold -25 ps, specification section 9.3). Sign-off slack
+checks of the rebuild (run 22, `runs/22_port_budgets.rst`) give the top
++43.2 ps setup at SS and +14.4 ps hold at FF (release 1.1: +34.9 and
++12.6 ps), and the tile +111.5 and +9.0 ps. Neither level has had a whole
+sign-off at this commit: release 1.1 stays the signed-off release, and the rest of
 the release 1.2 work (scan_en and capture timing, extraction in the flow,
 the clock spine, decaps, the layout scripts' options, the tile mutant, the
 copy proof and the documents) is open.
