@@ -22,6 +22,9 @@ lay_out = laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(2) 
 # The top's ECO stage sources this for its repair on the routed database.
 routed_repair := tools/routed_repair.tcl
 
+# The top's clock tree stage sources this for the tree builder's bounds.
+clock_tree_options := tools/clock_tree_options.tcl
+
 # The hand-off model sessions source this after the constraints.
 model_timing := tools/model_timing.tcl
 
