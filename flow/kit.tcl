@@ -68,6 +68,19 @@ proc set_kit_cut_resistances {} {
 }
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# A core of whole rows and sites, with the margin all round it to the die
+proc initialize_core {rows sites site_width row_height margin} {
+    set x1 [format %.3f [expr {$margin + $sites * $site_width}]]
+    set y1 [format %.3f [expr {$margin + $rows * $row_height}]]
+    initialize_floorplan -site $::env(KIT_SITE) \
+        -die_area  [list 0 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+        -core_area [list $margin $margin $x1 $y1]
+}
+
+# ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
 

@@ -56,8 +56,8 @@ $(TOP)/5_place.odb: $(TOP)/4_scan.odb flow/top/5_place.tcl flow/clone_registers.
 	@$(call stage,$@,$(call lay_out,flow/top/5_place.tcl,$(TOP)/5_place.log))
 
 $(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/top/6_cts.tcl flow/top/clock_report.tcl \
-                  constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
-	@$(call stage,$@,$(call lay_out,flow/top/6_cts.tcl,$(TOP)/6_cts.log))
+                  constraints/wgrad_top_func.sdc $(clock_tree_options) $(TOP_TIMED) FORCE
+	@$(call stage,$@,CLOCK_TREE_OPTIONS=$(clock_tree_options) $(call lay_out,flow/top/6_cts.tcl,$(TOP)/6_cts.log))
 
 $(TOP)/7_route.odb: $(TOP)/6_cts.odb flow/top/7_route.tcl constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
 	@$(call stage,$@,$(call lay_out,flow/top/7_route.tcl,$(TOP)/7_route.log))

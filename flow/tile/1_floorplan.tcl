@@ -56,7 +56,7 @@ proc core_grid {core_area aspect site_width row_height} {
 # A trial set of taps gives their count per row, which the final core allows
 # for. The taps of the power grid stage replace them.
 lassign [core_grid [expr {$cell_area / $utilization}] $aspect $site_width $row_height] rows sites
-initialize_floorplan -site $env(KIT_SITE) -rows $rows -sites $sites -core_space $margin
+initialize_core $rows $sites $site_width $row_height $margin
 place_kit_taps
 
 set tap_master [$db findMaster $env(KIT_TAP_CELL)]
@@ -75,7 +75,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set core_area [expr {($cell_area + $taps_per_row * $rows * $tap_area) / $utilization}]
 }
 lassign [core_grid $core_area $aspect $site_width $row_height] rows sites
-initialize_floorplan -site $env(KIT_SITE) -rows $rows -sites $sites -core_space $margin
+initialize_core $rows $sites $site_width $row_height $margin
 source $env(KIT_TRACKS)
 
 set core [$block getCoreArea]

@@ -70,14 +70,15 @@ read_sdc constraints/wgrad_tile_func.sdc
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -placement
-
 # scan_en is constant in both modes, so repair leaves its net alone, but its
 # slew is still held to the library's limit. Its tree is repaired with the
-# case analysis lifted.
+# case analysis lifted, and estimated after the lift, since the estimator
+# skips nets held by case analysis.
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
 
 # A register-to-register stage in the tile may use 750 ps of the 833 ps
 # period, so setup is repaired with the difference and some room for the

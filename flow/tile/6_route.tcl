@@ -46,8 +46,10 @@ estimate_parasitics -global_routing
 # clock tree.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
 # The stage limit of 750 ps holds setup 83 ps above the period. Port buffers
 # stay, as after the tree.
 repair_timing -setup -hold -setup_margin 88 -hold_margin 12 -skip_pin_swap -skip_buffer_removal

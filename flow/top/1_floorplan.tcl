@@ -154,7 +154,7 @@ proc core_grid {core_area {min_width 0} {min_height 0}} {
 # The tracks come with each outline, since the macro placer puts macros on
 # them.
 proc init_outline {rows sites} {
-    initialize_floorplan -site $::env(KIT_SITE) -rows $rows -sites $sites -core_space $::top_margin
+    initialize_core $rows $sites $::site_width $::row_height $::top_margin
     source $::env(KIT_TRACKS)
     set core [$::block getCoreArea]
     set ::core_x0 [um [$core xMin]]

@@ -204,8 +204,13 @@ foreach bterm [$block getBTerms] {
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
+# The estimator skips nets held by case analysis, so scan_en's case is lifted
+# before the wires are estimated, and its tree is repaired with the rest.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement

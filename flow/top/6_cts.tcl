@@ -57,14 +57,19 @@ puts "SRAM clock pins taken off the tree: $sram_pins of [llength $srams] SRAMs"
 # The tiles are sinks with the insertion delay of their Liberty views, so the
 # tree reaches a tile's pin early by the tile's own latency. cfg_clk is built
 # through the divider's clock gate, which keeps its cell: the constraints find
-# it by that cell, and the tree builder would else size it up.
+# it by that cell, and the tree builder would else size it up. Where the
+# tools give the tree builder a skew and sink slew bound (CLOCK_TREE_OPTIONS),
+# it takes them.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*" u_clock_reset.*]
+set tree_options {}
+if {[info exists env(CLOCK_TREE_OPTIONS)] && $env(CLOCK_TREE_OPTIONS) ne ""} {
+    source $env(CLOCK_TREE_OPTIONS)
+}
 clock_tree_synthesis \
-    -buf_list      $clock_buffers \
-    -root_buf      $clock_root_buffer \
-    -max_skew      $clock_max_skew \
-    -max_sink_slew $clock_sink_slew \
-    -apply_ndr     none
+    -buf_list  $clock_buffers \
+    -root_buf  $clock_root_buffer \
+    -apply_ndr none \
+    {*}$tree_options
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -260,11 +265,12 @@ read_sdc constraints/wgrad_top_func.sdc
 # ------------------------------------------------------------------------------
 
 # scan_en's tree is repaired with its case analysis lifted, as after
-# placement.
-estimate_parasitics -placement
+# placement, and estimated after the lift.
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin -skip_pin_swap
 detailed_placement
 check_placement
