@@ -19,9 +19,6 @@ synthesize = gatesyn --run-record build/$(1)/synth.run.json tools/synth.tcl $(1)
 
 lay_out = laypnr -threads $(LAYOUT_THREADS) -no_init -no_splash -exit -log $(2) $(1)
 
-# The top's ECO stage sources this for its repair on the routed database.
-routed_repair := tools/routed_repair.tcl
-
 # The top's clock tree stage sources this for the tree builder's bounds.
 clock_tree_options := tools/clock_tree_options.tcl
 
