@@ -44,9 +44,96 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 20  ``wgrad_top``  whole sign-off   +34.9     0         +12.6 FF  0          0       3,558    ``20_model_accuracy.rst``
 21  ``wgrad_tile`` release 1.1      +111.3    0         +9.9 FF   0          0       3,892    ``21_release.rst``
 21  ``wgrad_top``  release 1.1      +34.9     0         +12.6 FF  0          0       3,558    ``21_release.rst``
+22  ``wgrad_tile`` slack sign-off   +111.5    n/a       +9.0 FF   n/a        n/a     n/a      ``22_port_budgets.rst``
+22  ``wgrad_top``  CI routed checks +43.2     n/a       +14.4 FF  n/a        n/a     n/a      ``22_port_budgets.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC
 counts the router's violations after detailed routing. Hold is at SS unless
 marked FF. From run 11 on, area is the cell area that sign-off reports,
 without macros.
+
+Run 22 gives slack alone: the tile's from a sign-off run limited to the
+slack, SDC and constrained checks, the top's from the routed checks of a CI
+run.
+
+Releases
+========
+
+A release is a commit from which ``make signoff``, on a clean checkout with
+an empty build folder, passed every step. The releases are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 70
+
+   * - Release
+     - Commit
+     - Run
+     - Change from the previous release
+   * - 1.0
+     - f93429d
+     - 19
+     - First release. Both levels signed off and every own check passed, and
+       the hand-off timing models missed their check by up to 46.2 ps.
+   * - 1.1
+     - 00dd632
+     - 21
+     - Timing models within 1.22 ps of each level's own run (run 20): cut
+       resistances in every extraction of the flow, a clock input buffer in
+       the tile and kept port buffers, the tile's parasitics from OpenROAD's
+       extractor, and the configuration clock's port delays moved by the
+       latency of the register inside. The top's clock tree takes no BUFx4.
+   * - 1.2
+     - @@FIGURE: commit of release 1.2, from the release run's record@@
+     - @@FIGURE: run number of release 1.2, from the release run's record@@
+     - SRAM setup and hold checks with the 10% margin, and tile port budgets
+       that fit one period (run 22). @@FIGURE: the other changes of release
+       1.2, from the release run's record@@
+
+History
+=======
+
+Release 1.0 was signed off at both levels, but its timing models missed the
+5 ps agreement with each level's own run: the tile's functional models by up
+to 15.1 ps, and the top's on the AXI4-Lite inputs by up to 46.2 ps (run 19).
+Run 20 found four causes and fixed each in the flow or in the check. The
+flow's extraction now counts the kit's via resistances. The tile's clock
+enters by a buffer beside its pin, and every tile port keeps its port buffer,
+so that a model's plain pin capacitance is the load that the driver sees. The
+tile's parasitics for its views come from OpenROAD's extractor, which the
+sign-off run uses, because the router's own extractor gave some nets 5 to 9%
+more capacitance. The check now moves the delays of the configuration
+clock's ports onto ``clk`` by the latency that the register inside sees. The
+rebuilt top then missed flat skew (132.4 ps at SS against 120 ps), with
+BUFx4 stages in its tree, which the tree no longer uses.
+
+Release 1.1 rebuilt run 20's layouts byte for byte and passed every step,
+with nothing left open (run 21). Since the RTL freeze at commit 5ecd546 the
+assertion arming of seven modules has moved into one include file, and both
+levels synthesize to the same netlists as before. The top's synthesis reads
+the tile's slow timing model, so the top's cell count follows the tile's
+views: 12,367 cells in run 13, 12,505 in runs 18 and 19, and 12,467 in runs
+20 and 21.
+
+After release 1.1 the SRAMs' setup and hold checks take the same 10% margin
+as their delays, and the tile's port budgets were set so that two abutted
+tiles' inside shares, the channel and the adjacent-tile skew fit in one
+period (run 22). The rebuild gave the top +43.2 ps of setup at SS and
++14.4 ps of hold at FF, and the tile +111.5 and +9.0 ps. Neither level has
+had a whole sign-off since release 1.1.
+
+Reasons kept in the flow
+========================
+
+The flow's comments give the reason for a setting, and the runs that found
+it are recorded here. Both SRAM channels are 20.5 um wide because at 15.1 um
+the second channel overflowed at the join of the banks (run 05). The top's
+clock tree starts at BUFx6f, because BUFx4 stages on its long nets spread
+the routed registers over 53.1 ps against 36.5 ps at the tree, and put the
+port registers 37.5 ps from their mean in flat timing (run 20). The tile's
+clock enters by a buffer beside its pin, and repair keeps every port buffer,
+because with 70 um of wire on ``clk`` and 80 um left on ``scan_in[0]`` the
+shift model at SS lay 5.09 ps from the tile's own run on
+``act_out_data[96]`` and 6.78 ps on ``scan_in[0]`` (run 20).
