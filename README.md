@@ -19,77 +19,41 @@ north strip runs above the tiles. Macros are drawn as labelled outlines over
 dimmed cells and routing (picture made by `make picture` from the final DEF,
 specification section 8.3).
 
-The design is specified in `doc/specification.rst` and `doc/interface.rst`,
-the plan's review is in `doc/design_review.rst`, and the notes for chip
-integration are in `doc/integration.rst`.
+The design is specified in the specification and the interface document,
+the plan's review is in the design review, and the notes for chip
+integration are in the integration notes, all in `doc/`.
 
 ## Status
 
-Release 1.1 is commit 00dd632. From a clean checkout with an empty build
-folder, `make signoff` rebuilt both levels to GDS, gave SIGNOFF PASS at the
-tile (27 checks) and at the top (29 checks), passed every own check (flat
-timing in both modes at SS and FF, skew sub-budgets, fanout, tile stage,
-SLVT share, four-state reset, scan shift through all 36 chains, floorplan
-and scan settings, equivalence at both levels, and the workload on the
-routed netlists), built the hand-off views of both levels and passed all of
-their checks: every timing model gives each port's slack within 1.22 ps of
-its level's own run, against 5 ps allowed, and each level's port registers
-see the flat design's clock arrival within 1.34 ps (run 21, 51 minutes).
-The block is signed off, and nothing stands open: `signoff/pending` is
-empty.
-
-Since release 1.1, main carries the first changes for release 1.2, which
-move the layout of both levels. The SRAMs' setup and hold checks now take
-the same 10% margin as their delays, at every corner and in both modes, and
-the tile's port budgets are set so that two abutted tiles' inside shares, the
-channel and the adjacent-tile skew fit in one period (input 450 ps, output
-410 ps, output hold -25 ps, specification section 9.3). Sign-off slack
-checks of the rebuild (run 22, `runs/22_port_budgets.rst`) give the top
-+43.2 ps setup at SS and +14.4 ps hold at FF (release 1.1: +34.9 and
-+12.6 ps), and the tile +111.5 and +9.0 ps. Neither level has had a whole
-sign-off at this commit: release 1.1 stays the signed-off release, and the rest of
+Release 1.1 (commit 00dd632) is the signed-off release. From a clean
+checkout, `make signoff` passed every step in run 21: the whole sign-off of
+both levels, every own check, and the hand-off views with all of their
+checks. Main carries the first changes of release 1.2, which move the layout
+of both levels and have so far had slack checks alone (run 22). The rest of
 the release 1.2 work (scan_en and capture timing, extraction in the flow,
 the clock spine, decaps, the layout scripts' options, the tile mutant, the
-copy proof and the documents) is open.
-
-Release 1.0 (commit f93429d, run 19) was signed off too, but its timing
-models missed their check by up to 46.2 ps. Run 20 found the four causes
-and fixed them: the flow's extraction now counts the kit's via resistances;
-the tile's clock enters by a buffer beside its pin, and every tile port
-keeps its port buffer, so that a model's plain pin capacitance is the load
-that the driver sees; the tile's parasitics for its views come from
-OpenROAD's extractor, which the sign-off run uses, since the router's own
-extractor gave some nets 5 to 9% more capacitance; and the check now moves
-the delays of the configuration clock's ports onto `clk` by the latency
-that the register inside sees. The rebuilt top then missed flat skew by
-12 ps, with BUFx4 stages in its tree, which the tree no longer uses.
+copy proof and the documents) is open. The releases and their history are
+given with the table of runs in `runs/`.
 
 | Level | Reached | Release 1.1 sign-off | Open |
 |---|---|---|---|
 | `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 21: SIGNOFF PASS, 27 checks | none |
 | `wgrad_top` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 21: SIGNOFF PASS, 29 checks | none |
 
-The RTL is frozen at commit 5ecd546 (specification section 8.2, which also
-gives the outline). From the freeze on, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Since then the
-assertion arming of seven modules has moved into `rtl/assert_arming.svh`,
-for the duplicates report, and both levels synthesize to the same netlists,
-byte for byte, from the same inputs. The top's synthesis reads the tile's
-slow timing model, so the top's netlist follows the tile's views (12,467
-cells in release 1.1). The final netlists of both levels, register copies
-included, are proved equal to the RTL.
-
-The plan's cell estimates are about twice the synthesized counts (tile
-18,919 against 38,000, top 12,467 against 30,000). The outline follows the
-synthesized areas: the tile starts at 68.0%, and the top's core is set by its
-regions and starts at 61.0% (specification sections 8.1 and 8.2).
+The RTL is frozen at commit 5ecd546 (specification section 8.2). From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The final netlists of both levels, register
+copies included, are proved equal to the RTL (run 21). The synthesized
+netlists hold 18,919 cells in a tile and 12,467 at the top (runs 20 and 21),
+about half of the plan's estimates, and the outline follows the synthesized
+areas (specification sections 8.1 and 8.2).
 
 ## Hand-off views
 
 `make handoff` writes the views of both levels to `build/handoff/LEVEL/`
 from the final databases, and `make handoff-check` checks them
-(`doc/integration.rst`, section 8). The views of release 1.1 are listed in
-the following table.
+(integration notes, section 8). The views of release 1.1 are listed in the
+following table.
 
 | View | Files, for `wgrad_top` and likewise `wgrad_tile` |
 |---|---|
@@ -102,17 +66,21 @@ the following table.
 
 ## Targets and results
 
-Measured figures come from release 1.1 (run 21, commit 00dd632), whose
-sign-off figures equal those of run 20, byte for byte. The runs are
-recorded in `runs/`.
+Measured figures are those of release 1.1 (commit 00dd632), and each names
+the run that shows it. Run 21 rebuilt run 20's layouts and wrote the same
+sign-off figures, byte for byte, so run 20's sign-off figures hold for
+release 1.1. A figure that neither record gives names the earlier run it
+comes from, and a figure that no record gives is left as a marked
+placeholder that names the report holding it. The runs are recorded in
+`runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +111.3 ps; top +34.9 ps | run 21 |
-| Hold at FF | slack >= 0 | tile +9.9 ps; top +12.6 ps in func and shift | run 21 |
-| Flat timing, func and shift | slack >= 0 at SS and FF | setup +34.9 ps (func, SS), hold +9.9 ps (FF, inside a tile) | `make check-flat-timing`, run 21 |
-| Scan shift, 100 MHz | slack >= 0 | top setup +380.1 ps at SS (a reset bound, see run 17's record), hold +12.6 ps at FF | run 21 |
-| Throughput | 64 MAC/cycle, no idle cycle | 64.00 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens, on the RTL, the netlists and `make workload-routed`, run 21 |
+| Hold at FF | slack >= 0 | tile +9.9 ps; top +12.6 ps | run 21 |
+| Flat timing, func and shift | slack >= 0 at SS and FF | setup +34.9 ps (func, SS), hold +9.9 ps (FF, inside a tile, func and shift) | `make check-flat-timing`, run 21 |
+| Scan shift, 100 MHz | slack >= 0 | top setup at SS @@FIGURE: top's worst setup in shift at SS, from run 21's sign-off slack report@@; it is a reset bound, +376.1 ps in run 18 and +388.5 ps in run 14; hold at FF as above | runs 14, 18 and 21 |
+| Throughput | 64 MAC/cycle, no idle cycle | 64 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens, in the sign-off goals and `make workload-routed`, run 21 |
 | Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 21 |
 | Accumulator read to write-back | <= 4 cycles | 4 cycles (T0+3 to T0+7) | RTL pipeline, specification section 5 |
 | Register fanout after cloning | <= 32 sinks | 31 at both levels | `make check-fanout`, run 21 |
@@ -120,15 +88,15 @@ recorded in `runs/`.
 | SLVT share | <= 28% | 0% at both levels | `make check-vt`, run 21 |
 | Skew across the hierarchy | <= 120 ps | 100.8 ps at SS, 67.4 ps at FF, SRAM clock pins included | `make check-flat-timing`, run 21 |
 | Adjacent tiles | <= 30 ps | 2.2 ps SS, 4.7 ps FF | `make check-flat-timing`, run 21 |
-| Port registers from their mean | <= 30 ps | top 16.6 ps (sign-off), 11.7 ps SS and 12.8 ps FF flat | run 21 (port_skew and flat) |
+| Port registers from their mean | <= 30 ps | top 16.6 ps in the sign-off run; 11.7 ps SS and 12.8 ps FF flat | run 20 (sign-off), run 21 (flat) |
 | Hand-off timing models | within 5 ps of each level's own run | tile 0.62 ps, top 1.22 ps, every mode and corner | `make handoff-check`, run 21 |
 | Static IR drop | tile 0.5%, top 2.5% | tile 0.443% (VDD), 0.423% (VSS); top VDD 0.860%, VSS 2.324% (block SRAMs, east edge) | run 21 |
-| Power at the workload, TT | estimate | tile 17.55 mW, top 277.5 mW (SRAMs on typical-only models) | run 21 |
-| Utilization at placement | tile 68%, top 62% | floorplan tile 68.0%, top 61.0% (specification section 8.1); placed tile 70.7%, top 62.0% | `make check-floorplan-tile check-floorplan-top`, run 21 |
-| Channels between tiles | <= 12 um | 11.922 um | floorplan check, run 21 |
-| Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2 |
-| Coverage | 90% lines and branches | 100% of lines and branches at both levels | run 21 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 15 of 20 | run 21; the survivors are argued in specification section 10.2 |
+| Power at the workload, TT | estimate | tile 17.55 mW; top 277.5 mW with each tile counted at its own run's power (SRAMs on typical-only views) | run 20, the same figures in run 21 |
+| Utilization at placement | tile 68%, top 62% | floorplan tile 68.0%, top 61.0%; placed tile 70.7%, top 62.0%, on the build of commit d7a7f5a. Release 1.1: @@FIGURE: placed utilization of both levels, from run 21's floorplan check log@@ | specification section 8.1; run 21 passed the floorplan checks |
+| Channels between tiles | <= 12 um | 11.922 um | floorplan stage, specification section 8.3 |
+| Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2; LEF check, run 21 |
+| Coverage | 90% lines and branches | 100% of lines and branches, tile (run 09) and top (run 10), before the RTL freeze. Release 1.1: @@FIGURE: line and branch coverage of both levels, from run 21's sign-off coverage report@@ | runs 09 and 10; run 21 passed the check |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (runs 14 and 18); tile 30 of 30 and 15 of 20 (run 17) | runs 14, 17 and 18; run 21 passed the check; the survivors are argued in specification section 10.2 |
 
 ## Building and testing
 
@@ -136,16 +104,29 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's function checks on both levels, the flow at
-full size on both levels, the early sign-off of each placed level, the
-project's own checks and the hand-off views with their checks, and ends with
-a line `ci: N passed, N failed`. The steps run side by side within the
+It builds both levels at full size, runs the sign-off command's function
+checks, its early checks of each placed level and its routed checks of
+placement, macros, grid, routing and slack, and then equivalence, the
+workload on the routed netlists, the floorplan checks, the own checks and the
+hand-off views with their checks, besides the checks' bad cases. It ends
+with a line `ci: N passed, N failed`. The steps run side by side within the
 machine's cores (`CI_THREADS`, by default all of them). Each step starts once
 the steps whose results it reads have ended, writes its log to `build/ci/`
 and prints one line when it ends, followed by the whole log if it failed.
 On a clean clone of commit 36e90cc (the release record) with 15 threads it
 passed 26 steps in 18 minutes; on commit c58dc07, at six threads beside the
-release run, in 32 minutes.
+release run, in 32 minutes; and on commit 02869df in 36 minutes (run 22).
+
+CI is meant to finish within about 30 minutes, so it leaves out the longest
+checks, which the release run (`make signoff`) runs in full:
+
+- the whole sign-off runs, and with them every routed check but placement,
+  macros, grid, routing and slack, such as gate-level simulation, power and
+  IR drop, electrical rules, LVS and DRC (the whole runs of release 1.1 took
+  7 minutes for the tile and 21 for the top, run 21);
+- the tile's mutants, while the top's function step runs its own;
+- flat timing across the hierarchy (`make check-flat-timing`), the one own
+  check that CI does not run.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on the
 tile and then on the top (`--record`), the floorplan checks, the own checks
@@ -158,8 +139,8 @@ The main make targets are `synth-tile`, `place-tile`, `final-tile`,
 (`check-own`, `check-floorplan-tile`, `check-floorplan-top`) and `picture`.
 `make handoff` writes the views for chip integration of both levels to
 `build/handoff/` from the final databases, without rebuilding any stage, and
-`make handoff-check` and `make handoff-cases` check them
-(`doc/integration.rst`, section 8).
+`make handoff-check` and `make handoff-cases` check them (integration
+notes, section 8).
 Every stage writes its database and DEF under `build/`, which may be a link to
 a cache folder. Runs are pinned to four threads.
 
