@@ -342,8 +342,11 @@ top, because it counts each macro by the whole sites and rows that it touches
 8.2 Outline at RTL freeze
 -------------------------
 
-The RTL is frozen. The synthesized netlists hold 18,919 cells in a tile and
-12,367 at the top, against the plan's estimates of 38,000 and 30,000. From
+The RTL is frozen. At the freeze the synthesized netlists held 18,919 cells
+in a tile (recorded by run 11) and 12,367 at the top (run 13), against the
+plan's estimates of 38,000 and 30,000. The top's synthesis reads the tile's
+slow timing model, so its count follows the tile's views (12,467 in runs 20
+and 21), while the tile's stays at 18,919. From
 those estimates, at 0.1145 um2 a cell, the plan had sized tiles of about
 36 x 180 um and a top core of about 580 x 194 um (112,600 um2). The outline
 is instead derived from the synthesized areas, and later changes keep it.
@@ -425,8 +428,10 @@ a pitch of 45.888 um, so each channel between tiles is 11.922 um wide. These
 channels are soft placement blockages, kept for the straight wires across and
 their hold buffers. The four block SRAMs (8.36 x 33.6 um) stand at y = 8.928,
 56.160, 103.440 and 150.432 um, spread evenly over the core height. Cells
-stay 2.16 um from the west and east edges of every macro, where its pins are,
-and 1.08 um from its north and south edges.
+stay 2.16 um from the west and east edges of every macro and 1.08 um from
+its north and south edges. The wider halo faces the SRAMs' pins and the
+tiles' west and east pins, while the tiles' north pins have the narrower
+one.
 
 The west and east pins are on M6, spread evenly over the core height. The
 north pins are on M5. The AXI4-Lite and configuration pins stand above the
