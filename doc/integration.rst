@@ -16,7 +16,9 @@ other engines. It holds eight copies of the hardened tile ``wgrad_tile`` and
 fourteen SRAMs, and is delivered with the views listed in section 8. The ports
 and their protocols are specified in the interface document. Figures below
 name their source: the specification, the constraints in ``constraints/``,
-the flow settings in ``flow/top/settings.tcl``, or a build.
+the flow settings in ``flow/top/settings.tcl``, or the run that measured
+them. A figure that no run has recorded yet is left as a placeholder marked
+``@@FIGURE``, which names the report that holds it.
 
 2 Placement
 ===========
@@ -31,15 +33,16 @@ so that VSS bumps fall at multiples of 50 um from it in x and y and VDD bumps
 25 um off in both (section 3).
 
 The abstract blocks M1 to M9 over the whole die, so no chip wire crosses the
-macro. Its pins sit on the die edge. The top keeps cells 2.16 um from the pin
-edges of its own macros and 1.08 um from their other edges
-(``flow/top/settings.tcl``), and the same halo is suggested around this macro.
+macro. Its pins sit on the die edge. The top keeps cells 2.16 um from the west
+and east edges of its own macros and 1.08 um from their north and south edges
+(``flow/top/settings.tcl``), and a halo of the same kind is suggested around
+this macro.
 
 2.2 Edges
 ---------
 
 Each edge faces the neighbour that its budget assumes, as shown in the
-following table. Pin counts are those of the abstract.
+following table. Pin counts are those of the abstract, 607 in all (run 21).
 
 ====== ======= ======== =====================================================
 Edge   Layer   Pins     Ports and neighbour
@@ -59,6 +62,9 @@ in section 8).
 3 Power
 =======
 
+3.1 Grid and bumps
+------------------
+
 The macro is fed from bumps at a 50 um pitch for each rail, placed straight
 on its M9 straps. M8 and M9 carry power alone. The supply pins of the abstract
 are the M9 straps, which run north to south over the full height of the core.
@@ -76,14 +82,71 @@ M7       0.544 um, every 5.4 um            Joins the tiles' M6 straps
 
 VSS bumps stand at (50i, 50j) um from the macro's origin and VDD bumps at
 (25 + 50i, 25 + 50j) um, each pad 16 um wide, so that three VSS straps or two
-VDD straps lie under each pad. The static IR-drop budget is 3% of the supply
-per rail, shared as 0.5% inside each tile and 2.5% in the top, because the
-drops add. Each SRAM is taken as 4 mW. The whole sign-off runs of release
-1.1 measured 0.443% (VDD) and 0.423% (VSS) in the tile and 0.860%
-(VDD) and 2.324% (VSS) in the top (run 21). The top's VSS drop is largest at the block
-SRAMs on the east edge, whose nearest VSS bump column lies about 30 um west of
-them, so a bump map that moves that column needs the drop checked again. The
-drop in the chip's bumps and package is not part of these shares.
+VDD straps lie under each pad. The feed points of the top's sign-off
+configuration place 44 VDD bumps (11 columns by 4 rows) and 30 VSS bumps
+(10 columns by 3 rows) on the macro.
+
+3.2 Static IR drop
+------------------
+
+The static IR-drop budget is 3% of the supply per rail, shared as 0.5%
+inside each tile and 2.5% in the top, because the drops add. Each SRAM is
+taken as 4 mW. The whole sign-off runs of release 1.1 measured 0.443% (VDD)
+and 0.423% (VSS) in the tile and 0.860% (VDD) and 2.324% (VSS) in the top
+(run 21). The top's VSS drop is largest at the block SRAMs on the east edge,
+whose nearest VSS bump column lies about 30 um west of them, so a bump map
+that moves that column needs the drop checked again. The drop in the chip's
+bumps and package is not part of these shares.
+
+3.3 Power and supply current
+----------------------------
+
+The power and the supply currents are estimates. The power is that of the
+sign-off power check, which runs the workload at TT, counts each tile at its
+own run's power (run 10) and takes the SRAMs from their typical-only views.
+The IR drop of section 3.2 takes 4 mW for each SRAM instead (specification,
+section 8.4). The current is the power divided by the corner's supply, and
+the same current flows in VDD and in VSS. The mean current per bump divides
+it evenly among the bumps of section 3.1, while the drop solution shares it
+unevenly, most of all near the block SRAMs on the east edge. The figures are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Workload at TT
+     - Workload at the worst-power corner
+   * - Corner
+     - TT, 0.70 V, 25 C
+     - @@FIGURE: corner of highest power at the workload, from sign-off
+       power reports at SS, TT and FF@@
+   * - Power of one tile
+     - 17.55 mW (run 20, the same in run 21)
+     - @@FIGURE: tile power at that corner, from the tile's sign-off power
+       report at that corner@@
+   * - Power of the macro, tiles included
+     - 277.5 mW (run 20, the same in run 21)
+     - @@FIGURE: macro power at that corner, from the top's sign-off power
+       report at that corner@@
+   * - Current in VDD, and in VSS
+     - 396 mA (277.5 mW / 0.70 V)
+     - @@FIGURE: macro power at that corner divided by its supply, from the
+       same report@@
+   * - Mean current per VDD bump
+     - 9.0 mA (396 mA / 44)
+     - @@FIGURE: current in VDD at that corner divided by 44, from the same
+       report@@
+   * - Mean current per VSS bump
+     - 13.2 mA (396 mA / 30)
+     - @@FIGURE: current in VSS at that corner divided by 30, from the same
+       report@@
+   * - Highest current through one bump
+     - @@FIGURE: highest bump current at TT, from the top's sign-off IR-drop
+       report of run 21@@
+     - @@FIGURE: highest bump current at that corner, from an IR-drop
+       report at that corner@@
 
 4 Clocks
 ========
@@ -156,6 +219,9 @@ valid outputs are low.
 6 Scan
 ======
 
+6.1 Chains
+----------
+
 The macro is full scan with 36 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. In shift mode ``test_mode`` and ``scan_en`` are both 1 and
 ``clk`` runs at up to 100 MHz. ``test_mode`` holds the divider's clock gate
@@ -163,9 +229,13 @@ open, so the configuration registers shift on every ``clk`` edge, and
 ``scan_en`` holds every bank clock gate open. In func both are 0. ASAP7's scan
 flip-flop has only an inverted output, so the data inverts along a chain. The
 chains are listed in the following table, as the scan chain trace
-(``make check-scan-shift``) gives them on the final layout of the build named
-in section 8. The top's chains are stitched by location, so their lengths
-change with each layout of the top.
+(``make check-scan-shift``) gave them on a build before release 1.0, which
+no run record holds. Their stages lie within the ranges that run 19
+records for release 1.0 (1,415 to 1,416 in a tile, 864 to 1,089 in the
+top). The top's chains are stitched by location, so their lengths change
+with each layout of the top. The trace of release 1.1 passed every chain
+(run 21), and its figures are @@FIGURE: stages and inversions of each chain
+in release 1.1, from the scan shift check log of run 21@@.
 
 ============ =============== ========== =====================================
 Chains       Runs through    Stages     Inversions from scan in to scan out
@@ -180,9 +250,30 @@ Chains       Runs through    Stages     Inversions from scan in to scan out
 35           Top             1,089      1,089
 ============ =============== ========== =====================================
 
-A full load therefore takes 1,416 shift cycles, the length of the longest
-chain. In the top, chain 35 holds the north strip and the east region, and no
-chain ends on a synchronizer's first stage.
+A full load of release 1.0 took 1,416 shift cycles, the length of the
+longest chain. In the top, chain 35 holds the north strip and the east
+region, and no chain ends on a synchronizer's first stage.
+
+6.2 Scan enable and capture
+---------------------------
+
+``scan_en`` enters on the north edge and drives the scan enable of every
+scan flip-flop and the test enable of every bank clock gate through a
+buffered tree. Both modes of release 1.1 hold it constant by case analysis,
+so its tree is repaired for slew but its paths are not timed. A tester must
+change it long enough before the next ``clk`` edge for the tree to settle.
+Its insertion delay is @@FIGURE: scan_en insertion delay from the pin to
+the latest scan enable pin at SS and FF, from a timing report of scan_en
+in shift mode@@, and its settle time is @@FIGURE: scan_en settle time
+before the next clk edge, from the same report@@.
+
+Capture (``test_mode`` 1, ``scan_en`` 0) is clocked at the shift clock,
+10 ns, and not at speed. With ``test_mode`` high the divider's clock gate is
+open, so the configuration registers take every ``clk`` edge, which func
+timing, with those registers on ``cfg_clk`` at 1,666 ps, does not cover.
+Release 1.1 times capture in neither mode, and its capture slack is
+@@FIGURE: worst capture setup and hold at SS and FF, from the capture
+timing of the release 1.2 run@@.
 
 7 Timing
 ========
@@ -203,12 +294,24 @@ TT     0.70 V    25 C         Power and clock slew
 ====== ========= ============ ========================================
 
 The models hold the macro's internal clock latency and the clock pin's load,
-but neither the uncertainty nor on-chip variation. The chip applies its own uncertainty, and a derate of
-0.95 early and 1.05 late on the macro's cell delays as on its own cells, which
-is what the level's own constraints do to the tile's model.
-Inside the macro the SRAMs, which have typical views only, are derated by 10%
+but neither the uncertainty nor on-chip variation. The chip applies its own
+uncertainty, and a derate of 0.95 early and 1.05 late on the macro's cell
+delays as on its own cells, which is what the level's own constraints do to
+the tile's model. Inside the macro the SRAMs, which have typical views only, are derated by 10%
 instead. The models of func and shift are separate files, with the same pins.
 A shift model is read with ``test_mode`` and ``scan_en`` held at 1.
+
+The shift SDC of release 1.1 holds ``test_mode`` and ``scan_en`` at 1. In
+OpenSTA with the kit's Liberty, a clock gate (``ICG*``) whose test enable
+``SE`` is held at 1 passes no clock edge, so every register behind a bank
+clock gate or the divider's clock gate would be unclocked and its paths
+untimed. The hand-off shift SDC therefore ends with ``set_case_analysis 0``
+on the ``SE`` pin of every clock gate, which leaves each gate to its enable
+and lets the clock through on the same arcs. A timer that reads the netlist
+with the kit's Liberty must keep those lines. A timer that does propagate
+the clock through a gate held open may drop them, and must then show that
+no register is left unclocked. In either case the shift run must report no
+unclocked register and no unconstrained endpoint before its slack is used.
 
 Every AXI4-Lite arc is given against ``clk`` and is timed with the two-cycle
 exception of section 4.3. In func the macro's own run times these ports on
