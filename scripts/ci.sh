@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
 # ci.sh
-# Runs the integration steps side by side and counts them
+# CI steps, run side by side and counted
 # ------------------------------------------------------------------------------
 
 set -uo pipefail
@@ -63,6 +63,7 @@ step "top routed"  8 "top layout"  signoff_step signoff/wgrad_top.toml build/sig
 step "tile routed" 3 "tile layout" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_routed --only $routed_checks
 
 # Function. Coverage is judged from the RTL freeze on.
+# Tile mutants and flat timing run only in make signoff, to keep CI near 30 min.
 step "top function"  5 "" signoff_step signoff/wgrad_top.toml build/signoff/ci_top_function \
     --only lock,design,bench,coverage,mutants
 step "tile function" 3 "" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_function \

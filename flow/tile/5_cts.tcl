@@ -44,10 +44,8 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 
 # The clock enters by one buffer beside its pin, so that the chip's driver
-# sees one input and a few microns of wire. Without it, the 70 um of wire from
-# the pin at the north edge to the tree's root hung on the pin, and a timing
-# model, which gives the pin a plain capacitance, put the chip's driver and
-# that wire 5 ps away from the tile's own run at SS.
+# sees one input and a few microns of wire, the load that a timing model's
+# plain pin capacitance stands for, rather than the wire to the tree's root.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set clock_pin  [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
@@ -81,8 +79,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # A register-to-register stage in the tile may use 750 ps of the 833 ps
 # period, so setup is repaired with the difference and some room for the
-# routes. Buffers stay, so that each port keeps the buffer beside its pin
-# (setup repair had taken scan_in[0]'s, leaving 80 um of wire on the pin).
+# routes. Buffers stay, so that each port keeps the buffer beside its pin,
+# whose input is the load that the timing model gives the pin.
 repair_timing -setup -hold -setup_margin 95 -hold_margin 12 -skip_pin_swap -skip_buffer_removal
 detailed_placement
 check_placement

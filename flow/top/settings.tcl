@@ -26,15 +26,15 @@ set top_margin      2.16
 
 # Ten token-buffer SRAMs in five columns of two, flush with the south edge.
 # Columns 0 and 1 face each other across one channel, columns 2 and 3 across a
-# second, and column 4 faces the feed channel against tile 0. A channel holds
-# the staging, read and address registers of four SRAMs (about 1,070 flops)
-# and their hold buffers (five on each of 4 x 139 inputs, about 2,800), some
-# 900 um2 over 168 um, and needs room for 4 x 267 pins to escape. The two
+# second, and column 4 faces the feed channel against tile 0. The channels
+# hold the west ports and the token buffer's shared staging and read
+# registers, a few hundred flops each, with the hold buffers of the SRAM
+# inputs, and the 267 pins of each of four SRAMs escape into each. The two
 # SRAMs of a column stand two rows apart, because the top pin of the lower
-# one cannot be reached beside the upper one's obstruction. The second
-# channel also carries the write data to columns 2 to 4 and the read data of
-# columns 0 and 1 across it, and at 15 um it overflowed at the join of the two
-# banks, so both channels are 20.5 um wide.
+# one cannot be reached beside the upper one's obstruction. Both channels are
+# 20.5 um wide, because every write and read bit joins the two banks of a
+# column where they meet, and the second channel also carries the write data
+# to columns 2 to 4 and the read data of columns 0 and 1 across it.
 set sram_columns      5
 set sram_channel      20.52
 set sram_back_gap     1.08
@@ -70,8 +70,8 @@ set east_channel_min   20.0
 # Macro halos
 # ------------------------------------------------------------------------------
 
-# Cells stay this far from a macro: further on its pin edge, where the pins
-# escape on M4 and the hold buffers stand just outside.
+# Cells stay halo_pin_edge from the west and east edges of every macro, the
+# sides of the SRAMs' and the tiles' M4 pins, and halo_edge from the others.
 set halo_pin_edge 2.16
 set halo_edge     1.08
 
@@ -199,12 +199,9 @@ set anchors {
 # is estimated on M5, where it is routed, rather than on the kit's average.
 # Skew is bounded, because the tree builder otherwise spends it on data
 # paths, and the registers on port paths must lie within 30 ps of their mean.
-# The smallest buffer is BUFx6f: the top's tree nets are long, and BUFx4
-# stages on them (64 ps into 24 fF, with an 83 ps slew) turned the routes'
-# extra length into latency that the tree builder's estimate had not seen.
-# With them the routed registers spread over 53 ps against 36 ps at the
-# tree, and the port registers lay 37.5 ps from their mean in flat timing;
-# without them the routed spread was 34 ps.
+# The smallest buffer is BUFx6f, because a weaker one on the top's long tree
+# nets turns the routes' extra length into latency that the tree builder's
+# estimate does not see.
 set clock_buffers        {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
 set clock_estimate_layer M5
