@@ -168,7 +168,8 @@ accumulates element (k, 8p + j).
 
 The drain bus has eight 32-bit lanes. A tile puts its own value in lane 0 and
 moves lanes 0 to 6 from the west into lanes 1 to 7, so at tile 7's east edge
-lane l carries row 7 - l. Tile 0's ``drain_in_data`` is tied low in the top.
+lane l carries row 7 - l. Outside its 32 drain cycles a tile puts zero in
+lane 0. Tile 0's ``drain_in_data`` is tied low in the top.
 
 5 Pipeline and latency
 ======================
@@ -585,6 +586,42 @@ workload run measures ``macs_per_cycle``, ``array_idle_cycles`` and
 ``segment_latency_cycles`` at the ports, over back-to-back segments of 16
 tokens.
 
+The self-checking testbench ``tb/wgrad_tile_tb.sv`` drives the ports of one
+``wgrad_tile``, because the top leaves some tile outputs open (tile 7's
+``act_out_load`` and ``act_out_data``). Its run ``test=segments`` sends 70
+segments of one to eight tokens, with normal, wide-range and special values,
+random gaps between tokens, and last tokens at least 32 cycles apart (section
+6). Its run ``test=resets`` adds 40 resets of one, two, four and six edges at
+random points of the traffic, with random ``grad_in_valid`` and
+``act_in_load`` while ``rst_n`` is low. The outputs are checked at every edge
+as listed in the following table, and the drained blocks against the
+reference model.
+
+=============================== =============================================
+Output                          Value after each edge
+=============================== =============================================
+``grad_out_valid``              ``grad_in_valid`` at that edge, low after an
+                                edge with ``rst_n`` low
+``grad_out_phase``, ``_first``, The inputs at that edge
+``_last`` and ``_data``
+``act_out_load``                ``act_in_load`` at that edge, low after an
+                                edge with ``rst_n`` low
+``act_out_data``                The word taken at the last edge with
+                                ``act_in_load`` high, in reset or not, with
+                                its lanes moved as in section 4.2
+``drain_out_data``, lanes 1     ``drain_in_data`` at that edge
+to 7
+``drain_out_valid`` and lane 0  High with column n of the block at edge
+                                T0 + 8 + n, for n = 0 to 31 (section 5),
+                                else low with zero in lane 0
+=============================== =============================================
+
+A reset drops the segment in progress and any drain. The drain outputs are
+judged again from the second edge after the reset's last edge, once the
+tile's registered reset copies have acted. The bench is an extra bench of
+the tile's sign-off configuration, so it counts for the tile's coverage and
+mutants checks, but not at a release, where the top's bench alone binds.
+
 10.1 Workload on the routed netlists
 ------------------------------------
 
@@ -603,16 +640,18 @@ estimate of ``make workload-routed-power`` (the top at SS, with its routed
 extraction). The tile's timing view carries no power data, so that estimate
 holds the top's cells, nets and SRAMs and leaves out the tiles' own power.
 
-10.2 Mutants that no port shows
--------------------------------
+10.2 Surviving mutants
+----------------------
 
 The sign-off mutants check inverts or sticks one bit of the RTL at a time and
 counts a mutant as caught when a bench run fails. The mutants in the
-following table survive every run, and each is shown below to change no
-port, for any traffic that keeps to the interface document. They are the
-survivors of the draws of ``signoff/wgrad_top.toml`` and
-``signoff/wgrad_tile.toml`` (the tile's draw mutates all eight tiles at
-once), named by place and change as the check names them.
+following table survive every run of the top's bench, and each is shown below
+to change no port of ``wgrad_top``, for any traffic that keeps to the
+interface document. They are the survivors of the draws of
+``signoff/wgrad_top.toml`` and ``signoff/wgrad_tile.toml`` (the tile's draw
+mutates all eight tiles at once), named by place and change as the check
+names them. The mutant of argument B shows at a port of the tile itself, and
+the tile's own bench catches it.
 
 ======= ======= ============================ =====================================================  ========
 Level   Draw    Place                        Change                                                 Argument
@@ -684,9 +723,20 @@ word while its ``input_load`` is cleared, and only the mutant passes that
 word on. It then differs until tile k + 1's next load, which comes with
 phase 0 of the next token, in the same cycle as that token's first use of
 the word, while every phase in flight at the reset is dropped (argument A's
-facts). At the tile's own ports the mutant shows on ``act_out_load``, but
-the tile's check runs the top's bench, in which no port follows tile 7's
+facts). At the tile's own ports the mutant shows on ``act_out_load``,
+which it holds high, but no port of the top follows tile 7's
 ``act_out_load``.
+
+The tile's bench checks ``act_out_load`` at every edge and catches the
+mutant. In the tile mutant draw of release 1.2 preparation it failed the run
+``test=resets,seed=1`` of that bench, and the tile's control draw rose from
+15 to 16 of 20 caught, while all 30 of the other draw were caught before and
+after. The bench catches none of the other four survivors of the tile's
+draw, as argument A leads one to expect at the tile's ports too: a stale
+bank write after a reset comes before the next first or last token writes
+that bank again, and nothing reads the bank in between. An extra bench does
+not count at a release, so there the tile's control draw is judged at 15 of
+20 with this mutant among the survivors, and its row stays in the table.
 
 C. ``op_valid_q`` in ``west_ports`` marks a beat taken at the last edge. Its
 reset matters only at the first edge of a core reset, and only if a beat is

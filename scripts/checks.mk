@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 .PHONY: check-own check-own-cases check-fanout check-stages check-vt \
-        check-flat-timing check-xprop check-scan-shift
+        check-flat-timing check-xprop check-scan-shift check-tile-bench
 
 CHECKS        ?= build/checks
 CHECK_THREADS ?= 3
@@ -169,6 +169,22 @@ check-xprop:
 	@$(call run_check,$(CHECKS)/xprop.log,$(call xprop_check,$(CHECKS)/xprop,rtl))
 
 # ------------------------------------------------------------------------------
+# Tile testbench
+# ------------------------------------------------------------------------------
+
+# The sign-off command runs the tile's bench on its own simulator. This runs
+# it on the team's, and its bad case shows that a broken tile fails it.
+
+# $(call tile_bench_check,OUT,RTL)
+tile_bench_check = scripts/checks/check_tile_bench.sh $(1) $(2) $(XPROP_CELL_MODEL) \
+                   $(call simulate,$(1)/files.f,wgrad_tile_tb)
+
+check-tile-bench:
+	$(if $(value simulate),,$(error tools/tools.mk defines no simulate command))
+	@mkdir -p $(CHECKS)
+	@$(call run_check,$(CHECKS)/tile_bench.log,$(call tile_bench_check,$(CHECKS)/tile_bench,rtl))
+
+# ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
 
@@ -209,7 +225,7 @@ check-scan-shift: $(SCAN_CELLS)
 # All checks
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS := check-fanout check-stages check-vt check-xprop check-scan-shift check-flat-timing
+OWN_CHECKS := check-fanout check-stages check-vt check-xprop check-tile-bench check-scan-shift check-flat-timing
 
 check-own:
 	@passed=0; failed=0; \
@@ -243,6 +259,9 @@ case_run = case $$CHECK in \
     xprop)  rm -rf $(CHECK_CASES)/$$INPUT && mkdir -p $(CHECK_CASES)/$$INPUT && cp -r rtl $(CHECK_CASES)/$$INPUT/rtl && \
             patch -s -p1 -d $(CHECK_CASES)/$$INPUT < $(1)/$$INPUT.patch && \
             $(call xprop_check,$(CHECK_CASES)/$$INPUT/run,$(CHECK_CASES)/$$INPUT/rtl) ;; \
+    bench)  rm -rf $(CHECK_CASES)/$$INPUT && mkdir -p $(CHECK_CASES)/$$INPUT && cp -r rtl $(CHECK_CASES)/$$INPUT/rtl && \
+            patch -s -p1 -d $(CHECK_CASES)/$$INPUT < $(1)/$$INPUT.patch && \
+            $(call tile_bench_check,$(CHECK_CASES)/$$INPUT/run,$(CHECK_CASES)/$$INPUT/rtl) ;; \
     *)      echo "MISS case: unknown check $$CHECK"; false ;; \
     esac > $(2) 2>&1
 

@@ -105,6 +105,7 @@ step "check-fanout"         3 "tile layout,top layout" own_step check-fanout
 step "check-stages"         3 "tile layout"            own_step check-stages
 step "check-vt"             3 "tile layout,top layout" own_step check-vt
 step "check-xprop"          3 ""                       own_step check-xprop
+step "check-tile-bench"     3 ""                       own_step check-tile-bench
 
 # ------------------------------------------------------------------------------
 # Schedule

@@ -66,3 +66,16 @@ model = ["macros/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Tile bench
+# ------------------------------------------------------------------------------
+
+# The top's bench leaves tile 7's act_out_load open, so the tile has a bench
+# of its own ports. An extra bench counts for coverage and mutants, but not
+# at a release.
+[[extra_bench]]
+top       = "wgrad_tile_tb"
+files     = ["model/wgrad_model_pkg.sv", "tb/wgrad_tile_tb.sv"]
+plusargs  = ["+test=segments +seed=1", "+test=segments +seed=2", "+test=resets +seed=1", "+test=resets +seed=2"]
+timescale = "1ns/1ps"

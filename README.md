@@ -184,7 +184,7 @@ parasitics (`flow/tile/8_extract.tcl`); and the ASAP7 kit of the OpenROAD flow s
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | Simulation models of the two SRAM macros |
 | `model/` | Bit-exact reference model |
-| `tb/` | Self-checking top-level testbench |
+| `tb/` | Self-checking testbenches of the top and of the tile |
 | `tests/` | Directed cases and bad inputs of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Layout stages of both levels |
