@@ -26,8 +26,8 @@ def fail(message):
 # Liberty
 # ------------------------------------------------------------------------------
 
-# Pin directions of every cell, the output pins that have a function, and
-# whether the cell holds state (ff, latch, statetable or memory).
+# Pin directions of every cell, the functions of its output pins, whether it
+# holds state (ff, latch, statetable or memory), and a flop's next state.
 def read_liberty(paths):
     cells = {}
     for path in paths:
@@ -40,7 +40,7 @@ def read_liberty(paths):
             body = text[start.end():end]
             groups = list(re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w$]+)\"?\s*\)", body))
             pins = {}
-            functions = set()
+            functions = {}
             for number, group in enumerate(groups):
                 if group.group(1) != "pin":
                     continue
@@ -49,10 +49,13 @@ def read_liberty(paths):
                 direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", section)
                 if direction:
                     pins[group.group(2)] = direction.group(1)
-                if re.search(r"\bfunction\s*:", section):
-                    functions.add(group.group(2))
+                function = re.search(r"\bfunction\s*:\s*(\"[^\"]*\"|[^;]*);", section)
+                if function:
+                    functions[group.group(2)] = function.group(1).strip().strip('"')
             sequential = re.search(r"\b(ff|latch|statetable|ff_bank|latch_bank|memory)\s*\(", body) is not None
-            cells[start.group(1)] = {"pins": pins, "functions": functions, "sequential": sequential}
+            flop = re.search(r"\bff\s*\([^)]*\)\s*\{[^}]*?\bnext_state\s*:\s*\"([^\"]*)\"", body)
+            cells[start.group(1)] = {"pins": pins, "functions": functions, "sequential": sequential,
+                                     "next_state": flop.group(1) if flop else None}
     return cells
 
 
@@ -67,6 +70,71 @@ def is_logic(instance, cells):
         if direction is None or (direction == "output" and pin not in cell["functions"]):
             return False
     return True
+
+
+# Value of a Liberty function for the pin values given: ! and ' invert, ^ is
+# exclusive or, * & and a space are and, + and | are or.
+def liberty_value(expression, values):
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'*&+|^()]", expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return not primary()
+        if token == "(":
+            value = either()
+            if take() != ")":
+                fail(f"unbalanced Liberty function {expression}")
+        elif token in ("0", "1"):
+            value = token == "1"
+        elif token in values:
+            value = values[token]
+        else:
+            fail(f"Liberty function {expression} reads {token}, which has no value")
+        while peek() == "'":
+            take()
+            value = not value
+        return value
+
+    def both():
+        value = primary()
+        while peek() is not None and peek() not in "+|^)":
+            if peek() in "*&":
+                take()
+            value = primary() and value
+        return value
+
+    def differ():
+        value = both()
+        while peek() == "^":
+            take()
+            value = both() != value
+        return value
+
+    def either():
+        value = differ()
+        while peek() in ("+", "|"):
+            take()
+            value = differ() or value
+        return value
+
+    value = either()
+    if peek() is not None:
+        fail(f"Liberty function {expression} not understood after {' '.join(tokens[:position])}")
+    return value
+
+
+def liberty_names(expression):
+    return sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
 
 
 # ------------------------------------------------------------------------------
@@ -356,13 +424,9 @@ def merge(netlist, pairs, cells):
 # Cones
 # ------------------------------------------------------------------------------
 
-# The pins of each pair are taken first, and then every copy is merged into
-# its original, so that both sides read one state point for a register and all
-# of its copies. Every register, latch, clock gate and macro is then cut out,
-# and a net that is read and has no driver left becomes an input. Outputs of
-# the design become wires, and one output per compared pin of each pair takes
-# the pin's net of the copy (side copy) or of the original (side original).
-def cones(netlist, pairs, cells, side, skip_pins):
+# Compare points of the copies job: every input pin of each pair but those
+# skipped, taken from the copy (side copy) or from the original.
+def pin_points(pairs, cells, side, skip_pins):
     compared = []
     for number, (copy, original) in enumerate(pairs):
         pins = cells[copy.master]["pins"]
@@ -373,8 +437,16 @@ def cones(netlist, pairs, cells, side, skip_pins):
             net = source.net(pin)
             if net is None:
                 fail(f"{plain(source.name)}.{pin} is not on a single net")
-            compared.append((f"pair{number}_{pin}", net, plain(copy.name), plain(original.name), pin))
+            compared.append((f"pair{number}_{pin}", net, plain(copy.name), plain(original.name), pin, side))
+    return compared
 
+
+# The pins of each pair are taken first, and then every copy is merged into
+# its original, so that both sides read one state point for a register and all
+# of its copies. Every register, latch, clock gate and macro is then cut out,
+# and a net that is read and has no driver left becomes an input. Outputs of
+# the design become wires, and one output per compare point takes its net.
+def cones(netlist, pairs, cells, compared):
     replace = merge(netlist, pairs, cells)
     compared = [(port, replace.get(net, net), *rest) for port, net, *rest in compared]
 
@@ -418,6 +490,84 @@ def cones(netlist, pairs, cells, side, skip_pins):
     return compared, free
 
 
+def write_table(path, compared):
+    with open(path, "w") as stream:
+        for port, net, copy, original, pin, side in compared:
+            stream.write(f"{port} {copy} {original} {pin} {side}\n")
+
+
+# ------------------------------------------------------------------------------
+# Scan input
+# ------------------------------------------------------------------------------
+
+# A copy's scan input is its own, because the chains are stitched by location.
+# It must go unread in function and capture mode, so the flop must take its
+# scan input only while its scan enable is high, and the scan enable of every
+# copy and original must be low while the level's scan_en is low. The first is
+# read from the Liberty next state of each flop in the pairs. The second is
+# proved on a cone netlist whose outputs are the scan enable pins, against one
+# whose outputs are tied low.
+def check_scan_flops(pairs, cells, scan_in, enable):
+    masters = sorted({register.master for pair in pairs for register in pair})
+    for master in masters:
+        cell = cells[master]
+        state = cell["next_state"]
+        if cell["pins"].get(scan_in) != "input" or cell["pins"].get(enable) != "input":
+            fail(f"{master} has no input pins {scan_in} and {enable}, so it is not a scan flop")
+        if state is None:
+            fail(f"{master} has no next state in the libraries")
+        names = liberty_names(state)
+        if scan_in not in names or enable not in names:
+            fail(f"the next state of {master} ({state}) does not read {scan_in} and {enable}")
+        others = [name for name in names if name not in (scan_in, enable)]
+        read_when = {False: False, True: False}
+        for level in (False, True):
+            for bits in range(1 << len(others)):
+                values = {name: bool(bits >> index & 1) for index, name in enumerate(others)}
+                values[enable] = level
+                low = liberty_value(state, {**values, scan_in: False})
+                high = liberty_value(state, {**values, scan_in: True})
+                read_when[level] |= low != high
+        if read_when[False]:
+            fail(f"the next state of {master} ({state}) reads {scan_in} while {enable} is low")
+        if not read_when[True]:
+            fail(f"the next state of {master} ({state}) never reads {scan_in}, so {enable} does not select it")
+    return masters
+
+
+def enable_points(pairs, enable):
+    compared = []
+    for number, (copy, original) in enumerate(pairs):
+        for side, register in (("copy", copy), ("original", original)):
+            net = register.net(enable)
+            if net is None:
+                fail(f"{plain(register.name)}.{enable} is not on a single net")
+            compared.append((f"pair{number}_{side}_{enable}", net, plain(copy.name), plain(original.name),
+                             enable, side))
+    return compared
+
+
+def tie_low_cell(cells):
+    for name in sorted(cells):
+        cell = cells[name]
+        outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+        inputs = [pin for pin, direction in cell["pins"].items() if direction == "input"]
+        if not cell["sequential"] and not inputs and len(outputs) == 1 and cell["functions"].get(outputs[0]) == "0":
+            return name, outputs[0]
+    fail("the libraries hold no tie-low cell")
+
+
+# The same ports as the cone netlist, every output driven by a tie-low cell
+def write_low(netlist, compared, cells, path):
+    master, pin = tie_low_cell(cells)
+    netlist.declarations = [words for words in netlist.declarations if words[0] in ("input", "output")]
+    netlist.assigns = []
+    netlist.instances = {f"low_{port}": Instance([master, f"low_{port}", "(", ".", pin, "(", port, ")", ")", ";"])
+                         for port, *_ in compared}
+    netlist.write(path)
+    return master
+
+
 # ------------------------------------------------------------------------------
 # Commands
 # ------------------------------------------------------------------------------
@@ -436,6 +586,13 @@ cones_command.add_argument("--skip-pin", action="append", default=[], dest="skip
 cones_command.add_argument("--table")
 cones_command.add_argument("netlist")
 cones_command.add_argument("output")
+select_command = commands.add_parser("select")
+select_command.add_argument("--scan-in", default="SI")
+select_command.add_argument("--scan-enable", default="SE")
+select_command.add_argument("--table")
+select_command.add_argument("netlist")
+select_command.add_argument("enables", help="cone netlist of the scan enable pins")
+select_command.add_argument("low", help="the same ports tied low")
 args = parser.parse_args()
 
 cells = read_liberty(args.liberty)
@@ -447,12 +604,27 @@ if args.command == "merge":
     netlist.write(args.output)
     print(f"register_copies: {args.top}: {len(pairs)} copies merged into their originals, "
           f"{len(moved)} output nets moved")
-else:
-    compared, free = cones(netlist, pairs, cells, args.side, set(args.skip_pins))
+elif args.command == "cones":
+    compared, free = cones(netlist, pairs, cells, pin_points(pairs, cells, args.side, set(args.skip_pins)))
     netlist.write(args.output)
     if args.table:
-        with open(args.table, "w") as stream:
-            for port, net, copy, original, pin in compared:
-                stream.write(f"{port} {copy} {original} {pin}\n")
+        write_table(args.table, compared)
     print(f"register_copies: {args.top}: {len(pairs)} pairs, {len(compared)} pins compared "
           f"on the {args.side} side, {len(free)} cut points")
+else:
+    masters = check_scan_flops(pairs, cells, args.scan_in, args.scan_enable)
+    compared, free = cones(netlist, pairs, cells, enable_points(pairs, args.scan_enable))
+    netlist.write(args.enables)
+    if args.table:
+        write_table(args.table, compared)
+    tie = write_low(netlist, compared, cells, args.low)
+    print(f"register_copies: {args.top}: {len(masters)} flop cells in the pairs take {args.scan_in} "
+          f"only while {args.scan_enable} is high (Liberty next state)")
+    print(f"register_copies: {args.top}: {len(pairs)} pairs, {len(compared)} {args.scan_enable} pins "
+          f"to be proved low against {tie}, {len(free)} cut points")
+    print(f"register_copies: {args.top}: assumed, not proved: every copy holds its original's value "
+          f"at power-up and after a scan load")
+    print(f"register_copies: {args.top}: reason: the cones carry agreement from one edge to the next but "
+          f"cannot start it. A copy that starts apart from its original differs until both load the same "
+          f"data, and a register without reset may not be loaded before it is read. The netlist with its "
+          f"copies is not proved free of that")
