@@ -3,7 +3,7 @@
 # Equivalence of each level's final netlist with the RTL
 # ------------------------------------------------------------------------------
 
-.PHONY: equiv-tile equiv-top equiv-case equiv-copy-case
+.PHONY: equiv-tile equiv-top equiv-case equiv-copy-case equiv-select-case
 
 # Wall budget and threads of one eqcheck job
 EQUIV_BUDGET  ?= 900
@@ -78,3 +78,21 @@ equiv-copy-case: $(TOP)/final.v $(TOP)/synth.v $(TOP)/clones.txt
 	grep -q 'is in no map' $(TOP)/equiv_case/stale.log
 	@echo "equiv-copy-case: $$(cat $(TOP)/equiv_case/stale.log)"
 	@echo "equiv-copy-case: the broken netlist and the short map fail as required"
+
+# The scan enables of the original of the top's first placement copy and of
+# all its copies read the inverse of their net, so they stay equal and are high
+# with scan_en low. The copies job must pass and the select job fail at the
+# first copy.
+EQUIV_SELECT_CASE := tests/cases/equiv_top_select
+
+equiv-select-case: $(TOP)/final.v $(TOP)/synth.v $(TOP)/clones.txt
+	mkdir -p $(TOP)/equiv_select_case
+	python3 $(EQUIV_SELECT_CASE)/break_select.py --map $(TOP)/clones.txt \
+	    $(TOP)/final.v $(TOP)/equiv_select_case/final_broken.v | tee $(TOP)/equiv_select_case.log
+	$(call equiv_fails,EQUIV_JOBS="copies select" $(EQUIV_TOP),$(TOP)/equiv_select_case/final_broken.v,$(TOP)/equiv_select_case/run,select,$(TOP)/equiv_select_case.log)
+	grep -qx 'copies 0 [0-9]*' $(TOP)/equiv_select_case/run/status.txt || { \
+	    echo "equiv-select-case: the copies job did not pass, so the select job was not what failed"; exit 1; }
+	copy=$$(head -n 1 $(TOP)/clones.txt | cut -d ' ' -f 1 | tr -d '\\'); \
+	grep -qF " $$copy " $(TOP)/equiv_select_case/run/differences.txt || { \
+	    echo "equiv-select-case: the difference is not at $$copy"; exit 1; }
+	@echo "equiv-select-case: the copies job passes and the select job fails as required"

@@ -84,10 +84,13 @@ awk '$1 == "word" {name = $4; sub(/^[AB]:@q:/, "", name); word[$2] = name}
 
 # The copies job compares the clock, data and scan enable cones of every copy
 # with its original's. All state is cut to free inputs, and a copy reads its
-# original's state point. Equal cones keep every copy equal to its original
-# from a state in which they agree, so the layout job takes the netlist with
-# each copy merged into its original and pairs registers one to one. The scan
-# input differs by the chain order and is left out, like scan_out.
+# original's state point. The scan input differs by the chain order, so the
+# select job proves instead that with scan_en low every copy's and original's
+# scan enable is low, which leaves the scan input unread (the script checks
+# the flops' next state in Liberty). Together they keep every copy equal to its
+# original from a state in which they agree, so the layout job takes the
+# netlist with each copy merged into its original and pairs registers one to
+# one.
 copy_options=(--top "$level" --map "$copy_map" --map "$out/in/synthesis_copies.txt")
 for lib in $EQUIV_LIBS; do
     copy_options+=(--liberty "$lib")
@@ -100,7 +103,9 @@ if [ -s "$copy_map" ] || [ -s "$out/in/synthesis_copies.txt" ]; then
         python3 scripts/register_copies.py "${copy_options[@]}" cones --side $side --skip-pin SI \
             --table "$out/in/pairs.txt" "$out/in/final.v" "$out/in/cones_$side.v" || exit 4
     done
-    jobs="copies rtl layout"
+    python3 scripts/register_copies.py "${copy_options[@]}" select --scan-in SI --scan-enable SE \
+        --table "$out/in/select.txt" "$out/in/final.v" "$out/in/select_enables.v" "$out/in/select_low.v" || exit 4
+    jobs="copies select rtl layout"
 fi
 jobs=${EQUIV_JOBS:-$jobs}
 
@@ -125,11 +130,16 @@ for job in $jobs; do
         tail -n 20 "$out/$job.out"
     echo "$job $status $seconds" >> "$out/status.txt"
 
-    # Compare points of the copies job name pairs by number.
+    # Compare points of the copies and select jobs name pairs by number.
     if [ "$job" = copies ] && [ "$status" -eq 1 ]; then
         grep -oE 'Found difference for PO: \w+' "$out/copies.out" | awk '{print $NF}' | sort -u |
             awk 'NR == FNR {differs[$1] = 1; next} $1 in differs' - "$out/in/pairs.txt" > "$out/differences.txt"
         awk '{print "  copy " $2 " differs from " $3 " at pin " $4}' "$out/differences.txt"
+    fi
+    if [ "$job" = select ] && [ "$status" -eq 1 ]; then
+        grep -oE 'Found difference for PO: \w+' "$out/select.out" | awk '{print $NF}' | sort -u |
+            awk 'NR == FNR {differs[$1] = 1; next} $1 in differs' - "$out/in/select.txt" > "$out/differences.txt"
+        awk '{print "  " $5 " of the pair " $2 ", " $3 ": " $4 " can be high with scan_en low"}' "$out/differences.txt"
     fi
     if [ "$status" -ne 0 ]; then
         exit "$status"
