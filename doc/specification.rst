@@ -757,3 +757,45 @@ each of 20 offsets from the segment's first beat and with ``rst_n`` low for
 one, two, four and six edges, and the source offering again before the
 core's reset ends, so that its first beat is taken in the first cycle after
 it. All nine mutants pass that run, as the arguments say.
+
+10.3 Register copies
+--------------------
+
+Synthesis and placement copy a register whose output has more than 32
+readers (section 9.4), and each copy drives a group of those readers. A copy
+has its original's data, clock and scan enable, but a scan input of its own,
+because the chains are stitched by location (section 7.3) and the copy takes
+its own place in a chain. The equivalence of each level's final netlist with
+the RTL merges every copy into its original, which is sound when a copy takes
+its original's value at every edge in function mode. For every copy the
+properties in the following table are proved, with every other register,
+clock gate and macro cut to free inputs and each copy reading its original's
+state.
+
+========================================= ============== ====================
+Property                                  Inputs held    Proved by
+========================================= ============== ====================
+Data, clock and scan enable cones equal   none           copies job
+to the original's
+Scan enable of the copy and of the        ``scan_en``    select job
+original low                              low
+Scan flop takes its scan input only while none           next state in the
+its scan enable is high                                  cell library
+========================================= ============== ====================
+
+With ``scan_en`` low, in function and in capture, a copy that holds its
+original's value therefore keeps it at every edge, and no copy reads its
+scan input. In the equivalence runs of release 1.2 preparation the top held
+227 copies (454 scan enable pins proved low) and the tile 132 (264), and all
+jobs were proved at both levels. In shift a copy takes the bit of its own
+chain, as the scan shift check of all 36 chains covers, so after a scan load
+it may differ from its original.
+
+The start is assumed and not proved: every copy holds its original's value
+at power-up and after a scan load. A copy that starts apart from its original
+differs until both load the same data at one edge, and a register without
+reset may be read before that. The equivalence step prints this assumption.
+The only evidence for the final netlists with their copies comes from
+simulation, which covers the traffic run and no more: the sign-off gate-level
+runs from random register states (release 1.1, run 21) and the workload on
+the routed netlists from unknown states (section 10.1).

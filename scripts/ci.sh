@@ -88,6 +88,7 @@ step "equiv-top"            4 "top layout"  own_step equiv-top
 step "equiv-tile"           4 "tile layout" own_step equiv-tile
 step "equivalence bad case" 4 "tile layout" make equiv-case
 step "equivalence copy bad case" 4 "top layout" make equiv-copy-case
+step "equivalence select bad case" 4 "top layout" make equiv-select-case
 
 # Sustained workload on the routed netlists
 step "workload routed"          2 "tile layout,top layout" make workload-routed
