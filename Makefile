@@ -33,17 +33,19 @@ place-tile:     $(TILE)/3_place.odb
 cts-tile:       $(TILE)/5_cts.odb
 route-tile:     $(TILE)/6_route.odb
 eco-tile:       $(TILE)/7_eco.odb
-final-tile:     $(TILE)/final.def $(TILE)/final.spef
+final-tile:     $(TILE)/final.def $(TILE)/final.spef $(TILE)/final.rpt
 gds-tile:       $(TILE)/final.gds
 views-tile:     $(TILE)/wgrad_tile.lef $(TILE)/wgrad_tile_ss.lib $(TILE)/wgrad_tile_tt.lib $(TILE)/wgrad_tile_ff.lib
 
 TILE_SOURCES := rtl/wgrad_pkg.sv rtl/wgrad_tile.sv
 
+TILE_ROUTE := $(TILE)/6_route.odb $(TILE)/6_route.def
+
 # The tile has no macros. Its stages clear the macro views, which a top target
 # that waits for them would else pass down.
 TILE_FILES := $(TILE)/synth.v $(TILE)/1_floorplan.odb $(TILE)/2_1_power.odb $(TILE)/2_2_scan.odb \
-              $(TILE)/3_place.odb $(TILE)/5_cts.odb $(TILE)/6_route.odb $(TILE)/7_eco.odb \
-              $(TILE)/final.def $(TILE)/final.odb $(TILE)/final.v $(TILE)/8_final.spef $(TILE)/final.spef \
+              $(TILE)/3_place.odb $(TILE)/5_cts.odb $(TILE_ROUTE) $(TILE)/6_route.spef $(TILE)/7_eco.odb \
+              $(TILE)/final.def $(TILE)/final.odb $(TILE)/final.v $(TILE)/final.spef $(TILE)/final.rpt \
               $(TILE)/final.gds $(TILE)/wgrad_tile.lef \
               $(TILE)/wgrad_tile_ss.lib $(TILE)/wgrad_tile_tt.lib $(TILE)/wgrad_tile_ff.lib
 
@@ -110,23 +112,33 @@ $(TILE)/3_place.odb: $(TILE)/2_2_scan.odb flow/tile/3_place.tcl flow/clone_regis
 $(TILE)/5_cts.odb: $(TILE)/3_place.odb flow/tile/5_cts.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
 	@$(call stage,$@,$(call lay_out,flow/tile/5_cts.tcl,$(TILE)/5_cts.log))
 
-$(TILE)/6_route.odb: $(TILE)/5_cts.odb flow/tile/6_route.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
-	@$(call stage,$@,$(call lay_out,flow/tile/6_route.tcl,$(TILE)/6_route.log))
+$(TILE_ROUTE) &: $(TILE)/5_cts.odb flow/tile/6_route.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
+	@$(call stage,$(TILE_ROUTE),$(call lay_out,flow/tile/6_route.tcl,$(TILE)/6_route.log))
 
-$(TILE)/7_eco.odb: $(TILE)/6_route.odb flow/tile/7_eco.tcl flow/kit.tcl constraints/wgrad_tile_func.sdc FORCE
+# Every stage that judges routed wires reads them from OpenROAD's extractor,
+# as sign-off extracts them: $(call extract,DEF,SPEF,LOG) (tools/README.rst).
+open_extract = openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+extract      = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(open_extract) flow/extract.tcl > $(3) 2>&1
+
+$(TILE)/6_route.spef: $(TILE)/6_route.def flow/extract.tcl flow/kit.tcl FORCE
+	@$(call stage,$@,$(call extract,$<,$@,$(TILE)/6_extract.log))
+
+$(TILE)/7_eco.odb: $(TILE)/6_route.odb $(TILE)/6_route.spef flow/tile/7_eco.tcl flow/kit.tcl \
+                   constraints/wgrad_tile_func.sdc FORCE
 	@$(call stage,$@,$(call lay_out,flow/tile/7_eco.tcl,$(TILE)/7_eco.log))
 
-TILE_FINAL := $(TILE)/final.def $(TILE)/final.odb $(TILE)/final.v $(TILE)/8_final.spef
+TILE_FINAL := $(TILE)/final.def $(TILE)/final.odb $(TILE)/final.v
 
 $(TILE_FINAL) &: $(TILE)/7_eco.odb flow/tile/8_final.tcl flow/kit.tcl FORCE
 	@$(call stage,$(TILE_FINAL),$(call lay_out,flow/tile/8_final.tcl,$(TILE)/8_final.log))
 
-open_extract = openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+# The parasitics of the report, the views and the hand-off
+$(TILE)/final.spef: $(TILE)/final.def flow/extract.tcl flow/kit.tcl FORCE
+	@$(call stage,$@,$(call extract,$<,$@,$(TILE)/8_extract.log))
 
-# The parasitics of the views and the hand-off come from OpenROAD's
-# extractor, as at sign-off (flow/tile/8_extract.tcl, tools/README.rst).
-$(TILE)/final.spef: $(TILE)/final.def flow/tile/8_extract.tcl flow/kit.tcl FORCE
-	@$(call stage,$@,$(open_extract) flow/tile/8_extract.tcl > $(TILE)/8_extract.log 2>&1)
+$(TILE)/final.rpt: $(TILE)/final.odb $(TILE)/final.spef flow/tile/8_report.tcl flow/kit.tcl \
+                   constraints/wgrad_tile_func.sdc FORCE
+	@$(call stage,$@,$(call lay_out,flow/tile/8_report.tcl,$(TILE)/8_report.log))
 
 # The cells' layouts are read in place from the kit, with its layer map.
 TILE_CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds

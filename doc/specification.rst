@@ -496,6 +496,37 @@ The nearest VSS bump column lies about 30 um west of the block SRAMs on the
 east edge, whose four SRAMs draw 16 mW, so that column is the worst point of
 the VSS grid, and the straps over it are twice as dense.
 
+8.5 Decoupling
+--------------
+
+Decap cells are placed before detailed routing, so that the router sees
+their M1 shapes, and only where the current is concentrated. Every free site
+within 4 um of a clock gate in the tile takes a decap, as does every free site
+of the top east of the tile row, around the block SRAM column. Elsewhere the
+free sites stay empty for the hold buffers of the routed repair, and plain
+fillers take them after routing.
+
+The kit's decap cells have no Liberty view. Their capacitance is estimated
+from the kit's transistor netlist: a DECAPxN cell holds 2N gates of three fins,
+and one NMOS and one PMOS gate of three fins (the input of INVx1) load 0.64 fF
+in the typical Liberty view, so a DECAPxN cell gives about 0.64N fF. The
+following table gives the result of the release 1.2
+build (run 23).
+
+========== ============ =========== ============ ==================================
+Level      Region       Decap cells Decap area   Estimated capacitance
+========== ============ =========== ============ ==================================
+wgrad_tile 65 clock     1,426       162.7 um2    2.7 pF per tile
+           gates
+wgrad_top  East region  9,759       2,517.9 um2  49 pF
+========== ============ =========== ============ ==================================
+
+The four block SRAMs draw 16 mW, which at 0.7 V and 1.2 GHz is a switched
+capacitance of 27 pF a cycle, so the east region holds about 1.8 times the
+column's switched capacitance. The density is therefore every free site in
+these regions, the most that they hold. The sign-off analyses static drop
+only, so the benefit of the decaps is not measured.
+
 9 Budgets
 =========
 

@@ -28,16 +28,18 @@ place-top:     $(TOP)/5_place.odb
 cts-top:       $(TOP)/6_cts.odb
 route-top:     $(TOP)/7_route.odb
 eco-top:       $(TOP)/8_eco.odb
-final-top:     $(TOP)/final.odb
+final-top:     $(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.rpt
 gds-top:       $(TOP)/final.gds
 
 # The final views are made in one session with the database, under any of
 # their names.
-TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef
+TOP_ROUTE := $(TOP)/7_route.odb $(TOP)/7_route.def
+TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v
+TOP_WIRED := $(TOP_ROUTE) $(TOP)/7_route.spef $(TOP_FINAL) $(TOP)/final.spef $(TOP)/final.rpt
 
-$(TOP)/%.odb $(TOP_FINAL): export KIT_MACRO_LEFS    = $(KIT_SRAM_LEFS) $(TILE_LEF)
-$(TOP)/%.odb $(TOP_FINAL): export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE_LIB_SS)
-$(TOP)/%.odb $(TOP_FINAL): export KIT_MACRO_LIBS_FF = $(KIT_SRAM_LIBS) $(TILE_LIB_FF)
+$(TOP)/%.odb $(TOP_WIRED): export KIT_MACRO_LEFS    = $(KIT_SRAM_LEFS) $(TILE_LEF)
+$(TOP)/%.odb $(TOP_WIRED): export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE_LIB_SS)
+$(TOP)/%.odb $(TOP_WIRED): export KIT_MACRO_LIBS_FF = $(KIT_SRAM_LIBS) $(TILE_LIB_FF)
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth.v $(TILE_LEF) $(TILE_LIB_SS) flow/top/1_floorplan.tcl $(TOP_STAGES) FORCE
 	@$(call stage,$@,$(call lay_out,flow/top/1_floorplan.tcl,$(TOP)/1_floorplan.log))
@@ -59,16 +61,25 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/top/6_cts.tcl flow/top/clock_report.tc
                   constraints/wgrad_top_func.sdc $(clock_tree_options) $(TOP_TIMED) FORCE
 	@$(call stage,$@,CLOCK_TREE_OPTIONS=$(clock_tree_options) $(call lay_out,flow/top/6_cts.tcl,$(TOP)/6_cts.log))
 
-$(TOP)/7_route.odb: $(TOP)/6_cts.odb flow/top/7_route.tcl constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
-	@$(call stage,$@,$(call lay_out,flow/top/7_route.tcl,$(TOP)/7_route.log))
+$(TOP_ROUTE) &: $(TOP)/6_cts.odb flow/top/7_route.tcl constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
+	@$(call stage,$(TOP_ROUTE),$(call lay_out,flow/top/7_route.tcl,$(TOP)/7_route.log))
 
-$(TOP)/8_eco.odb: $(TOP)/7_route.odb flow/top/8_eco.tcl flow/top/clock_report.tcl \
-                  constraints/wgrad_top_func.sdc $(routed_repair) $(TOP_TIMED) FORCE
-	@$(call stage,$@,ROUTED_REPAIR=$(routed_repair) $(call lay_out,flow/top/8_eco.tcl,$(TOP)/8_eco.log))
+$(TOP)/7_route.spef: $(TOP)/7_route.def flow/extract.tcl flow/kit.tcl $(TILE_LEF) FORCE
+	@$(call stage,$@,$(call extract,$<,$@,$(TOP)/7_extract.log))
 
-$(TOP_FINAL) &: $(TOP)/8_eco.odb flow/top/9_final.tcl flow/top/clock_report.tcl \
-                constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
+$(TOP)/8_eco.odb: $(TOP)/7_route.odb $(TOP)/7_route.spef flow/top/8_eco.tcl flow/top/clock_report.tcl \
+                  constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
+	@$(call stage,$@,$(call lay_out,flow/top/8_eco.tcl,$(TOP)/8_eco.log))
+
+$(TOP_FINAL) &: $(TOP)/8_eco.odb flow/top/9_final.tcl $(TOP_STAGES) FORCE
 	@$(call stage,$(TOP_FINAL),$(call lay_out,flow/top/9_final.tcl,$(TOP)/9_final.log))
+
+$(TOP)/final.spef: $(TOP)/final.def flow/extract.tcl flow/kit.tcl $(TILE_LEF) FORCE
+	@$(call stage,$@,$(call extract,$<,$@,$(TOP)/9_extract.log))
+
+$(TOP)/final.rpt: $(TOP)/final.odb $(TOP)/final.spef flow/top/9_report.tcl flow/top/clock_report.tcl \
+                  constraints/wgrad_top_func.sdc $(TOP_TIMED) FORCE
+	@$(call stage,$@,$(call lay_out,flow/top/9_report.tcl,$(TOP)/9_report.log))
 
 # ------------------------------------------------------------------------------
 # GDS

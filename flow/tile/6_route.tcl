@@ -59,6 +59,28 @@ global_route -end_incremental -verbose -congestion_report_file $build/6_route_co
 check_placement
 
 # ------------------------------------------------------------------------------
+# Decoupling
+# ------------------------------------------------------------------------------
+
+# Decaps take every free site within 4 um of a bank's clock gate, before
+# detailed routing, so that the router sees their M1 shapes. Elsewhere the
+# free sites stay for the routed repair's buffers.
+set block [ord::get_db_block]
+set reach [expr {4 * [$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+}
+lassign [place_decaps $boxes] decaps decap_area
+puts [format "Decaps at %d clock gates: %d cells, %.1f um2" [llength $boxes] $decaps $decap_area]
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
@@ -76,8 +98,8 @@ check_antennas -report_file $build/6_route_antenna.rpt
 # Fill
 # ------------------------------------------------------------------------------
 
-# Plain fillers only, because decap cells placed after routing can break
-# spacing to the wires. The taps stay where they are.
+# Plain fillers take the other free sites, because decap cells placed after
+# routing can break spacing to the wires. The taps stay where they are.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement

@@ -19,11 +19,6 @@ set_kit_wires
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# Extraction drops the router's patches from the database, so the routed
-# database is written before each extraction.
-write_db  $build/7_eco.odb
-write_def $build/7_eco.def
-
 # ------------------------------------------------------------------------------
 # Misses on extracted wires
 # ------------------------------------------------------------------------------
@@ -42,21 +37,20 @@ proc count_misses {} {
     return $misses
 }
 
-extract_parasitics -ext_model_file $env(KIT_RCX_RULES)
-write_spef $build/7_eco_before.spef
-
-# The port budgets' reference register is chosen when the constraints are
-# read, so they are read once the wires are annotated, and the parasitics are
-# then annotated again for the ports' loads.
+# The routed wires come from the sign-off extraction of the route stage's
+# DEF. The port budgets' reference register is chosen when the constraints
+# are read, so they are read once the wires are annotated, and the
+# parasitics are then annotated again for the ports' loads.
+read_corner_spef $build/6_route.spef
 set ::clock_tree_built 1
 read_sdc constraints/wgrad_tile_func.sdc
-read_spef $build/7_eco_before.spef
+read_corner_spef $build/6_route.spef
+
 set before [count_misses]
 set report $build/7_eco.rpt
 set summary [open $report w]
 puts $summary "before: $before"
 puts $summary [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-close $summary
 
 # ------------------------------------------------------------------------------
 # Repair round
@@ -64,17 +58,28 @@ close $summary
 
 # One round of repair on the failing ends, placed among the existing cells
 # and routed again only where nets changed. A clean database passes through
-# unchanged.
+# unchanged. Design repair runs only where the extracted wires break a limit,
+# and the cells that stand are locked while the new ones are legalized. The
+# final report judges the result on a new extraction.
 set misses [tcl::mathop::+ {*}[dict values $before]]
 if {$misses > 0} {
-    remove_fillers
+    remove_fill_cells
+    set block [ord::get_db_block]
+    set standing {}
+    foreach inst [$block getInsts] {
+        dict set standing [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
 
     global_route -start_incremental
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
+    if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]} {
+        unset_case_analysis [get_ports scan_en]
+        repair_design
+        set_case_analysis 0 [get_ports scan_en]
+    }
     repair_timing -setup -hold -setup_margin 5 -hold_margin 12 -skip_pin_swap -skip_buffer_removal
+    lock_standing_cells $block $standing
     detailed_placement
+    release_standing_cells
     global_route -end_incremental -verbose
 
     detailed_route \
@@ -87,16 +92,15 @@ if {$misses > 0} {
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
     global_connect
     check_placement
-
-    write_db  $build/7_eco.odb
-    write_def $build/7_eco.def
-    extract_parasitics -ext_model_file $env(KIT_RCX_RULES)
-    write_spef $build/7_eco_after.spef
-    read_spef $build/7_eco_after.spef
+    puts $summary "repaired, routed again and filled"
+} else {
+    puts $summary "no end misses and no broken limit, the database stands"
 }
-
-set after [count_misses]
-set summary [open $report a]
-puts $summary "after: $after"
-puts $summary [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 close $summary
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_db  $build/7_eco.odb
+write_def $build/7_eco.def

@@ -52,6 +52,28 @@ global_route -end_incremental -verbose -congestion_report_file $build/7_route_co
 check_placement
 
 # ------------------------------------------------------------------------------
+# Decoupling
+# ------------------------------------------------------------------------------
+
+# Decaps take every free site east of the tile row, around the block SRAM
+# column, before detailed routing, so that the router sees their M1 shapes.
+# Elsewhere the free sites stay for the routed repair's buffers.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set east_x0 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        set east_x0 [expr {max($east_x0, [[$inst getBBox] xMax])}]
+    }
+}
+lassign [place_decaps [list [list $east_x0 [$core yMin] [$core xMax] [$core yMax]]] \
+    [expr {int($halo_pin_edge * $dbu)}] [expr {int($halo_edge * $dbu)}]] decaps decap_area
+puts [format "Decaps east of the tiles: %d cells, %.1f um2" $decaps $decap_area]
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
@@ -65,8 +87,8 @@ check_antennas -report_file $build/7_route_antenna.rpt
 # Fill
 # ------------------------------------------------------------------------------
 
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the wires. The taps stay where they are.
+# Plain fillers take the other free sites, because decap cells placed after
+# routing can break spacing to the wires. The taps stay where they are.
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -28,20 +28,16 @@ set block [ord::get_db_block]
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so both corners take the same
-# parasitics, as at sign-off.
-proc extract {} {
-    extract_parasitics -for_timing -ext_model_file $::env(KIT_RCX_RULES)
-}
-
 source flow/top/clock_report.tcl
 
-# The port budgets' reference register is chosen when the constraints are
-# read, so they are read once the wires are annotated, and the parasitics are
-# then annotated again for the ports' loads.
-extract
+# The routed wires come from the sign-off extraction of the route stage's
+# DEF. The port budgets' reference register is chosen when the constraints
+# are read, so they are read once the wires are annotated, and the
+# parasitics are then annotated again for the ports' loads.
+read_corner_spef $build/7_route.spef
 set ::clock_tree_built 1
 read_sdc constraints/wgrad_top_func.sdc
+read_corner_spef $build/7_route.spef
 
 # Limits count with the case analysis on scan_en lifted, since its net is
 # held to them in both modes.
@@ -74,59 +70,58 @@ proc misses {report label} {
 # ------------------------------------------------------------------------------
 
 # The repair runs only where an end misses at a corner or a net breaks a
-# slew, load or fanout limit. Fill goes first and comes back at the end.
-# Where the tools supply a routed repair (ROUTED_REPAIR), it works on the
-# extracted wires in rounds and undoes a round that loses slack. Else one
+# slew, load or fanout limit. Fill goes first and comes back at the end. One
 # round repairs on incremental global routes: cells that it adds, sizes or
-# moves have the wires of their nets taken off, and the router rebuilds them.
-extract
+# moves have the wires of their nets taken off, and the router rebuilds
+# them. The final report judges the result on a new extraction.
+#
+# Design repair runs only where the extracted wires break a limit, since it
+# works on estimated wires and would else buffer long routed nets that break
+# none. The cells that stand are locked while the new ones are legalized, so
+# that the clock tree and the routed nets around them keep their places.
 if {[misses $report before]} {
-    remove_fillers
-    if {[info exists env(ROUTED_REPAIR)] && $env(ROUTED_REPAIR) ne ""} {
-        source $env(ROUTED_REPAIR)
-        repair_routed_database $build/8_eco_drc.rpt
-    } else {
-        set before {}
-        foreach inst [$block getInsts] {
-            dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-        }
+    remove_fill_cells
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
 
-        global_route -start_incremental
+    global_route -start_incremental
+    if {[tcl::mathop::+ {*}[electrical]]} {
         unset_case_analysis [get_ports scan_en]
         repair_design
         set_case_analysis 0 [get_ports scan_en]
-        repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_pin_swap
-        detailed_placement
-
-        set touched {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-        foreach net [dict values $touched] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        puts $report "wires of [dict size $touched] nets taken off and routed again"
-
-        global_route -end_incremental -verbose
-        route_in_detail $build/8_eco_drc.rpt $signal_layers $route_extra_calls
     }
+    repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_pin_swap
+    lock_standing_cells $block $before
+    detailed_placement
+    release_standing_cells
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts $report "wires of [dict size $touched] nets taken off and routed again"
+
+    global_route -end_incremental -verbose
+    route_in_detail $build/8_eco_drc.rpt $signal_layers $route_extra_calls
     puts $report "router violations [router_violations $build/8_eco_drc.rpt]"
     filler_placement $fill_cells
     global_connect
     check_placement
-
-    extract
-    misses $report after
 } else {
     puts $report "no end misses and no broken limit at either corner, the database stands"
 }
