@@ -27,9 +27,12 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes SI, and the test enable holds every clock
-# gate open, so all flops shift on each edge of clk.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held. It is timed as data, with the other inputs' budget, to
+# every scan flop's SE pin and every clock gate's test enable, so both its
+# values are timed: SI and the open gates while it is high, D and the gates'
+# own enables while it is low. Held at 1 it would also stop the clock in the
+# timer, which passes no rising edge through a gate whose test enable is
+# constant high.
 
 # ------------------------------------------------------------------------------
 # Abutted edges, north pins

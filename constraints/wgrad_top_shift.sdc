@@ -44,10 +44,12 @@ set_timing_derate -late  1.10 -cell_check $sram_cells
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode: test_mode holds the divider gate open, and scan_en makes every
-# scan flop take SI and holds every bank gate open.
+# Shift mode: test_mode holds the divider gate open.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is not held. It is timed as data, with the other inputs' budget, to
+# every scan flop's SE pin and every bank gate's test enable, in the top and
+# in the tiles.
 
 # ------------------------------------------------------------------------------
 # Ports

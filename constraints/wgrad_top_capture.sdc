@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------------------
+# wgrad_top_capture.sdc
+# Engine top-level constraints, scan capture mode
+# ------------------------------------------------------------------------------
+
+# Times in ps, loads in fF.
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+
+# Capture runs at the shift clock, not at speed. As in shift, test_mode holds
+# the divider's clock gate open, so the configuration registers take every
+# edge of clk through the gate, and there is no cfg_clk.
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists clock_tree_built] && $clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have typical timing views only, so their delays and their setup
+# and hold checks take a 10% margin at every corner. A check's -late factor
+# scales the setup requirement and its -early factor the hold requirement.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Capture mode: test_mode holds the divider gate open, and scan_en low makes
+# every flop take D and every bank gate follow its enable.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Every port has 4.0 ns of the 10 ns period outside, on clk, as in shift.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# The resets have a budget of their own, below.
+set reset_inputs [get_ports {rst_n cfg_rst_n}]
+set top_inputs   {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {rst_n cfg_rst_n}} {
+        lappend top_inputs $port
+    }
+}
+set top_outputs [all_outputs]
+
+set_input_delay  {*}$outside -max 4000 $top_inputs
+set_input_delay  {*}$outside -min 0    $top_inputs
+set_output_delay {*}$outside -max 4000 $top_outputs
+set_output_delay {*}$outside -min 0    $top_outputs
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# rst_n and cfg_rst_n are asynchronous at the pins in every mode, and each
+# drives only its two-stage synchronizer on clk. Their paths are bounded to one
+# core period from the pin, whatever the latency of the tree, and have no hold
+# requirement, since the synchronizer takes a change at any time. The bound
+# counts from the pin, so their input delay is 0: the 4.0 ns of the other
+# ports would not fit in it.
+set_input_delay {*}$outside 0 $reset_inputs
+set_max_delay 833 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
