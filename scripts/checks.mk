@@ -118,14 +118,21 @@ flat_tile_spef    = $(FLAT_VIEWS)/wgrad_tile.spef
 FLAT_CLOCK_TREE  := 0
 endif
 
+FLAT_MODES   := func shift capture
+FLAT_CORNERS := SS FF
+
 # The reset pins are bounded from the pin by set_max_delay, whatever the
 # latency, so their registers do not set a port budget. The scan ports carry
 # nothing in func, where scan_en is 0. In shift they reach the first and last
-# flops of the tiles' chains, which the 30 ps spread of the port registers
-# does not bind: that spread budgets the functional ports, whose registers
-# are judged in both modes.
-FLAT_EXCLUDED_func  := rst_n cfg_rst_n scan_in* scan_out*
-FLAT_EXCLUDED_shift := rst_n cfg_rst_n scan_in* scan_out*
+# flops of the tiles' chains, and scan_en reaches every scan flop, none of
+# which the 30 ps spread of the port registers binds: that spread budgets the
+# functional ports, whose registers are judged in every mode.
+FLAT_EXCLUDED_func    := rst_n cfg_rst_n scan_in* scan_out*
+FLAT_EXCLUDED_shift   := rst_n cfg_rst_n scan_en scan_in* scan_out*
+FLAT_EXCLUDED_capture := $(FLAT_EXCLUDED_shift)
+
+# scan_en is timed as data in shift, and must start constrained paths there.
+FLAT_TIMED_shift := scan_en
 
 # $(call placed_views,LEVEL,DEF,LEFS,LIBS)
 placed_views = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" CHECK_LIBS="$(4)" CHECK_OUT=$(FLAT_VIEWS) \
@@ -136,7 +143,8 @@ flat_check = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=wgrad_top FLAT_BLOCK=wgrad
              FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBS="$(CHECK_LIBS_$(2)) $(KIT_SRAM_LIBS)" \
              FLAT_SDC=constraints/wgrad_top_$(1).sdc FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
              FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) FLAT_BLOCK_SPEF=$(call flat_tile_spef,$(2)) \
-             FLAT_EXCLUDED_PORTS="$(FLAT_EXCLUDED_$(1))" $(timer) scripts/checks/check_flat_timing.tcl
+             FLAT_EXCLUDED_PORTS="$(FLAT_EXCLUDED_$(1))" FLAT_TIMED_INPUTS="$(FLAT_TIMED_$(1))" \
+             $(timer) scripts/checks/check_flat_timing.tcl
 
 check-flat-timing:
 	@mkdir -p $(CHECKS)
@@ -146,10 +154,8 @@ check-flat-timing:
 	    ( $(call run_check,$(CHECKS)/flat_views_wgrad_tile.log,$(call placed_views,wgrad_tile,$(TILE_CHECK_DEF),$(CHECK_LEFS),$(CHECK_LIBS_SS))) ) || exit 1; \
 	    ( $(call run_check,$(CHECKS)/flat_views_wgrad_top.log,$(call placed_views,wgrad_top,$(TOP_CHECK_DEF),$(CHECK_TOP_LEFS),$(CHECK_TOP_LIBS_SS))) ) || exit 1; \
 	fi; \
-	( $(call run_check,$(CHECKS)/flat_func_SS.log,$(call flat_check,func,SS)) ) || status=1; \
-	( $(call run_check,$(CHECKS)/flat_func_FF.log,$(call flat_check,func,FF)) ) || status=1; \
-	( $(call run_check,$(CHECKS)/flat_shift_SS.log,$(call flat_check,shift,SS)) ) || status=1; \
-	( $(call run_check,$(CHECKS)/flat_shift_FF.log,$(call flat_check,shift,FF)) ) || status=1; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	    ( $(call run_check,$(CHECKS)/flat_$(mode)_$(corner).log,$(call flat_check,$(mode),$(corner))) ) || status=1;)) \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -236,10 +242,10 @@ case_run = case $$CHECK in \
     scan)   mkdir -p $(CHECK_CASES)/$$INPUT && \
             $(call chain_trace,$$LEVEL,$(CHECK_CASES)/$$INPUT.def,$(CHECK_LEFS),$(CHECK_LIBS_SS),$(CHECK_CASES)/$$INPUT,) && \
             $(call shift_run,$(CHECK_CASES)/$$INPUT,$(CHECK_CASES)/$$INPUT/$$LEVEL.v) ;; \
-    flat)   FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP=$$LEVEL FLAT_BLOCK=$$BLOCK \
+    flat)   FLAT_MODE=$${MODE:-func} FLAT_CORNER=SS FLAT_TOP=$$LEVEL FLAT_BLOCK=$$BLOCK \
             FLAT_NETLISTS="$(1)/$$BLOCK.v $(1)/$$LEVEL.v" FLAT_LIBS="$(CHECK_LIBS_SS)" \
             FLAT_SDC=$(1)/case.sdc FLAT_TOP_SPEF=$(1)/case.spef FLAT_BLOCK_SPEF=$(1)/case.spef \
-            FLAT_CLOCK_TREE=1 $(timer) scripts/checks/check_flat_timing.tcl ;; \
+            FLAT_TIMED_INPUTS="$$TIMED" FLAT_CLOCK_TREE=1 $(timer) scripts/checks/check_flat_timing.tcl ;; \
     xprop)  rm -rf $(CHECK_CASES)/$$INPUT && mkdir -p $(CHECK_CASES)/$$INPUT && cp -r rtl $(CHECK_CASES)/$$INPUT/rtl && \
             patch -s -p1 -d $(CHECK_CASES)/$$INPUT < $(1)/$$INPUT.patch && \
             $(call xprop_check,$(CHECK_CASES)/$$INPUT/run,$(CHECK_CASES)/$$INPUT/rtl) ;; \
@@ -252,7 +258,7 @@ check-own-cases: $(SCAN_CELLS)
 	@python3 tests/cases/checks/make_cases.py $(CHECK_CASES)
 	@set -e; for case in tests/cases/checks/*/; do \
 	    case=$${case%/}; \
-	    unset CHECK LEVEL BLOCK INPUT EXPECT; . $$case/case.env; \
+	    unset CHECK LEVEL BLOCK INPUT MODE TIMED EXPECT; . $$case/case.env; \
 	    log=$(CHECK_CASES)/$$(basename $$case).log; \
 	    if ( $(call case_run,$$case,$$log) ); then \
 	        echo "FAIL $$case: the $$CHECK check passed"; exit 1; \

@@ -92,20 +92,23 @@ foreach block $blocks {
 }
 read_sdc $env(FLAT_SDC)
 
-# In shift the clock gates' test enables are held at 1, and the timer passes
-# no rising edge through a gate whose test enable is constant high, so the
-# registers behind the gates would stay unclocked. The timer is given 0 on
-# those pins instead, which lets the clock through the gates as their enable
-# does, with the same arcs.
-if {$mode eq "shift"} {
-    set gate_enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ $clock_gate_pattern"] \
-        -filter "name == SE"]
-    if {![llength $gate_enables]} {
-        puts "MISS inputs: no test enable pin of a clock gate ($clock_gate_pattern) found"
-        exit 1
+# The timer passes no rising edge through a clock gate whose test enable is
+# held at 1, so the registers behind it would stay unclocked. This is the
+# divider's gate in shift and capture, where test_mode is 1. Such a test
+# enable is given 0 for the timer, which lets the clock through the gate as
+# its enable does, with the same arcs. A test enable driven by scan_en is
+# left as it is, so that its paths stay timed.
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ $clock_gate_pattern"]
+set held_enables {}
+foreach pin [get_pins -quiet -of_objects $clock_gates -filter "name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held_enables $pin
     }
-    set_case_analysis 0 $gate_enables
-    puts "     shift: [llength $gate_enables] clock gate test enables given 0 for the timer"
+}
+if {[llength $held_enables]} {
+    set_case_analysis 0 $held_enables
+    puts "     [llength $held_enables] of [llength $clock_gates] clock gate test enables held at 1, given 0 for the timer,\
+          such as [get_full_name [lindex $held_enables 0]]"
 }
 
 puts "Flat timing of $env(FLAT_TOP), mode $mode, corner $corner, [expr {$clock_tree_built ? "propagated" : "ideal"}] clocks"
@@ -131,6 +134,64 @@ foreach {check path_delay} {setup max hold min} {
         miss $check $text
     } else {
         pass $check $text
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Unconstrained endpoints
+# ------------------------------------------------------------------------------
+
+with_output_to_variable unconstrained_report {check_setup -unconstrained_endpoints -verbose}
+set unconstrained_lines [split [string trim $unconstrained_report] "\n"]
+if {![llength $unconstrained_lines]} {
+    pass constrained "every endpoint is constrained"
+} elseif {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} [lindex $unconstrained_lines 0] -> count]} {
+    miss constrained "$count unconstrained endpoints, such as [string trim [lindex $unconstrained_lines 1]]"
+} else {
+    miss constrained "unread report line: [lindex $unconstrained_lines 0]"
+}
+
+# ------------------------------------------------------------------------------
+# Inputs timed as data
+# ------------------------------------------------------------------------------
+
+# Each port in FLAT_TIMED_INPUTS must start constrained setup and hold paths
+# (scan_en in shift). The worst slew in its fan-out is shown beside them.
+set timed_inputs {}
+if {[info exists env(FLAT_TIMED_INPUTS)]} {
+    set timed_inputs $env(FLAT_TIMED_INPUTS)
+}
+foreach name $timed_inputs {
+    set port [get_ports -quiet $name]
+    if {![llength $port]} {
+        miss timed_input "no port $name"
+        continue
+    }
+    set figures {}
+    set untimed 0
+    set met 1
+    foreach {check path_delay} {setup max hold min} {
+        set ends [find_timing_paths -from $port -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+        if {![llength $ends] || [[lindex $ends 0] is_unconstrained]} {
+            miss timed_input "$name starts no constrained $check path"
+            incr untimed
+            continue
+        }
+        set end [lindex $ends 0]
+        lappend figures [format "%s %.1f ps at %s" $check [ps [$end slack]] [get_full_name [$end pin]]]
+        if {[$end slack] < 0} {
+            set met 0
+        }
+    }
+    if {$untimed} continue
+
+    set slews [lmap pin [get_fanout -from $port -flat] {list [get_property $pin slew_max] [get_full_name $pin]}]
+    set slowest [lindex [lsort -real -decreasing -index 0 $slews] 0]
+    set text [format "%s, %s, worst slew %.1f ps at %s" $name [join $figures ", "] {*}$slowest]
+    if {$met} {
+        pass timed_input $text
+    } else {
+        miss timed_input $text
     }
 }
 
