@@ -32,6 +32,10 @@ HANDOFF         := build/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_THREADS ?= 3
 HANDOFF_LEVELS  := wgrad_tile wgrad_top
+
+# Capture has no views of its own. scan_en is free in the shift views, so
+# they hold the arcs of both its values at the shift clock, which are those of
+# capture, with the same port budgets.
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss ff tt
 SIGNOFF_RUNS    := build/signoff

@@ -126,17 +126,20 @@ if {[llength [lsearch -all $kept "*-reference_pin*"]]} {
 }
 
 # ------------------------------------------------------------------------------
-# Test enables in shift
+# Held test enables
 # ------------------------------------------------------------------------------
 
 # The timer passes no rising edge through a clock gate whose test enable is
-# held at 1, so every register behind one would be unclocked in shift. The
-# test enables are given 0 instead, which lets the clock through the gates as
-# their enables do, with the same arcs.
+# held at 1, so every register behind one would be unclocked. Such a test
+# enable (the divider gate's, on test_mode) is given 0 instead, which lets the
+# clock through the gate as its enable does, with the same arcs. A test enable
+# on scan_en is left free, so that its paths stay timed.
 set gate_enables {}
-if {$mode eq "shift"} {
-    set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-    set gate_enables [get_pins -quiet -of_objects $gates -filter "name == SE"]
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+foreach pin [get_pins -quiet -of_objects $gates -filter "name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend gate_enables $pin
+    }
 }
 
 # ------------------------------------------------------------------------------

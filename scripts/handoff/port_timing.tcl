@@ -62,12 +62,20 @@ set clock_tree_built [expr {[info exists env(PORTS_TREE)] && $env(PORTS_TREE) eq
 with_output_to_variable ::sdc_messages [list read_sdc $env(PORTS_SDC)]
 puts -nonewline $::sdc_messages
 
-# With PORTS_GATE_ENABLES = 1 the clock gates' test enables are given 0, as
-# the hand-off SDC of shift mode does, because the timer passes no rising edge
-# through a gate whose test enable is held at 1.
+# With PORTS_GATE_ENABLES = 1 the clock gates' test enables that are held at 1
+# are given 0, as the hand-off SDC does, because the timer passes no rising
+# edge through such a gate. Test enables on scan_en stay free.
 if {[info exists env(PORTS_GATE_ENABLES)] && $env(PORTS_GATE_ENABLES) eq "1"} {
     set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-    set_case_analysis 0 [get_pins -quiet -of_objects $gates -filter "name == SE"]
+    set held {}
+    foreach pin [get_pins -quiet -of_objects $gates -filter "name == SE"] {
+        if {[sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend held $pin
+        }
+    }
+    if {[llength $held]} {
+        set_case_analysis 0 $held
+    }
 }
 
 puts "Port timing of $label: $env(PORTS_DESIGN), [file tail $env(PORTS_SDC)]"
