@@ -160,7 +160,9 @@ The macro is full scan with 36 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. In shift mode ``test_mode`` and ``scan_en`` are both 1 and
 ``clk`` runs at up to 100 MHz. ``test_mode`` holds the divider's clock gate
 open, so the configuration registers shift on every ``clk`` edge, and
-``scan_en`` holds every bank clock gate open. In func both are 0. ASAP7's scan
+``scan_en`` holds every bank clock gate open. In capture mode ``test_mode`` is
+1 and ``scan_en`` 0, at the shift clock. In func both are 0. ``scan_en`` is
+timed as data in shift, with 4.0 ns of the period outside. ASAP7's scan
 flip-flop has only an inverted output, so the data inverts along a chain. The
 chains are listed in the following table, as the scan chain trace
 (``make check-scan-shift``) gives them on the final layout of the build named
@@ -208,7 +210,8 @@ but neither the uncertainty nor on-chip variation. The chip applies its own unce
 is what the level's own constraints do to the tile's model.
 Inside the macro the SRAMs, which have typical views only, are derated by 10%
 instead. The models of func and shift are separate files, with the same pins.
-A shift model is read with ``test_mode`` and ``scan_en`` held at 1.
+A shift model is written with ``test_mode`` held at 1 and ``scan_en`` free,
+so it holds the arcs of capture too, and serves both modes.
 
 Every AXI4-Lite arc is given against ``clk`` and is timed with the two-cycle
 exception of section 4.3. In func the macro's own run times these ports on

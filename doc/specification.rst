@@ -272,14 +272,25 @@ reset on the ports is specified in the interface document, section 5.
 7.3 Modes
 ---------
 
-The design has two modes, listed in the following table.
+The design has three modes, listed in the following table. Capture runs at
+the shift clock, not at speed.
 
 ======== ============= =========== ========== ================================
 Mode     ``test_mode`` ``scan_en`` ``clk``    Notes
 ======== ============= =========== ========== ================================
 func     0             0           833 ps     ``cfg_clk`` at 1,666 ps
 shift    1             1           10 ns      Divider gate passes every edge
+capture  1             0           10 ns      Divider gate passes every edge
 ======== ============= =========== ========== ================================
+
+In shift, ``scan_en`` is not held by case analysis but timed as data, with
+4.0 ns of the 10 ns period outside like every other port, to each scan
+flop's SE pin and each bank gate's test enable, for setup and hold. The
+tile's own sign-off times it inside the tile. The tile's timing view is
+written in func and has no arcs on ``scan_en``, so the top's sign-off cannot
+time it into the tiles, and the flat timing check times it from the top's pin
+to every flop. The tile has no ``test_mode`` and no capture mode of its own,
+because its capture is func at a slower clock, which func at 833 ps covers.
 
 Scan is full, with four chains in each tile and four in the top (36 chains,
 ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for tile k, chains 32 to 35 in the
@@ -496,7 +507,7 @@ the VSS grid, and the straps over it are twice as dense.
 9.1 Clocks and derates
 ----------------------
 
-Setup uncertainty is 25 ps and hold uncertainty 8 ps in both modes. On-chip
+Setup uncertainty is 25 ps and hold uncertainty 8 ps in every mode. On-chip
 variation is 5% early and late on cells and nets, and 10% on the SRAMs, which
 have typical timing views only. Timing is signed off at SS (0.63 V, 100 C) with
 maximum RC for setup, and at FF with minimum RC for hold.
@@ -513,7 +524,7 @@ holds in both directions, as shown in the following table.
 Every port is driven by a BUFx4_ASAP7_75t_L and loaded with 10 fF.
 
 ================== ======================== =========== ======================
-Ports              Budget in func           Clock       Budget in shift
+Ports              Budget in func           Clock       Shift and capture
 ================== ======================== =========== ======================
 ``w_*``            333 ps                   ``clk``     4.0 ns
 ``e_*``            375 ps                   ``clk``     4.0 ns

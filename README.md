@@ -48,9 +48,23 @@ checks of the rebuild (run 22, `runs/22_port_budgets.rst`) give the top
 +43.2 ps setup at SS and +14.4 ps hold at FF (release 1.1: +34.9 and
 +12.6 ps), and the tile +111.5 and +9.0 ps. Neither level has had a whole
 sign-off at this commit: release 1.1 stays the signed-off release, and the rest of
-the release 1.2 work (scan_en and capture timing, extraction in the flow,
-the clock spine, decaps, the layout scripts' options, the tile mutant, the
-copy proof and the documents) is open.
+the release 1.2 work (extraction in the flow, the clock spine, decaps, the
+layout scripts' options, the tile mutant, the copy proof and the documents)
+is open.
+
+`scan_en` is now timed as data in shift, with the 4.0 ns input budget of the
+other ports, where it used to be held by case analysis in both modes, and
+the top has a third mode, capture (`test_mode` 1, `scan_en` 0, `clk` at the
+shift clock's 10 ns), in its sign-off configuration and in the flat timing
+check (specification section 7.3). The tile's timing view is written in func
+and has no arcs on `scan_en`, so the top's sign-off times `scan_en` only to
+the top's own flops. The tile's sign-off times it inside the tile, and
+`make check-flat-timing`, which times func, shift and capture at SS and FF,
+times it from the top's pin to every flop. The flow times func alone, where
+`scan_en` is 0, so it neither buffers the `scan_en` pins nor repairs the
+hold of their paths. In shift, the paths from the pin straight to the flops
+nearest it (the core reset synchronizer in the top, two adder registers of
+the last column in the tile) miss hold until the flow does.
 
 Release 1.0 (commit f93429d, run 19) was signed off too, but its timing
 models missed their check by up to 46.2 ps. Run 20 found the four causes
