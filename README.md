@@ -35,6 +35,32 @@ the clock spine, decaps, the layout scripts' options, the tile mutant, the
 copy proof and the documents) is open. The releases and their history are
 given with the table of runs in `runs/`.
 
+`scan_en` is now timed as data in shift, with the 4.0 ns input budget of the
+other ports, where it used to be held by case analysis in both modes, and
+the top has a third mode, capture (`test_mode` 1, `scan_en` 0, `clk` at the
+shift clock's 10 ns), in its sign-off configuration and in the flat timing
+check (specification section 7.3). The tile's timing view is written in func
+and has no arcs on `scan_en`, so the top's sign-off times `scan_en` only to
+the top's own flops. The tile's sign-off times it inside the tile, and
+`make check-flat-timing`, which times func, shift and capture at SS and FF,
+times it from the top's pin to every flop. The flow times func alone, where
+`scan_en` is 0, so it neither buffers the `scan_en` pins nor repairs the
+hold of their paths. In shift, the paths from the pin straight to the flops
+nearest it (the core reset synchronizer in the top, two adder registers of
+the last column in the tile) miss hold until the flow does.
+
+Release 1.0 (commit f93429d, run 19) was signed off too, but its timing
+models missed their check by up to 46.2 ps. Run 20 found the four causes
+and fixed them: the flow's extraction now counts the kit's via resistances;
+the tile's clock enters by a buffer beside its pin, and every tile port
+keeps its port buffer, so that a model's plain pin capacitance is the load
+that the driver sees; the tile's parasitics for its views come from
+OpenROAD's extractor, which the sign-off run uses, since the router's own
+extractor gave some nets 5 to 9% more capacitance; and the check now moves
+the delays of the configuration clock's ports onto `clk` by the latency
+that the register inside sees. The rebuilt top then missed flat skew by
+12 ps, with BUFx4 stages in its tree, which the tree no longer uses.
+
 | Level | Reached | Release 1.1 sign-off | Open |
 |---|---|---|---|
 | `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 21: SIGNOFF PASS, 27 checks | none |
