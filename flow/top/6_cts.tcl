@@ -1,12 +1,18 @@
 # ------------------------------------------------------------------------------
 # 6_cts.tcl
-# Engine top clock tree and repair at two corners
+# Engine top clock spine, local trees and repair
 # ------------------------------------------------------------------------------
 
 source flow/kit.tcl
 source flow/top/settings.tcl
 
-set build build/wgrad_top
+set build   build/wgrad_top
+set results $build
+
+# A case may tighten the clock budgets and write elsewhere (CLOCK_SETTINGS).
+if {[info exists env(CLOCK_SETTINGS)] && $env(CLOCK_SETTINGS) ne ""} {
+    source $env(CLOCK_SETTINGS)
+}
 
 # Setup is repaired at SS and hold at both corners in one session. The kit has
 # one set of wire values, so both corners take the same estimates.
@@ -51,25 +57,241 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: $sram_pins of [llength $srams] SRAMs"
 
 # ------------------------------------------------------------------------------
-# Clock tree
+# Spine along the north strip
 # ------------------------------------------------------------------------------
 
-# The tiles are sinks with the insertion delay of their Liberty views, so the
-# tree reaches a tile's pin early by the tile's own latency. cfg_clk is built
-# through the divider's clock gate, which keeps its cell: the constraints find
-# it by that cell, and the tree builder would else size it up. Where the
-# tools give the tree builder a skew and sink slew bound (CLOCK_TREE_OPTIONS),
-# it takes them.
+# clk enters at the north edge and feeds one root buffer. The root drives a
+# balanced binary spine over the tile pins, each node at the middle of the
+# pins below it, down to one tap for each tile pin. Every tile thus sees the
+# same buffers and the same lengths of wire.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc clock_buffer {name master input output x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set db         [ord::get_db]
+set core       [$block getCoreArea]
+set clock_net  [[$block findBTerm clk] getNet]
+set tile_insts [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $tile_master ? $inst : [continue]}}]
+
+set tile_x0  [tcl::mathfunc::min {*}[lmap inst $tile_insts {[$inst getBBox] xMin}]]
+set tile_x1  [tcl::mathfunc::max {*}[lmap inst $tile_insts {[$inst getBBox] xMax}]]
+set tile_top [tcl::mathfunc::max {*}[lmap inst $tile_insts {[$inst getBBox] yMax}]]
+set spine_y  [expr {$tile_top + $spine_height * $dbu}]
+
+set spine_nodes {}
+proc build_spine {input pins level index} {
+    global spine_nodes spine_buffer spine_y
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]
+    if {[llength $pins] == 1} {
+        lassign [lindex $pins 0] x iterm
+        set net [clock_net "tile_clock_tap_$index"]
+        clock_buffer "tile_clock_tap_buffer_$index" $spine_buffer $input $net $x $spine_y
+        $iterm disconnect
+        $iterm connect $net
+        return
+    }
+    set net [clock_net "clock_spine_${level}_$index"]
+    clock_buffer "clock_spine_buffer_${level}_$index" $spine_buffer $input $net $x $spine_y
+    lappend spine_nodes [list $x $net]
+    set half [expr {[llength $pins] / 2}]
+    build_spine $net [lrange $pins 0 [expr {$half - 1}]] [expr {$level + 1}] [expr {2 * $index}]
+    build_spine $net [lrange $pins $half end] [expr {$level + 1}] [expr {2 * $index + 1}]
+}
+
+set tile_pins {}
+foreach inst $tile_insts {
+    set iterm [$inst findITerm clk]
+    set box   [$iterm getBBox]
+    lappend tile_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+}
+set tile_pins [lsort -integer -index 0 $tile_pins]
+
+set port_box   [[$block findBTerm clk] getBBox]
+set root_net   [clock_net clock_spine_root]
+set clock_root [clock_buffer clock_spine_root_buffer $spine_buffer $clock_net $root_net \
+    [$port_box xMin] [expr {[$core yMax] - 2 * $dbu}]]
+build_spine $root_net $tile_pins 0 0
+puts "Spine: [llength $spine_nodes] node(s), [llength $tile_pins] tile taps at [format %.3f [expr {$spine_y / double($dbu)}]] um"
+
+# ------------------------------------------------------------------------------
+# Local taps
+# ------------------------------------------------------------------------------
+
+# The top's own registers on clk are grouped by the side of the tile row
+# that they lie on, and the divider's clock gate forms a group of its own.
+# Each group gets a tap at the point of the strip nearest to it, on the net
+# of the nearest spine node, and the tree builder builds a tree below each
+# tap alone. A tap that later moves up the spine stands beside each node
+# that it tries, so that the node gains one pin at its own point and its two
+# sides stay equal.
+proc hang_tap {tap net} {
+    set node [driver_of $net]
+    lassign [$node getLocation] x y
+    $tap setLocation [expr {$x + [[$node getMaster] getWidth]}] $y
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+}
+
+set groups {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $clock_root} continue
+    lassign [centre $inst] x y
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict lappend groups gate $iterm
+    } elseif {$x < $tile_x0} {
+        dict lappend groups west $iterm
+    } elseif {$x > $tile_x1} {
+        dict lappend groups east $iterm
+    } else {
+        dict lappend groups north $iterm
+    }
+}
+
+set tap_nets   {}
+set tap_inputs {}
+dict for {side iterms} $groups {
+    set xs [lmap iterm $iterms {lindex [centre [$iterm getInst]] 0}]
+    set x  [expr {max($tile_x0, min($tile_x1, [tcl::mathop::+ {*}$xs] / [llength $xs]))}]
+    set nearest [lindex [lsort -real -index 0 [lmap node $spine_nodes {list [expr {abs([lindex $node 0] - $x)}] [lindex $node 1]}]] 0 1]
+    set net [clock_net clock_tap_$side]
+    set tap [clock_buffer clock_tap_buffer_$side $spine_buffer $nearest $net $x $spine_y]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend tap_nets [$net getName]
+    dict set tap_inputs $side [$tap getName]/A
+    puts [format "Local tap %s: %d sinks, on %s" $side [llength $iterms] [$nearest getName]]
+}
+
+# The clock gate's tap drives the gate alone. The net behind the gate gets a
+# tree only when it is listed.
+if {[dict exists $groups gate]} {
+    set tap_nets [lsearch -all -inline -not -exact $tap_nets clock_tap_gate]
+    foreach iterm [dict get $groups gate] {
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend tap_nets [[$output getNet] getName]
+            }
+        }
+    }
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Local trees
+# ------------------------------------------------------------------------------
+
+# cfg_clk is built through the divider's clock gate, which keeps its cell: the
+# constraints find it by that cell, and the tree builder would else size it
+# up. Where the tools give the tree builder a skew and sink slew bound
+# (CLOCK_TREE_OPTIONS), it takes them. The spine's nets are left off the list,
+# so that the tree builder does not buffer them again.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*" u_clock_reset.*]
 set tree_options {}
 if {[info exists env(CLOCK_TREE_OPTIONS)] && $env(CLOCK_TREE_OPTIONS) ne ""} {
     source $env(CLOCK_TREE_OPTIONS)
 }
 clock_tree_synthesis \
+    -clk_nets  $tap_nets \
     -buf_list  $clock_buffers \
     -root_buf  $clock_root_buffer \
     -apply_ndr none \
     {*}$tree_options
+
+# ------------------------------------------------------------------------------
+# Taps up the spine
+# ------------------------------------------------------------------------------
+
+# A tap whose registers come later than the tiles' mean, which delay buffers
+# cannot mend, moves up the spine node by node towards the root until they
+# do not. Its tree stays where it was built. The tiles hold nine in ten of
+# the registers, so they set the target.
+estimate_parasitics -placement
+source flow/top/clock_report.tcl
+
+proc sta_pin {iterm} {
+    set inst [$iterm getInst]
+    return [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+}
+
+# Registers behind each local tap, with their clock. The clock gate's tap is
+# measured at the registers of cfg_clk.
+set group_pins {}
+dict for {side iterms} $groups {
+    if {$side eq "gate"} {
+        dict set group_pins $side [list cfg_clk [register_clock_pins cfg_clk]]
+    } else {
+        dict set group_pins $side [list clk [lmap iterm $iterms {sta_pin $iterm}]]
+    }
+}
+
+proc measured_mean {side corner} {
+    lassign [dict get $::group_pins $side] clock pins
+    return [lindex [spread [lmap pin $pins {rise_arrival $pin $corner $clock}]] 2]
+}
+
+# Lag of a tap's registers behind its input at each corner
+set lags {}
+proc measure_lag {side} {
+    set input [get_pins [dict get $::tap_inputs $side]]
+    foreach corner {ss ff} {
+        dict set ::lags [get_full_name $input] $corner [expr {[measured_mean $side $corner] - [rise_arrival $input $corner clk]}]
+    }
+}
+
+# Mean arrival at the registers behind a tap or tile pin, in ps. A tile's
+# registers lie the midpoint of its view's clock tree latency behind its pin.
+proc group_mean {pin corner} {
+    set arrival [rise_arrival $pin $corner clk]
+    if {[dict exists $::lags [get_full_name $pin]]} {
+        return [expr {$arrival + [dict get $::lags [get_full_name $pin] $corner]}]
+    }
+    lassign [tile_latency $corner [rise_slew $pin]] inner_min inner_max
+    return [expr {$arrival + ($inner_min + $inner_max) / 2}]
+}
+
+proc tiles_mean {corner} {
+    return [lindex [spread [lmap entry $::tile_pins {group_mean [sta_pin [lindex $entry 1]] $corner}]] 2]
+}
+
+set target(ss) [tiles_mean ss]
+dict for {side input} $tap_inputs {
+    set tap [$block findInst [file dirname $input]]
+    set net [[$tap findITerm A] getNet]
+    while {[set mean [measured_mean $side ss]] - $target(ss) > $clock_delay_least && $net ne $root_net} {
+        set net [[[driver_of $net] findITerm A] getNet]
+        hang_tap $tap $net
+        estimate_parasitics -placement
+    }
+    puts [format "local tap %s on %s, registers' mean %.1f ps (SS) against the tiles' %.1f" $side [$net getName] $mean $target(ss)]
+}
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -80,22 +302,8 @@ clock_tree_synthesis \
 # Its clock then arrives that many buffer delays before the leaf's
 # registers, which eases the SRAMs' long hold times and the read paths, at
 # the cost of setup on the short write paths.
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc is_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
 }
 
 # A buffer behind the divider's clock gate belongs to cfg_clk.
@@ -175,81 +383,108 @@ foreach entry $srams {
     incr sram_index
 }
 detailed_placement
-
 estimate_parasitics -placement
-source flow/top/clock_report.tcl
 
 # ------------------------------------------------------------------------------
-# Tile taps delayed to the register mean
+# Taps delayed to the register mean
 # ------------------------------------------------------------------------------
 
-# The tree builder reaches each tile pin early by the view's latency, which
-# left the tiles' registers about 20 ps (SS) ahead of the top's registers.
-# The top's own timing counts port budgets from the mean over its own
-# registers, flat timing from the mean over all registers, nine in ten of
-# which sit in the tiles. Each tile pin is therefore delayed by one buffer,
-# sized to bring its registers' mean nearest the top's mean at both corners.
-set config_pins [register_clock_pins cfg_clk]
-set top_pins    [lmap pin [register_clock_pins clk] {expr {$pin in $config_pins ? [continue] : $pin}}]
-foreach corner {ss ff} {
-    set top_mean($corner) [lindex [spread [lmap pin $top_pins {rise_arrival $pin $corner clk}]] 2]
-}
+# The local trees differ in depth, and a tile's registers lie a whole tile
+# tree behind its pin. Each local tap is therefore delayed to the tiles'
+# mean, and then each tile pin to the mean of the top's registers. Port
+# budgets count from the mean over the top's registers in the top's own
+# timing, and from the mean over all registers in flat timing, nine in ten of
+# which sit in the tiles, so the two means must agree.
 
-proc tile_register_mean {pin corner} {
-    lassign [tile_latency $corner [rise_slew $pin]] inner_min inner_max
-    return [expr {[rise_arrival $pin $corner clk] + ($inner_min + $inner_max) / 2}]
-}
-
-# The larger gap of the two corners, in ps
-proc tile_gap {pin} {
-    set gap 0.0
+# The larger miss of the two corners, in ps
+proc target_miss {pin} {
+    set miss 0.0
     foreach corner {ss ff} {
-        set gap [expr {max($gap, abs([tile_register_mean $pin $corner] - $::top_mean($corner)))}]
+        set miss [expr {max($miss, abs([group_mean $pin $corner] - $::target($corner)))}]
     }
-    return $gap
+    return $miss
 }
 
-proc tile_means {pin} {
-    return [format "%.1f (SS), %.1f (FF)" [tile_register_mean $pin ss] [tile_register_mean $pin ff]]
+proc group_means {pin} {
+    return [format "%.1f (SS), %.1f (FF)" [group_mean $pin ss] [group_mean $pin ff]]
 }
 
-puts [format "top's register mean: %.1f ps (SS), %.1f ps (FF)" $top_mean(ss) $top_mean(ff)]
-foreach cell [get_cells -filter "ref_name == $tile_master"] {
-    set name  [get_full_name $cell]
-    set pin   [get_pins -of_objects $cell -filter "name == clk"]
-    set index [regsub -all {[^0-9]} $name ""]
-    set box   [[[$block findInst $name] findITerm clk] getBBox]
-    set before [tile_means $pin]
-    if {$top_mean(ss) - [tile_register_mean $pin ss] < $tile_delay_least} {
-        puts "tile $name: registers' mean $before, no delay"
-        continue
-    }
-
-    # One buffer at the pin, of the size that lands nearest the mean
-    insert_buffer -buffer_cell [lindex $tile_delay_buffers 0] -load_pins $pin \
-        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-        -buffer_name tile_clock_buffer_$index -net_name tile_clock_delay_$index
-    set delay_net [[[$block findInst $name] findITerm clk] getNet]
-    $delay_net setSigType CLOCK
-    set buffer [get_cells [[driver_of $delay_net] getName]]
-    set best ""
-    foreach master $tile_delay_buffers {
-        replace_cell $buffer $master
-        estimate_parasitics -placement
-        set miss [tile_gap $pin]
-        if {$best eq "" || $miss < $best_miss} {
-            set best      $master
-            set best_miss $miss
+# Buffers go in one at a time at the pin, each of the size that lands the
+# group nearest the target, while the group leads it at SS by more than
+# clock_delay_least. A buffer that helps at no size is taken out again.
+proc delay_to_target {iterm name label} {
+    global block clock_delay_buffers clock_delay_least clock_delay_most
+    set pin    [sta_pin $iterm]
+    set box    [$iterm getBBox]
+    set before [group_means $pin]
+    set added  {}
+    while {[llength $added] < $clock_delay_most && $::target(ss) - [group_mean $pin ss] > $clock_delay_least} {
+        set miss [target_miss $pin]
+        set input_net [$iterm getNet]
+        insert_buffer -buffer_cell [lindex $clock_delay_buffers 0] -load_pins $pin \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name ${name}_delay -net_name ${name}_delay
+        set delay_net [$iterm getNet]
+        $delay_net setSigType CLOCK
+        set buffer [driver_of $delay_net]
+        set cell   [get_cells [$buffer getName]]
+        set best ""
+        foreach master $clock_delay_buffers {
+            replace_cell $cell $master
+            estimate_parasitics -placement
+            set trial [target_miss $pin]
+            if {$best eq "" || $trial < $best_miss} {
+                set best      $master
+                set best_miss $trial
+            }
         }
+        if {$best_miss >= $miss} {
+            $iterm disconnect
+            $iterm connect $input_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delay_net
+            estimate_parasitics -placement
+            break
+        }
+        replace_cell $cell $best
+        estimate_parasitics -placement
+        lappend added $best
     }
-    replace_cell $buffer $best
-    estimate_parasitics -placement
-    puts "tile $name: registers' mean $before, [tile_means $pin] behind $best [get_full_name $buffer]"
+    puts [format "%s: registers' mean %s, %s behind %s" $label $before [group_means $pin] \
+        [expr {[llength $added] ? [join $added ", "] : "no delay"}]]
+}
+
+proc top_register_pins {} {
+    set config [register_clock_pins cfg_clk]
+    return [lmap pin [register_clock_pins clk] {expr {$pin in $config ? [continue] : $pin}}]
+}
+
+# Local taps, to the tiles' mean
+foreach corner {ss ff} {
+    set target($corner) [tiles_mean $corner]
+}
+puts [format "tiles' register mean: %.1f ps (SS), %.1f ps (FF)" $target(ss) $target(ff)]
+dict for {side input} $tap_inputs {
+    measure_lag $side
+    delay_to_target [[$block findInst [file dirname $input]] findITerm A] clock_tap_$side "local tap $side"
+}
+
+# Tile pins, to the mean of the top's registers
+set top_pins [top_register_pins]
+foreach corner {ss ff} {
+    set target($corner) [lindex [spread [lmap pin $top_pins {rise_arrival $pin $corner clk}]] 2]
+}
+puts [format "top's register mean: %.1f ps (SS), %.1f ps (FF)" $target(ss) $target(ff)]
+set index 0
+foreach entry $tile_pins {
+    set iterm [lindex $entry 1]
+    delay_to_target $iterm tile_clock_$index "tile [[$iterm getInst] getName]"
+    incr index
 }
 detailed_placement
 estimate_parasitics -placement
 puts "Clock budgets before repair:"
-report_clock_budgets
+check_clock_budgets [report_clock_budgets]
 
 # ------------------------------------------------------------------------------
 # Constraints with the built tree
@@ -280,12 +515,15 @@ global_connect
 # Results
 # ------------------------------------------------------------------------------
 
-write_db  $build/6_cts.odb
-write_def $build/6_cts.def
-
+# The stage stops before it writes anything if the repaired design breaks a
+# clock budget.
 estimate_parasitics -placement
+check_clock_budgets [report_clock_budgets]
 
-set report $build/6_cts_timing.rpt
+write_db  $results/6_cts.odb
+write_def $results/6_cts.def
+
+set report $results/6_cts_timing.rpt
 set channel [open $report w]
 report_clock_budgets $channel
 close $channel
@@ -296,7 +534,6 @@ report_design_area >> $report
 set channel [open $report a]
 report_slack $channel
 close $channel
-report_clock_budgets
 report_slack
 report_design_area
 puts "setup violators [sta::endpoint_violation_count max]"

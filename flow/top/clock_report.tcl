@@ -6,7 +6,8 @@
 # Sourced after the tree is built, with clocks propagated and the corners ss
 # and ff loaded. report_clock_budgets writes, for each corner, the spread of
 # the top's registers, of the registers on port paths, of the SRAM clock pins
-# and of the tiles, and the skew across the hierarchy.
+# and of the tiles, and the skew across the hierarchy, and returns the three
+# figures that check_clock_budgets holds to their limits.
 
 # ------------------------------------------------------------------------------
 # Slack
@@ -160,7 +161,9 @@ proc report_clock_budgets {{channel stdout}} {
         lappend tiles [list [get_full_name $cell] [get_pins -of_objects $cell -filter "name == clk"]]
     }
     set tiles [lmap entry [lsort -dictionary -index 0 $tiles] {lindex $entry 1}]
+    puts $channel "clock buffers: [clock_buffer_count]"
 
+    set figures {}
     foreach corner {ss ff} {
         set top {}
         foreach pin $registers {
@@ -197,6 +200,7 @@ proc report_clock_budgets {{channel stdout}} {
         }
         puts $channel [format "%s port registers: %d, farthest from the mean of their clock %+.1f ps (%s)" \
             $corner [llength $ports] $worst $worst_pin]
+        dict set figures $corner ports [expr {abs($worst)}]
 
         set sram_gaps [lmap pin $srams {expr {[rise_arrival $pin $corner clk] - $mean}}]
         lassign [spread $sram_gaps] low high
@@ -223,9 +227,70 @@ proc report_clock_budgets {{channel stdout}} {
             set adjacent [expr {max($adjacent, abs($right - $left))}]
         }
         puts $channel [format "%s adjacent tiles: largest step %.1f ps" $corner $adjacent]
+        dict set figures $corner adjacent $adjacent
 
         lassign [spread [concat [dict values $top] $inner_low $inner_high]] low high
         puts $channel [format "%s skew across the hierarchy: %.1f ps (registers of the top and of the tiles, %.1f to %.1f)" \
             $corner [expr {$high - $low}] $low $high]
+        dict set figures $corner hierarchy [expr {$high - $low}]
     }
+    return $figures
+}
+
+# ------------------------------------------------------------------------------
+# Budgets
+# ------------------------------------------------------------------------------
+
+# Stops the run, with a line for each miss, when a figure of
+# report_clock_budgets exceeds its limit at either corner.
+proc check_clock_budgets {figures} {
+    global clock_skew_limit port_skew_limit adjacent_skew_limit
+    set limits [dict create hierarchy $clock_skew_limit ports $port_skew_limit adjacent $adjacent_skew_limit]
+    set names  [dict create hierarchy "skew across the hierarchy" ports "port registers from their mean" \
+                            adjacent "step between adjacent tiles"]
+    set misses 0
+    dict for {corner values} $figures {
+        dict for {kind value} $values {
+            if {$value > [dict get $limits $kind]} {
+                puts [format "CLOCK BUDGET MISS %s: %s %.1f ps, limit %.1f ps" $corner [dict get $names $kind] \
+                    $value [dict get $limits $kind]]
+                incr misses
+            }
+        }
+    }
+    if {$misses} {
+        puts "The clock tree breaks $misses clock budget(s); the stage stops."
+        exit 1
+    }
+    puts "Clock budgets met at SS and FF."
+}
+
+# ------------------------------------------------------------------------------
+# Clock network
+# ------------------------------------------------------------------------------
+
+# Buffers reached from the clk port through buffers and clock gates
+proc clock_buffer_count {} {
+    set block [ord::get_db_block]
+    set nets  [list [[$block findBTerm clk] getNet]]
+    set count 0
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                incr count
+            } elseif {![string match ICG* [$master getName]]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $count
 }

@@ -211,13 +211,24 @@ set clock_estimate_layer M5
 set clock_max_skew       25
 set clock_sink_slew      45
 
+# The spine's buffers stand this far above the tile row, in the north strip.
+set spine_buffer BUFx16f_ASAP7_75t_L
+set spine_height 2.16
+
 # SRAM clock pins hang this many levels above the nearest register leaf.
 set sram_clock_lead 2
 
-# A tile pin whose registers lead the top's register mean by more than this
-# gets one delay buffer, of the size that brings them nearest the mean.
-set tile_delay_least   8.0
-set tile_delay_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# A local tap or tile pin whose registers lead their target by more than this
+# gets delay buffers, one at a time, each of the size that lands them nearest.
+set clock_delay_least   8.0
+set clock_delay_most    4
+set clock_delay_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Skew budgets, in ps: across the hierarchy, port registers from their mean,
+# and between adjacent tiles.
+set clock_skew_limit    120.0
+set port_skew_limit     30.0
+set adjacent_skew_limit 30.0
 
 # Hold into the SRAMs needs about 50 ps at every corner, which the repair
 # after the tree buffers. Setup keeps a little in hand for the routes.
