@@ -566,13 +566,67 @@ cloning. SLVT cells are at most 28% of the cells of each level.
 9.5 Skew
 --------
 
-Skew across the hierarchy is at most 120 ps. Within it, the registers on port
-paths lie within 30 ps of their mean arrival, adjacent tiles lie within 30 ps
-of each other (one equal tap per tile from the spine), and the SRAM clock pins
-hang on the register tree, not on a tree of their own. Each tile pin is
-delayed by one buffer, sized so that the tile's registers (the pin's arrival
+Skew across the hierarchy is at most 120 ps. Within it, the registers on
+port paths lie within 30 ps of the mean arrival of their clock, and
+adjacent tiles lie within 30 ps of each other. The top's clock tree stage
+stops, and writes nothing, when its tree breaks one of these limits at SS
+or FF, after the tree is built and again after repair.
+
+``clk`` drives one root buffer below its pin, which feeds a spine of
+BUFx16f buffers in the north strip, 2.16 um above the tile row. The spine is
+a balanced binary tree over the eight tile clock pins. Each node stands at
+the middle of the pins below it, and its last level is one tap for each tile
+pin, so every tile sees the same buffers and the same lengths of wire.
+
+The top's own registers are grouped by the side of the tile row that they
+lie on (west, north strip and east), and the divider's clock gate forms a
+group of its own. Each group has a tap at the point of the strip nearest to
+it, on the net of the nearest spine node, and the tree builder builds the
+tree below each tap alone, with the tree of ``cfg_clk`` behind the gate. A
+tap whose registers come later than the tiles' mean moves up the spine
+towards the root until they do not, and stands beside each node that it
+tries, so that the node gains one pin at its own point and its two sides
+stay equal. The SRAM clock pins hang on the register tree, two buffer levels
+above the nearest register leaf, and not on a tree of their own.
+
+Each local tap is then delayed to the tiles' mean, and each tile pin to the
+mean of the top's registers, by up to four buffers in front of the tap or
+pin. Each buffer is sized, from BUFx4 to BUFx16f, so that the group lands
+nearest its target at SS and FF, and a group that leads its target by 8 ps
+or less at SS gets none. A tile's registers are counted at the pin's arrival
 plus the midpoint of the clock tree latency that the tile's timing view
-states) lie nearest the mean of the top's registers at SS and FF.
+states. In the build below, the west tap hung on the root and the others on
+their nearest nodes, every local tap took one or two buffers, and no tile
+pin needed one, since the tiles' mean lay 6.6 ps (SS) after the top's.
+
+The spine replaced the tree builder's own tree over the whole design, in
+which the tile pins were sinks with their views' insertion delay and each
+tile pin took one delay buffer (commit 3b7788c). Both were built on the same
+placement and routed through the same later stages, the spine at commit
+ed4680a, which gave the figures in the following table. The tree stage is
+timed on placement estimates, and the routed design on its final
+extraction. Hold buffers are counted up to the stage of the column.
+
+=============================== ============ ============ ============ ============
+Figure                          Tree builder Spine, tree  Tree builder Spine,
+                                tree stage   stage        routed       routed
+=============================== ============ ============ ============ ============
+Skew across the hierarchy, SS   43.2 ps      42.6 ps      76.9 ps      54.6 ps
+Skew across the hierarchy, FF   35.7 ps      31.6 ps      55.1 ps      33.5 ps
+Port registers from mean, SS    +13.3 ps     +17.4 ps     +41.5 ps     -19.9 ps
+Port registers from mean, FF    +14.8 ps     +13.1 ps     +34.7 ps     -11.5 ps
+Adjacent tiles, SS              2.9 ps       2.2 ps       3.5 ps       2.4 ps
+Setup slack, SS                 +5.3 ps      +16.2 ps     +4.2 ps      +49.1 ps
+Hold slack, FF                  +15.0 ps     +15.0 ps     +12.7 ps     +9.5 ps
+Hold buffers                    1,647        1,571        3,298        2,041
+Clock buffers                   305          223          305          223
+=============================== ============ ============ ============ ============
+
+After routing, the tree builder's tree broke the port register budget at
+both corners, and its ECO stage added 428 hold buffers. The spine met every
+budget, and its ECO stage found nothing to repair. The routed spine holds
+3.2 ps less hold slack at FF than the tree builder's tree. Flat timing and
+sign-off of the spine build were not run.
 
 10 Verification
 ===============
