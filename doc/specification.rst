@@ -624,9 +624,30 @@ Clock buffers                   305          223          305          223
 
 After routing, the tree builder's tree broke the port register budget at
 both corners, and its ECO stage added 428 hold buffers. The spine met every
-budget, and its ECO stage found nothing to repair. The routed spine holds
-3.2 ps less hold slack at FF than the tree builder's tree. Flat timing and
-sign-off of the spine build were not run.
+budget in the stage's report, and its ECO stage found nothing to repair.
+The routed spine holds 3.2 ps less hold slack at FF than the tree builder's
+tree.
+
+Flat timing of the routed spine build (``make check-flat-timing``) passed at
+FF in both modes but missed at SS, as listed in the following table. The
+tiles' registers lie 356.1 to 362.2 ps on average in flat timing, later than
+the midpoint of the view's latency span behind each pin, by which the stage
+places them, so the flat mean comes later than the top's own. The skew
+across the hierarchy also counts the SRAM clock pins, which lead the
+registers by two buffer levels. Both misses stand open. The tree builder's
+structure was not timed flat on this placement, and the spine build has had
+no sign-off.
+
+==================================== ========== ========== ==========
+Flat figure, SS                      func       shift      Limit
+==================================== ========== ========== ==========
+Skew across the hierarchy            124.9 ps   124.9 ps   120 ps
+clk port registers from their mean   30.4 ps    29.2 ps    30 ps
+Adjacent tiles                       2.6 ps     2.6 ps     30 ps
+Setup slack                          +54.9 ps   +396.9 ps  0
+Hold slack                           +22.7 ps   +22.7 ps   0
+==================================== ========== ========== ==========
+
 
 10 Verification
 ===============
