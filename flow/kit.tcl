@@ -93,6 +93,25 @@ proc read_corner_spef {spef} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan enable in repair
+# ------------------------------------------------------------------------------
+
+# Function mode holds scan_en low, so repair would leave its net and its
+# paths alone, although its slew is held to the limits in both modes and
+# shift times its hold and the scan paths'. Repair therefore runs with the
+# case lifted and the setup of scan_en's paths set false, since shift times
+# their setup at its own 10 ns period, not at the function clock.
+proc lift_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+    unset_path_exceptions -setup -from [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
 # Routed repair
 # ------------------------------------------------------------------------------
 

@@ -68,21 +68,20 @@ read_sdc constraints/wgrad_tile_func.sdc
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
-# scan_en is constant in both modes, so repair leaves its net alone, but its
-# slew is still held to the library's limit. Its tree is repaired with the
-# case analysis lifted, and estimated after the lift, since the estimator
-# skips nets held by case analysis.
-unset_case_analysis [get_ports scan_en]
+# The wires are estimated after scan_en's case is lifted, since the
+# estimator skips nets held by case analysis.
+lift_scan_enable
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
 
 # A register-to-register stage in the tile may use 750 ps of the 833 ps
 # period, so setup is repaired with the difference and some room for the
 # routes. Buffers stay, so that each port keeps the buffer beside its pin,
-# whose input is the load that the timing model gives the pin.
-repair_timing -setup -hold -setup_margin 95 -hold_margin 12 -skip_pin_swap -skip_buffer_removal
+# whose input is the load that the timing model gives the pin. Hold is
+# repaired 18 ps above its limit, because flat timing at the top reads hold
+# inside a tile some picoseconds worse than the tile's own run.
+repair_timing -setup -hold -setup_margin 95 -hold_margin 18 -skip_pin_swap -skip_buffer_removal
+hold_scan_enable
 detailed_placement
 check_placement
 global_connect

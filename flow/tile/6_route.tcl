@@ -42,17 +42,15 @@ set ::clock_tree_built 1
 read_sdc constraints/wgrad_tile_func.sdc
 estimate_parasitics -global_routing
 
-# scan_en's tree is repaired with its case analysis lifted, as after the
-# clock tree.
+# scan_en's case analysis is lifted for the repairs, as after the clock tree.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+lift_scan_enable
 estimate_parasitics -global_routing
 repair_design
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -global_routing
 # The stage limit of 750 ps holds setup 83 ps above the period. Port buffers
 # stay, as after the tree.
-repair_timing -setup -hold -setup_margin 88 -hold_margin 12 -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -hold -setup_margin 88 -hold_margin 18 -skip_pin_swap -skip_buffer_removal
+hold_scan_enable
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/6_route_congestion_repair.rpt
 

@@ -23,18 +23,13 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Misses on extracted wires
 # ------------------------------------------------------------------------------
 
-# Limits count with the case analysis on scan_en lifted, since its net is
-# held to them in both modes.
 proc count_misses {} {
-    set misses [dict create \
-        setup [sta::endpoint_violation_count max] \
-        hold  [sta::endpoint_violation_count min]]
-    unset_case_analysis [get_ports scan_en]
-    dict set misses slew        [sta::max_slew_violation_count]
-    dict set misses capacitance [sta::max_capacitance_violation_count]
-    dict set misses fanout      [sta::max_fanout_violation_count]
-    set_case_analysis 0 [get_ports scan_en]
-    return $misses
+    return [dict create \
+        setup       [sta::endpoint_violation_count max] \
+        hold        [sta::endpoint_violation_count min] \
+        slew        [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout      [sta::max_fanout_violation_count]]
 }
 
 # The routed wires come from the sign-off extraction of the route stage's
@@ -45,6 +40,9 @@ read_corner_spef $build/6_route.spef
 set ::clock_tree_built 1
 read_sdc constraints/wgrad_tile_func.sdc
 read_corner_spef $build/6_route.spef
+
+# scan_en's case analysis is lifted for the whole stage.
+lift_scan_enable
 
 set before [count_misses]
 set report $build/7_eco.rpt
@@ -72,11 +70,9 @@ if {$misses > 0} {
 
     global_route -start_incremental
     if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout]} {
-        unset_case_analysis [get_ports scan_en]
         repair_design
-        set_case_analysis 0 [get_ports scan_en]
     }
-    repair_timing -setup -hold -setup_margin 5 -hold_margin 12 -skip_pin_swap -skip_buffer_removal
+    repair_timing -setup -hold -setup_margin 5 -hold_margin 18 -skip_pin_swap -skip_buffer_removal
     lock_standing_cells $block $standing
     detailed_placement
     release_standing_cells

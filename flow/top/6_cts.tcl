@@ -459,13 +459,20 @@ proc top_register_pins {} {
     return [lmap pin [register_clock_pins clk] {expr {$pin in $config ? [continue] : $pin}}]
 }
 
-# Local taps, to the tiles' mean
-foreach corner {ss ff} {
-    set target($corner) [tiles_mean $corner]
-}
-puts [format "tiles' register mean: %.1f ps (SS), %.1f ps (FF)" $target(ss) $target(ff)]
+# Local taps, to the tiles' mean, or to the latest local group where a tree
+# is deeper than the tiles' even with its tap at the root
 dict for {side input} $tap_inputs {
     measure_lag $side
+}
+foreach corner {ss ff} {
+    set target($corner) [tiles_mean $corner]
+    dict for {side input} $tap_inputs {
+        set target($corner) [expr {max($target($corner), [group_mean [get_pins $input] $corner])}]
+    }
+}
+puts [format "local taps' target: %.1f ps (SS), %.1f ps (FF), tiles' register mean %.1f ps (SS)" \
+    $target(ss) $target(ff) [tiles_mean ss]]
+dict for {side input} $tap_inputs {
     delay_to_target [[$block findInst [file dirname $input]] findITerm A] clock_tap_$side "local tap $side"
 }
 
@@ -499,14 +506,13 @@ read_sdc constraints/wgrad_top_func.sdc
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
-# scan_en's tree is repaired with its case analysis lifted, as after
-# placement, and estimated after the lift.
-unset_case_analysis [get_ports scan_en]
+# The wires are estimated after scan_en's case is lifted, since the
+# estimator skips nets held by case analysis.
+lift_scan_enable
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin -skip_pin_swap
+hold_scan_enable
 detailed_placement
 check_placement
 global_connect

@@ -41,11 +41,14 @@ global_route -verbose -congestion_report_file $build/7_route_congestion.rpt
 # Slew, load and fanout were repaired after placement and the tree. Another
 # round of design repair here only buffers long wires and wires over the
 # SRAMs, which no limit asks for, and those buffers crowd the SRAM channels
-# until they overflow. Timing alone is repaired.
+# until they overflow. Timing alone is repaired, with scan_en's case lifted
+# as after the tree.
+lift_scan_enable
 estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin -skip_pin_swap
+hold_scan_enable
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/7_route_congestion_repair.rpt
 

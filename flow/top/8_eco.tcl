@@ -39,13 +39,11 @@ set ::clock_tree_built 1
 read_sdc constraints/wgrad_top_func.sdc
 read_corner_spef $build/7_route.spef
 
-# Limits count with the case analysis on scan_en lifted, since its net is
-# held to them in both modes.
+# scan_en's case analysis is lifted for the whole stage.
+lift_scan_enable
+
 proc electrical {} {
-    unset_case_analysis [get_ports scan_en]
-    set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-    set_case_analysis 0 [get_ports scan_en]
-    return $counts
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
 set report [open $build/8_eco.rpt w]
@@ -88,9 +86,7 @@ if {[misses $report before]} {
 
     global_route -start_incremental
     if {[tcl::mathop::+ {*}[electrical]]} {
-        unset_case_analysis [get_ports scan_en]
         repair_design
-        set_case_analysis 0 [get_ports scan_en]
     }
     repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_pin_swap
     lock_standing_cells $block $before
