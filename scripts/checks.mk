@@ -146,6 +146,7 @@ flat_check = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=wgrad_top FLAT_BLOCK=wgrad
              FLAT_EXCLUDED_PORTS="$(FLAT_EXCLUDED_$(1))" FLAT_TIMED_INPUTS="$(FLAT_TIMED_$(1))" \
              $(timer) scripts/checks/check_flat_timing.tcl
 
+# The runs of each mode and corner go side by side.
 check-flat-timing:
 	@mkdir -p $(CHECKS)
 	@echo "Flat timing inputs: $(FLAT_SOURCE)"
@@ -154,8 +155,10 @@ check-flat-timing:
 	    ( $(call run_check,$(CHECKS)/flat_views_wgrad_tile.log,$(call placed_views,wgrad_tile,$(TILE_CHECK_DEF),$(CHECK_LEFS),$(CHECK_LIBS_SS))) ) || exit 1; \
 	    ( $(call run_check,$(CHECKS)/flat_views_wgrad_top.log,$(call placed_views,wgrad_top,$(TOP_CHECK_DEF),$(CHECK_TOP_LEFS),$(CHECK_TOP_LIBS_SS))) ) || exit 1; \
 	fi; \
+	pids=""; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	    ( $(call run_check,$(CHECKS)/flat_$(mode)_$(corner).log,$(call flat_check,$(mode),$(corner))) ) || status=1;)) \
+	    ( $(call run_check,$(CHECKS)/flat_$(mode)_$(corner).log,$(call flat_check,$(mode),$(corner))) ) & pids="$$pids $$!";)) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
