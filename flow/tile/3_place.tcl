@@ -17,9 +17,13 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Global placement and scan chains
 # ------------------------------------------------------------------------------
 
-# Every port that switches gets a buffer of its own. scan_en is constant in
-# both modes and clk gets its tree later, so neither takes one here.
+# Every port that switches gets a buffer of its own, so that a timing
+# model's pin capacitance is the load that the driver sees. scan_en takes one
+# too, since shift times it as data, and the case analysis that function
+# mode holds it by is lifted meanwhile. clk gets its tree later.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
+set_case_analysis 0 [get_ports scan_en]
 
 # PE column j starts in band j of eight, south to north, beside the pins of
 # its lanes, and placement goes on from there. Names keep the netlist's
