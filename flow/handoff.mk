@@ -191,7 +191,7 @@ $(CHECKS)/$(1)_$(2)_$(3)_model.txt: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib $(HANDOFF
 	-python3 scripts/handoff/wrapper.py --netlist $(HANDOFF)/$(1)/$(1)_logic.v --level $(1) \
 	    --sdc $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc --out $(CHECKS)/$(1)_$(2)_$(3) > $$(basename $$@).log 2>&1 && \
 	$(call port_timing,$(1) $(2) $(3) model,$(1)_wrapper,$(KIT_LIBS_$(call upper,$(3))) $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib,\
-	    $(CHECKS)/$(1)_$(2)_$(3)/$(1)_wrapper.v,,$(CHECKS)/$(1)_$(2)_$(3)/$(1)_wrapper.sdc,$$@,) >> $$(basename $$@).log 2>&1
+	    $(CHECKS)/$(1)_$(2)_$(3)/$(1)_wrapper.v,,$(CHECKS)/$(1)_$(2)_$(3)/$(1)_wrapper.sdc,$$@,PORTS_MODEL=1) >> $$(basename $$@).log 2>&1
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -270,7 +270,7 @@ case_check = case $$CHECK in \
            python3 scripts/handoff/wrapper.py --netlist $(HANDOFF)/$(CASE_LEVEL)/$(CASE_LEVEL)_logic.v --level $(CASE_LEVEL) \
                --sdc $(HANDOFF)/$(CASE_LEVEL)/$(CASE_LEVEL)_$(CASE_RUN).sdc --out $(2) && \
            $(call port_timing,case,$(CASE_LEVEL)_wrapper,$(KIT_LIBS_SS) $(2)/case.lib,$(2)/$(CASE_LEVEL)_wrapper.v,,\
-               $(2)/$(CASE_LEVEL)_wrapper.sdc,$(2)/case.txt,) && \
+               $(2)/$(CASE_LEVEL)_wrapper.sdc,$(2)/case.txt,PORTS_MODEL=1) && \
            tclsh scripts/handoff/compare_ports.tcl case $(CHECKS)/$(CASE_LEVEL)_$(CASE_RUN)_handoff.txt $(2)/case.txt \
                $(MODEL_TOLERANCE) "" "" ;; \
     flat)  python3 $(1)/shift_arrival.py $(CHECKS)/wgrad_top_func_ss_handoff.txt $(2)/case.txt $$SHIFT && \

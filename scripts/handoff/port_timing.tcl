@@ -20,7 +20,8 @@ proc miss {group text} {
 
 # PORTS_TREE = 1 reads the level's own constraints with the tree built.
 # PORTS_STRICT = 1 also holds the SDC to matching every object and leaving no
-# endpoint unconstrained.
+# endpoint unconstrained. PORTS_MODEL = 1 marks a run on the level's timing
+# model, whose internal clock latency the table gives.
 foreach name {PORTS_LABEL PORTS_DESIGN PORTS_LIBS PORTS_NETLISTS PORTS_SDC PORTS_OUT} {
     if {![info exists env($name)] || $env($name) eq ""} {
         puts "MISS inputs: $name is not set"
@@ -245,8 +246,11 @@ dict for {clock pins} $registers {
             $clock [llength $late] [mean $early] [mean $late] [get_full_name [lindex $root_loads 0]]]
     }
 }
+# A level's own run holds the tiles' models too, whose internal latency is
+# not the level's, so only a run on the level's own model reads it.
+set model_run [expr {[info exists env(PORTS_MODEL)] && $env(PORTS_MODEL) eq "1"}]
 with_output_to_variable ::latency_report {report_clock_latency -include_internal_latency -digits 4}
-foreach line [split $::latency_report "\n"] {
+foreach line [expr {$model_run ? [split $::latency_report "\n"] : {}}] {
     if {[regexp {^\s*Clock (\S+)} $line -> clock]} {
         set current $clock
     }
