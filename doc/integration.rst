@@ -17,8 +17,7 @@ fourteen SRAMs, and is delivered with the views listed in section 8. The ports
 and their protocols are specified in the interface document. Figures below
 name their source: the specification, the constraints in ``constraints/``,
 the flow settings in ``flow/top/settings.tcl``, or the run that measured
-them. A figure that no run has recorded yet is left as a placeholder marked
-``@@FIGURE``, which names the report that holds it.
+them.
 
 2 Placement
 ===========
@@ -91,9 +90,9 @@ configuration place 44 VDD bumps (11 columns by 4 rows) and 30 VSS bumps
 
 The static IR-drop budget is 3% of the supply per rail, shared as 0.5%
 inside each tile and 2.5% in the top, because the drops add. Each SRAM is
-taken as 4 mW. The whole sign-off runs of release 1.1 measured 0.443% (VDD)
-and 0.423% (VSS) in the tile and 0.860% (VDD) and 2.324% (VSS) in the top
-(run 21). The top's VSS drop is largest at the block SRAMs on the east edge,
+taken as 4 mW. The whole sign-off runs of the release 1.2 layout measured
+0.439% (VDD) and 0.437% (VSS) in the tile and 1.131% (VDD) and 2.321% (VSS)
+in the top (run 24). The top's VSS drop is largest at the block SRAMs on the east edge,
 whose nearest VSS bump column lies about 30 um west of them, so a bump map
 that moves that column needs the drop checked again. The drop in the chip's
 bumps and package is not part of these shares.
@@ -113,40 +112,26 @@ given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 50 50
 
    * - Figure
-     - Workload at TT
-     - Workload at the worst-power corner
+     - Workload at TT, run 24
    * - Corner
      - TT, 0.70 V, 25 C
-     - @@FIGURE: corner of highest power at the workload, from sign-off
-       power reports at SS, TT and FF@@
    * - Power of one tile
-     - 17.55 mW (run 20, the same in run 21)
-     - @@FIGURE: tile power at that corner, from the tile's sign-off power
-       report at that corner@@
+     - 18.04 mW
    * - Power of the macro, tiles included
-     - 277.5 mW (run 20, the same in run 21)
-     - @@FIGURE: macro power at that corner, from the top's sign-off power
-       report at that corner@@
+     - 280.5 mW
    * - Current in VDD, and in VSS
-     - 396 mA (277.5 mW / 0.70 V)
-     - @@FIGURE: macro power at that corner divided by its supply, from the
-       same report@@
+     - 401 mA (280.5 mW / 0.70 V)
    * - Mean current per VDD bump
-     - 9.0 mA (396 mA / 44)
-     - @@FIGURE: current in VDD at that corner divided by 44, from the same
-       report@@
+     - 9.1 mA (401 mA / 44)
    * - Mean current per VSS bump
-     - 13.2 mA (396 mA / 30)
-     - @@FIGURE: current in VSS at that corner divided by 30, from the same
-       report@@
-   * - Highest current through one bump
-     - @@FIGURE: highest bump current at TT, from the top's sign-off IR-drop
-       report of run 21@@
-     - @@FIGURE: highest bump current at that corner, from an IR-drop
-       report at that corner@@
+     - 13.4 mA (401 mA / 30)
+
+The sign-off power check runs at TT only, so no power has been computed at
+the corner of highest power, and the highest current through a single bump
+has not been taken from the drop analysis. Both stand open.
 
 4 Clocks
 ========
@@ -235,9 +220,8 @@ chains are listed in the following table, as the scan chain trace
 no run record holds. Their stages lie within the ranges that run 19
 records for release 1.0 (1,415 to 1,416 in a tile, 864 to 1,089 in the
 top). The top's chains are stitched by location, so their lengths change
-with each layout of the top. The trace of release 1.1 passed every chain
-(run 21), and its figures are @@FIGURE: stages and inversions of each chain
-in release 1.1, from the scan shift check log of run 21@@.
+with each layout of the top. The trace passed every chain in each release
+run since (run 21, run 24), and the counts of each chain are in its log.
 
 ============ =============== ========== =====================================
 Chains       Runs through    Stages     Inversions from scan in to scan out
@@ -261,21 +245,21 @@ region, and no chain ends on a synchronizer's first stage.
 
 ``scan_en`` enters on the north edge and drives the scan enable of every
 scan flip-flop and the test enable of every bank clock gate through a
-buffered tree. Both modes of release 1.1 hold it constant by case analysis,
-so its tree is repaired for slew but its paths are not timed. A tester must
-change it long enough before the next ``clk`` edge for the tree to settle.
-Its insertion delay is @@FIGURE: scan_en insertion delay from the pin to
-the latest scan enable pin at SS and FF, from a timing report of scan_en
-in shift mode@@, and its settle time is @@FIGURE: scan_en settle time
-before the next clk edge, from the same report@@.
+buffered tree. Shift times it as data, with 4.0 ns of the 10 ns period
+outside, like the other inputs, and function mode holds it low. In flat
+timing of the release 1.2 layout (commit 7b0314c) its worst setup slack in
+shift was +4,486.9 ps at SS and its worst hold slack +30.5 ps at FF, with
+the slowest transition on its tree 245.7 ps at SS against the 320 ps limit.
+Changed 4.0 ns after a ``clk`` edge, it therefore settles at every scan
+flop with 4.49 ns to spare at SS, so the tree needs at most about 1.5 ns.
+Its insertion delay alone was not reported.
 
 Capture (``test_mode`` 1, ``scan_en`` 0) is clocked at the shift clock,
 10 ns, and not at speed. With ``test_mode`` high the divider's clock gate is
-open, so the configuration registers take every ``clk`` edge, which func
-timing, with those registers on ``cfg_clk`` at 1,666 ps, does not cover.
-Release 1.1 times capture in neither mode, and its capture slack is
-@@FIGURE: worst capture setup and hold at SS and FF, from the capture
-timing of the release 1.2 run@@.
+open, so the configuration registers take every ``clk`` edge. The top's
+sign-off times capture as a mode of its own. In flat timing of the same
+layout its worst setup slack was +387.8 ps at SS (a reset path bounded
+from the pin) and its worst hold slack +4.7 ps at FF.
 
 7 Timing
 ========

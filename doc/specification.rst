@@ -637,15 +637,19 @@ tries, so that the node gains one pin at its own point and its two sides
 stay equal. The SRAM clock pins hang on the register tree, two buffer levels
 above the nearest register leaf, and not on a tree of their own.
 
-Each local tap is then delayed to the tiles' mean, and each tile pin to the
-mean of the top's registers, by up to four buffers in front of the tap or
-pin. Each buffer is sized, from BUFx4 to BUFx16f, so that the group lands
+Each local tap is then delayed to the later of the tiles' mean and the
+mean of the deepest local group, and each tile pin to the mean of the top's
+registers, by up to four buffers in front of the tap or pin. The west group
+is the deepest: with its tap on the root its registers' mean lay 32 ps
+after the tiles' at SS, so the other groups wait for it rather than leave
+the west port registers late. Each buffer is sized, from BUFx4 to BUFx16f, so that the group lands
 nearest its target at SS and FF, and a group that leads its target by 8 ps
 or less at SS gets none. A tile's registers are counted at the pin's arrival
 plus the midpoint of the clock tree latency that the tile's timing view
-states. In the build below, the west tap hung on the root and the others on
-their nearest nodes, every local tap took one or two buffers, and no tile
-pin needed one, since the tiles' mean lay 6.6 ps (SS) after the top's.
+states. In the comparison below, where the taps were still delayed to the
+tiles' mean, the west tap hung on the root and the others on their nearest
+nodes, every local tap took one or two buffers, and no tile pin needed
+one.
 
 The spine replaced the tree builder's own tree over the whole design, in
 which the tile pins were sinks with their views' insertion delay and each
@@ -676,25 +680,24 @@ budget in the stage's report, and its ECO stage found nothing to repair.
 The routed spine holds 3.2 ps less hold slack at FF than the tree builder's
 tree.
 
-Flat timing of the routed spine build (``make check-flat-timing``) passed at
-FF in both modes but missed at SS, as listed in the following table. The
-tiles' registers lie 356.1 to 362.2 ps on average in flat timing, later than
-the midpoint of the view's latency span behind each pin, by which the stage
-places them, so the flat mean comes later than the top's own. The skew
-across the hierarchy also counts the SRAM clock pins, which lead the
-registers by two buffer levels. Both misses stand open. The tree builder's
-structure was not timed flat on this placement, and the spine build has had
-no sign-off.
+Flat timing of the routed spine build (``make check-flat-timing``) on the
+layout of commit 7b0314c is given in the following table. Every figure is
+inside its limit but the skew across the hierarchy at SS, which misses by
+3.4 ps. That skew counts the SRAM clock pins, which hang two buffer levels
+above the register leaves and so lead the registers on purpose: the earliest
+is a token buffer SRAM at 260.4 ps, and the latest a tile register at
+383.7 ps. The miss stands open. A first trial with the SRAM clock pins one
+level above the leaves made the tree stage stop on the port register budget
+(32.0 ps against 30 ps), so the lead is still two levels.
 
-==================================== ========== ========== ==========
-Flat figure, SS                      func       shift      Limit
-==================================== ========== ========== ==========
-Skew across the hierarchy            124.9 ps   124.9 ps   120 ps
-clk port registers from their mean   30.4 ps    29.2 ps    30 ps
-Adjacent tiles                       2.6 ps     2.6 ps     30 ps
-Setup slack                          +54.9 ps   +396.9 ps  0
-Hold slack                           +22.7 ps   +22.7 ps   0
-==================================== ========== ========== ==========
+==================================== ========== ========== ========== ========
+Flat figure                          func SS    shift SS   func FF    Limit
+==================================== ========== ========== ========== ========
+Skew across the hierarchy            123.4 ps   123.4 ps   69.1 ps    120 ps
+clk port registers from their mean   17.3 ps    18.4 ps    14.1 ps    30 ps
+Setup slack                          +39.3 ps   +387.8 ps  +225.3 ps  0
+Hold slack                           +26.9 ps   +26.9 ps   +4.7 ps    0
+==================================== ========== ========== ========== ========
 
 
 10 Verification
@@ -850,7 +853,7 @@ which it holds high, but no port of the top follows tile 7's
 ``act_out_load``.
 
 The tile's bench checks ``act_out_load`` at every edge and catches the
-mutant. In the tile mutant draw of release 1.2 preparation it failed the run
+mutant. In the tile's mutant draw of run 24 it failed the run
 ``test=resets,seed=1`` of that bench, and the tile's control draw rose from
 15 to 16 of 20 caught, while all 30 of the other draw were caught before and
 after. The bench catches none of the other four survivors of the tile's
@@ -907,7 +910,7 @@ its scan enable is high                                  cell library
 
 With ``scan_en`` low, in function and in capture, a copy that holds its
 original's value therefore keeps it at every edge, and no copy reads its
-scan input. In the equivalence runs of release 1.2 preparation the top held
+scan input. In the equivalence runs on a build before run 24 the top held
 227 copies (454 scan enable pins proved low) and the tile 132 (264), and all
 jobs were proved at both levels. In shift a copy takes the bit of its own
 chain, as the scan shift check of all 36 chains covers, so after a scan load

@@ -46,12 +46,17 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 21  ``wgrad_top``  release 1.1      +34.9     0         +12.6 FF  0          0       3,558    ``21_release.rst``
 22  ``wgrad_tile`` slack sign-off   +111.5    n/a       +9.0 FF   n/a        n/a     n/a      ``22_port_budgets.rst``
 22  ``wgrad_top``  CI routed checks +43.2     n/a       +14.4 FF  n/a        n/a     n/a      ``22_port_budgets.rst``
+23  ``wgrad_tile`` routed checks    +110.0    0         +8.5 FF   0          0       3,884    ``23_flow_extraction.rst``
+23  ``wgrad_top``  routed checks    +51.4     0         +14.7 FF  0          0       3,587    ``23_flow_extraction.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC
 counts the router's violations after detailed routing. Hold is at SS unless
 marked FF. From run 11 on, area is the cell area that sign-off reports,
 without macros.
+
+Run 23 gives the sign-off checks of placement, routing, DRC, LVS, slack,
+electrical rules and clocks at both levels, without a whole sign-off.
 
 Run 22 gives slack alone: the tile's from a sign-off run limited to the
 slack, SDC and constrained checks, the top's from the routed checks of a CI
@@ -85,12 +90,15 @@ following table.
        the tile and kept port buffers, the tile's parasitics from OpenROAD's
        extractor, and the configuration clock's port delays moved by the
        latency of the register inside. The top's clock tree takes no BUFx4.
-   * - 1.2
-     - @@FIGURE: commit of release 1.2, from the release run's record@@
-     - @@FIGURE: run number of release 1.2, from the release run's record@@
+   * - 1.2, not yet made
+     - 7b0314c (layout), a105db7
+     - 24
      - SRAM setup and hold checks with the 10% margin, and tile port budgets
-       that fit one period (run 22). @@FIGURE: the other changes of release
-       1.2, from the release run's record@@
+       that fit one period (run 22). Flow stages on the sign-off extraction,
+       ``scan_en`` timed in shift and repaired, capture mode, decaps (run
+       23). A clock spine with equal tile taps, a tile testbench, the copy
+       proof over scan enables. Both levels signed off in run 24, with flat
+       skew at SS 3.4 ps over its limit.
 
 History
 =======
@@ -121,8 +129,14 @@ After release 1.1 the SRAMs' setup and hold checks take the same 10% margin
 as their delays, and the tile's port budgets were set so that two abutted
 tiles' inside shares, the channel and the adjacent-tile skew fit in one
 period (run 22). The rebuild gave the top +43.2 ps of setup at SS and
-+14.4 ps of hold at FF, and the tile +111.5 and +9.0 ps. Neither level has
-had a whole sign-off since release 1.1.
++14.4 ps of hold at FF, and the tile +111.5 and +9.0 ps.
+
+Run 23 moved the flow onto the sign-off extraction, repaired ``scan_en`` at
+its cause and in shift, and placed decaps. Run 24 is the clean-checkout
+``make signoff`` of the release 1.2 layout (commit 7b0314c): both levels gave
+SIGNOFF PASS, and two own checks missed, flat skew across the hierarchy at
+SS (123.4 ps against 120 ps) and the hand-off check, whose fault commit
+a105db7 mends. Release 1.2 is therefore not yet made.
 
 Reasons kept in the flow
 ========================

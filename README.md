@@ -25,46 +25,40 @@ integration are in the integration notes, all in `doc/`.
 
 ## Status
 
-Release 1.1 (commit 00dd632) is the signed-off release. From a clean
-checkout, `make signoff` passed every step in run 21: the whole sign-off of
-both levels, every own check, and the hand-off views with all of their
-checks. Main carries the first changes of release 1.2, which move the layout
-of both levels and have so far had slack checks alone (run 22). The rest of
-the release 1.2 work (scan_en and capture timing, extraction in the flow,
-the clock spine, decaps, the layout scripts' options, the tile mutant, the
-copy proof and the documents) is open. The releases and their history are
-given with the table of runs in `runs/`.
+Release 1.1 (commit 00dd632, run 21) is the signed-off release. Main carries
+the release 1.2 work, and its layout (commit 7b0314c, run 24) gave SIGNOFF
+PASS at both levels in a clean-checkout `make signoff`, but that run missed
+two of the project's own checks, so release 1.2 is not yet made. Flat timing
+misses the 120 ps skew across the hierarchy at SS by 3.4 ps, because the SRAM
+clock pins lead the registers by two buffer levels on purpose
+(specification section 9.5). The hand-off check missed too, from a fault in
+the check's own table of the top, which commit a105db7 mends and which passes
+on the same layout since. The releases and the history are in `runs/`.
 
-`scan_en` is now timed as data in shift, with the 4.0 ns input budget of the
-other ports, where it used to be held by case analysis in both modes, and
-the top has a third mode, capture (`test_mode` 1, `scan_en` 0, `clk` at the
-shift clock's 10 ns), in its sign-off configuration and in the flat timing
-check (specification section 7.3). The tile's timing view is written in func
-and has no arcs on `scan_en`, so the top's sign-off times `scan_en` only to
-the top's own flops. The tile's sign-off times it inside the tile, and
-`make check-flat-timing`, which times func, shift and capture at SS and FF,
-times it from the top's pin to every flop. The flow times func alone, where
-`scan_en` is 0, so it neither buffers the `scan_en` pins nor repairs the
-hold of their paths. In shift, the paths from the pin straight to the flops
-nearest it (the core reset synchronizer in the top, two adder registers of
-the last column in the tile) miss hold until the flow does.
+Release 1.2 brings the following changes.
 
-Release 1.0 (commit f93429d, run 19) was signed off too, but its timing
-models missed their check by up to 46.2 ps. Run 20 found the four causes
-and fixed them: the flow's extraction now counts the kit's via resistances;
-the tile's clock enters by a buffer beside its pin, and every tile port
-keeps its port buffer, so that a model's plain pin capacitance is the load
-that the driver sees; the tile's parasitics for its views come from
-OpenROAD's extractor, which the sign-off run uses, since the router's own
-extractor gave some nets 5 to 9% more capacitance; and the check now moves
-the delays of the configuration clock's ports onto `clk` by the latency
-that the register inside sees. The rebuilt top then missed flat skew by
-12 ps, with BUFx4 stages in its tree, which the tree no longer uses.
+- The SRAMs' setup and hold checks take the 10% margin of their typical-only
+  views, and the tile's port budgets fit one period (run 22).
+- `scan_en` is timed as data in shift, and the top has a capture mode at the
+  shift clock (specification section 7.3). The flow repairs hold on
+  `scan_en`'s paths, and the tile buffers its `scan_en` pin.
+- Every flow stage that judges routed wires reads OpenROAD's extraction, as
+  sign-off does, and the routed ECO repairs only what the extracted wires
+  break (run 23).
+- The top's clock is a spine with equal tile taps and local trees under
+  their own taps, and the tree stage stops on a broken skew budget
+  (specification section 9.5).
+- Decaps are placed before detailed routing (specification section 8.5).
+- The layout scripts use OpenROAD's commands alone, the router's own tree
+  options sitting in a hook in `tools/`.
+- A testbench of the tile catches the mutant that only the tile's ports
+  show, and the copy proof covers the copies' scan enables (specification
+  sections 10.2 and 10.3).
 
-| Level | Reached | Release 1.1 sign-off | Open |
+| Level | Reached | Sign-off of the release 1.2 layout | Open |
 |---|---|---|---|
-| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 21: SIGNOFF PASS, 27 checks | none |
-| `wgrad_top` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 21: SIGNOFF PASS, 29 checks | none |
+| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 24: SIGNOFF PASS | none |
+| `wgrad_top` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 24: SIGNOFF PASS | flat skew across the hierarchy at SS, 123.4 ps against 120 ps |
 
 The RTL is frozen at commit 5ecd546 (specification section 8.2). From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
@@ -92,37 +86,32 @@ following table.
 
 ## Targets and results
 
-Measured figures are those of release 1.1 (commit 00dd632), and each names
-the run that shows it. Run 21 rebuilt run 20's layouts and wrote the same
-sign-off figures, byte for byte, so run 20's sign-off figures hold for
-release 1.1. A figure that neither record gives names the earlier run it
-comes from, and a figure that no record gives is left as a marked
-placeholder that names the report holding it. The runs are recorded in
-`runs/`.
+Measured figures are those of the release 1.2 layout (commit 7b0314c), from
+the sign-off runs of run 24 and, for flat timing and the hand-off views, from
+the same layout built and checked in the work tree (run 24's record). Figures
+that rest on the SRAMs' typical-only views (setup and hold at SRAM pins,
+power and IR drop) are estimates. The runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, func | 833 ps, slack >= 0 | tile +111.3 ps; top +34.9 ps | run 21 |
-| Hold at FF | slack >= 0 | tile +9.9 ps; top +12.6 ps | run 21 |
-| Flat timing, func and shift | slack >= 0 at SS and FF | setup +34.9 ps (func, SS), hold +9.9 ps (FF, inside a tile, func and shift) | `make check-flat-timing`, run 21 |
-| Scan shift, 100 MHz | slack >= 0 | top setup at SS @@FIGURE: top's worst setup in shift at SS, from run 21's sign-off slack report@@; it is a reset bound, +376.1 ps in run 18 and +388.5 ps in run 14; hold at FF as above | runs 14, 18 and 21 |
-| Throughput | 64 MAC/cycle, no idle cycle | 64 MAC/cycle, 0 idle cycles | bench `test=workload`, 72 segments of 16 tokens, in the sign-off goals and `make workload-routed`, run 21 |
-| Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 21 |
+| Core clock, setup at SS | 833 ps, slack >= 0 | tile +109.4 ps; top +39.3 ps | run 24 |
+| Hold at FF, every mode | slack >= 0 | tile +14.7 ps; top +9.4 ps (shift) | run 24 |
+| Flat timing, func, shift and capture | slack >= 0 at SS and FF | setup +39.3 ps (func, SS), hold +4.7 ps (FF) | `make check-flat-timing`, run 24 |
+| Scan shift and capture, 100 MHz | slack >= 0 | top setup +396.0 ps at SS (a reset bound), hold +9.4 ps at FF | run 24 |
+| Throughput | 64 MAC/cycle, no idle cycle | 64 MAC/cycle, 0 idle cycles | bench `test=workload` in the sign-off goals, run 24 |
+| Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 24 |
 | Accumulator read to write-back | <= 4 cycles | 4 cycles (T0+3 to T0+7) | RTL pipeline, specification section 5 |
-| Register fanout after cloning | <= 32 sinks | 31 at both levels | `make check-fanout`, run 21 |
-| Tile stage | <= 750 ps | 721.7 ps | `make check-stages`, routed tile, run 21 |
-| SLVT share | <= 28% | 0% at both levels | `make check-vt`, run 21 |
-| Skew across the hierarchy | <= 120 ps | 100.8 ps at SS, 67.4 ps at FF, SRAM clock pins included | `make check-flat-timing`, run 21 |
-| Adjacent tiles | <= 30 ps | 2.2 ps SS, 4.7 ps FF | `make check-flat-timing`, run 21 |
-| Port registers from their mean | <= 30 ps | top 16.6 ps in the sign-off run; 11.7 ps SS and 12.8 ps FF flat | run 20 (sign-off), run 21 (flat) |
-| Hand-off timing models | within 5 ps of each level's own run | tile 0.62 ps, top 1.22 ps, every mode and corner | `make handoff-check`, run 21 |
-| Static IR drop | tile 0.5%, top 2.5% | tile 0.443% (VDD), 0.423% (VSS); top VDD 0.860%, VSS 2.324% (block SRAMs, east edge) | run 21 |
-| Power at the workload, TT | estimate | tile 17.55 mW; top 277.5 mW with each tile counted at its own run's power (SRAMs on typical-only views) | run 20, the same figures in run 21 |
-| Utilization at placement | tile 68%, top 62% | floorplan tile 68.0%, top 61.0%; placed tile 70.7%, top 62.0%, on the build of commit d7a7f5a. Release 1.1: @@FIGURE: placed utilization of both levels, from run 21's floorplan check log@@ | specification section 8.1; run 21 passed the floorplan checks |
+| Skew across the hierarchy | <= 120 ps | **123.4 ps at SS (open)**, 69.1 ps at FF, SRAM clock pins included | `make check-flat-timing`, run 24 |
+| Adjacent tiles | <= 30 ps | 14.5 ps | `make check-flat-timing`, run 24 |
+| Port registers from their mean | <= 30 ps | top 20.8 ps in the sign-off run; 18.4 ps flat | run 24 |
+| Hand-off timing models | within 5 ps of each level's own run | 1.16 ps at worst, every level, mode and corner | `make handoff-check` on commit a105db7, run 24 |
+| Static IR drop | tile 0.5%, top 2.5% | tile 0.439% (VDD), 0.437% (VSS); top VDD 1.131%, VSS 2.321% (block SRAMs, east edge) | run 24 |
+| Power at the workload, TT | estimate | tile 18.04 mW; top 280.5 mW with each tile counted at its own run's power | run 24 |
+| Utilization at placement | tile 68%, top 62% | top 62.2% in the sign-off run | run 24 |
 | Channels between tiles | <= 12 um | 11.922 um | floorplan stage, specification section 8.3 |
-| Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2; LEF check, run 21 |
-| Coverage | 90% lines and branches | 100% of lines and branches, tile (run 09) and top (run 10), before the RTL freeze. Release 1.1: @@FIGURE: line and branch coverage of both levels, from run 21's sign-off coverage report@@ | runs 09 and 10; run 21 passed the check |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20 (runs 14 and 18); tile 30 of 30 and 15 of 20 (run 17) | runs 14, 17 and 18; run 21 passed the check; the survivors are argued in specification section 10.2 |
+| Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2 |
+| Coverage | 90% lines and branches | 100% of lines and branches at both levels | run 24 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 16 of 20 (15 of 20 by the design's own bench) | run 24; the survivors are argued in specification section 10.2 |
 
 ## Building and testing
 
@@ -139,9 +128,8 @@ with a line `ci: N passed, N failed`. The steps run side by side within the
 machine's cores (`CI_THREADS`, by default all of them). Each step starts once
 the steps whose results it reads have ended, writes its log to `build/ci/`
 and prints one line when it ends, followed by the whole log if it failed.
-On a clean clone of commit 36e90cc (the release record) with 15 threads it
-passed 26 steps in 18 minutes; on commit c58dc07, at six threads beside the
-release run, in 32 minutes; and on commit 02869df in 36 minutes (run 22).
+On a clean clone of commit a105db7, beside the release run, it passed 29
+steps in 36 minutes (run 24).
 
 CI is meant to finish within about 30 minutes, so it leaves out the longest
 checks, which the release run (`make signoff`) runs in full:
@@ -180,8 +168,8 @@ Required tools, all installed on the build machine: the synthesis, place and
 route, simulation and equivalence tools listed with their versions and steps in
 `tools/README.rst`; the sign-off command `signoff`, which is the project's
 sign-off; OpenROAD and OpenSTA, Verilator, Yosys and KLayout for the project's
-own checks and pictures, and OpenROAD's extractor for the tile's final
-parasitics (`flow/tile/8_extract.tcl`); and the ASAP7 kit of the OpenROAD flow scripts
+own checks and pictures, and OpenROAD's extractor for the parasitics of
+every routed stage (`flow/extract.tcl`); and the ASAP7 kit of the OpenROAD flow scripts
 (`$FLOW_HOME/platforms/asap7`), which is read in place.
 
 ## Layout of the repository
