@@ -3,9 +3,9 @@
 .. Clean-checkout sign-off of the release 1.2 layout
 .. ----------------------------------------------------------------------------
 
-======================================================
+=========================================================
 Run 24: clean-checkout sign-off of the release 1.2 layout
-======================================================
+=========================================================
 
 1. Run
 ======

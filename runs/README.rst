@@ -48,6 +48,8 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 22  ``wgrad_top``  CI routed checks +43.2     n/a       +14.4 FF  n/a        n/a     n/a      ``22_port_budgets.rst``
 23  ``wgrad_tile`` routed checks    +110.0    0         +8.5 FF   0          0       3,884    ``23_flow_extraction.rst``
 23  ``wgrad_top``  routed checks    +51.4     0         +14.7 FF  0          0       3,587    ``23_flow_extraction.rst``
+24  ``wgrad_tile`` whole sign-off   +109.4    0         +14.7 FF  0          0       4,094    ``24_release_candidate.rst``
+24  ``wgrad_top``  whole sign-off   +39.3     0         +9.4 FF   0          0       3,376    ``24_release_candidate.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC
