@@ -58,12 +58,12 @@ port buffer of ``scan_en``.
 3. Own checks
 =============
 
-Flat timing of the same layout (commit 7b0314c, built and timed in the work
-tree beside this run) passed every group in func, shift and capture at SS
+Flat timing in this run, on the sign-off runs' netlists and parasitics,
+passed every group in func, shift and capture at SS
 and FF but one: the skew across the hierarchy at SS was 123.4 ps against
 120 ps, from a token buffer SRAM's clock pin at 260.4 ps to a tile register
 at 383.7 ps (specification section 9.5). The registers on port paths lay
-within 18.4 ps of their mean, adjacent tiles within 14.5 ps, setup was
+within 18.4 ps of their mean, adjacent tiles within 2.2 ps, setup was
 +39.3 ps at SS and hold +4.7 ps at FF. The SRAM clock pins hang two buffer
 levels above the register leaves so that they lead on purpose, and one
 level made the tree stage stop on the port register budget (32.0 ps against

@@ -87,8 +87,8 @@ following table.
 ## Targets and results
 
 Measured figures are those of the release 1.2 layout (commit 7b0314c), from
-the sign-off runs of run 24 and, for flat timing and the hand-off views, from
-the same layout built and checked in the work tree (run 24's record). Figures
+run 24, except the hand-off views, which were checked on the same layout at
+commit a105db7 (run 24's record). Figures
 that rest on the SRAMs' typical-only views (setup and hold at SRAM pins,
 power and IR drop) are estimates. The runs are recorded in `runs/`.
 
@@ -102,7 +102,7 @@ power and IR drop) are estimates. The runs are recorded in `runs/`.
 | Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 24 |
 | Accumulator read to write-back | <= 4 cycles | 4 cycles (T0+3 to T0+7) | RTL pipeline, specification section 5 |
 | Skew across the hierarchy | <= 120 ps | **123.4 ps at SS (open)**, 69.1 ps at FF, SRAM clock pins included | `make check-flat-timing`, run 24 |
-| Adjacent tiles | <= 30 ps | 14.5 ps | `make check-flat-timing`, run 24 |
+| Adjacent tiles | <= 30 ps | 2.2 ps at SS, 1.3 ps at FF | `make check-flat-timing`, run 24 |
 | Port registers from their mean | <= 30 ps | top 20.8 ps in the sign-off run; 18.4 ps flat | run 24 |
 | Hand-off timing models | within 5 ps of each level's own run | 1.16 ps at worst, every level, mode and corner | `make handoff-check` on commit a105db7, run 24 |
 | Static IR drop | tile 0.5%, top 2.5% | tile 0.439% (VDD), 0.437% (VSS); top VDD 1.131%, VSS 2.321% (block SRAMs, east edge) | run 24 |
