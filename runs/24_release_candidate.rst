@@ -11,10 +11,12 @@ Run 24: clean-checkout sign-off of the release 1.2 layout
 ======
 
 ``make signoff`` ran on a clean clone of commit 7b0314c with an empty build
-folder, beside a CI run on another clone. It rebuilt both levels to GDS in
-542 s and signed off the tile in 1,095 s and then the top, followed by the
-project's own checks, equivalence, the workload on the routed netlists and
-the hand-off views.
+folder, beside a CI run on another clone, and took 103 minutes. It rebuilt
+both levels to GDS in 542 s, signed off the tile in 1,095 s and the top in
+2,958 s, and ran the floorplan checks, the own checks, equivalence at both
+levels, the workload on the routed netlists and the hand-off views and their
+checks. It ended with ``signoff: 8 passed, 2 failed``: the own checks (flat
+timing) and the hand-off checks, as section 3 gives.
 
 2. Sign-off
 ===========
