@@ -72,7 +72,7 @@ areas (specification sections 8.1 and 8.2).
 
 `make handoff` writes the views of both levels to `build/handoff/LEVEL/`
 from the final databases, and `make handoff-check` checks them
-(integration notes, section 8). The views of release 1.1 are listed in the
+(integration notes, section 8). The views of the release 1.2 layout are listed in the
 following table.
 
 | View | Files, for `wgrad_top` and likewise `wgrad_tile` |
