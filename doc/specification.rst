@@ -637,6 +637,23 @@ tries, so that the node gains one pin at its own point and its two sides
 stay equal. The SRAM clock pins hang on the register tree, two buffer levels
 above the nearest register leaf, and not on a tree of their own.
 
+Each SRAM's buffer is then delayed, by up to four buffers in front of it,
+until its clock pins lead the mean of the top's registers by at most 50 ps
+at SS, and by the same share of the mean at FF. Two levels above the leaves
+they led by up to 80 ps at the tree stage and by up to 107 ps once routed,
+which broke the skew across the hierarchy. The lead that remains still
+covers most of the SRAMs' hold checks (50 ps, or 55 ps with the 10% check
+derate), and the read paths from the SRAMs keep more than 170 ps of setup
+slack.
+
+The tree stage measures the skew across the hierarchy as flat timing does,
+from the late arrivals at the top's registers, at the SRAM clock pins and at
+the tiles' registers (the pin's late arrival plus the clock tree latency of
+the tile's timing view). Routing sped the top's local trees by about 20 ps
+more than the spine, so the flat skew came out 17 to 22 ps above the tree
+stage's estimate in the three builds of run 26, and the stage's figure must
+leave that much room.
+
 Each local tap is then delayed to the later of the tiles' mean and the
 mean of the deepest local group, and each tile pin to the mean of the top's
 registers, by up to four buffers in front of the tap or pin. The west group
@@ -680,23 +697,23 @@ budget in the stage's report, and its ECO stage found nothing to repair.
 The routed spine holds 3.2 ps less hold slack at FF than the tree builder's
 tree.
 
-Flat timing of the routed spine build (``make check-flat-timing``) on the
-layout of commit 7b0314c is given in the following table. Every figure is
-inside its limit but the skew across the hierarchy at SS, which misses by
-3.4 ps. That skew counts the SRAM clock pins, which hang two buffer levels
-above the register leaves and so lead the registers on purpose: the earliest
-is a token buffer SRAM at 260.4 ps, and the latest a tile register at
-383.7 ps. The miss stands open. A first trial with the SRAM clock pins one
-level above the leaves made the tree stage stop on the port register budget
-(32.0 ps against 30 ps), so the lead is still two levels.
+Flat timing of the routed spine build (``make check-flat-timing``) is given
+in the following table for the layout of run 24, with the SRAM clock pins
+two levels above the leaves, and of run 26, with the SRAMs delayed to their
+lead. In run 24 the skew across the hierarchy at SS missed by 3.4 ps, from a
+token buffer SRAM at 260.4 ps to a tile register at 383.7 ps. In run 26 the
+earliest SRAM clock pin lies at 288.6 ps and the skew is 95.0 ps. A trial
+with the SRAM clock pins one level above the leaves made the tree stage stop
+on the port register budget (32.0 ps against 30 ps), because the SRAM
+buffers then load the leaves' own nets, so the SRAMs are delayed instead.
 
 ==================================== ========== ========== ========== ========
-Flat figure                          func SS    shift SS   func FF    Limit
+Flat figure                          Run 24, SS Run 26, SS Run 26, FF Limit
 ==================================== ========== ========== ========== ========
-Skew across the hierarchy            123.4 ps   123.4 ps   69.1 ps    120 ps
-clk port registers from their mean   17.3 ps    18.4 ps    14.1 ps    30 ps
-Setup slack                          +39.3 ps   +387.8 ps  +225.3 ps  0
-Hold slack                           +26.9 ps   +26.9 ps   +4.7 ps    0
+Skew across the hierarchy            123.4 ps   95.0 ps    55.2 ps    120 ps
+clk port registers from their mean   18.4 ps    20.0 ps    16.9 ps    30 ps
+Setup slack, func                    +39.3 ps   +42.2 ps   +226.7 ps  0
+Hold slack, all modes                +26.9 ps   +28.6 ps   +5.4 ps    0
 ==================================== ========== ========== ========== ========
 
 

@@ -50,6 +50,7 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 23  ``wgrad_top``  routed checks    +51.4     0         +14.7 FF  0          0       3,587    ``23_flow_extraction.rst``
 24  ``wgrad_tile`` whole sign-off   +109.4    0         +14.7 FF  0          0       4,094    ``24_release_candidate.rst``
 24  ``wgrad_top``  whole sign-off   +39.3     0         +9.4 FF   0          0       3,376    ``24_release_candidate.rst``
+26  ``wgrad_top``  route, flat      +42.2     0         +5.4 FF   1          0       n/a      ``26_sram_clock_lead.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC

@@ -257,8 +257,10 @@ proc measured_mean {side corner} {
     return [lindex [spread [lmap pin $pins {rise_arrival $pin $corner $clock}]] 2]
 }
 
-# Lag of a tap's registers behind its input at each corner
-set lags {}
+# Lag of a tap's registers behind its input at each corner, and the few
+# sinks that are measured directly
+set lags        {}
+set group_sinks {}
 proc measure_lag {side} {
     set input [get_pins [dict get $::tap_inputs $side]]
     foreach corner {ss ff} {
@@ -269,6 +271,9 @@ proc measure_lag {side} {
 # Mean arrival at the registers behind a tap or tile pin, in ps. A tile's
 # registers lie the midpoint of its view's clock tree latency behind its pin.
 proc group_mean {pin corner} {
+    if {[dict exists $::group_sinks [get_full_name $pin]]} {
+        return [lindex [spread [lmap sink [dict get $::group_sinks [get_full_name $pin]] {rise_arrival $sink $corner clk}]] 2]
+    }
     set arrival [rise_arrival $pin $corner clk]
     if {[dict exists $::lags [get_full_name $pin]]} {
         return [expr {$arrival + [dict get $::lags [get_full_name $pin] $corner]}]
@@ -338,7 +343,8 @@ foreach inst [$block getInsts] {
 }
 puts "Register leaf buffers of clk: [llength $leaves]"
 
-set sram_index 0
+set sram_index   0
+set sram_buffers {}
 foreach entry $srams {
     lassign $entry inst pins
     set pin [[lindex $pins 0] getBBox]
@@ -378,6 +384,7 @@ foreach entry $srams {
         $buffer setLocation [expr {$pin_x + $dbu}] $pin_y
     }
     $buffer setPlacementStatus PLACED
+    lappend sram_buffers [list $buffer [lmap {iterm old_net} $pins {set iterm}]]
     puts [format "SRAM %s on the branch of %s, %d level(s) above %s, %.1f um away" [$inst getName] \
         [$branch getName] $sram_clock_lead [$nearest getName] [expr {$distance / double($dbu)}]]
     incr sram_index
@@ -450,7 +457,7 @@ proc delay_to_target {iterm name label} {
         estimate_parasitics -placement
         lappend added $best
     }
-    puts [format "%s: registers' mean %s, %s behind %s" $label $before [group_means $pin] \
+    puts [format "%s: mean arrival %s, %s behind %s" $label $before [group_means $pin] \
         [expr {[llength $added] ? [join $added ", "] : "no delay"}]]
 }
 
@@ -488,6 +495,34 @@ foreach entry $tile_pins {
     delay_to_target $iterm tile_clock_$index "tile [[$iterm getInst] getName]"
     incr index
 }
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins delayed to their lead
+# ------------------------------------------------------------------------------
+
+# Two levels above the leaves, the SRAM clock pins lead the top's registers
+# by up to 80 ps at SS, and the skew across the hierarchy then breaks its
+# budget once routed. Each SRAM buffer is delayed until the SRAM leads the
+# top's register mean by sram_clock_lead_most at SS, and by the same share of
+# the mean at FF. The SRAM pins are measured, not taken at a fixed lag behind
+# the buffer, because the delay buffer sharpens the slew at the SRAM buffer
+# and so shortens its delay by up to 20 ps.
+foreach corner {ss ff} {
+    set register_mean($corner) [lindex [spread [lmap pin $top_pins {rise_arrival $pin $corner clk}]] 2]
+}
+foreach corner {ss ff} {
+    set target($corner) [expr {$register_mean($corner) * (1.0 - $sram_clock_lead_most / $register_mean(ss))}]
+}
+puts [format "SRAM clock target: %.1f ps (SS), %.1f ps (FF)" $target(ss) $target(ff)]
+set index 0
+foreach entry $sram_buffers {
+    lassign $entry buffer iterms
+    set input [$buffer findITerm A]
+    dict set group_sinks [get_full_name [sta_pin $input]] [lmap iterm $iterms {sta_pin $iterm}]
+    delay_to_target $input sram_clock_$index "SRAM [[[lindex $iterms 0] getInst] getName]"
+    incr index
+}
+
 detailed_placement
 estimate_parasitics -placement
 puts "Clock budgets before repair:"

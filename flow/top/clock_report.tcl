@@ -33,15 +33,16 @@ proc report_slack {{channel stdout}} {
 # Arrivals
 # ------------------------------------------------------------------------------
 
-# Rising-edge arrival at a pin, midway between early and late, in ps.
-proc rise_arrival {pin corner clock} {
+# Rising-edge arrival at a pin, midway between early and late or the late
+# one, in ps.
+proc rise_arrival {pin corner clock {which mid}} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     set head "($clock ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
         error "no rising arrival of $clock at [get_full_name $pin]"
     }
-    return [expr {($early + $late) / 2}]
+    return [expr {$which eq "late" ? $late : ($early + $late) / 2}]
 }
 
 proc rise_slew {pin} {
@@ -202,6 +203,7 @@ proc report_clock_budgets {{channel stdout}} {
             $corner [llength $ports] $worst $worst_pin]
         dict set figures $corner ports [expr {abs($worst)}]
 
+        set sram_late [lmap pin $srams {rise_arrival $pin $corner clk late}]
         set sram_gaps [lmap pin $srams {expr {[rise_arrival $pin $corner clk] - $mean}}]
         lassign [spread $sram_gaps] low high
         puts $channel [format "%s SRAM clock pins: %d, %+.1f to %+.1f ps from the register mean" \
@@ -212,10 +214,11 @@ proc report_clock_budgets {{channel stdout}} {
         set inner_high {}
         foreach pin $tiles {
             set arrival [rise_arrival $pin $corner clk]
+            set late    [rise_arrival $pin $corner clk late]
             lassign [tile_latency $corner [rise_slew $pin]] inner_min inner_max
             lappend tile_arrivals $arrival
-            lappend inner_low  [expr {$arrival + $inner_min}]
-            lappend inner_high [expr {$arrival + $inner_max}]
+            lappend inner_low  [expr {$late + $inner_min}]
+            lappend inner_high [expr {$late + $inner_max}]
             set tap   [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
             set loads [expr {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] - 1}]
             puts $channel [format "%s tile %s: pin %.1f ps, own latency %.1f to %.1f, registers %.1f to %.1f, tap %s with %d load(s)" \
@@ -229,8 +232,11 @@ proc report_clock_budgets {{channel stdout}} {
         puts $channel [format "%s adjacent tiles: largest step %.1f ps" $corner $adjacent]
         dict set figures $corner adjacent $adjacent
 
-        lassign [spread [concat [dict values $top] $inner_low $inner_high]] low high
-        puts $channel [format "%s skew across the hierarchy: %.1f ps (registers of the top and of the tiles, %.1f to %.1f)" \
+        # Late arrivals, as flat timing counts them, at every register and
+        # SRAM clock pin
+        set top_late [lmap pin $registers {rise_arrival $pin $corner clk late}]
+        lassign [spread [concat $top_late $sram_late $inner_low $inner_high]] low high
+        puts $channel [format "%s skew across the hierarchy: %.1f ps (late arrivals at the registers of the top and of the tiles and at the SRAM clock pins, %.1f to %.1f)" \
             $corner [expr {$high - $low}] $low $high]
         dict set figures $corner hierarchy [expr {$high - $low}]
     }

@@ -212,8 +212,11 @@ set clock_sink_slew      45
 set spine_buffer BUFx16f_ASAP7_75t_L
 set spine_height 2.16
 
-# SRAM clock pins hang this many levels above the nearest register leaf.
-set sram_clock_lead 2
+# SRAM clock pins hang this many levels above the nearest register leaf, and
+# are then delayed until they lead the top's register mean by at most
+# sram_clock_lead_most ps at SS.
+set sram_clock_lead      2
+set sram_clock_lead_most 50.0
 
 # A local tap or tile pin whose registers lead their target by more than this
 # gets delay buffers, one at a time, each of the size that lands them nearest.

@@ -1,0 +1,74 @@
+.. ----------------------------------------------------------------------------
+.. 26_sram_clock_lead.rst
+.. SRAM clock pins delayed to a bounded lead
+.. ----------------------------------------------------------------------------
+
+==============================================
+Run 26: SRAM clock pins delayed to their lead
+==============================================
+
+1. Cause
+========
+
+Run 24 missed the skew across the hierarchy in flat timing at SS by 3.4 ps
+(123.4 ps against 120 ps), from a token buffer SRAM clock pin at 260.4 ps to
+a tile register at 383.7 ps. The SRAM clock pins hang two buffer levels
+above the register leaves. The tree stage saw them 37 to 80 ps ahead of the
+top's register mean at SS, but left them out of its skew figure, which it
+took from midpoint arrivals at the registers alone (46.4 ps). Once routed the
+top's local trees came out about 20 ps faster than the placement estimate,
+and the spine and the tiles less so, and the SRAMs led by up to 107 ps.
+
+A trial with the SRAM clock pins one level above the leaves stopped the tree
+stage on the port register budget (32.0 ps against 30 ps), because the SRAM
+buffers then load the leaves' own nets.
+
+2. Fix
+======
+
+The tree stage now delays each SRAM buffer, with up to four buffers in
+front of it, until the SRAM leads the top's register mean by at most
+``sram_clock_lead_most`` (50 ps) at SS and the same share of the mean at FF.
+Its skew across the hierarchy counts late arrivals at the top's registers,
+at the SRAM clock pins and at the tiles' registers, as flat timing does.
+Specification section 9.5 gives the rule.
+
+The first builds took the SRAM pins at a fixed lag behind the SRAM buffer's
+input. The delay buffer sharpens the slew at the SRAM buffer, whose delay
+then fell by up to 20 ps, so the SRAMs landed about 15 ps ahead of the
+target. The final build measures the SRAM pins themselves.
+
+3. Results
+==========
+
+Three builds of the top were routed on the same placement and checked by
+``make check-flat-timing``. The flow figures are from the top's final report
+(tile views, extracted wires), the flat figures from the flat check, in ps.
+
+=================================== ========= ============ ============ ==========
+Figure                              Run 24    Lead 50,     Lead 40,     Lead 50,
+                                              fixed lag    fixed lag    measured
+=================================== ========= ============ ============ ==========
+Tree stage skew across hierarchy,   n/a       88.6         83.2         76.0
+SS (late, SRAMs counted)
+Flat skew across hierarchy, SS      123.4     110.8        99.9         95.0
+Flat skew across hierarchy, FF      69.1      63.5         58.7         55.2
+Earliest SRAM clock pin, SS (flat)  260.4     273.1        283.6        288.6
+Flat setup slack, SS                +39.3     +16.8        +47.9        +42.2
+Flat hold slack, FF                 +4.7      +6.7         +9.2         +5.4
+Flow setup slack, SS                +39.3     +30.1        +48.0        +42.2
+Flow hold slack, FF                 +9.8      +10.0        +10.1        +9.1
+Hold buffers of the tree stage      1,673     1,618        1,652        1,637
+=================================== ========= ============ ============ ==========
+
+The last column is the layout of this commit. The flat skew lay 17 to 22 ps
+above the tree stage's figure in all three builds. The setup slack of the
+first build (+16.8 ps, on the ``e_ready`` input path into the block buffer)
+came from a longer route of that net, not from the clock: its cells were 3
+to 7 ps slower each. The SRAM write paths gained setup slack in every build,
+the worst SRAM input from +39.3 to more than +94 ps in the first.
+
+The lowest hold slack on an SRAM input at FF was +24.4 ps in the first
+build. The sign-off run of the top's timing on the first build passed
+(setup +28.0 ps, hold +9.4 ps). The final build's sign-off is the release
+run's.
