@@ -50,6 +50,7 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 23  ``wgrad_top``  routed checks    +51.4     0         +14.7 FF  0          0       3,587    ``23_flow_extraction.rst``
 24  ``wgrad_tile`` whole sign-off   +109.4    0         +14.7 FF  0          0       4,094    ``24_release_candidate.rst``
 24  ``wgrad_top``  whole sign-off   +39.3     0         +9.4 FF   0          0       3,376    ``24_release_candidate.rst``
+25  ``wgrad_top``  grid, IR drop    -13.8     n/a       +12.0 FF  n/a        n/a     n/a      ``25_vss_drop.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC
@@ -59,6 +60,9 @@ without macros.
 
 Run 23 gives the sign-off checks of placement, routing, DRC, LVS, slack,
 electrical rules and clocks at both levels, without a whole sign-off.
+
+Run 25 gives the flow's own timing report and sign-off's IR drop alone, and
+its grid change was not kept.
 
 Run 22 gives slack alone: the tile's from a sign-off run limited to the
 slack, SDC and constrained checks, the top's from the routed checks of a CI
