@@ -70,11 +70,11 @@ F1   low      Section 8.3 gave the plan's regions (tile Regions taken from the f
 F2   low      Tile utilization read 70.7% at placement  Counting defined for the floorplan and     Specification section 8.1; floorplan check
               against a starting 68%, with no rule for  after placement (cells, taps and macros
               how either is counted.                    over the whole core).
-F3   high     Port budgets count from the mean clock    Each tile pin delayed by one buffer so     Run 16; ``make check-flat-timing`` in
-              arrival at the registers. The top alone   that the tiles' register mean meets the    release 1.0 (run 19)
-              counts its own registers, flat timing all top's (section 9.5); constraints read on
-              of them, nine in ten in the tiles, which  annotated wires.
-              sat 25 ps (SS) ahead, so flat hold missed
+F3   high     Port budgets count from the mean clock    A spine with equal tile taps, and local    Run 16; ``make check-flat-timing`` in
+              arrival at the registers. The top alone   taps and tile pins delayed until the       every release since 1.0 (run 19); run 26
+              counts its own registers, flat timing all tiles' and the top's register means meet
+              of them, nine in ten in the tiles, which  (section 9.5); constraints read on
+              sat 25 ps (SS) ahead, so flat hold missed annotated wires.
               at FF.
 ==== ======== ========================================= ========================================== ==========================================
 

@@ -135,8 +135,9 @@ if {![llength $chains]} {
     exit 1
 }
 
-set broken 0
-set table {}
+set broken   0
+set table    {}
+set on_chain {}
 foreach index $chains {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set length 0
@@ -163,6 +164,9 @@ foreach index $chains {
             break
         }
         dict set seen [$inst getName] 1
+        if {$kind eq "flop"} {
+            dict set on_chain [$inst getName] 1
+        }
         if {$kind eq "block"} {
             regexp {\[(\d+)\]} [[$object getMTerm] getName] -> bit
             set key "[[$inst getMaster] getName] $bit"
@@ -208,8 +212,24 @@ foreach index $chains {
     }
     lappend table [list $index $length $inversions]
 }
+# Membership
+set scan_flops 0
+set off_chain  {}
+foreach inst [$block getInsts] {
+    if {[role_of $inst] ne "register" || [$inst findITerm $scan_in_pin] eq "NULL"} continue
+    incr scan_flops
+    if {![dict exists $on_chain [$inst getName]]} {
+        lappend off_chain [$inst getName]
+    }
+}
+puts [format "     scan flops: %d, on the chains: %d" $scan_flops [dict size $on_chain]]
+if {[llength $off_chain]} {
+    puts "MISS chains: [llength $off_chain] scan flops on no chain (first [lindex [lsort $off_chain] 0])"
+    incr broken
+}
+
 if {$broken} {
-    puts "Scan chains of $level: $broken chains could not be traced"
+    puts "Scan chains of $level: $broken faults found"
     exit 1
 }
 

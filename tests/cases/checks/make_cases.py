@@ -128,6 +128,15 @@ def stages_long():
 def scan_enable_tied():
     """Two chains of three flops; the middle flop of chain 1 has its scan
     enable tied low, so that it takes D in shift."""
+    return two_chains(tied=(1, 1))
+
+
+def scan_enable_tied_free():
+    """Two chains of three flops, every scan enable on scan_en."""
+    return two_chains(tied=None)
+
+
+def two_chains(tied):
     design = Design("wgrad_tile")
     for name in ("clk", "scan_en", "data_in", "scan_in[0]", "scan_in[1]"):
         design.port(name, "INPUT")
@@ -138,7 +147,7 @@ def scan_enable_tied():
     for chain in range(2):
         previous = f"scan_in[{chain}]"
         for stage in range(3):
-            enable = "tied_low" if (chain, stage) == (1, 1) else "scan_en"
+            enable = "tied_low" if (chain, stage) == tied else "scan_en"
             output = f"chain_{chain}_q_{stage}"
             flop(design, f"chain_{chain}_flop_{stage}", "clk", "data_in", output, previous, enable)
             previous = output
@@ -148,11 +157,20 @@ def scan_enable_tied():
     return design
 
 
+def scan_flop_off_chain():
+    """Two chains of three flops, and a seventh scan flop whose scan input
+    is fed from data_in, so that it lies on no chain."""
+    design = scan_enable_tied_free()
+    flop(design, "stray_flop", "clk", "data_in", "stray_q", "data_in")
+    return design
+
+
 CASES = {
     "fanout_over": fanout_over,
     "vt_over": vt_over,
     "stages_long": stages_long,
     "scan_enable_tied": scan_enable_tied,
+    "scan_flop_off_chain": scan_flop_off_chain,
 }
 
 
