@@ -188,6 +188,7 @@ $(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_
 -include scripts/checks.mk
 -include tools/equiv.mk
 -include tools/workload.mk
+-include scripts/figures.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

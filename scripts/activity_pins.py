@@ -50,11 +50,15 @@ def is_constant(net):
     return re.fullmatch(r"\d*'[bhd][0-9a-fA-FxXzZ_]+", net) is not None
 
 
-def read_netlist(path, top, outputs, cut):
+INSIDE = object()
+
+
+def read_netlist(path, top, outputs, cut, blocks=()):
     """Driver pin of every net of the top module, and the module's text.
 
     Nets driven by an instance of a cut cell map to (None, net): they become
-    input ports of the power netlist.
+    input ports of the power netlist. Nets driven by a block map to
+    (INSIDE, pin), because their driver is a cell inside the block.
     """
     with open(path) as stream:
         text = stream.read()
@@ -64,6 +68,7 @@ def read_netlist(path, top, outputs, cut):
     driven = {}
     missing = set()
     cut_pins = []
+    block_instances = []
     for match in re.finditer(r"^ (\w+) (\\\S+|\w+)\s*\((.*?)\);", module.group(0), re.S | re.M):
         cell, instance, body = match.group(1), match.group(2), match.group(3)
         if NO_PINS.match(cell):
@@ -72,6 +77,8 @@ def read_netlist(path, top, outputs, cut):
             missing.add(cell)
             continue
         name = instance[1:] if instance.startswith("\\") else instance
+        if cell in blocks:
+            block_instances.append(name)
         connections = {}
         for connection in re.finditer(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body):
             connections[connection.group(1)] = connection.group(2)
@@ -92,13 +99,18 @@ def read_netlist(path, top, outputs, cut):
             for pin_name, net in bits:
                 if is_constant(net):
                     continue
-                driven[net] = (None, net) if cell in cut else (name, pin_name)
+                if cell in cut:
+                    driven[net] = (None, net)
+                elif cell in blocks:
+                    driven[net] = (INSIDE, pin_name)
+                else:
+                    driven[net] = (name, pin_name)
     if missing:
         sys.exit("activity_pins: no model of " + ", ".join(sorted(missing)))
     inputs = set()
     for declaration in re.finditer(r"^\s*input\s+(?:\[[^\]]*\]\s*)?([^;]+);", module.group(0), re.M):
         inputs.update(name.strip() for name in declaration.group(1).split(","))
-    return driven, module.group(0), cut_pins, inputs
+    return driven, module.group(0), cut_pins, inputs, block_instances
 
 
 def power_netlist(module, top, driven, cut_pins, path, list_path):
@@ -156,18 +168,35 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--cut", nargs="*", default=[],
                         help="cells whose outputs become input ports of the power netlist")
+    parser.add_argument("--block", help="module whose instances keep their cells, dumped in scopes of their own")
+    parser.add_argument("--block-netlist", help="netlist of the block module")
     parser.add_argument("--scope", required=True, help="scope of the top in the VCD, as a.b.c")
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--power-netlist", required=True)
     parser.add_argument("--cut-ports", required=True, help="list of the ports made from cut outputs")
     args = parser.parse_args()
+    if bool(args.block) != bool(args.block_netlist):
+        sys.exit("activity_pins: --block and --block-netlist go together")
 
     outputs = module_outputs(args.models)
-    driven, module, cut_pins, inputs = read_netlist(args.netlist, args.top, outputs, set(args.cut))
+    blocks = {args.block} if args.block else set()
+    driven, module, cut_pins, inputs, block_instances = read_netlist(
+        args.netlist, args.top, outputs, set(args.cut), blocks)
     cut_nets = power_netlist(module, args.top, driven, cut_pins, args.power_netlist,
                              args.cut_ports)
     scope = args.scope.split(".")
+
+    # Each block instance is read in its own scope, by the block's drivers.
+    # Its input ports are driven outside it and take no activity there.
+    scopes = {tuple(scope): (None, driven)}
+    if args.block:
+        if not block_instances:
+            sys.exit(f"activity_pins: no instance of {args.block} in {args.top}")
+        block_driven = read_netlist(args.block_netlist, args.block, outputs, set())[0]
+        for name in block_instances:
+            scopes[tuple(scope) + (name,)] = (name, block_driven)
+    seen_blocks = set()
 
     # header
     source = open(args.vcd)
@@ -186,6 +215,7 @@ def main():
     split = {}
     keep = set()
     unknown = []
+    inside = 0
     for line in header:
         words = line.split()
         if not words:
@@ -194,18 +224,24 @@ def main():
             path.append(words[2])
         elif words[0] == "$upscope":
             path.pop()
-        elif words[0] == "$var" and path == scope:
+        elif words[0] == "$var" and tuple(path) in scopes:
+            block, nets = scopes[tuple(path)]
+            seen_blocks.add(block)
             width, code, name = int(words[2]), words[3], words[4]
             bit_range = words[5] if words[5] != "$end" else ""
             if width == 1 and not bit_range:
-                instance, pin = driven.get(name, (None, name))
-                if instance is None:
-                    ports.append((code, 1, pin, ""))
-                    if name not in driven and name not in inputs:
-                        unknown.append(name)
+                instance, pin = nets.get(name, (None, name))
+                if instance is INSIDE:
+                    inside += 1
+                elif instance is None:
+                    if block is None:
+                        ports.append((code, 1, pin, ""))
+                        keep.add(code)
+                        if name not in nets and name not in inputs:
+                            unknown.append(name)
                 else:
-                    pin_vars.setdefault(instance, []).append((code, pin))
-                keep.add(code)
+                    pin_vars.setdefault((block, instance), []).append((code, pin))
+                    keep.add(code)
                 continue
             bounds = re.fullmatch(r"\[(\d+):(\d+)\]", bit_range)
             if bounds is None:
@@ -213,19 +249,30 @@ def main():
             msb, lsb = int(bounds.group(1)), int(bounds.group(2))
             indices = range(msb, lsb - 1, -1) if msb >= lsb else range(msb, lsb + 1)
             bits = [f"{name}[{k}]" for k in indices]
-            if not any(bit in driven for bit in bits):
-                ports.append((code, width, name, bit_range))
-                keep.add(code)
+            if not any(bit in nets for bit in bits):
+                if block is None:
+                    ports.append((code, width, name, bit_range))
+                    keep.add(code)
                 continue
+            # A bit that is not written keeps None in place of its code.
             split[code] = []
             for bit in bits:
-                new_code = next(identifiers)
-                split[code].append(new_code)
-                instance, pin = driven.get(bit, (None, bit))
-                if instance is None:
-                    ports.append((new_code, 1, pin, ""))
+                instance, pin = nets.get(bit, (None, bit))
+                if instance is INSIDE:
+                    inside += 1
+                    split[code].append(None)
+                elif instance is None:
+                    if block is None:
+                        split[code].append(next(identifiers))
+                        ports.append((split[code][-1], 1, pin, ""))
+                    else:
+                        split[code].append(None)
                 else:
-                    pin_vars.setdefault(instance, []).append((new_code, pin))
+                    split[code].append(next(identifiers))
+                    pin_vars.setdefault((block, instance), []).append((split[code][-1], pin))
+    missing_blocks = [name for name in block_instances if name not in seen_blocks]
+    if missing_blocks:
+        sys.exit(f"activity_pins: the VCD has no scope of {', '.join(missing_blocks[:4])}")
 
     # changes, up to the end of the window
     with open(args.out, "w") as out:
@@ -236,11 +283,16 @@ def main():
             out.write(f"$scope module {name} $end\n")
         for code, width, name, bit_range in ports:
             out.write(f"$var wire {width} {code} {name}{' ' + bit_range if bit_range else ''} $end\n")
-        for instance in sorted(pin_vars):
-            out.write(f"$scope module {instance} $end\n")
-            for code, pin in pin_vars[instance]:
-                out.write(f"$var wire 1 {code} {pin} $end\n")
-            out.write("$upscope $end\n")
+        for block in [None] + block_instances:
+            if block is not None:
+                out.write(f"$scope module {block} $end\n")
+            for key in sorted(key for key in pin_vars if key[0] == block):
+                out.write(f"$scope module {key[1]} $end\n")
+                for code, pin in pin_vars[key]:
+                    out.write(f"$var wire 1 {code} {pin} $end\n")
+                out.write("$upscope $end\n")
+            if block is not None:
+                out.write("$upscope $end\n")
         for _ in scope:
             out.write("$upscope $end\n")
         out.write("$enddefinitions $end\n")
@@ -262,7 +314,7 @@ def main():
                     codes = split[code]
                     value = value.rjust(len(codes), "0" if value[0] in "01" else value[0])
                     for bit, new_code in zip(value, codes):
-                        if previous.get(new_code) != bit:
+                        if new_code is not None and previous.get(new_code) != bit:
                             previous[new_code] = bit
                             out.write(f"{bit}{new_code}\n")
                             changes += 1
@@ -279,6 +331,9 @@ def main():
     print(f"activity_pins: {pins} driver pins of {len(pin_vars)} instances, {len(ports)} ports "
           f"({cut_nets} of them cut from {len(set(i for i, _ in cut_pins))} macros), "
           f"{changes} changes at {times} times")
+    if args.block:
+        print(f"activity_pins: {len(block_instances)} instances of {args.block} in scopes of their own, "
+              f"{inside} nets of the top driven from inside one")
     if unknown:
         print(f"activity_pins: {len(unknown)} nets without a driver kept as ports: "
               + ", ".join(unknown[:8]) + (" ..." if len(unknown) > 8 else ""))

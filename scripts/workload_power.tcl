@@ -15,14 +15,36 @@ foreach name {POWER_LIBS POWER_NETLIST POWER_TOP POWER_SDC POWER_SPEF POWER_VCD 
 # Design
 # ------------------------------------------------------------------------------
 
+# A block, such as the tile, is either a macro of POWER_MACROS or read from
+# its own netlist among POWER_NETLIST with its extraction in POWER_BLOCK_SPEF.
+set block ""
+if {[info exists env(POWER_BLOCK)] && $env(POWER_BLOCK) ne ""} {
+    set block $env(POWER_BLOCK)
+    if {![info exists env(POWER_BLOCK_SPEF)] || ![file exists $env(POWER_BLOCK_SPEF)]} {
+        puts "MISS power: POWER_BLOCK_SPEF is not set or not found for $block"
+        exit 1
+    }
+}
+
 suppress_msg 1212
 foreach lib $env(POWER_LIBS) {
     read_liberty $lib
 }
-read_verilog $env(POWER_NETLIST)
+foreach netlist $env(POWER_NETLIST) {
+    read_verilog $netlist
+}
 if {![link_design $env(POWER_TOP)]} {
     puts "MISS power: $env(POWER_TOP) does not link"
     exit 1
+}
+
+set block_instances {}
+if {$block ne ""} {
+    set block_instances [get_cells -quiet -filter "ref_name == $block" *]
+    if {![llength $block_instances]} {
+        puts "MISS power: no instance of $block in $env(POWER_TOP)"
+        exit 1
+    }
 }
 
 set clock_tree_built 1
@@ -31,6 +53,9 @@ read_sdc $env(POWER_SDC)
 # The extraction still names the cut output pins on their nets.
 suppress_msg 1651
 read_spef $env(POWER_SPEF)
+foreach instance $block_instances {
+    read_spef -path [get_full_name $instance] $env(POWER_BLOCK_SPEF)
+}
 
 # The outputs of the tiles and SRAMs are input ports of this netlist, because
 # the timer takes activity only on nets that it reaches from ports and
@@ -51,7 +76,8 @@ set total [sta::design_power [sta::cmd_scene]]
 set missing {}
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     set instance [get_cells -of_objects $pin]
-    if {[get_property $instance ref_name] in $env(POWER_MACROS)} continue
+    set reference [get_property $instance ref_name]
+    if {$reference in $env(POWER_MACROS) || $reference eq $block} continue
     set origin [lindex [get_property $pin activity] 2]
     incr origins($origin)
     if {$origin ni {vcd clock constant}} {
@@ -77,3 +103,31 @@ report_power -digits 4
 puts [format "POWER total %.3f mW (internal %.3f, switching %.3f, leakage %.3f) at %s" \
           [expr {[lindex $total 3] * 1e3}] [expr {[lindex $total 0] * 1e3}] \
           [expr {[lindex $total 1] * 1e3}] [expr {[lindex $total 2] * 1e3}] $env(POWER_CORNER)]
+
+# ------------------------------------------------------------------------------
+# Shares
+# ------------------------------------------------------------------------------
+
+# Leaf cells are summed by the block instance that holds them, the macros of
+# POWER_MACROS and the top's own cells.
+set block_names [lmap instance $block_instances {get_full_name $instance}]
+set shares [dict create top 0.0 macros 0.0]
+foreach name $block_names {
+    dict set shares $name 0.0
+}
+foreach instance [sta::network_leaf_instances] {
+    set watts [lindex [sta::instance_power $instance [sta::cmd_scene]] 3]
+    set name [get_full_name $instance]
+    set slash [string first / $name]
+    if {$slash > 0 && [string range $name 0 [expr {$slash - 1}]] in $block_names} {
+        set share [string range $name 0 [expr {$slash - 1}]]
+    } elseif {[get_property $instance ref_name] in $env(POWER_MACROS)} {
+        set share macros
+    } else {
+        set share top
+    }
+    dict set shares $share [expr {[dict get $shares $share] + $watts}]
+}
+dict for {share watts} $shares {
+    puts [format "POWER share %s %.3f mW" $share [expr {$watts * 1e3}]]
+}

@@ -3,8 +3,10 @@
 // Bench wrapper that dumps the workload's net activity
 // -----------------------------------------------------------------------------
 
-// The bench itself writes no file. Only the nets of the top's own module are
-// dumped, from the rise to the fall of the bench's measure flag.
+// The bench itself writes no file. The nets of the top's own module are
+// dumped, from the rise to the fall of the bench's measure flag, and with
+// +activity_tiles those of each tile's module too. The tile names are those
+// of the routed netlist.
 
 module workload_activity;
 
@@ -18,6 +20,16 @@ module workload_activity;
     wait (bench.measure === 1'b1);
     $dumpfile(file);
     $dumpvars(1, bench.dut);
+    if ($test$plusargs("activity_tiles")) begin
+      $dumpvars(1, bench.dut.\gen_tile[0].u_tile );
+      $dumpvars(1, bench.dut.\gen_tile[1].u_tile );
+      $dumpvars(1, bench.dut.\gen_tile[2].u_tile );
+      $dumpvars(1, bench.dut.\gen_tile[3].u_tile );
+      $dumpvars(1, bench.dut.\gen_tile[4].u_tile );
+      $dumpvars(1, bench.dut.\gen_tile[5].u_tile );
+      $dumpvars(1, bench.dut.\gen_tile[6].u_tile );
+      $dumpvars(1, bench.dut.\gen_tile[7].u_tile );
+    end
     wait (bench.measure === 1'b0);
     $dumpoff;
   end

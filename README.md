@@ -107,6 +107,7 @@ power and IR drop) are estimates. The runs are recorded in `runs/`.
 | Hand-off timing models | within 5 ps of each level's own run | 1.16 ps at worst, every level, mode and corner | `make handoff-check` on commit a105db7, run 24 |
 | Static IR drop | tile 0.5%, top 2.5% | tile 0.439% (VDD), 0.437% (VSS); top VDD 1.131%, VSS 2.321% (block SRAMs, east edge) | run 24 |
 | Power at the workload, TT | estimate | tile 18.04 mW; top 280.5 mW with each tile counted at its own run's power | run 24 |
+| Power at the workload, highest corner | estimate | FF 276.5 mW, 359 mA per rail, the tiles counted cell by cell | `make integration-figures` on the run 24 layout |
 | Utilization at placement | tile 68%, top 62% | top 62.2% in the sign-off run | run 24 |
 | Channels between tiles | <= 12 um | 11.922 um | floorplan stage, specification section 8.3 |
 | Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2 |
@@ -154,7 +155,12 @@ The main make targets are `synth-tile`, `place-tile`, `final-tile`,
 `make handoff` writes the views for chip integration of both levels to
 `build/handoff/` from the final databases, without rebuilding any stage, and
 `make handoff-check` and `make handoff-cases` check them (integration
-notes, section 8).
+notes, section 8). `make integration-figures` writes the power at SS, TT and
+FF, the bump currents and the `scan_en` insertion delay of the integration
+notes (sections 3.3 and 6.2) to `build/figures/integration_figures.txt`, from
+the routed netlists and the top's sign-off run in `build/signoff/` (or
+`SIGNOFF_RUNS`), and `make integration-figures-case` shows that it fails on
+bad feed points.
 Every stage writes its database and DEF under `build/`, which may be a link to
 a cache folder. Runs are pinned to four threads.
 
