@@ -100,38 +100,65 @@ bumps and package is not part of these shares.
 3.3 Power and supply current
 ----------------------------
 
-The power and the supply currents are estimates. The power is that of the
-sign-off power check, which runs the workload at TT, counts each tile at its
-own run's power (run 10) and takes the SRAMs from their typical-only views.
-The IR drop of section 3.2 takes 4 mW for each SRAM instead (specification,
-section 8.4). The current is the power divided by the corner's supply, and
-the same current flows in VDD and in VSS. The mean current per bump divides
-it evenly among the bumps of section 3.1, while the drop solution shares it
-unevenly, most of all near the block SRAMs on the east edge. The figures are
-given in the following table.
+The power of the macro is taken from the workload's activity on the routed
+netlists (specification, section 10.1) at each corner by ``make
+integration-figures``, on the layout of commit 7b0314c (run 24). Every cell
+of the top and of the eight tiles is counted from its own routed netlist and
+extraction with its activity in the run, and the SRAMs from their
+typical-only views at every corner, so all power and current figures are
+estimates. The run has no cell delays, so glitches are not counted. The
+current is the power divided by the corner's supply, which is the nominal
+voltage of its Liberty files, and the same current flows in VDD and in VSS.
+The figures are given in the following table.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+======== ======== ========== ========== ========== ========== ==========
+Corner   Supply   Top cells  SRAMs      Tiles      Macro      Current
+                  (mW)       (mW)       (mW)       (mW)       (mA)
+======== ======== ========== ========== ========== ========== ==========
+SS       0.63 V   16.29      60.10      121.27     197.66     313.7
+TT       0.70 V   19.65      60.10      145.06     224.81     321.2
+FF       0.77 V   25.38      60.10      191.01     276.49     359.1
+======== ======== ========== ========== ========== ========== ==========
 
-   * - Figure
-     - Workload at TT, run 24
-   * - Corner
-     - TT, 0.70 V, 25 C
-   * - Power of one tile
-     - 18.04 mW
-   * - Power of the macro, tiles included
-     - 280.5 mW
-   * - Current in VDD, and in VSS
-     - 401 mA (280.5 mW / 0.70 V)
-   * - Mean current per VDD bump
-     - 9.1 mA (401 mA / 44)
-   * - Mean current per VSS bump
-     - 13.4 mA (401 mA / 30)
+FF is the corner of highest power. Spread evenly over the bumps of section
+3.1, its 359.1 mA gives 8.2 mA for each of the 44 VDD bumps and 12.0 mA for
+each of the 30 VSS bumps.
 
-The sign-off power check runs at TT only, so no power has been computed at
-the corner of highest power, and the highest current through a single bump
-has not been taken from the drop analysis. Both stand open.
+The sign-off power check of run 24 gave 280.5 mW at TT, 55.7 mW (19.8%) more
+than the TT figure above. The top's cells agree within 0.1% (19.66 mW in the
+sign-off) and the tiles within 0.5% (8 x 18.04 mW, each tile at its own
+run's power), so the whole difference lies in the SRAMs. The instance
+power that the drop analysis took from the sign-off holds 7.4 mW for each
+buffer SRAM and 10.6 mW for each block SRAM, 116.5 mW in all, where the
+typical views give 4.3 mW for each SRAM on average, three quarters of it the
+clock pin's energy at every cycle. The cause was not found.
+With the sign-off's SRAM figure in place of the one above, the macro would
+draw 332.9 mW at FF (432 mA).
+
+The drop analysis of run 24 gives the current through each bump. It fed
+every cell and macro with its power from the sign-off power check at TT,
+280.5 mW at 0.70 V, so it gave the SRAMs the power above rather than the
+4 mW of section 3.2. The current of a bump is the sum over the grid
+resistors that leave its feed points, and the bumps of each rail carry
+400.7 mA in all, the analysis' whole current. The highest currents, and
+those scaled to FF by the ratio of FF's current to TT's in the table above
+(1.118), are given in the following table. The scaled figures keep the
+sign-off's SRAM power and assume that the distribution over the die does
+not change with the corner. The SRAMs' power does not grow with the corner,
+so the scaling slightly overstates the bumps next to them.
+
+====== ================ ================= ================ ================
+Rail   Bumps            Mean, TT analysis Highest, TT      Highest, scaled
+                                          analysis         to FF
+====== ================ ================= ================ ================
+VDD    44               9.1 mA            19.7 mA at       22.0 mA
+                                          (525, 125) um
+VSS    30               13.4 mA           28.5 mA at       31.9 mA
+                                          (500, 150) um
+====== ================ ================= ================ ================
+
+The highest currents lie in the east column of each rail, next to the block
+SRAMs, as the drop does (section 3.2).
 
 4 Clocks
 ========
@@ -251,8 +278,29 @@ timing of the release 1.2 layout (commit 7b0314c) its worst setup slack in
 shift was +4,486.9 ps at SS and its worst hold slack +30.5 ps at FF, with
 the slowest transition on its tree 245.7 ps at SS against the 320 ps limit.
 Changed 4.0 ns after a ``clk`` edge, it therefore settles at every scan
-flop with 4.49 ns to spare at SS, so the tree needs at most about 1.5 ns.
-Its insertion delay alone was not reported.
+flop with 4.49 ns to spare at SS.
+
+Its insertion delay was measured by ``make integration-figures`` in flat
+timing of the same layout in shift, on the sign-off runs' netlists and
+parasitics of run 24, from the ``scan_en`` pin to the SE pin of every scan
+flip-flop and bank clock gate, with the constraints' derates. Each tile
+holds 5,725 of these pins, one for each of its 5,660 registers and 65 bank
+clock gates, and the top 3,659, one for each of its registers, since it has
+no bank clock gate. The delays are given in the following table.
+
+======== ========= ========== ============ ============ ===================
+Corner   Part      SE pins    Earliest     Latest       Slowest transition
+======== ========= ========== ============ ============ ===================
+SS       Top       3,659      111.9 ps     1,392.6 ps   245.7 ps
+SS       Tiles     45,800     223.9 ps     1,100.9 ps
+FF       Top       3,659      62.5 ps      737.5 ps     146.5 ps
+FF       Tiles     45,800     121.7 ps     608.9 ps
+======== ========= ========== ============ ============ ===================
+
+``scan_en`` settles at every scan enable 1,392.6 ps after it changes at the
+macro's pin at SS, the latest arrival, at a west port register of the top. The
+slowest transition is that of the whole tree at each corner, at a token
+buffer register's SE pin, against the 320 ps limit.
 
 Capture (``test_mode`` 1, ``scan_en`` 0) is clocked at the shift clock,
 10 ns, and not at speed. With ``test_mode`` high the divider's clock gate is
