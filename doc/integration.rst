@@ -89,8 +89,10 @@ configuration place 44 VDD bumps (11 columns by 4 rows) and 30 VSS bumps
 ------------------
 
 The static IR-drop budget is 3% of the supply per rail, shared as 0.5%
-inside each tile and 2.5% in the top, because the drops add. Each SRAM is
-taken as 4 mW. The whole sign-off runs of the release 1.2 layout measured
+inside each tile and 2.5% in the top, because the drops add. The grid was
+sized for 4 mW in each SRAM, and the sign-off drop analysis feeds each SRAM
+with the sign-off power check's figure (7.4 mW for a buffer SRAM and
+10.6 mW for a block SRAM in run 24, section 3.3). The whole sign-off runs of the release 1.2 layout measured
 0.439% (VDD) and 0.437% (VSS) in the tile and 1.131% (VDD) and 2.321% (VSS)
 in the top (run 24). The top's VSS drop is largest at the block SRAMs on the east edge,
 whose nearest VSS bump column lies about 30 um west of them, so a bump map
@@ -137,8 +139,7 @@ draw 332.9 mW at FF (432 mA).
 
 The drop analysis of run 24 gives the current through each bump. It fed
 every cell and macro with its power from the sign-off power check at TT,
-280.5 mW at 0.70 V, so it gave the SRAMs the power above rather than the
-4 mW of section 3.2. The current of a bump is the sum over the grid
+280.5 mW at 0.70 V, so it gave the SRAMs the power above. The current of a bump is the sum over the grid
 resistors that leave its feed points, and the bumps of each rail carry
 400.7 mA in all, the analysis' whole current. The highest currents, and
 those scaled to FF by the ratio of FF's current to TT's in the table above
