@@ -92,9 +92,9 @@ The static IR-drop budget is 3% of the supply per rail, shared as 0.5%
 inside each tile and 2.5% in the top, because the drops add. The grid was
 sized for 4 mW in each SRAM, and the sign-off drop analysis feeds each SRAM
 with the sign-off power check's figure (7.4 mW for a buffer SRAM and
-10.6 mW for a block SRAM in run 24, section 3.3). The whole sign-off runs of the release 1.2 layout measured
-0.439% (VDD) and 0.437% (VSS) in the tile and 1.131% (VDD) and 2.321% (VSS)
-in the top (run 24). The top's VSS drop is largest at the block SRAMs on the east edge,
+10.6 mW for a block SRAM in run 27, section 3.3). The whole sign-off runs of the release 1.2 layout measured
+0.439% (VDD) and 0.437% (VSS) in the tile and 1.155% (VDD) and 2.321% (VSS)
+in the top (run 27). The top's VSS drop is largest at the block SRAMs on the east edge,
 whose nearest VSS bump column lies about 30 um west of them, so a bump map
 that moves that column needs the drop checked again. The drop in the chip's
 bumps and package is not part of these shares.
@@ -104,7 +104,7 @@ bumps and package is not part of these shares.
 
 The power of the macro is taken from the workload's activity on the routed
 netlists (specification, section 10.1) at each corner by ``make
-integration-figures``, on the layout of commit 7b0314c (run 24). Every cell
+integration-figures``, on the layout of release 1.2 (commit 0d05302, run 27). Every cell
 of the top and of the eight tiles is counted from its own routed netlist and
 extraction with its activity in the run, and the SRAMs from their
 typical-only views at every corner, so all power and current figures are
@@ -117,17 +117,17 @@ The figures are given in the following table.
 Corner   Supply   Top cells  SRAMs      Tiles      Macro      Current
                   (mW)       (mW)       (mW)       (mW)       (mA)
 ======== ======== ========== ========== ========== ========== ==========
-SS       0.63 V   16.29      60.10      121.27     197.66     313.7
-TT       0.70 V   19.65      60.10      145.06     224.81     321.2
-FF       0.77 V   25.38      60.10      191.01     276.49     359.1
+SS       0.63 V   16.33      60.10      121.27     197.69     313.8
+TT       0.70 V   19.69      60.10      145.06     224.85     321.2
+FF       0.77 V   25.45      60.10      191.01     276.55     359.2
 ======== ======== ========== ========== ========== ========== ==========
 
 FF is the corner of highest power. Spread evenly over the bumps of section
-3.1, its 359.1 mA gives 8.2 mA for each of the 44 VDD bumps and 12.0 mA for
+3.1, its 359.2 mA gives 8.2 mA for each of the 44 VDD bumps and 12.0 mA for
 each of the 30 VSS bumps.
 
-The sign-off power check of run 24 gave 280.5 mW at TT, 55.7 mW (19.8%) more
-than the TT figure above. The top's cells agree within 0.1% (19.66 mW in the
+The sign-off power check of run 27 gave 280.5 mW at TT, 55.7 mW (19.8%) more
+than the TT figure above. The top's cells agree within 0.1% (19.70 mW in the
 sign-off) and the tiles within 0.5% (8 x 18.04 mW, each tile at its own
 run's power), so the whole difference lies in the SRAMs. The instance
 power that the drop analysis took from the sign-off holds 7.4 mW for each
@@ -135,9 +135,9 @@ buffer SRAM and 10.6 mW for each block SRAM, 116.5 mW in all, where the
 typical views give 4.3 mW for each SRAM on average, three quarters of it the
 clock pin's energy at every cycle. The cause was not found.
 With the sign-off's SRAM figure in place of the one above, the macro would
-draw 332.9 mW at FF (432 mA).
+draw 333.0 mW at FF (432 mA).
 
-The drop analysis of run 24 gives the current through each bump. It fed
+The drop analysis of run 27 gives the current through each bump. It fed
 every cell and macro with its power from the sign-off power check at TT,
 280.5 mW at 0.70 V, so it gave the SRAMs the power above. The current of a bump is the sum over the grid
 resistors that leave its feed points, and the bumps of each rail carry
@@ -154,7 +154,7 @@ Rail   Bumps            Mean, TT analysis Highest, TT      Highest, scaled
 ====== ================ ================= ================ ================
 VDD    44               9.1 mA            19.7 mA at       22.0 mA
                                           (525, 125) um
-VSS    30               13.4 mA           28.5 mA at       31.9 mA
+VSS    30               13.4 mA           28.6 mA at       31.9 mA
                                           (500, 150) um
 ====== ================ ================= ================ ================
 
@@ -243,30 +243,28 @@ open, so the configuration registers shift on every ``clk`` edge, and
 1 and ``scan_en`` 0, at the shift clock. In func both are 0. ``scan_en`` is
 timed as data in shift, with 4.0 ns of the period outside. ASAP7's scan
 flip-flop has only an inverted output, so the data inverts along a chain. The
-chains are listed in the following table, as the scan chain trace
-(``make check-scan-shift``) gave them on a build before release 1.0, which
-no run record holds. Their stages lie within the ranges that run 19
-records for release 1.0 (1,415 to 1,416 in a tile, 864 to 1,089 in the
-top). The top's chains are stitched by location, so their lengths change
-with each layout of the top. The trace passed every chain in each release
-run since (run 21, run 24), and the counts of each chain are in its log.
+chains of release 1.2 are listed in the following table, as the scan chain
+trace (``make check-scan-shift``) gave them on its layout (run 27). The
+top's chains are stitched by location, so their lengths change with each
+layout of the top. The trace also finds every scan flip-flop of a level on
+a chain, 5,660 in each tile and 3,659 in the top.
 
 ============ =============== ========== =====================================
 Chains       Runs through    Stages     Inversions from scan in to scan out
 ============ =============== ========== =====================================
-4k           Tile k          1,415      1,423
-4k + 1       Tile k          1,415      1,425
-4k + 2       Tile k          1,415      1,419
-4k + 3       Tile k          1,416      1,426
-32           Top             864        864
-33           Top             865        865
-34           Top             865        865
-35           Top             1,089      1,089
+4k           Tile k          1,415      1,415
+4k + 1       Tile k          1,415      1,415
+4k + 2       Tile k          1,415      1,415
+4k + 3       Tile k          1,415      1,415
+32           Top             859        859
+33           Top             859        859
+34           Top             859        859
+35           Top             1,082      1,082
 ============ =============== ========== =====================================
 
-A full load of release 1.0 took 1,416 shift cycles, the length of the
-longest chain. In the top, chain 35 holds the north strip and the east
-region, and no chain ends on a synchronizer's first stage.
+A full load takes 1,415 shift cycles, the length of the longest chain. In
+the top, chain 35 holds the north strip and the east region, and no chain
+ends on a synchronizer's first stage.
 
 6.2 Scan enable and capture
 ---------------------------
@@ -275,15 +273,15 @@ region, and no chain ends on a synchronizer's first stage.
 scan flip-flop and the test enable of every bank clock gate through a
 buffered tree. Shift times it as data, with 4.0 ns of the 10 ns period
 outside, like the other inputs, and function mode holds it low. In flat
-timing of the release 1.2 layout (commit 7b0314c) its worst setup slack in
-shift was +4,486.9 ps at SS and its worst hold slack +30.5 ps at FF, with
-the slowest transition on its tree 245.7 ps at SS against the 320 ps limit.
-Changed 4.0 ns after a ``clk`` edge, it therefore settles at every scan
-flop with 4.49 ns to spare at SS.
+timing of release 1.2 (run 27) its worst setup slack in shift was
++4,495.8 ps at SS and its worst hold slack +31.3 ps at FF, with the slowest
+transition on its tree 238.8 ps at SS against the 320 ps limit. Changed
+4.0 ns after a ``clk`` edge, it therefore settles at every scan flop with
+4.49 ns to spare at SS.
 
 Its insertion delay was measured by ``make integration-figures`` in flat
 timing of the same layout in shift, on the sign-off runs' netlists and
-parasitics of run 24, from the ``scan_en`` pin to the SE pin of every scan
+parasitics of run 27, from the ``scan_en`` pin to the SE pin of every scan
 flip-flop and bank clock gate, with the constraints' derates. Each tile
 holds 5,725 of these pins, one for each of its 5,660 registers and 65 bank
 clock gates, and the top 3,659, one for each of its registers, since it has
@@ -292,23 +290,24 @@ no bank clock gate. The delays are given in the following table.
 ======== ========= ========== ============ ============ ===================
 Corner   Part      SE pins    Earliest     Latest       Slowest transition
 ======== ========= ========== ============ ============ ===================
-SS       Top       3,659      111.9 ps     1,392.6 ps   245.7 ps
-SS       Tiles     45,800     223.9 ps     1,100.9 ps
-FF       Top       3,659      62.5 ps      737.5 ps     146.5 ps
-FF       Tiles     45,800     121.7 ps     608.9 ps
+SS       Top       3,659      111.8 ps     1,383.9 ps   238.8 ps
+SS       Tiles     45,800     224.9 ps     1,097.5 ps
+FF       Top       3,659      62.7 ps      734.0 ps     141.9 ps
+FF       Tiles     45,800     122.1 ps     607.9 ps
 ======== ========= ========== ============ ============ ===================
 
-``scan_en`` settles at every scan enable 1,392.6 ps after it changes at the
+``scan_en`` settles at every scan enable 1,383.9 ps after it changes at the
 macro's pin at SS, the latest arrival, at a west port register of the top. The
-slowest transition is that of the whole tree at each corner, at a token
-buffer register's SE pin, against the 320 ps limit.
+slowest transition is that of the whole tree at each corner, at an array
+feed register's SE pin at SS and a token buffer register's at FF, against
+the 320 ps limit.
 
 Capture (``test_mode`` 1, ``scan_en`` 0) is clocked at the shift clock,
 10 ns, and not at speed. With ``test_mode`` high the divider's clock gate is
 open, so the configuration registers take every ``clk`` edge. The top's
 sign-off times capture as a mode of its own. In flat timing of the same
-layout its worst setup slack was +387.8 ps at SS (a reset path bounded
-from the pin) and its worst hold slack +4.7 ps at FF.
+layout its worst setup slack was +388.2 ps at SS (a reset path bounded
+from the pin) and its worst hold slack +5.4 ps at FF.
 
 7 Timing
 ========

@@ -52,6 +52,8 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 24  ``wgrad_top``  whole sign-off   +39.3     0         +9.4 FF   0          0       3,376    ``24_release_candidate.rst``
 25  ``wgrad_top``  grid, IR drop    -13.8     n/a       +12.0 FF  n/a        n/a     n/a      ``25_vss_drop.rst``
 26  ``wgrad_top``  route, flat      +42.2     0         +5.4 FF   1          0       n/a      ``26_sram_clock_lead.rst``
+27  ``wgrad_tile`` release 1.2      +109.4    0         +14.7 FF  1          0       4,093    ``27_release.rst``
+27  ``wgrad_top``  release 1.2      +42.2     0         +9.0 FF   1          0       3,378    ``27_release.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC
@@ -97,15 +99,15 @@ following table.
        the tile and kept port buffers, the tile's parasitics from OpenROAD's
        extractor, and the configuration clock's port delays moved by the
        latency of the register inside. The top's clock tree takes no BUFx4.
-   * - 1.2, not yet made
-     - 7b0314c (layout), a105db7
-     - 24
+   * - 1.2
+     - 0d05302
+     - 27
      - SRAM setup and hold checks with the 10% margin, and tile port budgets
        that fit one period (run 22). Flow stages on the sign-off extraction,
        ``scan_en`` timed in shift and repaired, capture mode, decaps (run
        23). A clock spine with equal tile taps, a tile testbench, the copy
-       proof over scan enables. Both levels signed off in run 24, with flat
-       skew at SS 3.4 ps over its limit.
+       proof over scan enables (run 24). SRAM clock pins delayed to a 50 ps
+       lead, which brings the flat skew at SS from 123.4 to 95.0 ps (run 26).
 
 History
 =======
@@ -140,10 +142,13 @@ period (run 22). The rebuild gave the top +43.2 ps of setup at SS and
 
 Run 23 moved the flow onto the sign-off extraction, repaired ``scan_en`` at
 its cause and in shift, and placed decaps. Run 24 is the clean-checkout
-``make signoff`` of the release 1.2 layout (commit 7b0314c): both levels gave
-SIGNOFF PASS, and two own checks missed, flat skew across the hierarchy at
-SS (123.4 ps against 120 ps) and the hand-off check, whose fault commit
-a105db7 mends. Release 1.2 is therefore not yet made.
+``make signoff`` of commit 7b0314c: both levels gave SIGNOFF PASS, and two
+own checks missed, flat skew across the hierarchy at SS (123.4 ps against
+120 ps) and the hand-off check, whose fault commit a105db7 mends. Run 25
+tried wider M8 straps for the top's VSS drop and kept nothing. Run 26
+delayed the SRAM clock pins to a bounded lead, and flat skew at SS fell to
+95.0 ps. Run 27 is release 1.2, commit 0d05302, which passed all ten steps
+of ``make signoff`` from a clean checkout.
 
 Reasons kept in the flow
 ========================

@@ -17,16 +17,16 @@ wgrad_tile,wire_length_um,134660
 wgrad_top,bench_array_idle_cycles,0
 wgrad_top,bench_macs_per_cycle,64
 wgrad_top,bench_segment_latency_cycles,22
-wgrad_top,cell_area_um2,3375.63
+wgrad_top,cell_area_um2,3377.75
 wgrad_top,core_area_um2,100926
 wgrad_top,die_area_um2,104070
 wgrad_top,excepted_endpoints,12
 wgrad_top,exceptions,11
-wgrad_top,hold_slack_ns,0.009448
+wgrad_top,hold_slack_ns,0.009041
 wgrad_top,max_delays_ns,0.833
 wgrad_top,period_ns,0.833
-wgrad_top,power_mw,280.461
-wgrad_top,setup_slack_ns,0.039254
+wgrad_top,power_mw,280.508
+wgrad_top,setup_slack_ns,0.042177
 wgrad_top,synth_cells,12334
 wgrad_top,timed_endpoints,42650
-wgrad_top,wire_length_um,467064
+wgrad_top,wire_length_um,466972

@@ -1,0 +1,89 @@
+.. ----------------------------------------------------------------------------
+.. 27_release.rst
+.. Release 1.2 from a clean checkout
+.. ----------------------------------------------------------------------------
+
+=================================
+Run 27: release 1.2
+=================================
+
+1. Run
+======
+
+``make signoff`` ran on a clean clone of commit 0d05302 with an empty build
+folder, beside a CI run on another clone, and took 97 minutes. It rebuilt
+both levels to GDS in 574 s, signed off the tile in 1,042 s and the top in
+2,627 s, and ran the floorplan checks, the own checks (549 s), equivalence
+at both levels, the workload on the routed netlists and the hand-off views
+and their checks. It ended with ``signoff: 10 passed, 0 failed``, and
+``--record`` wrote the figures to ``runs/signoff.csv``. The layout is the
+one of run 26: both levels' final DEFs have the same SHA-256 sums in the
+two builds.
+
+CI on clean clones passed 29 of 29 steps for commit 0d05302 (32 minutes)
+and for commit 9fe6311 (39 minutes), both beside this run.
+
+2. Sign-off
+===========
+
+Both levels gave SIGNOFF PASS, the tile with 27 checks passed (seven not
+applicable), the top with 29 (five not applicable). The tile is unchanged
+from run 24. The figures are given in the following table, the slack as the
+worst over all modes, in ps.
+
+================================  ===============  ===============  ===============
+Figure                            Run 24           Tile, run 27     Top, run 27
+================================  ===============  ===============  ===============
+Setup slack at SS                 tile +109.4,     +109.4           +42.2
+                                  top +39.3
+Hold slack at FF                  tile +14.7,      +14.7            +9.0 (shift)
+                                  top +9.4
+Port registers from their mean    top 20.8         n/a              21.6 (SS)
+Static IR drop, VDD               tile 0.439%,     0.439%           1.155%
+                                  top 1.131%
+Static IR drop, VSS               tile 0.437%,     0.437%           2.321%
+                                  top 2.321%
+Power at the workload, TT         top 280.5 mW     18.04 mW         280.5 mW
+Cell area                         top 3,376 um2    4,093 um2        3,378 um2
+Mutants, all and control          top 29/30,       30/30, 16/20     29/30, 17/20
+                                  17/20
+Coverage, lines and branches      100%             100%             100%
+================================  ===============  ===============  ===============
+
+The top's power counts each tile at its own run's power, and the paths,
+power and drop that touch the SRAMs rest on their typical-only views, so
+those figures are estimates. The tile's control mutants by the design's own
+bench alone, which binds at a release, stand at 15 of 20 as in run 24
+(specification section 10.2).
+
+3. Own checks
+=============
+
+Flat timing passed every group in func, shift and capture at SS and FF. Its
+figures are given in the following table, in ps.
+
+=================================== ========== ========== ======
+Flat figure                         SS         FF         Limit
+=================================== ========== ========== ======
+Skew across the hierarchy           95.0       55.2       120
+clk port registers from their mean  20.0       16.9       30
+Adjacent tiles                      2.1        1.3        30
+Setup slack, func                   +42.2      +226.7     0
+Hold slack, all modes               +28.6      +5.4       0
+=================================== ========== ========== ======
+
+The hand-off checks passed 164 items: every timing model within 1.13 ps of
+its level's own run (limit 5 ps), the port registers' clock arrivals of
+both levels within 0.80 ps of the flat design, and every hand-off SDC's port
+table within 0.01 ps of its source. The scan chain trace found every scan
+flop on a chain (5,660 in each tile, 3,659 in the top), and the shift run
+passed all 36 chains.
+
+4. Not covered
+==============
+
+The scan flop count of the chain trace was added after the release commit
+(commit 02453d9); its figures above come from the same layout in the build
+of run 26. The integration figures (integration notes, sections 3.3 and
+6.2) were made by ``make integration-figures`` on this run's layout and
+sign-off folder, also after the release commit.

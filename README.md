@@ -25,17 +25,17 @@ integration are in the integration notes, all in `doc/`.
 
 ## Status
 
-Release 1.1 (commit 00dd632, run 21) is the signed-off release. Main carries
-the release 1.2 work, and its layout (commit 7b0314c, run 24) gave SIGNOFF
-PASS at both levels in a clean-checkout `make signoff`, but that run missed
-two of the project's own checks, so release 1.2 is not yet made. Flat timing
-misses the 120 ps skew across the hierarchy at SS by 3.4 ps, because the SRAM
-clock pins lead the registers by two buffer levels on purpose
-(specification section 9.5). The hand-off check missed too, from a fault in
-the check's own table of the top, which commit a105db7 mends and which passes
-on the same layout since. The releases and the history are in `runs/`.
+Release 1.2 (commit 0d05302, run 27) is the signed-off release. From a
+clean checkout with an empty build folder, `make signoff` passed all ten
+steps in 97 minutes: SIGNOFF PASS at both levels, every own check including
+flat timing in func, shift and capture, equivalence at both levels, the
+workload on the routed netlists and the hand-off views with their checks.
+The figures below are from that run unless marked otherwise. Later commits
+add the scan flop count to the chain trace, the integration figures
+(`make integration-figures`) and documents, and change no layout. The
+releases and the history are in `runs/`.
 
-Release 1.2 brings the following changes.
+Release 1.2 brings the following changes over release 1.1.
 
 - The SRAMs' setup and hold checks take the 10% margin of their typical-only
   views, and the tile's port budgets fit one period (run 22).
@@ -46,8 +46,9 @@ Release 1.2 brings the following changes.
   sign-off does, and the routed ECO repairs only what the extracted wires
   break (run 23).
 - The top's clock is a spine with equal tile taps and local trees under
-  their own taps, and the tree stage stops on a broken skew budget
-  (specification section 9.5).
+  their own taps. The SRAM clock pins are delayed to lead the registers by
+  at most 50 ps, and the tree stage stops on a broken skew budget, counting
+  the SRAM pins as flat timing does (specification section 9.5, run 26).
 - Decaps are placed before detailed routing (specification section 8.5).
 - The layout scripts use OpenROAD's commands alone, the router's own tree
   options sitting in a hook in `tools/`.
@@ -55,10 +56,17 @@ Release 1.2 brings the following changes.
   show, and the copy proof covers the copies' scan enables (specification
   sections 10.2 and 10.3).
 
-| Level | Reached | Sign-off of the release 1.2 layout | Open |
+| Level | Reached | Release 1.2 | Open |
 |---|---|---|---|
-| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 24: SIGNOFF PASS | none |
-| `wgrad_top` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 24: SIGNOFF PASS | flat skew across the hierarchy at SS, 123.4 ps against 120 ps |
+| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 27: SIGNOFF PASS | none |
+| `wgrad_top` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 27: SIGNOFF PASS | none |
+
+The smallest margins are the top's VSS drop at the block SRAMs (2.321% of
+2.5%; run 25 tried wider M8 straps, which lowered it to 2.082% but came with
+a new placement that missed setup, so nothing was kept) and hold at FF,
++9.0 ps in the top's sign-off and +5.4 ps in flat timing. The sign-off power
+check gives the SRAMs about 1.9 times the power of their typical views, and
+the cause was not found (integration notes, section 3.3).
 
 The RTL is frozen at commit 5ecd546 (specification section 8.2). From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
@@ -72,7 +80,7 @@ areas (specification sections 8.1 and 8.2).
 
 `make handoff` writes the views of both levels to `build/handoff/LEVEL/`
 from the final databases, and `make handoff-check` checks them
-(integration notes, section 8). The views of the release 1.2 layout are listed in the
+(integration notes, section 8). The views of release 1.2 are listed in the
 following table.
 
 | View | Files, for `wgrad_top` and likewise `wgrad_tile` |
@@ -86,33 +94,31 @@ following table.
 
 ## Targets and results
 
-Measured figures are those of the release 1.2 layout (commit 7b0314c), from
-run 24, except the hand-off views, which were checked on the same layout at
-commit a105db7 (run 24's record). Figures
+Measured figures are those of release 1.2 (commit 0d05302, run 27). Figures
 that rest on the SRAMs' typical-only views (setup and hold at SRAM pins,
 power and IR drop) are estimates. The runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | tile +109.4 ps; top +39.3 ps | run 24 |
-| Hold at FF, every mode | slack >= 0 | tile +14.7 ps; top +9.4 ps (shift) | run 24 |
-| Flat timing, func, shift and capture | slack >= 0 at SS and FF | setup +39.3 ps (func, SS), hold +4.7 ps (FF) | `make check-flat-timing`, run 24 |
-| Scan shift and capture, 100 MHz | slack >= 0 | top setup +396.0 ps at SS (a reset bound), hold +9.4 ps at FF | run 24 |
-| Throughput | 64 MAC/cycle, no idle cycle | 64 MAC/cycle, 0 idle cycles | bench `test=workload` in the sign-off goals, run 24 |
-| Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 24 |
+| Core clock, setup at SS | 833 ps, slack >= 0 | tile +109.4 ps; top +42.2 ps | run 27 |
+| Hold at FF, every mode | slack >= 0 | tile +14.7 ps; top +9.0 ps (shift) | run 27 |
+| Flat timing, func, shift and capture | slack >= 0 at SS and FF | setup +42.2 ps (func, SS), hold +5.4 ps (FF) | `make check-flat-timing`, run 27 |
+| Scan shift and capture, 100 MHz | slack >= 0 | top setup +396.7 ps at SS (a reset bound), hold +9.0 ps at FF | run 27 |
+| Throughput | 64 MAC/cycle, no idle cycle | 64 MAC/cycle, 0 idle cycles | bench `test=workload` in the sign-off goals, run 27 |
+| Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 27 |
 | Accumulator read to write-back | <= 4 cycles | 4 cycles (T0+3 to T0+7) | RTL pipeline, specification section 5 |
-| Skew across the hierarchy | <= 120 ps | **123.4 ps at SS (open)**, 69.1 ps at FF, SRAM clock pins included | `make check-flat-timing`, run 24 |
-| Adjacent tiles | <= 30 ps | 2.2 ps at SS, 1.3 ps at FF | `make check-flat-timing`, run 24 |
-| Port registers from their mean | <= 30 ps | top 20.8 ps in the sign-off run; 18.4 ps flat | run 24 |
-| Hand-off timing models | within 5 ps of each level's own run | 1.16 ps at worst, every level, mode and corner | `make handoff-check` on commit a105db7, run 24 |
-| Static IR drop | tile 0.5%, top 2.5% | tile 0.439% (VDD), 0.437% (VSS); top VDD 1.131%, VSS 2.321% (block SRAMs, east edge) | run 24 |
-| Power at the workload, TT | estimate | tile 18.04 mW; top 280.5 mW with each tile counted at its own run's power | run 24 |
-| Power at the workload, highest corner | estimate | FF 276.5 mW, 359 mA per rail, the tiles counted cell by cell | `make integration-figures` on the run 24 layout |
-| Utilization at placement | tile 68%, top 62% | top 62.2% in the sign-off run | run 24 |
+| Skew across the hierarchy | <= 120 ps | 95.0 ps at SS, 55.2 ps at FF, SRAM clock pins included | `make check-flat-timing`, run 27 |
+| Adjacent tiles | <= 30 ps | 2.1 ps at SS, 1.3 ps at FF | `make check-flat-timing`, run 27 |
+| Port registers from their mean | <= 30 ps | top 21.6 ps in the sign-off run; 20.0 ps flat | run 27 |
+| Hand-off timing models | within 5 ps of each level's own run | 1.13 ps at worst, every level, mode and corner | `make handoff-check`, run 27 |
+| Static IR drop | tile 0.5%, top 2.5% | tile 0.439% (VDD), 0.437% (VSS); top VDD 1.155%, VSS 2.321% (block SRAMs, east edge) | run 27 |
+| Power at the workload, TT | estimate | tile 18.04 mW; top 280.5 mW with each tile counted at its own run's power | run 27 |
+| Power at the corner of highest power | estimate | 276.6 mW at FF with the SRAMs' typical views, 359.2 mA per rail; highest bump 31.9 mA (VSS, scaled to FF) | `make integration-figures` on the run 27 layout, integration notes 3.3 |
+| Utilization at placement | tile 68%, top 62% | top 62.2% in the sign-off run | run 27 |
 | Channels between tiles | <= 12 um | 11.922 um | floorplan stage, specification section 8.3 |
 | Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2 |
-| Coverage | 90% lines and branches | 100% of lines and branches at both levels | run 24 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 16 of 20 (15 of 20 by the design's own bench) | run 24; the survivors are argued in specification section 10.2 |
+| Coverage | 90% lines and branches | 100% of lines and branches at both levels | run 27 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 16 of 20 (15 of 20 by the design's own bench) | run 27; the survivors are argued in specification section 10.2 |
 
 ## Building and testing
 
@@ -129,8 +135,8 @@ with a line `ci: N passed, N failed`. The steps run side by side within the
 machine's cores (`CI_THREADS`, by default all of them). Each step starts once
 the steps whose results it reads have ended, writes its log to `build/ci/`
 and prints one line when it ends, followed by the whole log if it failed.
-On a clean clone of commit a105db7, beside the release run, it passed 29
-steps in 36 minutes (run 24).
+On clean clones of commits 0d05302 and 9fe6311, beside the release run, it
+passed 29 steps in 32 and 39 minutes (run 27).
 
 CI is meant to finish within about 30 minutes, so it leaves out the longest
 checks, which the release run (`make signoff`) runs in full:
