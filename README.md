@@ -71,8 +71,8 @@ the cause was not found (integration notes, section 3.3).
 The RTL is frozen at commit 5ecd546 (specification section 8.2). From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
 test, named in its commit. The final netlists of both levels, register
-copies included, are proved equal to the RTL (run 21). The synthesized
-netlists hold 18,919 cells in a tile and 12,467 at the top (runs 20 and 21),
+copies included, are proved equal to the RTL (run 27). The synthesized
+netlists hold 18,774 cells in a tile and 12,334 at the top (run 27),
 about half of the plan's estimates, and the outline follows the synthesized
 areas (specification sections 8.1 and 8.2).
 
