@@ -143,8 +143,8 @@ checks, which the release run (`make signoff`) runs in full:
 
 - the whole sign-off runs, and with them every routed check but placement,
   macros, grid, routing and slack, such as gate-level simulation, power and
-  IR drop, electrical rules, LVS and DRC (the whole runs of release 1.1 took
-  7 minutes for the tile and 21 for the top, run 21);
+  IR drop, electrical rules, LVS and DRC (the whole runs of release 1.2 took
+  17 minutes for the tile and 44 for the top, run 27);
 - the tile's mutants, while the top's function step runs its own;
 - flat timing across the hierarchy (`make check-flat-timing`), the one own
   check that CI does not run.
