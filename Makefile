@@ -189,6 +189,7 @@ $(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_
 -include tools/equiv.mk
 -include tools/workload.mk
 -include scripts/figures.mk
+-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
