@@ -7,8 +7,10 @@
 # Usage: tools/equiv.sh LEVEL NETLIST OUTDIR
 # The variables EQUIV_SOURCES, EQUIV_LIBS, EQUIV_REF_OPTIONS, EQUIV_BUDGET and
 # EQUIV_THREADS come from tools/equiv.mk, and EQUIV_JOBS may narrow the jobs
-# (copies rtl layout). The exit code is that of the first job that does not
-# pass, or 0.
+# (copies rtl layout). A patched design sets EQUIV_BUILD (its synthesis
+# folder), EQUIV_RTL_DIR, EQUIV_STAMP (the stage whose stamp holds the
+# netlist's sum) and EQUIV_COPY_MAP. The exit code is that of the first job
+# that does not pass, or 0.
 
 set -u -o pipefail
 
@@ -20,24 +22,27 @@ tools=$(realpath "$(dirname "$0")")
 # so it runs in the real output folder with the inputs in in/ below it.
 mkdir -p "$3"
 out=$(realpath "$3")
-synth=$(realpath "build/$level")
+build=${EQUIV_BUILD:-build/$level}
+synth=$(realpath "$build")
+rtl_dir=${EQUIV_RTL_DIR:-rtl}
 
 # The layout job pairs the netlist with the register record of the synthesis
 # run, so a netlist from an earlier synthesis cannot be checked. The content
-# stamp of the floorplan stage holds the sum of the netlist that the layout
+# stamp of the first layout stage holds the sum of the netlist that the layout
 # was built from.
+stamp=${EQUIV_STAMP:-1_floorplan.odb}
 sum=$(sha256sum < "$synth/synth.v" | cut -d ' ' -f 1)
-if ! grep -q "^$sum  build/$level/synth.v\$" "$synth/stamps/1_floorplan.odb" 2> /dev/null; then
-    echo "equiv: $level: the layout of $2 was not built from build/$level/synth.v, rebuild the layout first"
+if ! grep -q "^$sum  $build/synth.v\$" "$synth/stamps/$stamp" 2> /dev/null; then
+    echo "equiv: $level: the layout of $2 was not built from $build/synth.v, rebuild the layout first"
     exit 4
 fi
 
 # The placement stage writes the map of its register copies. A map from
 # another layout names cells that the netlist lacks, or misses copies that it
 # holds, and is refused when the netlists are paired.
-copy_map="$synth/clones.txt"
+copy_map=${EQUIV_COPY_MAP:-$synth/clones.txt}
 if [ ! -f "$copy_map" ]; then
-    echo "equiv: $level: build/$level/clones.txt is missing"
+    echo "equiv: $level: $copy_map is missing"
     exit 4
 fi
 
@@ -57,7 +62,7 @@ done
 # leave both sides. scan_en and test_mode are held low by the jobs.
 gatesyn ref --top "$level" "${lib_options[@]}" $EQUIV_REF_OPTIONS \
     --remove-port scan_out --findings "$out/in/ref.findings" \
-    -o "$out/in/ref.v" -y rtl $EQUIV_SOURCES > "$out/ref.log" 2>&1 || {
+    -o "$out/in/ref.v" -y "$rtl_dir" $EQUIV_SOURCES > "$out/ref.log" 2>&1 || {
     cat "$out/ref.log"
     echo "equiv: $level: reference not written"
     exit 4
