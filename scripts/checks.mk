@@ -95,19 +95,22 @@ check-vt:
 # extracted parasitics by corner), both levels' routed flow results, or
 # netlists and placement estimates written from the placed databases. Only
 # the first two have clock trees, so only they can pass the skew groups.
-SIGNOFF_RUNS := build/signoff
-FLAT_VIEWS   := $(CHECKS)/flat_views
+# The ECO's top sets its own sign-off run and build folder.
+SIGNOFF_RUNS   := build/signoff
+FLAT_VIEWS     := $(CHECKS)/flat_views
+FLAT_TOP_RUN   ?= $(SIGNOFF_RUNS)/wgrad_top
+FLAT_TOP_BUILD ?= $(TOP)
 
-ifneq ($(and $(wildcard $(SIGNOFF_RUNS)/wgrad_tile/layout/final.v),$(wildcard $(SIGNOFF_RUNS)/wgrad_top/layout/final.v)),)
+ifneq ($(and $(wildcard $(SIGNOFF_RUNS)/wgrad_tile/layout/final.v),$(wildcard $(FLAT_TOP_RUN)/layout/final.v)),)
 FLAT_SOURCE      := sign-off runs
-FLAT_NETLISTS    := $(SIGNOFF_RUNS)/wgrad_tile/layout/final.v $(SIGNOFF_RUNS)/wgrad_top/layout/final.v
-flat_top_spef     = $(SIGNOFF_RUNS)/wgrad_top/parasitics/$(1).spef
+FLAT_NETLISTS    := $(SIGNOFF_RUNS)/wgrad_tile/layout/final.v $(FLAT_TOP_RUN)/layout/final.v
+flat_top_spef     = $(FLAT_TOP_RUN)/parasitics/$(1).spef
 flat_tile_spef    = $(SIGNOFF_RUNS)/wgrad_tile/parasitics/$(1).spef
 FLAT_CLOCK_TREE  := 1
-else ifneq ($(and $(wildcard $(TILE)/final.spef),$(wildcard $(TOP)/final.spef)),)
+else ifneq ($(and $(wildcard $(TILE)/final.spef),$(wildcard $(FLAT_TOP_BUILD)/final.spef)),)
 FLAT_SOURCE      := routed flow results, one extraction for both corners
-FLAT_NETLISTS    := $(TILE)/final.v $(TOP)/final.v
-flat_top_spef     = $(TOP)/final.spef
+FLAT_NETLISTS    := $(TILE)/final.v $(FLAT_TOP_BUILD)/final.v
+flat_top_spef     = $(FLAT_TOP_BUILD)/final.spef
 flat_tile_spef    = $(TILE)/final.spef
 FLAT_CLOCK_TREE  := 1
 else
