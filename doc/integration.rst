@@ -90,14 +90,20 @@ configuration place 44 VDD bumps (11 columns by 4 rows) and 30 VSS bumps
 
 The static IR-drop budget is 3% of the supply per rail, shared as 0.5%
 inside each tile and 2.5% in the top, because the drops add. The grid was
-sized for 4 mW in each SRAM, and the sign-off drop analysis feeds each SRAM
-with the sign-off power check's figure (7.4 mW for a buffer SRAM and
-10.6 mW for a block SRAM in run 27, section 3.3). The whole sign-off runs of the release 1.2 layout measured
-0.439% (VDD) and 0.437% (VSS) in the tile and 1.155% (VDD) and 2.321% (VSS)
-in the top (run 27). The top's VSS drop is largest at the block SRAMs on the east edge,
-whose nearest VSS bump column lies about 30 um west of them, so a bump map
-that moves that column needs the drop checked again. The drop in the chip's
-bumps and package is not part of these shares.
+sized for 4 mW in each SRAM. The whole sign-off runs of the release 1.2
+layout measured 0.439% (VDD) and 0.437% (VSS) in the tile and 1.155% (VDD)
+and 2.321% (VSS) in the top (run 27). The top's figures rest on about twice
+the SRAM power of the specification (section 3.3), so they are stricter
+than the grid's design point. With each SRAM at 4 mW the top's drop is
+estimated at 1.0 to 1.5% on VSS and at most about 0.7% on VDD (section 3.3).
+The top's VSS drop is largest at the block SRAMs on the east edge, whose
+nearest VSS bump column lies about 30 um west of them, so a bump map that
+moves that column needs the drop checked again. The drop in the chip's bumps
+and package is not part of these shares.
+
+The macro's decaps hold a small part of the charge that it draws in one
+cycle (specification, section 8.5), and the drop within a cycle is not
+analysed, so the chip's own decoupling must cover it.
 
 3.3 Power and supply current
 ----------------------------
@@ -129,24 +135,65 @@ each of the 30 VSS bumps.
 The sign-off power check of run 27 gave 280.5 mW at TT, 55.7 mW (19.8%) more
 than the TT figure above. The top's cells agree within 0.1% (19.70 mW in the
 sign-off) and the tiles within 0.5% (8 x 18.04 mW, each tile at its own
-run's power), so the whole difference lies in the SRAMs. The instance
-power that the drop analysis took from the sign-off holds 7.4 mW for each
-buffer SRAM and 10.6 mW for each block SRAM, 116.5 mW in all, where the
-typical views give 4.3 mW for each SRAM on average, three quarters of it the
-clock pin's energy at every cycle. The cause was not found.
-With the sign-off's SRAM figure in place of the one above, the macro would
-draw 333.0 mW at FF (432 mA).
+run's power), so the whole difference lies in the SRAMs. The sign-off
+configuration's locked limits give each SRAM macro 4 mW
+(``power.macro_mw``), and the sign-off command adds that value to the
+instance's own power rather than using it in place of it. Each SRAM is
+therefore taken at its typical view's power plus 4 mW. In run 27 the
+typical views give the fourteen SRAMs 60.49 mW at the workload (6.63 mW for
+each block SRAM, 3.38 to 3.42 mW for each buffer SRAM, in the power check's
+instance report), and the 14 x 4 mW added make 116.49 mW, the 116.5 mW that
+the power check and the drop analysis take (10.63 mW for each block SRAM,
+7.38 to 7.42 mW for each buffer SRAM). The 60.10 mW of the table above
+comes from the project's own activity run and lies 0.39 mW under the
+sign-off's.
 
-The drop analysis of run 27 gives the current through each bump. It fed
-every cell and macro with its power from the sign-off power check at TT,
-280.5 mW at 0.70 V, so it gave the SRAMs the power above. The current of a bump is the sum over the grid
-resistors that leave its feed points, and the bumps of each rail carry
-400.7 mA in all, the analysis' whole current. The highest currents, and
-those scaled to FF by the ratio of FF's current to TT's in the table above
-(1.118), are given in the following table. The scaled figures keep the
-sign-off's SRAM power and assume that the distribution over the die does
-not change with the corner. The SRAMs' power does not grow with the corner,
-so the scaling slightly overstates the bumps next to them.
+The sign-off's power and drop figures of the top therefore rest on 116.5 mW of
+SRAM power, about twice the 56 mW of the specification's 4 mW for each SRAM,
+and are stricter than the specification. The limits are locked, and a check
+stricter than the specification needs no entry in ``signoff/pending``. The
+figures with each SRAM at 4 mW are given in the following table. The power is
+the sign-off's or the table's above with the SRAM share replaced by 56 mW. The
+drop is estimated by hand from the drop maps of run 27 (``ir/VSS.voltage.csv``
+and ``ir/VDD.voltage.csv`` of the sign-off run), because the analysis runs
+only within the sign-off command and took 26 minutes. The drop at any point is
+a sum of the instance currents, each with a weight of zero or more, so it can only
+fall when the SRAMs draw less, and no instance's current falls below 0.376 of
+its value (a block SRAM's 4 mW against its 10.63 mW), so neither does the
+drop. The region east of the tile row draws 46.5 mW in the analysis (42.5 mW
+in the block SRAMs, 4.0 mW in cells) and would draw 20.0 mW, 0.430 times as
+much. Its drop is taken as the drop at the tile row's east edge beside the
+nearest bump row (6.4 mV on VSS at x = 510 um, y = 50 um, and 2.4 mV on VDD at
+y = 100 um), kept as it is, plus the rest scaled by 0.430. The lower figure
+scales the whole drop by 0.430. The worst drop west of the tile row (7.75 mV
+on VSS, 5.07 mV on VDD) would also fall, with the buffer SRAMs.
+
+=============================== ==================== =========================
+Figure                          Run 27               Each SRAM at 4 mW
+=============================== ==================== =========================
+SRAM power                      116.5 mW             56.0 mW
+Power at TT, sign-off           280.5 mW             220.0 mW
+Power at FF, table above        276.55 mW (SRAMs     272.45 mW (353.8 mA)
+                                60.10 mW)
+Static drop, VSS                2.321% (16.2 mV)     1.0 to 1.5% (7.0 to
+                                                     10.7 mV), estimate
+Static drop, VDD                1.155% (8.09 mV)     at most about 0.7%,
+                                                     estimate
+=============================== ==================== =========================
+
+With the sign-off's SRAM figure in place of the typical views' in the
+corner table, the macro would draw 333.0 mW at FF (432 mA).
+
+The drop analysis of run 27 gives the current through each bump. It fed every
+cell and macro with its power from the sign-off power check at TT, 280.5 mW at
+0.70 V, so it gave each SRAM its typical view's power plus 4 mW. The current
+of a bump is the sum over the grid resistors that leave its feed points, and
+the bumps of each rail carry 400.7 mA in all, the analysis' whole current. The
+highest currents, and those scaled to FF by the ratio of FF's current to TT's
+in the table above (1.118), are given in the following table. The scaled
+figures keep the sign-off's SRAM power and assume that the distribution over
+the die does not change with the corner. The SRAMs' power does not grow with
+the corner, so the scaling slightly overstates the bumps next to them.
 
 ====== ================ ================= ================ ================
 Rail   Bumps            Mean, TT analysis Highest, TT      Highest, scaled

@@ -482,11 +482,14 @@ from x = 11.964 to 22.044 um, with ``clk`` at the middle of the edge.
 Tiles route on M1 to M6, with supply straps up to M6. The top routes signals
 on M1 to M7, and M8 and M9 carry power only. Static IR drop is 3% per rail,
 shared as 0.5% inside a tile and 2.5% in the top, because the drops add. The
-grid was sized for 4 mW in each SRAM. The sign-off drop analysis instead
-feeds every instance with the power of the sign-off power check, which in
-run 24 gave 7.4 mW for each buffer SRAM and 10.6 mW for each block SRAM
-(integration notes, section 3.3). The top is fed by bumps at a 50 um pitch, each taken as
-feed points along the M9 straps under its 16 um pad.
+grid was sized for 4 mW in each SRAM. The sign-off drop analysis feeds every
+instance with the power of the sign-off power check, which adds the 4 mW of
+the locked limits (``power.macro_mw``) to each SRAM's typical-view power. In
+run 27 that gave 10.63 mW for each block SRAM and 7.38 to 7.42 mW for each
+buffer SRAM, 116.5 mW in all against the 56 mW of 4 mW each, so the
+sign-off drop is stricter than the grid's design point (integration notes,
+section 3.3). The top is fed by bumps at a 50 um pitch, each taken as feed
+points along the M9 straps under its 16 um pad.
 
 The bumps of each rail lie on a 50 um grid from the die origin, VSS at
 multiples of 50 um and VDD 25 um off in x and y. The top's grid is given in

@@ -32,6 +32,21 @@ all of it runs west on the M8 VSS straps for about 30 um and then along the
 M9 straps to the bump rows at y = 50, 100 and 150 um. Block SRAM 0 lies
 25 um south of the first row, so its drop is the largest.
 
+The 4 mW on top of each SRAM's Liberty power comes from the locked limits of
+the top's sign-off configuration, which set ``power.macro_mw`` to 4 mW for
+each SRAM macro. The sign-off command adds that value to each instance's
+own power rather than putting it in its place, so every SRAM is taken at
+its typical view's power plus 4 mW: 10.6 mW for a block SRAM and 7.4 mW for
+a buffer SRAM, 116.5 mW for the fourteen against the 56 mW of the
+specification's 4 mW each (run 27, integration notes section 3.3). The drop
+measured here therefore rests on about twice the specification's SRAM power
+and is stricter than it. The limit is locked, and a stricter check needs no
+entry in ``signoff/pending``. With each SRAM at 4 mW the east region would
+draw 20.0 mW in place of 46.5 mW, and scaling the drop east of the tile row
+by that ratio gives an estimated VSS drop of 1.0 to 1.5% on the layout of
+run 27 (integration notes, section 3.3). No drop analysis was run at that
+power.
+
 A static model of the grid stage, with the macros' power alone and the same
 feed points, ranked the ideas before any rebuild. It gave 14.9 mV at block
 SRAM 0 against sign-off's 16.2 mV. It was run beside the flow and is not
@@ -73,7 +88,7 @@ and the timing from the top's flow report. The figures are given in the
 following table.
 
 ================================  ====================  ====================
-Figure                            Run 24         Attempt A
+Figure                            Run 24                Attempt A
 ================================  ====================  ====================
 M8 straps                         1.5 um, 5 um pitch    2.0 um, 6 um pitch
 VSS drop                          2.321%, 16.2 mV       2.082%, 14.6 mV

@@ -63,10 +63,20 @@ Release 1.2 brings the following changes over release 1.1.
 
 The smallest margins are the top's VSS drop at the block SRAMs (2.321% of
 2.5%; run 25 tried wider M8 straps, which lowered it to 2.082% but came with
-a new placement that missed setup, so nothing was kept) and hold at FF,
-+9.0 ps in the top's sign-off and +5.4 ps in flat timing. The sign-off power
-check gives the SRAMs about 1.9 times the power of their typical views, and
-the cause was not found (integration notes, section 3.3).
+a new placement that missed setup, so nothing was kept), the tile's VDD drop
+(0.439% of 0.5%, nothing tried since run 09 centred the tile's VDD straps)
+and hold at FF, +9.0 ps in the top's sign-off and +5.4 ps in flat timing,
+both on the west port input `w_desc_data[55]` (run 27).
+
+The top's sign-off power and IR drop take each SRAM at its typical view's
+power plus the 4 mW of the locked `power.macro_mw`, which the sign-off
+command adds to each instance's own power. The fourteen SRAMs are therefore
+taken at 116.5 mW, about twice the 56 mW of the specification's 4 mW each,
+and those figures are stricter than the specification. With each SRAM at
+4 mW the top would draw 220.0 mW at TT, and its drop is estimated at 1.0 to
+1.5% on VSS and at most about 0.7% on VDD (integration notes, section 3.3).
+The limits are locked and stricter here, so `signoff/pending` needs no entry
+for them.
 
 The RTL is frozen at commit 5ecd546 (specification section 8.2). From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
@@ -111,10 +121,10 @@ power and IR drop) are estimates. The runs are recorded in `runs/`.
 | Adjacent tiles | <= 30 ps | 2.1 ps at SS, 1.3 ps at FF | `make check-flat-timing`, run 27 |
 | Port registers from their mean | <= 30 ps | top 21.6 ps in the sign-off run; 20.0 ps flat | run 27 |
 | Hand-off timing models | within 5 ps of each level's own run | 1.13 ps at worst, every level, mode and corner | `make handoff-check`, run 27 |
-| Static IR drop | tile 0.5%, top 2.5% | tile 0.439% (VDD), 0.437% (VSS); top VDD 1.155%, VSS 2.321% (block SRAMs, east edge) | run 27 |
-| Power at the workload, TT | estimate | tile 18.04 mW; top 280.5 mW with each tile counted at its own run's power | run 27 |
-| Power at the corner of highest power | estimate | 276.6 mW at FF with the SRAMs' typical views, 359.2 mA per rail; highest bump 31.9 mA (VSS, scaled to FF) | `make integration-figures` on the run 27 layout, integration notes 3.3 |
-| Utilization at placement | tile 68%, top 62% | top 62.2% in the sign-off run | run 27 |
+| Static IR drop | tile 0.5%, top 2.5% | tile 0.439% (VDD), 0.437% (VSS); top VDD 1.155%, VSS 2.321% (block SRAMs, east edge), with the SRAMs at about twice the specification's power; with each SRAM at 4 mW about 0.7% (VDD) and 1.0 to 1.5% (VSS), estimated | run 27; the 4 mW figures by hand, integration notes 3.3 |
+| Power at the workload, TT | estimate | tile 18.04 mW; top 280.5 mW with each tile counted at its own run's power and the SRAMs at 116.5 mW, about twice the specification's 56 mW; 220.0 mW with each SRAM at 4 mW | run 27; integration notes 3.3 |
+| Power at the corner of highest power | estimate | 276.6 mW at FF with the SRAMs' typical views (60.1 mW), 359.2 mA per rail; 272.5 mW with each SRAM at 4 mW; highest bump 31.9 mA (VSS, scaled to FF, SRAMs as in the sign-off) | `make integration-figures` on the run 27 layout, integration notes 3.3 |
+| Utilization at placement | tile 68%, top 62% | tile 70.4%, top 61.9% by the floorplan check of the placed DEFs; the routed top 62.2% in the sign-off run | run 27, `make check-floorplan-tile check-floorplan-top` and the top's sign-off placement check |
 | Channels between tiles | <= 12 um | 11.922 um | floorplan stage, specification section 8.3 |
 | Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2 |
 | Coverage | 90% lines and branches | 100% of lines and branches at both levels | run 27 |
