@@ -510,39 +510,69 @@ M5, M6   0.12 and 0.288 um, every 2.7    Feed the cell rails and the SRAMs'
 ======== =============================== =====================================
 
 The nearest VSS bump column lies about 30 um west of the block SRAMs on the
-east edge, whose four SRAMs draw 16 mW, so that column is the worst point of
-the VSS grid, and the straps over it are twice as dense.
+east edge, whose four SRAMs draw 16 mW at 4 mW each, so that column is the
+worst point of the VSS grid, and the straps over it are twice as dense.
 
 8.5 Decoupling
 --------------
 
 Decap cells are placed before detailed routing, so that the router sees
 their M1 shapes, and only where the current is concentrated. Every free site
-within 4 um of a clock gate in the tile takes a decap, as does every free site
-of the top east of the tile row, around the block SRAM column. Elsewhere the
-free sites stay empty for the hold buffers of the routed repair, and plain
-fillers take them after routing.
+within 4 um of a bank clock gate in the tile takes a decap, as does every
+free site of the top east of the tile row, around the block SRAM column.
+Elsewhere the free sites stay empty for the hold buffers of the routed
+repair, and plain fillers take them after routing.
 
-The kit's decap cells have no Liberty view. Their capacitance is estimated
-from the kit's transistor netlist: a DECAPxN cell holds 2N gates of three fins,
-and one NMOS and one PMOS gate of three fins (the input of INVx1) load 0.64 fF
-in the typical Liberty view, so a DECAPxN cell gives about 0.64N fF. The
-following table gives the result of the release 1.2
-build (run 23).
+The kit's decap cells have no Liberty view. In the kit's transistor netlist
+a DECAPxN cell is one NMOS and one PMOS gate of 3N fins, N times the gates
+of INVx1 (one NMOS and one PMOS gate of three fins), whose input loads
+0.643 fF in the typical LVT Liberty view. A DECAPxN cell is therefore taken
+as 0.643N fF, which is how the 49 pF given for the build of run 23 was
+found. The decaps of release 1.2 were counted by cell in the final DEFs of
+run 27, as shown in the following table.
 
-========== ============ =========== ============ ==================================
-Level      Region       Decap cells Decap area   Estimated capacitance
-========== ============ =========== ============ ==================================
-wgrad_tile 65 clock     1,426       162.7 um2    2.7 pF per tile
-           gates
-wgrad_top  East region  9,759       2,517.9 um2  49 pF
-========== ============ =========== ============ ==================================
+========== ======================= ============ ========== ========= =============
+Level      Region                  Decap cells  N summed   Area      Capacitance
+                                                           (um2)     (pF)
+========== ======================= ============ ========== ========= =============
+wgrad_tile Within 4 um of the 65   872          2,152      88.2      1.38 per tile
+           bank clock gates
+wgrad_top  East of the tile row    9,869        78,646     2,581.1   50.6
+========== ======================= ============ ========== ========= =============
 
-The four block SRAMs draw 16 mW, which at 0.7 V and 1.2 GHz is a switched
-capacitance of 27 pF a cycle, so the east region holds about 1.8 times the
-column's switched capacitance. The density is therefore every free site in
-these regions, the most that they hold. The sign-off analyses static drop
-only, so the benefit of the decaps is not measured.
+Each region's need is the charge that it draws in one cycle, Q = I / f at
+1.2 GHz, taken from the decaps alone with a droop of at most 5% of the
+0.7 V supply (35 mV), so C = Q / 35 mV. The power basis is that of the
+sign-off power check of run 27 at TT, which the drop analysis also takes:
+each block SRAM at its typical view's power plus 4 mW (10.63 mW), the cells
+by their workload activity, and the tile at its own run's 18.04 mW. The
+bank clock gates start the tile's gated clock trees, so the tile's region
+is given the clock network's power (2.81 mW in the tile's sign-off), and the
+whole tile is shown beside it. The need and what is placed against it are
+given in the following table.
+
+======================== ========= ======== ========== ========== ========== ===========
+Region                   Power     Current  Charge a   Need       Placed     Most that
+                         (mW)      (mA)     cycle (pC) (pF)       (pF)       fits (pF)
+======================== ========= ======== ========== ========== ========== ===========
+Top, east of the tile    46.5      66.5     55.4       1,580      50.6       50.6
+row (block SRAMs 42.5,
+cells 4.0)
+Tile, clock network      2.81      4.0      3.35       96         1.38       18
+Whole tile               18.04     25.8     21.5       614        1.38       18
+======================== ========= ======== ========== ========== ========== ===========
+
+The placed decaps hold about 3% of the east region's need and 1.4% of the
+tile clock network's need, and the free sites cannot hold either. The east
+region has no room left: its remaining 72.5 um2 of fill lies in gaps of one
+to three sites, narrower than DECAPx1. The tile's free sites, all 833.5 um2
+of its fill taken as DECAPx10 (20 fF for each um2), would add at most about
+16.7 pF. The top's 26,381 um2 of fill outside the east region would hold at
+most about 530 pF, a third of the east region's need, and lies up to 500 um
+from it. With each SRAM at 4 mW (20.0 mW in the east region) the east
+region's need is still 680 pF. The droop within a cycle therefore rests on
+the grid and on the chip's decoupling (integration notes, section 3.2). The
+sign-off analyses static drop only, so the droop is not measured.
 
 9 Budgets
 =========
