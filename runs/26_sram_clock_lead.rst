@@ -72,3 +72,23 @@ The lowest hold slack on an SRAM input at FF was +24.4 ps in the first
 build. The sign-off run of the top's timing on the first build passed
 (setup +28.0 ps, hold +9.4 ps). The final build's sign-off is the release
 run's.
+
+4. Lead kept
+============
+
+The layout kept is the last build, with a 50 ps lead and the SRAM pins
+measured, although the 40 ps build had more slack (+47.9 ps setup and
++9.2 ps flat hold, against +42.2 and +5.4 ps). No reason for the choice was
+written down when the run was made. The facts that bear on it are these.
+
+- The 40 ps build took the SRAM pins at a fixed lag behind the SRAM
+  buffer's input, the method that section 2 found to land the SRAMs about
+  15 ps ahead of their target, and which the tree stage no longer has. Its
+  earliest SRAM clock pin (283.6 ps flat at SS) came 5 ps before the kept
+  build's (288.6 ps), so it gives no evidence that a 40 ps lead was
+  reached, and its higher slack cannot be credited to a smaller lead.
+- The kept build is the one that the committed tree stage makes, with the
+  lead that specification section 9.5 states. That lead still covers most
+  of the SRAMs' hold checks (50 ps, or 55 ps with the 10% check derate).
+- No build with the SRAM pins measured and a 40 ps lead was made, so the
+  slack of such a layout is not known.

@@ -79,7 +79,39 @@ table within 0.01 ps of its source. The scan chain trace found every scan
 flop on a chain (5,660 in each tile, 3,659 in the top), and the shift run
 passed all 36 chains.
 
-4. Not covered
+4. Smallest margins
+===================
+
+The smallest margins of the release and what has been tried on each are
+given here.
+
+- The top's VSS drop, 2.321% of 2.5% at block SRAM 0. Run 25 tried wider
+  M8 straps (2.082%), whose new placement missed setup, so nothing was kept.
+  The figure rests on the SRAM power of the sign-off configuration (section
+  2).
+- The tile's VDD drop, 0.439% of 0.5%, at the port buffer ``input441`` on
+  the west edge (1.323, 64.53 um). Run 09 centred the tile's VDD straps
+  across the core, which took the drop from 0.521% to 0.438%. Nothing has
+  been tried on it since, and the tile's grid stage is as run 09 left it.
+  The drop has stayed between 0.431% and 0.443% in the tile's sign-off runs
+  since then.
+- Hold at FF, +9.0 ps in the top's sign-off and +5.4 ps flat, on the west
+  port input ``w_desc_data[55]`` in every mode. Run 13 tried lowering the
+  input ports' minimum delays by 20 ps in the ECO stage, which moved the
+  worst flat hold at FF to -5.0 ps on a scan input of ``u_array_feed`` and
+  was not kept. Run 16 delayed the tile pins so that the tiles' register
+  mean meets the top's, which took flat hold at FF from -3.3 to +9.6 ps.
+- Hold at FF on scan inputs. The tile repairs hold 18 ps above its limit
+  since run 24, because flat timing read hold inside a tile worse than the
+  tile's own run, and its worst hold at FF rose from +9.0 ps (run 22) to
+  +14.7 ps, which is a scan input (see above). The top's worst scan input
+  hold at FF is +9.7 ps in its sign-off (``u_array_feed.feed_grad_data[21]``
+  to the scan input of ``u_array_feed.feed_act_data[11]``). Nothing else is
+  recorded for scan inputs. The top's chains are stitched by location alone
+  (integration notes, section 6.1), and the top repairs hold with a 15 ps
+  margin at the tree stage and 5 ps after routing, as for any other path.
+
+5. Not covered
 ==============
 
 The scan flop count of the chain trace was added after the release commit
