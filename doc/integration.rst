@@ -41,7 +41,7 @@ this macro.
 ---------
 
 Each edge faces the neighbour that its budget assumes, as shown in the
-following table. Pin counts are those of the abstract, 607 in all (run 21).
+following table. Pin counts are those of the abstract, 607 in all (run 27).
 
 ====== ======= ======== =====================================================
 Edge   Layer   Pins     Ports and neighbour
@@ -489,18 +489,18 @@ late, at the top and at each tile instance. The model column gives the
 model's internal latency, which a timing model holds as one range for all
 its registers, and is not judged.
 
-The views of record and their checks come from release 1.1, as shown in
+The views of record and their checks come from release 1.2, as shown in
 the following table.
 
 ======================== ==========================================================
 Item                     Value
 ======================== ==========================================================
-Commit                   00dd632, release 1.1, built from a clean checkout
-Tile sign-off run        run 21, SIGNOFF PASS, 27 checks
-Top sign-off run         run 21, SIGNOFF PASS, 29 checks
-``make handoff``         run 21, 36 views
-``make handoff-check``   run 21, every item passed; the models within 0.62 ps
-                         (tile) and 1.22 ps (top) of each level's own run
+Commit                   0d05302, release 1.2, built from a clean checkout
+Tile sign-off run        run 27, SIGNOFF PASS, 27 checks
+Top sign-off run         run 27, SIGNOFF PASS, 29 checks
+``make handoff``         run 27, 36 views
+``make handoff-check``   run 27, 164 items passed; the models within 0.65 ps
+                         (tile) and 1.13 ps (top) of each level's own run
 ======================== ==========================================================
 
 The tile's views are written on the tile's final extraction, which is the

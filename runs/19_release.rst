@@ -58,6 +58,9 @@ Port registers from mean       19.9 ps (SS), 20.2 ps (FF)     30 ps
 Adjacent tiles                 5.5 ps (SS), 4.4 ps (FF)       30 ps
 ============================== ============================== ==================
 
+The sign-off reports of this run were not kept, so its worst setup and
+hold paths cannot be quoted here.
+
 3. Open
 =======
 

@@ -79,6 +79,9 @@ and TT, all 12 model comparisons and the port register arrivals of the flat
 design at the three corners. The models' worst differences equal those of
 run 20.
 
+The sign-off reports of this run were not kept, so its worst setup and
+hold paths cannot be quoted here.
+
 3. Open
 =======
 

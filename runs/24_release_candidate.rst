@@ -57,6 +57,9 @@ The tile's hold margin rose from +9.0 to +14.7 ps with the flow's hold
 repair margin of 18 ps, and its cell area by 5% with the hold buffers and the
 port buffer of ``scan_en``.
 
+The sign-off reports of this run were not kept, so its worst setup and
+hold paths cannot be quoted here.
+
 3. Own checks
 =============
 

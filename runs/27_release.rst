@@ -52,9 +52,63 @@ Coverage, lines and branches      100%             100%             100%
 
 The top's power counts each tile at its own run's power, and the paths,
 power and drop that touch the SRAMs rest on their typical-only views, so
-those figures are estimates. The tile's control mutants by the design's own
-bench alone, which binds at a release, stand at 15 of 20 as in run 24
-(specification section 10.2).
+those figures are estimates. The power and the drop also take each SRAM at
+its typical view's power plus the 4 mW of the locked ``power.macro_mw``,
+which the sign-off command adds to the instance's own power: 116.5 mW for
+the fourteen SRAMs, about twice the specification's 56 mW. With each SRAM
+at 4 mW the top draws 220.0 mW at TT, and its drop is estimated at 1.0 to
+1.5% (VSS) and at most about 0.7% (VDD) (integration notes, section 3.3).
+The tile's control mutants by the design's own bench alone, which binds at
+a release, stand at 15 of 20 as in run 24 (specification section 10.2).
+
+The worst paths of the two sign-off runs are given in the following table,
+from the timing reports of each level's sign-off folder.
+
+========== =================== ========= ======================================================
+Level      Check               Slack     Path
+========== =================== ========= ======================================================
+wgrad_top  Setup, func, SS     +42.2 ps  ``u_clock_reset.core_copy_n`` (copy 1) to
+                                         ``u_west_ports.beats_held_q[5]``
+wgrad_top  Hold, shift, FF     +9.0 ps   ``w_desc_data[55]`` to ``u_west_ports.desc_data_q[55]``
+                                         (+9.3 ps in func)
+wgrad_tile Setup, func, SS     +109.4 ps ``column[3].u_pe.u_multiply.reduce_low[4]`` to
+                                         ``column[3].u_pe.u_multiply.product[23]``
+wgrad_tile Hold, func, FF      +14.7 ps  ``column[4].u_pe.bank[3].u_shadow.value[25]`` to the
+                                         scan input of ``u_accumulator.value[21]`` (shift alike)
+========== =================== ========= ======================================================
+
+The top's setup path is the core reset copy's net to the west ports, 20
+buffers and 714 ps from the copy's clock pin to the D pin. Its lines from
+``timing/func/SS/setup.rpt`` read::
+
+    Startpoint: u_clock_reset.core_copy_n$_DFF_P__clone1
+    Endpoint: u_west_ports.beats_held_q[5]$_DFF_P_
+                        0.0312    0.0011    0.3607 ^ u_clock_reset.core_copy_n$_DFF_P__clone1/CLK (SDFHx4_ASAP7_75t_L)
+                        0.0119    0.0000    1.0742 v u_west_ports.beats_held_q[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                        0.0236    0.0014    1.1346 ^ u_west_ports.beats_held_q[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.0422   slack (MET)
+
+The top's hold path is a west input whose port delay counts from the
+reference register on the east local tree (clock at 199.6 ps at FF), while
+the capturing register on the west local tree sees its clock at 225.9 ps.
+Its lines from ``timing/shift/FF/hold.rpt`` read::
+
+    Startpoint: w_desc_data[55] (input port clocked by clk)
+    Endpoint: u_west_ports.desc_data_q[55]$_DFF_P_
+                        0.0150    0.0004    0.1996 ^ u_block_buffer.queue_filled[1]$_DFF_P__clone1/CLK (SDFHx3_ASAP7_75t_L)
+                        0.0056    0.0001    0.2491 v u_west_ports.desc_data_q[55]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                        0.0169    0.0025    0.2259 ^ u_west_ports.desc_data_q[55]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.0090   slack (MET)
+
+In the tile the worst setup path runs inside a PE's multiplier, and the
+worst hold path is a chain neighbour's QN wired straight to a scan input
+in the same bank. Their last lines read::
+
+    Endpoint: column[3].u_pe.u_multiply.product[23]$_DFF_P_
+                                            0.1094   slack (MET)
+    Endpoint: column[4].u_pe.bank[3].u_accumulator.value[21]$_DFF_P_
+                        0.0359    0.0005    0.1415 v column[4].u_pe.bank[3].u_accumulator.value[21]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+                                            0.0147   slack (MET)
 
 3. Own checks
 =============

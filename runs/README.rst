@@ -51,15 +51,22 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 24  ``wgrad_tile`` whole sign-off   +109.4    0         +14.7 FF  0          0       4,094    ``24_release_candidate.rst``
 24  ``wgrad_top``  whole sign-off   +39.3     0         +9.4 FF   0          0       3,376    ``24_release_candidate.rst``
 25  ``wgrad_top``  grid, IR drop    -13.8     n/a       +12.0 FF  n/a        n/a     n/a      ``25_vss_drop.rst``
-26  ``wgrad_top``  route, flat      +42.2     0         +5.4 FF   1          0       n/a      ``26_sram_clock_lead.rst``
-27  ``wgrad_tile`` release 1.2      +109.4    0         +14.7 FF  1          0       4,093    ``27_release.rst``
-27  ``wgrad_top``  release 1.2      +42.2     0         +9.0 FF   1          0       3,378    ``27_release.rst``
+26  ``wgrad_top``  route, flat      +42.2     0         +5.4 FF   10         0       n/a      ``26_sram_clock_lead.rst``
+27  ``wgrad_tile`` release 1.2      +109.4    0         +14.7 FF  0          0       4,093    ``27_release.rst``
+27  ``wgrad_top``  release 1.2      +42.2     0         +9.0 FF   10         0       3,378    ``27_release.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC
 counts the router's violations after detailed routing. Hold is at SS unless
 marked FF. From run 11 on, area is the cell area that sign-off reports,
 without macros.
+
+The overflow of runs 26 and 27 comes from the route stage logs of run 27,
+which rebuilt run 26's layout exactly. Both global routes of the tile ended
+with no overflow. The top's first global route ended with none, and its
+incremental route after the timing repair left 10 tracks over the adjusted
+capacity on 10 gcell edges, each with free tracks, before detailed routing,
+which ended with no violation.
 
 Run 23 gives the sign-off checks of placement, routing, DRC, LVS, slack,
 electrical rules and clocks at both levels, without a whole sign-off.

@@ -113,7 +113,7 @@ power and IR drop) are estimates. The runs are recorded in `runs/`.
 | Core clock, setup at SS | 833 ps, slack >= 0 | tile +109.4 ps; top +42.2 ps | run 27 |
 | Hold at FF, every mode | slack >= 0 | tile +14.7 ps; top +9.0 ps (shift) | run 27 |
 | Flat timing, func, shift and capture | slack >= 0 at SS and FF | setup +42.2 ps (func, SS), hold +5.4 ps (FF) | `make check-flat-timing`, run 27 |
-| Scan shift and capture, 100 MHz | slack >= 0 | top setup +396.7 ps at SS (a reset bound), hold +9.0 ps at FF | run 27 |
+| Scan shift and capture, 100 MHz | slack >= 0 | top sign-off: setup +396.7 ps at SS (the 833 ps bound from `cfg_rst_n` to its synchronizer, in shift and capture), hold +9.0 ps at FF (shift); flat capture +388.2 ps at SS on the same bound | run 27, top sign-off timing reports and `make check-flat-timing` |
 | Throughput | 64 MAC/cycle, no idle cycle | 64 MAC/cycle, 0 idle cycles | bench `test=workload` in the sign-off goals, run 27 |
 | Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 27 |
 | Accumulator read to write-back | <= 4 cycles | 4 cycles (T0+3 to T0+7) | RTL pipeline, specification section 5 |
