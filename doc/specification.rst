@@ -620,8 +620,10 @@ cloning. SLVT cells are at most 28% of the cells of each level.
 Skew across the hierarchy is at most 120 ps. Within it, the registers on
 port paths lie within 30 ps of the mean arrival of their clock, and
 adjacent tiles lie within 30 ps of each other. The top's clock tree stage
-stops, and writes nothing, when its tree breaks one of these limits at SS
-or FF, after the tree is built and again after repair.
+holds its tree to tighter limits, which leave room for what routing adds
+(derived at the end of this section). It stops, and writes nothing, when its
+tree breaks one of them at SS or FF, after the tree is built and again after
+repair.
 
 ``clk`` drives one root buffer below its pin, which feeds a spine of
 BUFx16f buffers in the north strip, 2.16 um above the tile row. The spine is
@@ -654,8 +656,7 @@ from the late arrivals at the top's registers, at the SRAM clock pins and at
 the tiles' registers (the pin's late arrival plus the clock tree latency of
 the tile's timing view). Routing sped the top's local trees by about 20 ps
 more than the spine, so the flat skew came out 17 to 22 ps above the tree
-stage's estimate in the three builds of run 26, and the stage's figure must
-leave that much room.
+stage's estimate in the three builds of run 26.
 
 Each local tap is then delayed to the later of the tiles' mean and the
 mean of the deepest local group, and each tile pin to the mean of the top's
@@ -718,6 +719,42 @@ clk port registers from their mean   18.4 ps    20.0 ps    16.9 ps    30 ps
 Setup slack, func                    +39.3 ps   +42.2 ps   +226.7 ps  0
 Hold slack, all modes                +26.9 ps   +28.6 ps   +5.4 ps    0
 ==================================== ========== ========== ========== ========
+
+The tree stage times its tree on placement estimates, so each of its limits
+is the budget less the largest change that routing has made to the figure in
+the recorded builds of the spine, rounded down to a whole picosecond. The
+skew across the hierarchy grew by 16.7 to 22.2 ps from the tree stage to
+flat timing in the three builds of run 26 (88.6 to 110.8 ps, 83.2 to 99.9 ps
+and 76.0 to 95.0 ps at SS). At FF it fell, from 59.9 ps at the tree stage to
+55.2 ps in run 27. The port register farthest from its mean moved from
++17.4 ps at the tree stage to -19.9 ps routed in the spine build of the
+comparison above (2.5 ps), and from +8.1 ps to 21.6 ps at SS (13.5 ps) and
+from +14.1 ps to 16.9 ps at FF (2.8 ps) in run 27. The largest step between
+adjacent tiles changed by 0.2 ps at most. The limits are given in the
+following table, beside the figures of the released tree (run 27) at the
+end of the stage.
+
+=============================== ======= ================= =========== ==============
+Figure                          Budget  Largest change by Stage limit Run 27, tree
+                                        routing                       stage, SS / FF
+=============================== ======= ================= =========== ==============
+Skew across the hierarchy       120 ps  +22.2 ps (run 26) 97 ps       76.0 / 59.9 ps
+Port registers from their mean  30 ps   +13.5 ps (run 27) 16 ps       8.1 / 14.1 ps
+Adjacent tiles                  30 ps   +0.2 ps (ed4680a) 29 ps       2.1 / 1.4 ps
+=============================== ======= ================= =========== ==============
+
+The tree builder's tree over the whole design moved its port registers much
+further once routed, from +13.3 to +37.0 ps at SS in run 23 (23.7 ps), and to
++41.5 ps in the comparison above (28.2 ps). That tree is no longer built,
+and its figures are left out of the limits. A port limit drawn from them
+would be 6 ps, which the released tree (+14.1 ps at FF) does not meet,
+although its routed port registers lie within 21.6 ps of their mean. The
+limits rest on three routed builds of the spine for the skew and two for the
+port registers, so they are derived again whenever the clock structure
+changes. The bad case of the hierarchy limit leaves the SRAM clock pins two
+levels above their leaves, as in run 24. On the placement of run 27 the
+stage then measures 101.4 ps across the hierarchy at SS, within the budget
+but over the stage limit, and stops.
 
 
 10 Verification

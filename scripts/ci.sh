@@ -76,8 +76,10 @@ step "top early"  2 "top layout"  signoff_step signoff/wgrad_top.toml build/sign
     --early build/wgrad_top/5_place.def
 step "floorplan check"           4 "tile layout,top layout" make check-floorplan-tile check-floorplan-top
 step "floorplan check bad cases" 4 ""                       make check-floorplan-cases
-step "clock budget bad case"     4 "top layout" \
+step "clock port budget bad case"      4 "top layout" \
     make -f Makefile -f tests/cases/clock_budget_tight/case.mk check-clock-case
+step "clock hierarchy budget bad case" 4 "top layout" \
+    make -f Makefile -f tests/cases/clock_budget_hierarchy/case.mk check-clock-case
 
 # The sign-off configuration lists the grid's feed points, which the grid
 # stage writes again on every build.

@@ -224,11 +224,11 @@ set clock_delay_least   8.0
 set clock_delay_most    4
 set clock_delay_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# Skew budgets, in ps: across the hierarchy, port registers from their mean,
-# and between adjacent tiles.
-set clock_skew_limit    120.0
-set port_skew_limit     30.0
-set adjacent_skew_limit 30.0
+# Stage limits, in ps: each skew budget less the most that routing has
+# added to its figure after this stage.
+set clock_skew_limit    97.0
+set port_skew_limit     16.0
+set adjacent_skew_limit 29.0
 
 # Hold into the SRAMs needs about 50 ps at every corner, which the repair
 # after the tree buffers. Setup keeps a little in hand for the routes.
