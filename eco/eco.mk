@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # eco.mk
-# Patched copies of the RTL and bench for the ECO
+# Patched RTL and bench copies for the ECO
 # ------------------------------------------------------------------------------
 
 ECO := build/eco

@@ -3,9 +3,8 @@
 # Register copies by placement for the sink limit
 # ------------------------------------------------------------------------------
 
-# Sourced after global placement and before the scan stitch. The stitch adds
-# one scan input to every open register output, copies included, so 30 sinks
-# here leave 31 after it, one under the specification's limit of 32.
+# Stitching adds one load to every open register output, so 30 sinks here
+# leave 31, one under the limit of 32.
 set sink_limit  30
 set scan_in_pin SI
 
@@ -16,9 +15,7 @@ set core  [$block getCoreArea]
 # Cell roles
 # ------------------------------------------------------------------------------
 
-# Roles come from the Liberty timing arcs. A register has a clock-to-output
-# arc, and one with a set, clear, recovery or removal arc has an asynchronous
-# pin. Clock gates have neither and are left out.
+# Cell roles from Liberty arcs
 set cell_roles {}
 proc cell_role {master} {
     set name [$master getName]
@@ -55,8 +52,7 @@ proc signal_pin {inst direction} {
 # Sink trees
 # ------------------------------------------------------------------------------
 
-# Sinks are counted as the fanout check counts them: every input pin and port
-# up to the first cell that is neither a buffer nor an inverter.
+# Sinks as the fanout check counts them
 proc tree_sinks {net} {
     set sinks [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -78,8 +74,7 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A load is {kind object path sinks x y}. A repeater load moves with its
-# whole tree, and path holds the split repeaters between it and the register.
+# Loads as {kind object path sinks x y}
 proc loads_of {net path} {
     set loads {}
     foreach bterm [$net getBTerms] {
@@ -124,9 +119,7 @@ proc centroid {loads} {
 # Split by location
 # ------------------------------------------------------------------------------
 
-# Recursive bisection across the longer side of the loads' box. Each cut is
-# the one that needs the fewest drivers on its two sides, and among those the
-# one nearest to an even share.
+# Bisection across the longer side
 proc split_loads {loads} {
     set total [total_sinks $loads]
     if {$total <= $::sink_limit || [llength $loads] < 2} {
@@ -176,9 +169,7 @@ proc new_net {name} {
     return $net
 }
 
-# A copy takes the master and every input net of its original, but for the
-# scan input, which the stitch connects. It is placed with its centre at the
-# given point, inside the core, and legalized later.
+# Copy of a register at a point
 proc place_copy {original x y} {
     set master [$original getMaster]
     set copy   [odb::dbInst_create $::block $master [free_name [$original getName]]]
@@ -195,10 +186,7 @@ proc place_copy {original x y} {
     return $copy
 }
 
-# The net that feeds a load of a group behind the given split repeaters. The
-# group that holds most sinks of a split repeater keeps it, and the others get
-# a copy of their own at the centre of their share, so that every sink keeps
-# the inversions that it had.
+# Net feeding a group behind split repeaters
 proc group_net {group path} {
     if {![llength $path]} {
         return [dict get $::group_roots $group]
@@ -233,8 +221,7 @@ proc group_net {group path} {
 # Registers over the limit
 # ------------------------------------------------------------------------------
 
-# The first stage of a reset synchronizer must feed its second stage alone,
-# and a register with an asynchronous pin is left to the reset plan.
+# Candidates, without synchronizer first stages or asynchronous registers
 set candidates {}
 set left_alone {}
 foreach inst [$block getInsts] {
@@ -265,8 +252,7 @@ foreach candidate $candidates {
     lassign $candidate original output before
     set root [$output getNet]
 
-    # Repeaters whose trees exceed the limit are opened, down to loads that
-    # fit a driver each.
+    # Repeaters over the limit opened
     set loads [loads_of $root {}]
     set opening 1
     while {$opening} {
@@ -285,8 +271,7 @@ foreach candidate $candidates {
     }
     set groups [split_loads $loads]
 
-    # The original keeps the group nearest to it, or the one with a port, so
-    # that a port stays on its own net.
+    # Original keeps the nearest group, or the port's
     lassign [centre [$original getBBox]] x0 y0
     set kept 0
     set nearest {}
@@ -336,7 +321,7 @@ foreach candidate $candidates {
         dict set repeater_owners $repeater $owner
     }
 
-    # Every load moves to the net of its group behind its own repeaters.
+    # Loads onto their group nets
     set group_repeaters {}
     for {set group 0} {$group < [llength $groups]} {incr group} {
         foreach load [lindex $groups $group] {
@@ -379,8 +364,7 @@ puts [format "Register cloning: %d registers over %d sinks, %d register copies a
 # Copy map
 # ------------------------------------------------------------------------------
 
-# One line per register copy, the copy's name and then its original's. The
-# equivalence proof pairs them through this file.
+# Copy map for the equivalence proof
 set map [open $build/clones.txt w]
 foreach pair $register_pairs {
     puts $map [join $pair " "]

@@ -3,12 +3,11 @@
 # Hand-off views of both levels and their checks
 # ------------------------------------------------------------------------------
 
-# The views are made by a make of their own, which knows no flow rule, so
-# that a stage that looks stale is never rebuilt from here. The final
-# databases are taken as they stand in build/.
+# The views are made by a make of their own that knows no flow rule, so that
+# a stage that looks stale is never rebuilt from here.
 ifndef HANDOFF_ALONE
 
-# Two timer sessions of three threads run side by side.
+# Two timer sessions of three threads
 HANDOFF_JOBS ?= 2
 
 .PHONY: handoff handoff-check handoff-cases
@@ -33,9 +32,8 @@ HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_THREADS ?= 3
 HANDOFF_LEVELS  := wgrad_tile wgrad_top
 
-# Capture has no views of its own. scan_en is free in the shift views, so
-# they hold the arcs of both its values at the shift clock, which are those of
-# capture, with the same port budgets.
+# Capture has no views of its own, because the shift views hold scan_en free
+# and carry capture's arcs.
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss ff tt
 SIGNOFF_RUNS    := build/signoff
@@ -47,19 +45,16 @@ upper = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
 # Sources
 # ------------------------------------------------------------------------------
 
-# A level's netlist and parasitics come from its sign-off run where one is
-# built, else from the flow. The kit has one set of RC rules, so the flow's
-# one extraction stands for every corner.
+# Netlist and parasitics from sign-off where built, else from the flow
 final_netlist = $(firstword $(wildcard $(SIGNOFF_RUNS)/$(1)/layout/final.v) build/$(1)/final.v)
 final_spef    = $(firstword $(wildcard $(SIGNOFF_RUNS)/$(1)/parasitics/$(call upper,$(2)).spef) build/$(1)/final.spef)
 
-# The top is timed with the tile's hand-off model of the same mode and corner.
+# Top timed with the tile's hand-off models
 # $(call level_libs,LEVEL,MODE,CORNER)
 level_libs  = $(KIT_LIBS_$(call upper,$(3))) $(call macro_libs,$(1),$(2),$(3))
 macro_libs  = $(if $(filter wgrad_top,$(1)),$(KIT_SRAM_LIBS) $(HANDOFF)/wgrad_tile/wgrad_tile_$(2)_$(3).lib)
 
-# The SRAMs have abstracts and timing views only, so the top's GDS holds
-# them as empty cells.
+# SRAMs as empty cells in the top's GDS
 EMPTY_CELLS_wgrad_top := fakeram_* fakeregfile_*
 MACROS_wgrad_top      := wgrad_tile $(EMPTY_CELLS_wgrad_top)
 
@@ -99,8 +94,7 @@ $(HANDOFF)/$(1)/$(1)_ff.spef: $(call final_spef,$(1),ff) | $(HANDOFF)/$(1)
 	cp $$< $$@
 endef
 
-# Timing model and SDC of one level, mode and corner. The tile's functional
-# models are those of its flow, which the top was built with.
+# Timing model and SDC of a level, mode and corner
 # $(call timing_rules,LEVEL,MODE,CORNER)
 define timing_rules
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(1)_logic.v $(call final_spef,$(1),$(3)) constraints/$(1)_$(2).sdc \
@@ -127,7 +121,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call timing_rules,$(level),$(mode),$(corner))))))
 
-# The tile's abstract is that of its flow. The top's is written here.
+# Abstracts
 $(HANDOFF)/wgrad_tile/wgrad_tile.lef: build/wgrad_tile/wgrad_tile.lef | $(HANDOFF)/wgrad_tile
 	cp $< $@
 
@@ -140,8 +134,7 @@ $(HANDOFF)/wgrad_top/wgrad_top.lef: build/wgrad_top/final.odb flow/handoff/abstr
 
 CHECKS := $(HANDOFF)/checks
 
-# Die outline at RTL freeze (specification section 8.2), in um, the supply
-# layer of each level's limits, and the layers that its abstract must block.
+# Outline at RTL freeze in um, supply layer and blocked layers
 OUTLINE_wgrad_tile := 33.966 161.190
 OUTLINE_wgrad_top  := 539.082 193.050
 SUPPLY_wgrad_tile  := M6
@@ -149,14 +142,12 @@ SUPPLY_wgrad_top   := M9
 BLOCKED_wgrad_tile := M1 M2 M3 M4 M5 M6
 BLOCKED_wgrad_top  := M1 M2 M3 M4 M5 M6 M7 M8 M9
 
-# The resets are bounded from the pin by set_max_delay -ignore_clock_latency,
-# which a timing model, whose checks hold the clock's latency inside, cannot
-# carry.
+# The resets are bounded by set_max_delay -ignore_clock_latency, which a
+# timing model cannot carry.
 MODEL_EXCLUDED_wgrad_top := rst_n cfg_rst_n
 MODEL_EXCLUDED_REASON    := "bounded from the pin by set_max_delay -ignore_clock_latency, which no timing model carries"
 
-# A model must give each port's slack within this of the level's own run. The
-# hand-off SDC must give the own constraints' slack to the digit written.
+# Model and hand-off SDC tolerances, ps
 MODEL_TOLERANCE := 5.0
 SDC_TOLERANCE   := 0.05
 
@@ -164,10 +155,7 @@ SDC_TOLERANCE   := 0.05
 port_timing = PORTS_LABEL="$(1)" PORTS_DESIGN=$(2) PORTS_LIBS="$(strip $(3))" PORTS_NETLISTS="$(strip $(4))" \
               PORTS_SPEF=$(strip $(5)) PORTS_SDC=$(strip $(6)) PORTS_OUT=$(7) $(8) $(timer) scripts/handoff/port_timing.tcl
 
-# Port timing of one level, mode and corner: the level's own constraints and
-# the hand-off SDC on the final netlist and parasitics, and the model in a
-# wrapper with the hand-off SDC. A run that misses still leaves its table,
-# and its log is read by handoff-check.
+# Port timing of a level, mode and corner
 # $(call check_rules,LEVEL,MODE,CORNER)
 define check_rules
 $(CHECKS)/$(1)_$(2)_$(3)_own.txt: $(HANDOFF)/$(1)/$(1)_logic.v $(call final_spef,$(1),$(3)) constraints/$(1)_$(2).sdc \
@@ -197,8 +185,7 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call check_rules,$(level),$(mode),$(corner))))))
 
-# Clock arrivals at the port registers of both levels in the flat design,
-# func at each corner, beside those of each level's run and model.
+# Flat clock arrivals at the port registers
 # $(call flat_arrivals,CORNER,TOP_TABLE,OUT)
 flat_arrivals = FLAT_LIBS="$(KIT_LIBS_$(call upper,$(1))) $(KIT_SRAM_LIBS)" FLAT_TOP=wgrad_top FLAT_BLOCK=wgrad_tile \
 	FLAT_NETLISTS="$(HANDOFF)/wgrad_tile/wgrad_tile_logic.v $(HANDOFF)/wgrad_top/wgrad_top_logic.v" \
@@ -251,9 +238,7 @@ handoff-check: $(HANDOFF_VIEWS) $(CHECK_TABLES) $(CHECK_FLAT)
 # Bad cases
 # ------------------------------------------------------------------------------
 
-# Each case must fail its check with the line that it was written for. The
-# model case moves one arc of the tile's slow functional model and compares
-# it with the hand-off SDC's run of that level, which handoff-check leaves.
+# Each case must fail its check with its own line
 CASES      := tests/cases/handoff
 CASE_RUNS  := $(HANDOFF)/cases
 CASE_LEVEL := wgrad_tile

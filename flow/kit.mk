@@ -19,9 +19,7 @@ export KIT_WIRE_RC    := $(KIT_DIR)/setRC.tcl
 export KIT_RCX_RULES  := $(KIT_DIR)/rcx_patterns.rules
 export KIT_TRACKS     := $(KIT_DIR)/openRoad/make_tracks.tcl
 
-# Logic is LVT. The RVT sequential library is read for ICGx1_ASAP7_75t_R alone,
-# which the clock gate wrapper instantiates, and every other RVT cell is barred.
-# SLVT is read only with KIT_SLVT = 1 and stays under 28% of the cells.
+# LVT logic. RVT only for ICGx1, SLVT only with KIT_SLVT = 1.
 KIT_SLVT ?= 0
 
 kit_vt_libs = $(KIT_NLDM)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \

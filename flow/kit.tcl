@@ -7,9 +7,7 @@
 # Views
 # ------------------------------------------------------------------------------
 
-# LEF is read only where a session starts from a netlist; a database holds
-# it. Macro views come from KIT_MACRO_LEFS and KIT_MACRO_LIBS_<CORNER>, which
-# the Makefile sets for the level.
+# Kit and macro views
 proc read_kit_lefs {} {
     read_lef $::env(KIT_TECH_LEF)
     foreach lef $::env(KIT_CELL_LEFS) {
@@ -38,17 +36,16 @@ proc read_kit_libraries {corner} {
 # Wires and cell choice
 # ------------------------------------------------------------------------------
 
-# Wire values need the technology, so this comes after read_db or read_lef.
+# Wire values, after the technology is read
 proc set_kit_wires {} {
     source $::env(KIT_WIRE_RC)
     set_kit_cut_resistances
     set_dont_use $::env(KIT_DONT_USE)
 }
 
-# The kit's wire file gives each cut layer's resistance (in kOhm) to the
-# estimates only. Extraction takes a cut's resistance from the technology,
-# where the kit leaves it at zero, so the same values are set there, in Ohm,
-# as the sign-off extraction has them. A wire file without them stops the run.
+# The kit's wire file gives cut resistances to the estimates only, and the
+# technology leaves them at zero. Extraction reads the technology, so the same
+# values are set there, as sign-off has them.
 proc set_kit_cut_resistances {} {
     set source [open $::env(KIT_WIRE_RC)]
     set text [read $source]
@@ -71,7 +68,7 @@ proc set_kit_cut_resistances {} {
 # Outline
 # ------------------------------------------------------------------------------
 
-# A core of whole rows and sites, with the margin all round it to the die
+# Core of whole rows and sites
 proc initialize_core {rows sites site_width row_height margin} {
     set x1 [format %.3f [expr {$margin + $sites * $site_width}]]
     set y1 [format %.3f [expr {$margin + $rows * $row_height}]]
@@ -84,8 +81,7 @@ proc initialize_core {rows sites site_width row_height margin} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# One extraction serves both corners: the kit has one set of rules. Each
-# corner reads it, since a single read left hold at FF 6 ps off sign-off's.
+# Extraction read at each corner
 proc read_corner_spef {spef} {
     foreach corner {ss ff} {
         read_spef -corner $corner $spef
@@ -96,11 +92,9 @@ proc read_corner_spef {spef} {
 # Scan enable in repair
 # ------------------------------------------------------------------------------
 
-# Function mode holds scan_en low, so repair would leave its net and its
-# paths alone, although its slew is held to the limits in both modes and
-# shift times its hold and the scan paths'. Repair therefore runs with the
-# case lifted and the setup of scan_en's paths set false, since shift times
-# their setup at its own 10 ns period, not at the function clock.
+# Repair runs with scan_en's case lifted, because its slew and its hold in
+# shift are held to limits. Setup on its paths is false meanwhile, because
+# shift times it at its own 10 ns period.
 proc lift_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
@@ -115,8 +109,7 @@ proc hold_scan_enable {} {
 # Routed repair
 # ------------------------------------------------------------------------------
 
-# Cells that stand unchanged since a repair began (names in the dict) are
-# locked while the repair's cells are legalized, and placed again after.
+# Cells unchanged since a repair began
 proc lock_standing_cells {block standing} {
     set ::locked_cells {}
     foreach inst [$block getInsts] {
@@ -143,10 +136,7 @@ proc release_standing_cells {} {
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                  DECAPx1_ASAP7_75t_L}
 
-# Decaps fill the free sites of each box (database units), the widest cell
-# first. Macros keep their halo (halo_x, halo_y) and placement blockages
-# count as taken. The decaps are FIRM, so that later legalization and the
-# routed repair work around them. Returns the count placed and their area.
+# Decaps in the free sites of boxes, widest first
 proc place_decaps {boxes {halo_x 0} {halo_y 0}} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -156,7 +146,7 @@ proc place_decaps {boxes {halo_x 0} {halo_y 0}} {
     set pitch [[$first getSite] getHeight]
     set base  [lindex [$first getOrigin] 1]
 
-    # Taken spans of each row, by row index
+    # Taken spans by row
     set taken [dict create]
     set spans {}
     foreach inst [$block getInsts] {
@@ -192,8 +182,7 @@ proc place_decaps {boxes {halo_x 0} {halo_y 0}} {
         set row_end [expr {$row_x + [$row getSiteCount] * $site}]
         set spans_here [lsort -integer -index 0 [expr {[dict exists $taken $index] ? [dict get $taken $index] : {}}]]
 
-        # Overlapping boxes are merged along the row, so that no site is
-        # filled twice.
+        # Boxes merged along the row
         set reaches {}
         foreach box $boxes {
             lassign $box bx0 by0 bx1 by1
@@ -239,7 +228,7 @@ proc place_decaps {boxes {halo_x 0} {halo_y 0}} {
     return [list $count [expr {$area / double($dbu * $dbu)}]]
 }
 
-# The fill cells alone, leaving the decaps in place
+# Fill cells alone, decaps kept
 proc remove_fill_cells {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match FILLER* [[$inst getMaster] getName]]} {
@@ -252,8 +241,7 @@ proc remove_fill_cells {} {
 # Taps
 # ------------------------------------------------------------------------------
 
-# Endcaps and taps are the kit's tap cell. At 25 um the taps in alternate rows
-# leave every cell within the 30 um of the tap rule along both of its wells.
+# Taps every 25 um
 proc place_kit_taps {} {
     tapcell -distance 25 -tapcell_master $::env(KIT_TAP_CELL) -endcap_master $::env(KIT_TAP_CELL)
 }
@@ -269,8 +257,7 @@ proc router_violations {report} {
     return $count
 }
 
-# The router gives up on a call once a few rounds gain nothing. A further
-# call goes on from its wires, and may close what is left.
+# Detailed routing with extra calls
 proc route_in_detail {report layers extra_calls} {
     lassign [split $layers -] bottom top
     for {set call 0} {$call <= $extra_calls} {incr call} {

@@ -7,9 +7,7 @@
 # Free chains and open flops
 # ------------------------------------------------------------------------------
 
-# A free chain is a scan_in bit that nothing reads yet, and it ends at the
-# scan_out bit of the same index. Chains that the RTL already connects, as
-# those of the tiles in the top, are left alone.
+# Free chains, scan_in bits that nothing reads
 proc free_scan_chains {block} {
     set chains {}
     foreach bterm [$block getBTerms] {
@@ -22,7 +20,7 @@ proc free_scan_chains {block} {
     return [lsort -integer $chains]
 }
 
-# Scan flops whose SI is still open, each as {x y inst} at its centre
+# Open scan flops as {x y inst}
 proc open_scan_flops {block} {
     set flops {}
     foreach inst [$block getInsts] {
@@ -56,8 +54,7 @@ proc output_net {block iterm} {
     return $net
 }
 
-# Scan ports get a buffer each beside the pin, like the other ports. The
-# legalizer and repair that follow the stitch take these cells too.
+# Scan port buffers
 proc port_buffer {block name input bterm} {
     set master [[ord::get_db] findMaster $::env(KIT_PORT_BUFFER)]
     set buffer [odb::dbInst_create $block $master $name]
@@ -73,8 +70,7 @@ proc port_buffer {block name input bterm} {
     return $output
 }
 
-# A net that nothing reads goes, with the cells that drive it and, in turn,
-# their own input nets once those are left without loads.
+# Dead cone removal
 proc remove_dead_cone {net} {
     if {[llength [$net getBTerms]] > 0} {
         return
@@ -106,8 +102,7 @@ proc remove_dead_cone {net} {
 # One chain
 # ------------------------------------------------------------------------------
 
-# Each flop's QN feeds the next SI. SDFH has no Q, so the chain inverts at
-# every flop.
+# Chain, each QN to the next SI
 proc stitch_scan_chain {block index order} {
     set scan_in  [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -131,9 +126,8 @@ proc stitch_scan_chain {block index order} {
     set out_box [$scan_out getBBox]
     set out_hop [expr {abs([$out_box xMin] - [$last_box xMin]) + abs([$out_box yMin] - [$last_box yMin])}]
 
-    # The RTL ties the scan output low, through the port buffer. The port
-    # leaves that net, and its driver cone, now without loads, goes too, so
-    # that no net of the port's name stays behind with a driver of its own.
+    # The RTL ties the scan output low through the port buffer. That cone goes
+    # with the old net, so that no net of the port's name keeps a driver.
     set tied [$scan_out getNet]
     if {$tied ne "NULL"} {
         $scan_out disconnect

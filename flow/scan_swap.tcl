@@ -3,12 +3,6 @@
 # Plain flops to scan flops, with the scan enable
 # ------------------------------------------------------------------------------
 
-# Every DFFHQN becomes the SDFH of the same drive and Vt, under the same name
-# and on the same D, CLK and QN nets. SE goes to the scan_en port, SI stays
-# open for the stitch after placement. SDFH has QN only, like DFFHQN, so the
-# logic does not change and each chain inverts at every flop. Clock gates
-# stay as they are.
-
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
@@ -21,6 +15,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# DFFHQN to the SDFH of the same drive, name and nets
 foreach flop $flops {
     regexp {^DFFHQNx(\d+)_(ASAP7_\w+)$} [[$flop getMaster] getName] -> drive suffix
     set scan_master [$db findMaster SDFHx${drive}_$suffix]
@@ -52,8 +47,7 @@ foreach flop $flops {
     }
 }
 
-# Flops without a scan twin (an asynchronous set or reset) stay out of the
-# chains and are counted here.
+# Flops without a scan twin
 set unscanned 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

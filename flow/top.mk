@@ -10,7 +10,7 @@ TILE_PLACED := $(TILE)/3_place.def
 
 TOP_STAGES := flow/kit.tcl flow/top/settings.tcl
 
-# Stages from placement on time the design with the tile's Liberty views.
+# Timed stages read the tile's Liberty views
 TOP_TIMED := $(TOP_STAGES) $(TILE_LIB_SS) $(TILE_LIB_FF)
 
 .PHONY: floorplan-top taps-top grid-top scan-top place-top cts-top route-top eco-top final-top gds-top \
@@ -31,8 +31,7 @@ eco-top:       $(TOP)/8_eco.odb
 final-top:     $(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.rpt
 gds-top:       $(TOP)/final.gds
 
-# The final views are made in one session with the database, under any of
-# their names.
+# Final views from one session
 TOP_ROUTE := $(TOP)/7_route.odb $(TOP)/7_route.def
 TOP_FINAL := $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v
 TOP_WIRED := $(TOP_ROUTE) $(TOP)/7_route.spef $(TOP_FINAL) $(TOP)/final.spef $(TOP)/final.rpt
@@ -85,10 +84,8 @@ $(TOP)/final.rpt: $(TOP)/final.odb $(TOP)/final.spef flow/top/9_report.tcl flow/
 # GDS
 # ------------------------------------------------------------------------------
 
-# The tile's own layout holds the kit cells that it uses, which merge with the
-# kit's. The SRAMs have no layout and stay empty cells, which sign-off reads as
-# black boxes. LEF paths are absolute, since the reader takes them from the
-# DEF's folder.
+# LEF paths are absolute, because the reader takes them from the DEF's
+# folder. The SRAMs have no layout and stay empty cells.
 TOP_CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 TOP_LAYERS   := $(KIT_DIR)/KLayout/asap7.lyt
 TILE_GDS     := $(TILE)/final.gds
@@ -104,7 +101,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(STREAM_GDS) FORCE
 # Floorplan checks
 # ------------------------------------------------------------------------------
 
-# The check reads the DEF in OpenROAD with the level's LEF and Liberty.
+# Floorplan check
 floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(3)" \
                   CHECK_LIBS="$(KIT_LIBS_SS) $(4)" CHECK_SETTINGS="$(5)" CHECK_ONLY="$(6)" \
                   openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
@@ -118,7 +115,7 @@ check-floorplan-tile: $(TILE)/3_place.odb
 	@mkdir -p build/floorplan_checks
 	$(call floorplan_check,wgrad_tile,$(TILE_PLACED),,,,) 2>&1 | tee build/floorplan_checks/wgrad_tile.log
 
-# Each case must fail, with the miss that it was written for and no other.
+# Each case must fail on its own miss alone
 check-floorplan-cases:
 	@mkdir -p build/floorplan_cases
 	@set -e; for case in tests/cases/floorplan_*; do \

@@ -23,9 +23,11 @@ before lifting ``scan_en``'s case, so their design repair saw that net at
 
 Each level's route stage and final DEF are extracted by OpenROAD with the
 kit's rules and cut resistances, as sign-off extracts them, and the ECO
-stages and final reports read that SPEF at each corner. The case on
-``scan_en`` is lifted before the wires are estimated, in the top's placement
-and tree stages and in the tile's tree and route stages. The floorplan stages
+stages and final reports read that SPEF at each corner. Each corner reads it
+on its own, because a single read for both corners left hold at FF 6 ps off
+sign-off's. The case on ``scan_en`` is lifted before the wires are
+estimated, in the top's placement and tree stages and in the tile's tree and
+route stages. The floorplan stages
 give the outline by die and core area, and the tree builder's skew and sink
 slew bounds, which are options of the router's own, come from a hook in
 ``tools/``.

@@ -12,7 +12,5 @@ foreach name {HANDOFF_DB HANDOFF_OUT} {
 
 read_db $env(HANDOFF_DB)
 
-# Every layer that the level routes on is blocked over the die, so that the
-# next level routes across it only on the layers above. Pins and supply pins
-# stay open.
+# Routing layers blocked over the die, pins open
 write_abstract_lef -bloat_occupied_layers $env(HANDOFF_OUT)

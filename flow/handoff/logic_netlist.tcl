@@ -12,8 +12,8 @@ foreach name {HANDOFF_DB HANDOFF_OUT} {
 
 read_db $env(HANDOFF_DB)
 
-# Taps, fillers, decaps and end caps carry no logic. They are found by their
-# LEF class, since they have no timing view to find them by.
+# Physical cells are found by their LEF class, because they have no timing
+# view.
 set block [ord::get_db_block]
 set removed {}
 foreach inst [$block getInsts] {

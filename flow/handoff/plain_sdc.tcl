@@ -29,7 +29,7 @@ if {![link_design $level]} {
 }
 read_spef $env(HANDOFF_SPEF)
 
-# The level's own constraints, with the tree built, as sign-off reads them.
+# Own constraints with the tree built
 set clock_tree_built 1
 read_sdc $env(HANDOFF_SDC)
 
@@ -40,7 +40,7 @@ write_sdc -no_timestamp -digits 4 $written
 # Reference arrivals
 # ------------------------------------------------------------------------------
 
-# Early and late rising arrival of a clock at a pin, in ps.
+# Rising arrival, early and late, ps
 proc rising_arrival {pin clock} {
     with_output_to_variable ::arrival_report [list report_arrival -digits 4 $pin]
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $::arrival_report -> early late]} {
@@ -50,10 +50,9 @@ proc rising_arrival {pin clock} {
     return [dict create min $early max $late]
 }
 
-# A port delay with a reference pin counts from the clock's arrival at that
-# register: the late arrival for -max and the early one for -min. A clock
-# generated inside the level already brings its source latency to every port
-# delay, so only the part below its source pin is added.
+# A port delay with a reference pin counts from that register's clock
+# arrival, late for -max and early for -min. A generated clock already carries
+# its source latency, so only the part below its source pin is added.
 proc reference_arrival {pin clock side} {
     global arrivals latencies
     if {![dict exists $arrivals $pin $clock]} {
@@ -78,10 +77,8 @@ set latencies {}
 # Rewrite
 # ------------------------------------------------------------------------------
 
-# Each delay that has a reference pin is given as a plain value. A line that
-# sets -min and -max together is split, since the two count from different
-# arrivals. An output delay moves the other way: a later capture register
-# leaves the outside less time.
+# Reference delays as plain values. A line that sets -min and -max together
+# is split, because the two count from different arrivals.
 proc plain_lines {line} {
     if {![regexp {^(set_(input|output)_delay) ([-0-9.]+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
               $line -> command direction value before pin after]} {
@@ -130,10 +127,9 @@ if {[llength [lsearch -all $kept "*-reference_pin*"]]} {
 # ------------------------------------------------------------------------------
 
 # The timer passes no rising edge through a clock gate whose test enable is
-# held at 1, so every register behind one would be unclocked. Such a test
-# enable (the divider gate's, on test_mode) is given 0 instead, which lets the
-# clock through the gate as its enable does, with the same arcs. A test enable
-# on scan_en is left free, so that its paths stay timed.
+# held at 1. Such an enable (test_mode at the divider's gate) is set to 0
+# instead, which passes the clock with the same arcs. An enable on scan_en
+# stays free, to keep its paths timed.
 set gate_enables {}
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 foreach pin [get_pins -quiet -of_objects $gates -filter "name == SE"] {

@@ -16,8 +16,8 @@ set level  $env(HANDOFF_LEVEL)
 set mode   $env(HANDOFF_MODE)
 set corner [string tolower $env(HANDOFF_CORNER)]
 
-# One corner a session: with several loaded, every model gets the slow
-# corner's clock-to-output.
+# One corner a session, because with several loaded every model gets the
+# slow corner's clock-to-output.
 read_kit_libraries $corner
 read_db $env(HANDOFF_DB)
 set_kit_wires
@@ -27,7 +27,7 @@ read_spef $env(HANDOFF_SPEF)
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The model is written from the level's constraints without set_driving_cell,
+# The model comes from the level's constraints without set_driving_cell,
 # which would put the clock port's driver into every arc.
 set source [open $env(HANDOFF_SDC)]
 set lines  [split [read $source] "\n"]
@@ -40,8 +40,7 @@ close $kept
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-# A gate whose inputs carry one signal is timed as the level's own run
-# times it, input by input, so that the arcs hold the same gate delays.
+# Model timing hook
 if {[info exists env(HANDOFF_TIMING)] && $env(HANDOFF_TIMING) ne ""} {
     source $env(HANDOFF_TIMING)
 }

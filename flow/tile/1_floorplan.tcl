@@ -21,10 +21,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The core is sized for 68% of cells and taps over the core, with the flops
-# counted as the scan flops that replace them before placement. The tile is
-# tall and narrow (height five times the width): the PE columns stack from
-# south to north, and the tile row runs west to east.
+# Utilization and aspect, flops as scan flops
 set utilization 0.68
 set aspect      5.0
 set margin      1.08
@@ -53,8 +50,7 @@ proc core_grid {core_area aspect site_width row_height} {
     return [list $rows $sites]
 }
 
-# A trial set of taps gives their count per row, which the final core allows
-# for. The taps of the power grid stage replace them.
+# Trial taps for the final core
 lassign [core_grid [expr {$cell_area / $utilization}] $aspect $site_width $row_height] rows sites
 initialize_core $rows $sites $site_width $row_height $margin
 place_kit_taps
@@ -92,11 +88,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # West and east pins
 # ------------------------------------------------------------------------------
 
-# Each slot is one height on both edges, holding a west input and the east
-# output that the next tile's input abuts; either may be missing. The core is
-# split into eight bands from south to north, and band j holds gradient lane j
-# (which feeds PE column j), activation lane j and drain lane j. The controls
-# sit between bands 3 and 4, in the middle of the columns that they reach.
+# Pin slots in eight lane bands
 proc band_slots {lane} {
     set slots {}
     for {set bit [expr {16 * $lane}]} {$bit < 16 * ($lane + 1)} {incr bit} {
@@ -127,8 +119,7 @@ for {set lane 4} {$lane < 8} {incr lane} {
     lappend slots {*}[band_slots $lane]
 }
 
-# Heights are spread evenly over the core and put on M4 tracks, so that both
-# edges of every tile give the same y for one slot.
+# Slot heights on M4 tracks, equal on both edges
 set m4_tracks [$block findTrackGrid [[$db getTech] findLayer M4]]
 set track_y   [$m4_tracks getGridY]
 set track_y0  [lindex $track_y 0]
@@ -156,8 +147,7 @@ foreach slot $slots {
 # North pins
 # ------------------------------------------------------------------------------
 
-# clk enters at the middle of the north edge, between the scan inputs and
-# outputs, 1.008 um apart on M5 (21 tracks).
+# North pins, clk in the middle
 set north_pins {
     "scan_in[0]" "scan_in[1]" "scan_in[2]" "scan_in[3]" rst_n
     clk

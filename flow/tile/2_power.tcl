@@ -29,15 +29,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Grid
 # ------------------------------------------------------------------------------
 
-# Rails on M1 and M2 follow the rows. Upright M5 straps feed them, and M6
-# straps across the tile are its supply pins, which the top joins from above.
+# Rails, M5 straps and M6 pins
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-# The M5 straps are centred across the core, so that no cell at the west or
-# east edge lies more than half a pitch from a strap pair. Only the rails fed
-# the port buffers at the east edge when the pairs started at the west edge.
+# M5 straps centred across the core
 set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
 set pair_width [expr {2 * 0.12 + 0.072}]
 set strap_gaps [expr {int(($core_width - $pair_width) / 5.4)}]

@@ -17,17 +17,13 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Global placement and scan chains
 # ------------------------------------------------------------------------------
 
-# Every port that switches gets a buffer of its own, so that a timing
-# model's pin capacitance is the load that the driver sees. scan_en takes one
-# too, since shift times it as data, and the case analysis that function
-# mode holds it by is lifted meanwhile. clk gets its tree later.
+# Port buffers, scan_en's with its case lifted
 unset_case_analysis [get_ports scan_en]
 buffer_ports
 set_case_analysis 0 [get_ports scan_en]
 
-# PE column j starts in band j of eight, south to north, beside the pins of
-# its lanes, and placement goes on from there. Names keep the netlist's
-# escapes, as in column\[3\].pe. The draw is seeded, so that runs repeat.
+# PE columns start in their lane bands. Names keep the netlist's escapes, as
+# in column\[3\].pe.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set band  [expr {[$core dy] / 8.0}]
@@ -41,7 +37,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Clocks stay ideal until the tree is built.
+# Global placement, ideal clocks
 global_placement -timing_driven -incremental -density 0.76
 
 source flow/clone_registers.tcl

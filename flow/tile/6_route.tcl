@@ -22,8 +22,7 @@ set_wire_rc -clock -layer M5
 # Global route
 # ------------------------------------------------------------------------------
 
-# M6 is the tile's top layer, and its supply straps are the pins that the top
-# joins from M7.
+# Layers, M6 on top
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
@@ -35,20 +34,19 @@ global_route -verbose -congestion_report_file $build/6_route_congestion.rpt
 
 estimate_parasitics -global_routing
 
-# The port budgets' reference register is chosen when the constraints are
-# read, so they are read once the wires are annotated, and the parasitics are
-# then annotated again for the ports' loads.
+# The constraints are read after the wires, because the port budgets'
+# reference register is chosen then. The wires are then read again for the
+# ports' loads.
 set ::clock_tree_built 1
 read_sdc constraints/wgrad_tile_func.sdc
 estimate_parasitics -global_routing
 
-# scan_en's case analysis is lifted for the repairs, as after the clock tree.
+# scan_en lifted for the repairs
 global_route -start_incremental
 lift_scan_enable
 estimate_parasitics -global_routing
 repair_design
-# The stage limit of 750 ps holds setup 83 ps above the period. Port buffers
-# stay, as after the tree.
+# Setup margin for the 750 ps stage limit
 repair_timing -setup -hold -setup_margin 88 -hold_margin 18 -skip_pin_swap -skip_buffer_removal
 hold_scan_enable
 detailed_placement
@@ -60,9 +58,7 @@ check_placement
 # Decoupling
 # ------------------------------------------------------------------------------
 
-# Decaps take every free site within 4 um of a bank's clock gate, before
-# detailed routing, so that the router sees their M1 shapes. Elsewhere the
-# free sites stay for the routed repair's buffers.
+# Decaps beside the bank clock gates
 set block [ord::get_db_block]
 set reach [expr {4 * [$block getDbUnitsPerMicron]}]
 set boxes {}
@@ -88,16 +84,16 @@ detailed_route \
     -output_drc           $build/6_route_drc.rpt \
     -verbose              1
 
-# ASAP7 has no antenna rules. The check still runs, so that a rule of another
-# kit would show here.
+# ASAP7 has no antenna rules. The check runs so that another kit's rules
+# would show.
 check_antennas -report_file $build/6_route_antenna.rpt
 
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 
-# Plain fillers take the other free sites, because decap cells placed after
-# routing can break spacing to the wires. The taps stay where they are.
+# Plain fillers only, because decaps placed after routing can break spacing
+# to the wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement

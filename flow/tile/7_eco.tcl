@@ -32,16 +32,15 @@ proc count_misses {} {
         fanout      [sta::max_fanout_violation_count]]
 }
 
-# The routed wires come from the sign-off extraction of the route stage's
-# DEF. The port budgets' reference register is chosen when the constraints
-# are read, so they are read once the wires are annotated, and the
-# parasitics are then annotated again for the ports' loads.
+# The constraints are read after the wires, because the port budgets'
+# reference register is chosen then. The wires are then read again for the
+# ports' loads.
 read_corner_spef $build/6_route.spef
 set ::clock_tree_built 1
 read_sdc constraints/wgrad_tile_func.sdc
 read_corner_spef $build/6_route.spef
 
-# scan_en's case analysis is lifted for the whole stage.
+# scan_en lifted for the whole stage
 lift_scan_enable
 
 set before [count_misses]
@@ -54,11 +53,7 @@ puts $summary [format "worst setup slack %.1f ps, worst hold slack %.1f ps" [sta
 # Repair round
 # ------------------------------------------------------------------------------
 
-# One round of repair on the failing ends, placed among the existing cells
-# and routed again only where nets changed. A clean database passes through
-# unchanged. Design repair runs only where the extracted wires break a limit,
-# and the cells that stand are locked while the new ones are legalized. The
-# final report judges the result on a new extraction.
+# One repair round on the failing ends
 set misses [tcl::mathop::+ {*}[dict values $before]]
 if {$misses > 0} {
     remove_fill_cells

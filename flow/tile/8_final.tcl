@@ -24,5 +24,5 @@ set_kit_wires
 write_db  $build/final.odb
 write_def $build/final.def
 
-# Fill and taps carry no logic and stay out of the netlist.
+# Netlist without fill and taps
 write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $build/final.v

@@ -8,14 +8,13 @@ source flow/kit.tcl
 set build  build/wgrad_tile
 set corner [string tolower $env(KIT_CORNER)]
 
-# One corner a session: with several loaded, every model gets the slow
-# corner's clock-to-output.
+# One corner a session, because with several loaded every model gets the
+# slow corner's clock-to-output.
 read_kit_libraries $corner
 read_db $build/final.odb
 
-# The models are written from the functional constraints without
-# set_driving_cell, which would put the driver of the clock port into every
-# arc. The top brings its own drivers.
+# The models come from the functional constraints without set_driving_cell,
+# which would put the clock port's driver into every arc.
 set source [open constraints/wgrad_tile_func.sdc]
 set lines  [split [read $source] "\n"]
 close $source
@@ -28,16 +27,14 @@ read_sdc $build/views_func_$corner.sdc
 set_kit_wires
 read_spef $build/final.spef
 
-# A gate whose inputs carry one signal is timed input by input, as the
-# sign-off timer times it, so that the arcs hold the same gate delays.
+# Model timing hook
 if {[info exists env(MODEL_TIMING)] && $env(MODEL_TIMING) ne ""} {
     source $env(MODEL_TIMING)
 }
 
 write_timing_model -library_name wgrad_tile_$corner -cell_name wgrad_tile $build/wgrad_tile_$corner.lib
 
-# Every layer that the tile routes on is blocked over the die, so the top
-# routes across it on M7 alone.
+# Routing blockage over the die
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $build/wgrad_tile.lef
 }

@@ -29,9 +29,7 @@ if {[$core dy] >= [$core dx]} {
     set across_low [$core yMin]
 }
 
-# The flops are split into one band of equal count per chain along the long
-# side of the core, chain 0 at the low end. Within a band they run in strips
-# 2 um wide across it, serpentine along it, so that each hop is short.
+# One band per chain, serpentine strips across it
 set strip [expr {2 * $dbu}]
 
 set flops [lsort -integer -index $along $flops]

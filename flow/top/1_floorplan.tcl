@@ -49,7 +49,7 @@ if {[llength $tiles] != 8 || [llength $buffers] != 10 || [llength $blocks] != 4}
         [llength $tiles], [llength $buffers] and [llength $blocks]"
 }
 
-# Edge of the unturned master that holds its signal pins.
+# Pin edge of a master
 proc pin_edge {master} {
     set box_width  [$master getWidth]
     set box_height [$master getHeight]
@@ -80,8 +80,7 @@ proc facing_orientation {master facing} {
     error "[$master getName]: pins on the $edge edge cannot face $facing by mirroring"
 }
 
-# The macro placer moves a macro onto the routing tracks of its pins, which
-# the router needs to reach them. The place taken is returned, in um.
+# Macro at a point, moved onto its pin tracks
 proc place_at {inst x y orientation} {
     $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -115,8 +114,7 @@ proc master_size {inst} {
 # Outline
 # ------------------------------------------------------------------------------
 
-# Flops count as the scan flops that replace them before placement, as in the
-# tile. Tiles and SRAMs count by their footprint.
+# Area, flops counted as scan flops
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -131,10 +129,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# The shape follows the aspect ratio, unless the macros need more height or
-# width. Then that side is taken and the other follows from the area, so that
-# the utilization holds. Where both are short, the core grows and the
-# utilization falls, which the floorplan check reports.
+# Core rows and sites for an area
 proc core_grid {core_area {min_width 0} {min_height 0}} {
     set width  [expr {sqrt($core_area * $::top_aspect)}]
     set height [expr {$core_area / $width}]
@@ -151,8 +146,7 @@ proc core_grid {core_area {min_width 0} {min_height 0}} {
     return [list $rows $sites]
 }
 
-# The tracks come with each outline, since the macro placer puts macros on
-# them.
+# Outline and tracks
 proc init_outline {rows sites} {
     initialize_core $rows $sites $::site_width $::row_height $::top_margin
     source $::env(KIT_TRACKS)
@@ -167,9 +161,7 @@ proc init_outline {rows sites} {
 # Regions
 # ------------------------------------------------------------------------------
 
-# West to east: five SRAM columns with their channels, the feed channel, the
-# tile row and the east region. The SRAMs and tiles stand on the south edge of
-# the core, so that no short rows are left below them.
+# Macros, west to east
 proc place_macros {} {
     global buffers blocks tiles core_x0 core_y0 core_x1 core_y1 site_width
 
@@ -197,8 +189,8 @@ proc place_macros {} {
     set ::stack_top $y
 
     set x [snap_x [expr {$x + $::feed_channel}]]
-    # Moving a tile onto its tracks can widen the channel before it, so the
-    # channel aimed at leaves room for that under the limit.
+    # The channel aimed at stays tile_track_room under the limit, because moving
+    # a tile onto its tracks can widen the channel before it.
     set ::tile_channel [expr {floor(($::tile_channel_max - $::tile_track_room) / $site_width) * $site_width}]
     set ::tile_channels {}
     set previous ""
@@ -215,7 +207,7 @@ proc place_macros {} {
     }
     set ::tile_row_x1 $previous
 
-    # Block SRAMs stand on the east edge, spread evenly over the height.
+    # Block SRAMs on the east edge
     lassign [master_size [lindex $blocks 0]] width height
     set gap [expr {($core_y1 - $core_y0 - [llength $blocks] * $height) / [llength $blocks]}]
     set x [expr {$core_x1 - $width}]
@@ -228,15 +220,12 @@ proc place_macros {} {
     set ::east_x0 $x
 }
 
-# A first outline places the macros, which give the least core. A trial
-# outline of that size with taps gives their area, which the final outline
-# allows for. The tap stage places the real ones.
+# Trial outlines for the least core and the taps' area
 lassign [core_grid [expr {($cell_area + $macro_area) / $top_utilization}]] rows sites
 init_outline $rows $sites
 place_macros
 
-# Least core: the SRAM stacks under the north-west corner, the tiles under
-# the north strip, and the west region, tile row and east region side by side.
+# Least core
 lassign [master_size [lindex $blocks 0]] block_width
 set min_width  [expr {$tile_row_x1 - $core_x0 + $east_channel_min + $block_width}]
 set min_height [expr {max($stack_top - $core_y0 + $northwest_min, $tile_height + $north_strip_min)}]
@@ -269,7 +258,7 @@ puts [format "Regions: SRAM columns to %.2f, tile row %.2f to %.2f (channels %s)
     $west_end $tile_row_x0 $tile_row_x1 [join [lmap channel $tile_channels {format %.3f $channel}] " "] $east_x0 \
     [expr {$core_y1 - $core_y0 - $tile_height}] [expr {$core_y1 - $stack_top}]]
 
-# The outline follows from the areas, so the regions are checked against it.
+# Regions against the outline
 set misses {}
 if {$core_y1 - $core_y0 - $tile_height < $north_strip_min} {
     lappend misses "north strip under $north_strip_min um"
@@ -294,9 +283,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ------------------------------------------------------------------------------
 
 # Soft blockages keep global placement out of the tile channels, which are
-# left to the straight wires across and their hold buffers. The legalizer and
-# later steps may still place cells there. The north strip stays open, since
-# the reset copies and the register stages that cross the die stand in it.
+# left to the wires across and their hold buffers.
 proc soft_blockage {x0 y0 x1 y1} {
     set blockage [odb::dbBlockage_create $::block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
     $blockage setSoft
@@ -307,11 +294,7 @@ foreach inst [lrange $tiles 0 end-1] channel $tile_channels {
     soft_blockage $x $core_y0 [expr {$x + $channel}] [expr {$core_y0 + $tile_height}]
 }
 
-# In a channel between two facing SRAM columns, every write and read bit
-# joins a pin of the lower bank to the same pin of the upper one, and the
-# select logic of both gathers at the join of the banks. A band there is kept
-# free of cells, so that those wires have the tracks and pins do not crowd
-# them.
+# Keepout at the join of facing SRAM banks
 for {set column 0} {$column + 1 < $sram_columns} {incr column} {
     if {[lindex $sram_pin_facing $column] ne "east" || [lindex $sram_pin_facing $column+1] ne "west"} continue
     set west_lower [lindex $buffers [expr {2 * $column}]]
@@ -337,8 +320,7 @@ proc side_of {name} {
     error "pin $name matches no side"
 }
 
-# Slots are routing tracks of the pin layer. A pin takes the free track
-# nearest its wanted place, with one free track on each side.
+# Pin slots, one free track apart
 proc track_list {layer_name axis} {
     set layer [[$::db getTech] findLayer $layer_name]
     set grid  [$::block findTrackGrid $layer]
@@ -395,7 +377,7 @@ proc put_pin {name side wanted} {
     }
 }
 
-# Ports in bit order within each group, spread evenly along their stretch.
+# Group spread along its stretch
 proc spread {names side from to} {
     set count [llength $names]
     set pitch [expr {($to - $from) / double($count)}]
@@ -416,7 +398,7 @@ foreach bterm [$block getBTerms] {
     }
     if {$name eq "clk"} continue
 
-    # A port wired straight to a tile pin stands above that pin.
+    # Port above its tile pin
     set tile_pin ""
     set net [$bterm getNet]
     if {$net ne "NULL"} {
@@ -438,7 +420,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# clk first, at the middle of the north edge.
+# clk at the middle of the north edge
 put_pin clk north [expr {($core_x0 + $core_x1) / 2}]
 foreach entry [dict get $groups tile] {
     put_pin [lindex $entry 0] north [lindex $entry 1]
@@ -448,9 +430,7 @@ spread [lsort -dictionary [dict get $groups west]] west $core_y0 $core_y1
 spread [lsort -dictionary [dict get $groups east]] east $core_y0 $core_y1
 spread [lsort -dictionary [dict get $groups axi]] north $core_x0 $west_end
 
-# The top's own chains hold the registers of the west region, and the last
-# ones those of the north strip and the east region, so their ports stand
-# above those. An east chain starts at the west end of the north strip.
+# Chain ports above their regions
 set chains [lsort -dictionary [dict get $groups chains]]
 set chains [concat {*}[lmap name [lsearch -all -inline $chains scan_in*] {list $name [string map {scan_in scan_out} $name]}]]
 set west_pins [lrange $chains 0 end-[expr {2 * $east_chains}]]
@@ -461,7 +441,7 @@ foreach {scan_in scan_out} $east_pins {
     put_pin $scan_out north [expr {($east_x0 + $core_x1) / 2}]
 }
 
-# Resets and test controls close to the clock.
+# Resets and test controls beside clk
 set control [lsort -dictionary [dict get $groups control]]
 set middle  [expr {($core_x0 + $core_x1) / 2}]
 set half    [expr {[llength $control] * 0.5}]

@@ -18,8 +18,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Row cuts and taps
 # ------------------------------------------------------------------------------
 
-# The halos are cut out of the rows, wider on the west and east edges, where
-# every macro of the top has its signal pins.
+# Taps clear of the macro halos
 tapcell -distance 25 -tapcell_master $env(KIT_TAP_CELL) -endcap_master $env(KIT_TAP_CELL) \
     -halo_width_x $halo_pin_edge -halo_width_y $halo_edge
 
@@ -53,7 +52,7 @@ foreach row [$block getRows] {
     }
     set taps [lsort -integer $taps]
 
-    # Largest distance from a point of the row to its nearest tap.
+    # Farthest point from a tap
     set reach 0
     if {[llength $taps]} {
         set reach [expr {max([lindex $taps 0] - [$box xMin], [$box xMax] - [lindex $taps end] - $tap_width)}]
@@ -80,7 +79,7 @@ puts "Taps added in row pieces out of reach: $added"
 # Keep-out bands
 # ------------------------------------------------------------------------------
 
-# No cell may stand under a hard blockage, and no cell will need a tap there.
+# No taps under hard blockages
 set removed 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue

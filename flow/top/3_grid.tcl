@@ -30,8 +30,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# Offset of the first VDD strap's centre from the core edge that puts strap
-# centres at x (or y) = phase modulo the pitch in die coordinates.
+# First VDD strap offset for a phase
 proc strap_offset {core_edge pitch width phase} {
     set centre [expr {$phase + ceil(($core_edge + $width / 2 - $phase) / $pitch) * $pitch}]
     return [format %.3f [expr {$centre - $core_edge}]]
@@ -45,7 +44,7 @@ set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
 set m6_spacing [expr {$m6_pitch / 2 - $m6_width}]
 set m5_spacing [expr {$m5_pitch / 2 - $m5_width}]
 
-# The M9 straps are the supply pins of the macro, under the bumps.
+# Core grid, pins on M9
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
@@ -68,13 +67,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Macro grids
 # ------------------------------------------------------------------------------
 
-# The SRAMs' supply pins run across them on M4, under the core's M5 straps.
+# Token buffer SRAMs, M4 pins
 define_pdn_grid -name sram -macro -cells [list $buffer_master] \
     -voltage_domains CORE -halo [list $halo_pin_edge $halo_edge $halo_pin_edge $halo_edge]
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# The block SRAMs take denser straps of their own on M5 to M7 in place of the
-# core's.
+# Block SRAMs, denser straps
 define_pdn_grid -name block_sram -macro -cells [list $block_master] \
     -voltage_domains CORE -halo [list $halo_pin_edge $halo_edge $halo_pin_edge $halo_edge]
 foreach {layer width pitch offset} $block_sram_straps {
@@ -86,7 +84,7 @@ add_pdn_connect -grid block_sram -layers {M5 M6}
 add_pdn_connect -grid block_sram -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid block_sram -layers {M7 M8}
 
-# The tiles' supply pins are their M6 straps, under the core's M7 straps.
+# Tiles, M6 pins
 define_pdn_grid -name tile -macro -cells [list $tile_master] \
     -voltage_domains CORE -halo [list $halo_pin_edge $halo_edge $halo_pin_edge $halo_edge]
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
@@ -97,9 +95,7 @@ pdngen
 # Bump feed points
 # ------------------------------------------------------------------------------
 
-# Each bump whose 16 um pad lies over the core feeds its rail at four points
-# along every M9 strap of that rail under the pad. The list is written in the
-# form of the sign-off configuration's power sources.
+# Bump feed points
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]

@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-# Every port that switches gets a buffer of its own, as in the tile.
+# Port buffers
 buffer_ports
 
 # ------------------------------------------------------------------------------
@@ -49,8 +49,7 @@ set block_boxes  [boxes_of $block_master]
 set halo_x [expr {int($halo_pin_edge * $dbu)}]
 set halo_y [expr {int($halo_edge * $dbu)}]
 
-# The west channel is the first gap east of the west edge, between SRAM
-# columns 0 and 1.
+# West channel, between columns 0 and 1
 set column_edges [lsort -integer -unique [lmap box $buffer_boxes {$box xMax}]]
 set column_starts [lsort -integer -unique [lmap box $buffer_boxes {$box xMin}]]
 set west_x0 [expr {[lindex $column_edges 0] + $halo_x}]
@@ -79,8 +78,7 @@ set regions [dict create \
 # Starting places
 # ------------------------------------------------------------------------------
 
-# Registers are scattered over their unit's region by a seeded draw, so that
-# runs repeat.
+# Seeded scatter over each unit's region
 expr {srand(1)}
 set seeded 0
 foreach inst [$block getInsts] {
@@ -114,8 +112,7 @@ set strip_y0   [expr {$tile_top + $halo_y}]
 set strip_y1   [$core yMax]
 set strip_row  [expr {[$core yMin] + (($strip_y0 + $strip_y1) / 2 - [$core yMin]) / $row_height * $row_height}]
 
-# A stage of a pipe is laid out as a block of rows at its point, above any
-# block already there.
+# Pipe stages as blocks of rows
 set per_row 16
 set taken {}
 proc overlaps {box} {
@@ -177,7 +174,7 @@ foreach {pattern from to} $anchors {
 # Global placement and scan chains
 # ------------------------------------------------------------------------------
 
-# Clocks stay ideal until the tree is built.
+# Global placement, ideal clocks
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 
 foreach inst $anchored {
@@ -187,8 +184,8 @@ foreach inst $anchored {
 source flow/clone_registers.tcl
 source flow/top/scan_order.tcl
 
-# The port buffers, the scan ports' too, are kept from here on, since timing
-# repair would else take some of them out again (w_op_valid lost its own).
+# Port buffers are kept from here on, because timing repair would otherwise
+# remove some of them.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
@@ -204,8 +201,8 @@ foreach bterm [$block getBTerms] {
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
-# The estimator skips nets held by case analysis, so scan_en's case is lifted
-# before the wires are estimated, and its tree is repaired with the rest.
+# scan_en's case is lifted before the wires are estimated, because the
+# estimator skips nets held by case analysis.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design

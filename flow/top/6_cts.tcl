@@ -9,13 +9,12 @@ source flow/top/settings.tcl
 set build   build/wgrad_top
 set results $build
 
-# A case may tighten the clock budgets and write elsewhere (CLOCK_SETTINGS).
+# Settings of a bad case
 if {[info exists env(CLOCK_SETTINGS)] && $env(CLOCK_SETTINGS) ne ""} {
     source $env(CLOCK_SETTINGS)
 }
 
-# Setup is repaired at SS and hold at both corners in one session. The kit has
-# one set of wire values, so both corners take the same estimates.
+# Corners
 define_corners ss ff
 foreach corner {ss ff} {
     foreach lib [concat $env(KIT_LIBS_[string toupper $corner]) $env(KIT_MACRO_LIBS_[string toupper $corner])] {
@@ -36,11 +35,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # SRAM clock pins off the tree
 # ------------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the registers that they exchange data with. Their clock pins
-# are taken off the clock net here and hung on the register tree below.
-# The token buffer SRAMs have one clock pin, the block buffer SRAMs a read
-# and a write clock.
+# SRAM clock pins come off the net here and hang on the register tree later,
+# because the tree builder would give them a macro tree of their own, clocked
+# well before the registers.
 set srams {}
 set sram_pins 0
 foreach inst [$block getInsts] {
@@ -60,10 +57,7 @@ puts "SRAM clock pins taken off the tree: $sram_pins of [llength $srams] SRAMs"
 # Spine along the north strip
 # ------------------------------------------------------------------------------
 
-# clk enters at the north edge and feeds one root buffer. The root drives a
-# balanced binary spine over the tile pins, each node at the middle of the
-# pins below it, down to one tap for each tile pin. Every tile thus sees the
-# same buffers and the same lengths of wire.
+# Balanced binary spine over the tile pins
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -142,21 +136,7 @@ puts "Spine: [llength $spine_nodes] node(s), [llength $tile_pins] tile taps at [
 # Local taps
 # ------------------------------------------------------------------------------
 
-# The top's own registers on clk are grouped by the side of the tile row
-# that they lie on, and the divider's clock gate forms a group of its own.
-# Each group gets a tap at the point of the strip nearest to it, on the net
-# of the nearest spine node, and the tree builder builds a tree below each
-# tap alone. A tap that later moves up the spine stands beside each node
-# that it tries, so that the node gains one pin at its own point and its two
-# sides stay equal.
-proc hang_tap {tap net} {
-    set node [driver_of $net]
-    lassign [$node getLocation] x y
-    $tap setLocation [expr {$x + [[$node getMaster] getWidth]}] $y
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $net
-}
-
+# Local taps by side of the tile row
 set groups {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -190,8 +170,7 @@ dict for {side iterms} $groups {
     puts [format "Local tap %s: %d sinks, on %s" $side [llength $iterms] [$nearest getName]]
 }
 
-# The clock gate's tap drives the gate alone. The net behind the gate gets a
-# tree only when it is listed.
+# Tree behind the clock gate
 if {[dict exists $groups gate]} {
     set tap_nets [lsearch -all -inline -not -exact $tap_nets clock_tap_gate]
     foreach iterm [dict get $groups gate] {
@@ -208,11 +187,8 @@ detailed_placement
 # Local trees
 # ------------------------------------------------------------------------------
 
-# cfg_clk is built through the divider's clock gate, which keeps its cell: the
-# constraints find it by that cell, and the tree builder would else size it
-# up. Where the tools give the tree builder a skew and sink slew bound
-# (CLOCK_TREE_OPTIONS), it takes them. The spine's nets are left off the list,
-# so that the tree builder does not buffer them again.
+# The divider's clock gate keeps its cell, because the constraints find it by
+# that cell and the tree builder would otherwise size it up.
 set_dont_touch [get_cells -filter "ref_name =~ ICG*" u_clock_reset.*]
 set tree_options {}
 if {[info exists env(CLOCK_TREE_OPTIONS)] && $env(CLOCK_TREE_OPTIONS) ne ""} {
@@ -229,10 +205,6 @@ clock_tree_synthesis \
 # Taps up the spine
 # ------------------------------------------------------------------------------
 
-# A tap whose registers come later than the tiles' mean, which delay buffers
-# cannot mend, moves up the spine node by node towards the root until they
-# do not. Its tree stays where it was built. The tiles hold nine in ten of
-# the registers, so they set the target.
 estimate_parasitics -placement
 source flow/top/clock_report.tcl
 
@@ -241,8 +213,7 @@ proc sta_pin {iterm} {
     return [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
 }
 
-# Registers behind each local tap, with their clock. The clock gate's tap is
-# measured at the registers of cfg_clk.
+# Registers behind each tap, cfg_clk's for the gate
 set group_pins {}
 dict for {side iterms} $groups {
     if {$side eq "gate"} {
@@ -257,19 +228,11 @@ proc measured_mean {side corner} {
     return [lindex [spread [lmap pin $pins {rise_arrival $pin $corner $clock}]] 2]
 }
 
-# Lag of a tap's registers behind its input at each corner, and the few
-# sinks that are measured directly
+# Tap lags and directly measured sinks
 set lags        {}
 set group_sinks {}
-proc measure_lag {side} {
-    set input [get_pins [dict get $::tap_inputs $side]]
-    foreach corner {ss ff} {
-        dict set ::lags [get_full_name $input] $corner [expr {[measured_mean $side $corner] - [rise_arrival $input $corner clk]}]
-    }
-}
 
-# Mean arrival at the registers behind a tap or tile pin, in ps. A tile's
-# registers lie the midpoint of its view's clock tree latency behind its pin.
+# Mean arrival behind a tap or tile pin, ps
 proc group_mean {pin corner} {
     if {[dict exists $::group_sinks [get_full_name $pin]]} {
         return [lindex [spread [lmap sink [dict get $::group_sinks [get_full_name $pin]] {rise_arrival $sink $corner clk}]] 2]
@@ -291,8 +254,12 @@ dict for {side input} $tap_inputs {
     set tap [$block findInst [file dirname $input]]
     set net [[$tap findITerm A] getNet]
     while {[set mean [measured_mean $side ss]] - $target(ss) > $clock_delay_least && $net ne $root_net} {
-        set net [[[driver_of $net] findITerm A] getNet]
-        hang_tap $tap $net
+        set net  [[[driver_of $net] findITerm A] getNet]
+        set node [driver_of $net]
+        lassign [$node getLocation] x y
+        $tap setLocation [expr {$x + [[$node getMaster] getWidth]}] $y
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $net
         estimate_parasitics -placement
     }
     puts [format "local tap %s on %s, registers' mean %.1f ps (SS) against the tiles' %.1f" $side [$net getName] $mean $target(ss)]
@@ -302,29 +269,11 @@ dict for {side input} $tap_inputs {
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own on the branch of the register leaf
-# buffer nearest to its clock pin, sram_clock_lead levels above that leaf.
-# Its clock then arrives that many buffer delays before the leaf's
-# registers, which eases the SRAMs' long hold times and the read paths, at
-# the cost of setup on the short write paths.
 proc is_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]
 }
 
-# A buffer behind the divider's clock gate belongs to cfg_clk.
-proc behind_gate {inst} {
-    while {1} {
-        set driver [driver_of [[$inst findITerm A] getNet]]
-        if {$driver eq ""} {
-            return 0
-        }
-        if {[is_gate $driver]} {
-            return 1
-        }
-        set inst $driver
-    }
-}
-
+# Register leaves of clk
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -337,12 +286,25 @@ foreach inst [$block getInsts] {
             incr registers
         }
     }
-    if {$registers && ![behind_gate $inst]} {
+    if {!$registers} continue
+
+    # Leaves behind the divider's clock gate belong to cfg_clk
+    set gated    0
+    set upstream $inst
+    while {[set driver [driver_of [[$upstream findITerm A] getNet]]] ne ""} {
+        if {[is_gate $driver]} {
+            set gated 1
+            break
+        }
+        set upstream $driver
+    }
+    if {!$gated} {
         lappend leaves $inst
     }
 }
 puts "Register leaf buffers of clk: [llength $leaves]"
 
+# SRAM buffers sram_clock_lead levels above the nearest leaf
 set sram_index   0
 set sram_buffers {}
 foreach entry $srams {
@@ -396,14 +358,7 @@ estimate_parasitics -placement
 # Taps delayed to the register mean
 # ------------------------------------------------------------------------------
 
-# The local trees differ in depth, and a tile's registers lie a whole tile
-# tree behind its pin. Each local tap is therefore delayed to the tiles'
-# mean, and then each tile pin to the mean of the top's registers. Port
-# budgets count from the mean over the top's registers in the top's own
-# timing, and from the mean over all registers in flat timing, nine in ten of
-# which sit in the tiles, so the two means must agree.
-
-# The larger miss of the two corners, in ps
+# Larger miss of the two corners, ps
 proc target_miss {pin} {
     set miss 0.0
     foreach corner {ss ff} {
@@ -416,9 +371,7 @@ proc group_means {pin} {
     return [format "%.1f (SS), %.1f (FF)" [group_mean $pin ss] [group_mean $pin ff]]
 }
 
-# Buffers go in one at a time at the pin, each of the size that lands the
-# group nearest the target, while the group leads it at SS by more than
-# clock_delay_least. A buffer that helps at no size is taken out again.
+# Delay buffers, each sized nearest the target
 proc delay_to_target {iterm name label} {
     global block clock_delay_buffers clock_delay_least clock_delay_most
     set pin    [sta_pin $iterm]
@@ -461,15 +414,12 @@ proc delay_to_target {iterm name label} {
         [expr {[llength $added] ? [join $added ", "] : "no delay"}]]
 }
 
-proc top_register_pins {} {
-    set config [register_clock_pins cfg_clk]
-    return [lmap pin [register_clock_pins clk] {expr {$pin in $config ? [continue] : $pin}}]
-}
-
-# Local taps, to the tiles' mean, or to the latest local group where a tree
-# is deeper than the tiles' even with its tap at the root
+# Local taps to the latest group or the tiles' mean
 dict for {side input} $tap_inputs {
-    measure_lag $side
+    set pin [get_pins $input]
+    foreach corner {ss ff} {
+        dict set lags [get_full_name $pin] $corner [expr {[measured_mean $side $corner] - [rise_arrival $pin $corner clk]}]
+    }
 }
 foreach corner {ss ff} {
     set target($corner) [tiles_mean $corner]
@@ -483,8 +433,9 @@ dict for {side input} $tap_inputs {
     delay_to_target [[$block findInst [file dirname $input]] findITerm A] clock_tap_$side "local tap $side"
 }
 
-# Tile pins, to the mean of the top's registers
-set top_pins [top_register_pins]
+# Tile pins to the top's register mean
+set config   [register_clock_pins cfg_clk]
+set top_pins [lmap pin [register_clock_pins clk] {expr {$pin in $config ? [continue] : $pin}}]
 foreach corner {ss ff} {
     set target($corner) [lindex [spread [lmap pin $top_pins {rise_arrival $pin $corner clk}]] 2]
 }
@@ -500,13 +451,9 @@ foreach entry $tile_pins {
 # SRAM clock pins delayed to their lead
 # ------------------------------------------------------------------------------
 
-# Two levels above the leaves, the SRAM clock pins lead the top's registers
-# by up to 80 ps at SS, and the skew across the hierarchy then breaks its
-# budget once routed. Each SRAM buffer is delayed until the SRAM leads the
-# top's register mean by sram_clock_lead_most at SS, and by the same share of
-# the mean at FF. The SRAM pins are measured, not taken at a fixed lag behind
-# the buffer, because the delay buffer sharpens the slew at the SRAM buffer
-# and so shortens its delay by up to 20 ps.
+# The SRAM pins are measured rather than taken at a fixed lag behind their
+# buffer, because a delay buffer sharpens the slew at the SRAM buffer and
+# shortens its delay.
 foreach corner {ss ff} {
     set register_mean($corner) [lindex [spread [lmap pin $top_pins {rise_arrival $pin $corner clk}]] 2]
 }
@@ -532,8 +479,7 @@ check_clock_budgets [report_clock_budgets]
 # Constraints with the built tree
 # ------------------------------------------------------------------------------
 
-# Port delays now count from the mean arrival at the registers, which the
-# constraints find once the clock is propagated.
+# Port delays count from the registers' mean arrival once the tree is built.
 set ::clock_tree_built 1
 read_sdc constraints/wgrad_top_func.sdc
 
@@ -541,7 +487,7 @@ read_sdc constraints/wgrad_top_func.sdc
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 
-# The wires are estimated after scan_en's case is lifted, since the
+# scan_en's case is lifted before the wires are estimated, because the
 # estimator skips nets held by case analysis.
 lift_scan_enable
 estimate_parasitics -placement
@@ -556,8 +502,7 @@ global_connect
 # Results
 # ------------------------------------------------------------------------------
 
-# The stage stops before it writes anything if the repaired design breaks a
-# clock budget.
+# Budgets after repair, before any write
 estimate_parasitics -placement
 check_clock_budgets [report_clock_budgets]
 

@@ -25,8 +25,7 @@ set_wire_rc -clock -layer $clock_estimate_layer
 # Global route
 # ------------------------------------------------------------------------------
 
-# Signals on M2 to M7, M8 and M9 for the supplies alone. The router stops on
-# any overflow.
+# Layers and capacity
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
@@ -38,11 +37,8 @@ global_route -verbose -congestion_report_file $build/7_route_congestion.rpt
 # Repair on global routes
 # ------------------------------------------------------------------------------
 
-# Slew, load and fanout were repaired after placement and the tree. Another
-# round of design repair here only buffers long wires and wires over the
-# SRAMs, which no limit asks for, and those buffers crowd the SRAM channels
-# until they overflow. Timing alone is repaired, with scan_en's case lifted
-# as after the tree.
+# Timing alone is repaired, because design repair on global routes buffers
+# long wires that break no limit and crowds the SRAM channels.
 lift_scan_enable
 estimate_parasitics -global_routing
 
@@ -58,9 +54,7 @@ check_placement
 # Decoupling
 # ------------------------------------------------------------------------------
 
-# Decaps take every free site east of the tile row, around the block SRAM
-# column, before detailed routing, so that the router sees their M1 shapes.
-# Elsewhere the free sites stay for the routed repair's buffers.
+# Decaps east of the tile row
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -82,16 +76,16 @@ check_placement
 
 route_in_detail $build/7_route_drc.rpt $signal_layers $route_extra_calls
 
-# ASAP7 has no antenna rules; the check runs so that a rule of another kit
-# would show here.
+# ASAP7 has no antenna rules. The check runs so that another kit's rules
+# would show.
 check_antennas -report_file $build/7_route_antenna.rpt
 
 # ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 
-# Plain fillers take the other free sites, because decap cells placed after
-# routing can break spacing to the wires. The taps stay where they are.
+# Plain fillers only, because decaps placed after routing can break spacing
+# to the wires.
 filler_placement $fill_cells
 global_connect
 check_placement

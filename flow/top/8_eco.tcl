@@ -30,16 +30,15 @@ set block [ord::get_db_block]
 
 source flow/top/clock_report.tcl
 
-# The routed wires come from the sign-off extraction of the route stage's
-# DEF. The port budgets' reference register is chosen when the constraints
-# are read, so they are read once the wires are annotated, and the
-# parasitics are then annotated again for the ports' loads.
+# The constraints are read after the wires, because the port budgets'
+# reference register is chosen then. The wires are then read again for the
+# ports' loads.
 read_corner_spef $build/7_route.spef
 set ::clock_tree_built 1
 read_sdc constraints/wgrad_top_func.sdc
 read_corner_spef $build/7_route.spef
 
-# scan_en's case analysis is lifted for the whole stage.
+# scan_en lifted for the whole stage
 lift_scan_enable
 
 proc electrical {} {
@@ -67,16 +66,8 @@ proc misses {report label} {
 # Repair
 # ------------------------------------------------------------------------------
 
-# The repair runs only where an end misses at a corner or a net breaks a
-# slew, load or fanout limit. Fill goes first and comes back at the end. One
-# round repairs on incremental global routes: cells that it adds, sizes or
-# moves have the wires of their nets taken off, and the router rebuilds
-# them. The final report judges the result on a new extraction.
-#
-# Design repair runs only where the extracted wires break a limit, since it
-# works on estimated wires and would else buffer long routed nets that break
-# none. The cells that stand are locked while the new ones are legalized, so
-# that the clock tree and the routed nets around them keep their places.
+# Repair only where an end misses or a limit breaks. Design repair runs only
+# when the extracted wires break a limit, because it works on estimated wires.
 if {[misses $report before]} {
     remove_fill_cells
     set before {}

@@ -22,10 +22,9 @@ set_kit_wires
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The wires come from the sign-off extraction of the final DEF. The port
-# budgets' reference register is chosen when the constraints are read, so
-# they are read once the wires are annotated, and the parasitics are then
-# annotated again for the ports' loads.
+# The constraints are read after the wires, because the port budgets'
+# reference register is chosen then. The wires are then read again for the
+# ports' loads.
 read_corner_spef $build/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/wgrad_top_func.sdc

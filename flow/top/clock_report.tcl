@@ -3,17 +3,11 @@
 # Engine top clock budgets and slack by corner
 # ------------------------------------------------------------------------------
 
-# Sourced after the tree is built, with clocks propagated and the corners ss
-# and ff loaded. report_clock_budgets writes, for each corner, the spread of
-# the top's registers, of the registers on port paths, of the SRAM clock pins
-# and of the tiles, and the skew across the hierarchy, and returns the three
-# figures that check_clock_budgets holds to their limits.
-
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
 
-# Worst setup (max) or hold (min) slack of a corner over all path groups, ps.
+# Worst slack of a corner, ps
 proc worst_slack {kind corner} {
     with_output_to_variable text [list report_checks -path_delay $kind -scene $corner -format slack_only -digits 3]
     set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]
@@ -33,8 +27,7 @@ proc report_slack {{channel stdout}} {
 # Arrivals
 # ------------------------------------------------------------------------------
 
-# Rising-edge arrival at a pin, midway between early and late or the late
-# one, in ps.
+# Rising arrival, mid or late, ps
 proc rise_arrival {pin corner clock {which mid}} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     set head "($clock ^) r "
@@ -49,15 +42,14 @@ proc rise_slew {pin} {
     return [get_property $pin slew_max_rise]
 }
 
-# Numbers of the quoted list that follows a position in a Liberty file.
+# Quoted Liberty list after a position
 proc quoted_list {text from} {
     set open  [string first "\"" $text $from]
     set close [string first "\"" $text [expr {$open + 1}]]
     return [split [string map {" " ""} [string range $text [expr {$open + 1}] [expr {$close - 1}]]] ,]
 }
 
-# The tile's own clock latency, from the clock tree path arcs of its Liberty
-# view at the given clock slew: {min max} in ps.
+# Tile clock latency at a slew, min and max
 proc tile_latency {corner slew} {
     global env tile_master
     foreach lib $env(KIT_MACRO_LIBS_[string toupper $corner]) {
@@ -116,7 +108,7 @@ proc register_clock_pins {clock} {
     return $pins
 }
 
-# Registers that a port reaches or that reach a port, clocks aside.
+# Registers on port paths
 proc port_register_pins {} {
     set cells {}
     foreach port [all_inputs -no_clocks] {
@@ -182,7 +174,7 @@ proc report_clock_budgets {{channel stdout}} {
         puts $channel [format "%s cfg_clk registers: %d, arrival %.1f to %.1f ps, mean %.1f" \
             $corner [dict size $config_arrivals] $low $high $config_mean]
 
-        # Each port register is held to the mean of its own clock.
+        # Each against its own clock's mean
         set worst 0.0
         set worst_pin ""
         foreach pin $ports {
@@ -232,8 +224,7 @@ proc report_clock_budgets {{channel stdout}} {
         puts $channel [format "%s adjacent tiles: largest step %.1f ps" $corner $adjacent]
         dict set figures $corner adjacent $adjacent
 
-        # Late arrivals, as flat timing counts them, at every register and
-        # SRAM clock pin
+        # Late arrivals, as flat timing counts them
         set top_late [lmap pin $registers {rise_arrival $pin $corner clk late}]
         lassign [spread [concat $top_late $sram_late $inner_low $inner_high]] low high
         puts $channel [format "%s skew across the hierarchy: %.1f ps (late arrivals at the registers of the top and of the tiles and at the SRAM clock pins, %.1f to %.1f)" \
@@ -247,8 +238,7 @@ proc report_clock_budgets {{channel stdout}} {
 # Budgets
 # ------------------------------------------------------------------------------
 
-# Stops the run, with a line for each miss, when a figure of
-# report_clock_budgets exceeds its limit at either corner.
+# Stop on a miss at either corner
 proc check_clock_budgets {figures} {
     global clock_skew_limit port_skew_limit adjacent_skew_limit
     set limits [dict create hierarchy $clock_skew_limit ports $port_skew_limit adjacent $adjacent_skew_limit]
@@ -275,7 +265,7 @@ proc check_clock_budgets {figures} {
 # Clock network
 # ------------------------------------------------------------------------------
 
-# Buffers reached from the clk port through buffers and clock gates
+# Clock buffers behind clk
 proc clock_buffer_count {} {
     set block [ord::get_db_block]
     set nets  [list [[$block findBTerm clk] getNet]]

@@ -3,10 +3,6 @@
 # Engine top scan chains by region and curve
 # ------------------------------------------------------------------------------
 
-# Sourced by 5_place.tcl after global placement, with east_chains from the
-# settings. The tiles' chains pass straight through the top and stay as the
-# RTL connects them.
-
 source flow/scan_stitch.tcl
 
 set block [ord::get_db_block]
@@ -23,9 +19,7 @@ set flops [open_scan_flops $block]
 # Chains by region
 # ------------------------------------------------------------------------------
 
-# The east chains take every flop east of the tile row's west edge: the north
-# strip and the east region. The west chains split the west region into bands
-# of equal count from west to east, in the order of their ports.
+# East chains east of the tile row, west chains in bands
 set tile_x0 [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq $tile_master ? [[$inst getBBox] xMin] : [continue]}}]]
 
@@ -64,9 +58,7 @@ foreach index $east_list band [bands $east [llength $east_list]] {
 # Order within a chain
 # ------------------------------------------------------------------------------
 
-# Flops follow a Hilbert curve over the chain's bounding box, turned so that
-# it starts at the north-west corner and ends at the north-east one. Each hop
-# is short, and both ends lie near the chain's ports on the north edge.
+# Hilbert order from the north-west to the north-east corner
 proc hilbert_index {order x y} {
     set index 0
     for {set step [expr {1 << ($order - 1)}]} {$step > 0} {set step [expr {$step >> 1}]} {
@@ -103,8 +95,7 @@ proc curve_order {flops} {
     return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 }
 
-# A synchronizer's first stage takes its D from a port, through buffers at
-# most. No chain may end on one.
+# Synchronizer first stages, which no chain may end on
 proc from_port {inst} {
     set net [[$inst findITerm D] getNet]
     while {$net ne "NULL"} {

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
 # break_select.py
-# Inverts the scan enable of one original and its copies
+# Inverts one register's scan enable and its copies'
 # ------------------------------------------------------------------------------
 
 import argparse

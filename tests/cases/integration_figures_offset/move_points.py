@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
 # move_points.py
-# Copies a feed point list with one rail moved east
+# Feed point list with one rail moved east
 # ------------------------------------------------------------------------------
 
 import argparse
