@@ -246,9 +246,9 @@ reset.
 -----------------------
 
 ``cfg_rst_n`` resets the configuration domain: the AXI4-Lite port, ``CONTROL``,
-``BLOCK_COUNT``, ``NAN_COUNT`` and ``cfg_phase``. It is synchronized to ``clk``
-as ``rst_n`` is, with the same latency, and is likewise held for at least four
-cycles once seen.
+``BLOCK_COUNT``, ``NAN_COUNT``, ``INF_COUNT`` and ``cfg_phase``. It is
+synchronized to ``clk`` as ``rst_n`` is, with the same latency, and is likewise
+held for at least four cycles once seen.
 While it is in effect ``cfg_phase`` is 0, the AXI4-Lite ready and valid outputs
 are 0, and core events are not recorded (section 7.3). A configuration reset
 alone leaves the core running: traffic continues, and ``CONTROL.hold`` reads as
@@ -284,7 +284,11 @@ Offset  Name         Access Reset      Description
 0x014   BLOCK_COUNT  RO     0x00000000 Blocks sent
 0x018   NAN_COUNT    RO     0x00000000 Blocks sent with a 0x7FC00000 element
 0x01C   STALL_COUNT  RO     0x00000000 Core cycles of swap stall
+0x020   INF_COUNT    RO     0x00000000 Blocks sent with an infinite element
 ======= ============ ====== ========== ===========================================
+
+``INF_COUNT`` is present from release 1.3. In release 1.2 offset 0x020 is not
+listed. Offsets 0x024 and above are not listed in either release.
 
 6.2 Fields
 ----------
@@ -295,7 +299,8 @@ The fields that need more than the table are described here.
   already started completes, and blocks continue to drain and leave. Bits 31:1
   read as 0. Byte strobes apply.
 - ``COMMAND.clear_counters``: a write with bit 0 set and ``axi_wstrb[0]`` set
-  clears ``BLOCK_COUNT``, ``NAN_COUNT`` and ``STALL_COUNT`` exactly once.
+  clears ``BLOCK_COUNT``, ``NAN_COUNT``, ``INF_COUNT`` and ``STALL_COUNT``
+  exactly once.
 - ``STATUS``: bit 0 core_reset (the core domain is in reset), bit 1 busy
   (a token, descriptor or block is held), bit 2 full (512 tokens are held).
   Other bits read 0. After both resets it reads 0x00000000.
@@ -303,6 +308,10 @@ The fields that need more than the table are described here.
   transferred on the east link. It wraps at 2^32.
 - ``NAN_COUNT``: incremented once for every block, counted as for
   ``BLOCK_COUNT``, in which at least one element is 0x7FC00000.
+- ``INF_COUNT``: incremented once for every block, counted as for
+  ``BLOCK_COUNT``, in which at least one element is +infinity (0x7F800000) or
+  -infinity (0xFF800000). The infinity may come from an infinite input or from
+  a sum that rounds past the largest finite value. It wraps at 2^32.
 - ``STALL_COUNT``: incremented in every ``clk`` cycle in which the sequencer
   has a token ready to issue but holds it because the array's shadows or an
   output slot are not free. It counts in the core domain, is reset by the core
@@ -323,6 +332,11 @@ Clear and increment of a counter together   The clear acts first, then the
 Write and read of one token buffer column   Both take place, nothing is lost
 in one cycle                                (the order is internal)
 Block sent during a configuration reset     Not counted
+NaN and infinity in one block               Counted in ``NAN_COUNT`` and in
+                                            ``INF_COUNT``
+An element that sums +infinity and          The element is 0x7FC00000, so the
+-infinity                                   block counts in ``NAN_COUNT``
+                                            alone
 ``CONTROL.hold`` set while a token issues   The token completes
 =========================================== ===================================
 
@@ -358,15 +372,20 @@ be outstanding at a time.
 7.3 Events from the core
 ------------------------
 
-A block sent and a NaN block are events of the core domain. Each is carried
-from the east edge to the configuration registers through register stages,
-held in the core until a cycle in which ``cfg_phase`` is high, and then
-counted once, so an event in either ``clk`` cycle of a ``cfg_clk`` period is
-counted exactly once. A block is counted at the first ``cfg_clk`` edge that
-comes at least four ``clk`` edges after the edge that transfers its last beat.
-As for any register, a read taken at that edge returns the count from before
-it, so a read taken at the next ``cfg_clk`` edge or later includes the block.
-A clear taken at that edge or earlier does not remove it. While the configuration reset is in effect the held events are cleared
-and new ones are dropped, so blocks sent during a configuration reset are not
-counted. A strobe from the configuration registers into the core (the clear of
-``STALL_COUNT``) acts in one ``clk`` cycle only.
+A block sent, a NaN block and an infinity block are events of the core domain.
+Each is carried from the east edge to the configuration registers through
+register stages, held in the core until a cycle in which ``cfg_phase`` is high,
+and then counted once, so an event in either ``clk`` cycle of a ``cfg_clk``
+period is counted exactly once. A block is counted at the first ``cfg_clk``
+edge that comes at least four ``clk`` edges after the edge that transfers its
+last beat. As for any register, a read taken at that edge returns the count
+from before it, so a read taken at the next ``cfg_clk`` edge or later includes
+the block. A clear taken at that edge or earlier does not remove it.
+
+The event stages take the configuration reset, so a block whose last beat is
+transferred before ``rst_n`` falls is counted even if a core reset follows.
+While the configuration reset is in effect the held events are cleared and new
+ones are dropped, so blocks sent during a configuration reset are not counted,
+and the first access after it reads ``BLOCK_COUNT``, ``NAN_COUNT`` and
+``INF_COUNT`` as 0. A strobe from the configuration registers into the core
+(the clear of ``STALL_COUNT``) acts in one ``clk`` cycle only.
