@@ -13,10 +13,12 @@ Abutment-WGRAD design review
 The plan was worked through case by case against the requirements, with its
 budgets recomputed, before the RTL was written. A second reading of the plan
 found four further cases (S1 to S4), and a reading of the landed design three
-more that concern the plan (F1 to F3). Each case that failed, its severity,
-the fix now in the specification and the test or run that covers it are
-listed in the following table. Bench runs are named by their ``+test=``
-argument.
+more that concern the plan (F1 to F3). The ECO of release 1.3, which adds
+``INF_COUNT``, brings five hazards of its own (E1 to E5), each answered in the
+patched RTL. Each case that failed, its severity, the fix now in the
+specification and the test or run that covers it are listed in the following
+table. Bench tests are named by their ``+test=`` argument, and the ECO's are
+those of the patched testbench.
 
 ==== ======== ========================================= ========================================== ==========================================
 ID   Severity Failing case                              Fix                                        Covered by
@@ -76,6 +78,29 @@ F3   high     Port budgets count from the mean clock    A spine with equal tile 
               of them, nine in ten in the tiles, which  (section 9.5); constraints read on
               sat 25 ps (SS) ahead, so flat hold missed annotated wires.
               at FF.
+E1   medium   An infinity block event that arrives in   The event takes the path of the NaN event: ``axi`` (infinity blocks taken on and off
+              the clk cycle before a cfg_clk edge, or   two register stages from the block buffer, a configuration edge, exact counts) and
+              in the one after it, is lost or counted   then held until a cycle with ``cfg_phase`` ``stalls`` (reads of 0x020 during random
+              twice.                                    high.                                      traffic)
+E2   medium   A clear and an infinity event at one      The clear loads the held event, so         ``count_edge``, which fails unless a clear
+              cfg_clk edge lose the block.              ``INF_COUNT`` reads 1 after it (interface  meets an infinity event at its counting
+                                                        section 6.3).                              edge, and ``axi``
+E3   high     An infinity event held or in its stages   The holder is cleared and the stages and   ``cfg_reset`` (infinity blocks sent inside
+              when the configuration reset acts is      ``INF_COUNT`` are reset by the             the reset) and ``infinity`` (cfg_rst_n
+              counted after the reset.                  configuration reset.                       sampled low from one edge before to five
+                                                                                                   edges after an infinity block's last
+                                                                                                   beat). A holder without the reset is the
+                                                                                                   bad case of ``make eco-bench-cases``.
+E4   medium   The first access after a reset reads      ``INF_COUNT`` is reset by the              ``infinity``: 0x020 read at the first
+              ``INF_COUNT`` stale or unknown, or a core configuration reset alone. The event       access after a configuration reset, after
+              reset drops an infinity block whose last  stages take the configuration reset, as    both resets, and after a core reset
+              beat has left.                            the NaN event's do.                        sampled one edge after an infinity block's
+                                                                                                   last beat. The stages' reset is not seen
+                                                                                                   at the ports, because the core reset acts
+                                                                                                   after the event has left them.
+E5   low      The register decode grows from three to   Words above 8 are unlisted, in reads and   ``axi`` (0x024, 0x028, 0x03C and 0x040
+              four word bits, so 0x024 to 0x03C could   in writes.                                 read 0 with SLVERR, and writes to them and
+              alias listed registers.                                                              to 0x020 change nothing)
 ==== ======== ========================================= ========================================== ==========================================
 
 The review also worked through, and found consistent, back-to-back 16-token
@@ -84,3 +109,6 @@ handoff, drain alignment at the east edge, the east link across block
 boundaries, segments of 0 to 16 tokens against swap spacing and output slots,
 a long east stall, the arithmetic rule, the SRAM read path, pins per tile edge
 and the port budgets.
+
+``INF_COUNT`` wraps at 2^32 by its 32-bit adder, as ``BLOCK_COUNT`` does. No
+bench run reaches the wrap, so it is left untested.
