@@ -35,6 +35,21 @@ EQUIVALENCE := eqcheck --config
 # Simulation of a file list: $(call simulate,LIST,TOP)
 simulate = $(SIMULATOR) -f $(1) --top $(2) --threads 3
 
+# The same with every register of MODULE's instances at a random start:
+# $(call simulate_random,LIST,TOP,SEED,MODULE)
+simulate_random = $(call simulate,$(1),$(2)) --two-state=random:$(3) --two-state-module $(4)
+
+# ------------------------------------------------------------------------------
+# Register copies of synthesis
+# ------------------------------------------------------------------------------
+
+# Synthesis lists each register copy with its source in the copy hints. The
+# map takes the form of the placement stage's, a copy and its original a line:
+# $(call synthesis_copy_map,LEVEL_BUILD,MAP)
+synthesis_copy_map = awk '$$1 == "word" {name = $$4; sub(/^[AB]:@q:/, "", name); word[$$2] = name} \
+                          $$1 == "map" && word[$$2] != word[$$4] {print word[$$2], word[$$4]}' \
+                         $(1)/hints/copies/alike/*.lec > $(2)
+
 # ------------------------------------------------------------------------------
 # Releases
 # ------------------------------------------------------------------------------
