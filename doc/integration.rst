@@ -309,6 +309,35 @@ sign-off times capture as a mode of its own. In flat timing of the same
 layout its worst setup slack was +388.2 ps at SS (a reset path bounded
 from the pin) and its worst hold slack +5.4 ps at FF.
 
+6.3 After a scan test
+---------------------
+
+A scan load leaves every register with a chain's bit, and a register copy
+(specification, section 10.3) may then differ from its original. Function
+mode must therefore begin as follows.
+
+1. ``test_mode`` and ``scan_en`` are driven low, and ``clk`` runs at its
+   function period or slower.
+2. ``rst_n`` and ``cfg_rst_n`` are held low together for at least eight
+   ``clk`` cycles. They may then be released in either order (section 5).
+
+After these eight cycles every register copy equals its original, as ``make
+check-copy-reset`` shows on the final netlists from random start states
+(run 28), and the reset registers hold their reset values. The registers
+and memories in the following table have no reset and hold undefined data
+until the design writes them, a register its bit of the scan load. Each is
+written before it is read in normal operation, so none of them needs a value
+from the test.
+
+========================================= =========================================
+Registers                                 First written after the reset
+========================================= =========================================
+PE accumulator and shadow banks           By the first and last token of a segment
+PE and tile data pipelines, drain lanes   At every edge
+Activation words of the tiles             At the next token's first phase
+Token buffer and block buffer SRAMs       By the beats and blocks that use them
+========================================= =========================================
+
 7 Timing
 ========
 

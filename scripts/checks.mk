@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 .PHONY: check-own check-own-cases check-fanout check-stages check-vt \
-        check-flat-timing check-xprop check-scan-shift check-tile-bench
+        check-flat-timing check-xprop check-scan-shift check-copy-reset
 
 CHECKS        ?= build/checks
 CHECK_THREADS ?= 3
@@ -178,22 +178,6 @@ check-xprop:
 	@$(call run_check,$(CHECKS)/xprop.log,$(call xprop_check,$(CHECKS)/xprop,rtl))
 
 # ------------------------------------------------------------------------------
-# Tile testbench
-# ------------------------------------------------------------------------------
-
-# The sign-off command runs the tile's bench on its own simulator. This runs
-# it on the team's, and its bad case shows that a broken tile fails it.
-
-# $(call tile_bench_check,OUT,RTL)
-tile_bench_check = scripts/checks/check_tile_bench.sh $(1) $(2) $(XPROP_CELL_MODEL) \
-                   $(call simulate,$(1)/files.f,wgrad_tile_tb)
-
-check-tile-bench:
-	$(if $(value simulate),,$(error tools/tools.mk defines no simulate command))
-	@mkdir -p $(CHECKS)
-	@$(call run_check,$(CHECKS)/tile_bench.log,$(call tile_bench_check,$(CHECKS)/tile_bench,rtl))
-
-# ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
 
@@ -231,10 +215,58 @@ check-scan-shift: $(SCAN_CELLS)
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Register copies after reset
+# ------------------------------------------------------------------------------
+
+# Every register starts at random, as a scan load may leave it, and every
+# copy must equal its original from the last of eight reset edges on. The top
+# runs with the tile's netlist in each tile instance and checks the tiles'
+# copies too.
+COPIES     := $(CHECKS)/copies
+COPY_SEEDS ?= 1 2 3
+COPY_TILE  ?= $(TILE)/final.v
+COPY_TOP   ?= $(TOP)/final.v
+
+# Fill, taps and decaps have no function and no model.
+logic_netlist = grep -vE '^\s*(DECAP|FILLER|TAPCELL)\w*\s' $(1) > $(2)
+
+# $(call copy_pairs,LEVEL,NETLIST,MAPS,OPTIONS)
+copy_pairs = python3 scripts/checks/copy_pairs.py --top $(1) --netlist $(2) $(addprefix --map ,$(3)) \
+                 --hold scan_en=0 --reset rst_n $(4) $(COPIES)/$(1)/copy_dut.svh
+
+# $(call copy_check,OUT,LEVEL,NETLISTS,SEEDS)
+copy_check = printf '%s\n' +incdir+$(1) $(SCAN_CELLS) scripts/checks/clock_gate_cells.v $(3) \
+                 scripts/checks/copy_reset_tb.sv > $(1)/files.f && \
+             scripts/checks/check_copy_reset.sh $(1) $(2) "$(4)" \
+                 $(call simulate_random,$(1)/files.f,copy_reset_tb,@SEED@,$(2))
+
+COPY_TILE_MAPS := $(TILE)/clones.txt $(COPIES)/wgrad_tile/synthesis_copies.txt
+COPY_TOP_MAPS  := $(TOP)/clones.txt $(COPIES)/wgrad_top/synthesis_copies.txt
+
+check-copy-reset: $(SCAN_CELLS)
+	$(if $(value simulate_random),,$(error tools/tools.mk defines no simulate_random command))
+	@mkdir -p $(COPIES)/wgrad_tile $(COPIES)/wgrad_top
+	@status=0; \
+	( $(call run_check,$(COPIES)/wgrad_tile.log, \
+	    $(call synthesis_copy_map,$(TILE),$(COPIES)/wgrad_tile/synthesis_copies.txt) && \
+	    $(call logic_netlist,$(COPY_TILE),$(COPIES)/wgrad_tile/wgrad_tile.v) && \
+	    $(call copy_pairs,wgrad_tile,$(COPIES)/wgrad_tile/wgrad_tile.v,$(COPY_TILE_MAPS)) && \
+	    $(call copy_check,$(COPIES)/wgrad_tile,wgrad_tile,$(COPIES)/wgrad_tile/wgrad_tile.v,$(COPY_SEEDS))) ) || status=1; \
+	( $(call run_check,$(COPIES)/wgrad_top.log, \
+	    $(call synthesis_copy_map,$(TOP),$(COPIES)/wgrad_top/synthesis_copies.txt) && \
+	    $(call logic_netlist,$(COPY_TOP),$(COPIES)/wgrad_top/wgrad_top.v) && \
+	    $(call copy_pairs,wgrad_top,$(COPIES)/wgrad_top/wgrad_top.v,$(COPY_TOP_MAPS), \
+	        --hold test_mode=0 --reset cfg_rst_n --block wgrad_tile \
+	        --block-netlist $(COPIES)/wgrad_tile/wgrad_tile.v $(addprefix --block-map ,$(COPY_TILE_MAPS))) && \
+	    $(call copy_check,$(COPIES)/wgrad_top,wgrad_top,$(wildcard macros/*.sv) $(COPIES)/wgrad_tile/wgrad_tile.v \
+	        $(COPIES)/wgrad_top/wgrad_top.v,$(COPY_SEEDS))) ) || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # All checks
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS := check-fanout check-stages check-vt check-xprop check-tile-bench check-scan-shift check-flat-timing
+OWN_CHECKS := check-fanout check-stages check-vt check-xprop check-scan-shift check-copy-reset check-flat-timing
 
 check-own:
 	@passed=0; failed=0; \
@@ -268,9 +300,14 @@ case_run = case $$CHECK in \
     xprop)  rm -rf $(CHECK_CASES)/$$INPUT && mkdir -p $(CHECK_CASES)/$$INPUT && cp -r rtl $(CHECK_CASES)/$$INPUT/rtl && \
             patch -s -p1 -d $(CHECK_CASES)/$$INPUT < $(1)/$$INPUT.patch && \
             $(call xprop_check,$(CHECK_CASES)/$$INPUT/run,$(CHECK_CASES)/$$INPUT/rtl) ;; \
-    bench)  rm -rf $(CHECK_CASES)/$$INPUT && mkdir -p $(CHECK_CASES)/$$INPUT && cp -r rtl $(CHECK_CASES)/$$INPUT/rtl && \
-            patch -s -p1 -d $(CHECK_CASES)/$$INPUT < $(1)/$$INPUT.patch && \
-            $(call tile_bench_check,$(CHECK_CASES)/$$INPUT/run,$(CHECK_CASES)/$$INPUT/rtl) ;; \
+    copies) rm -rf $(CHECK_CASES)/$$INPUT && mkdir -p $(CHECK_CASES)/$$INPUT && \
+            $(call synthesis_copy_map,$(TILE),$(CHECK_CASES)/$$INPUT/synthesis_copies.txt) && \
+            python3 $(1)/hold_copy.py --map $(TILE)/clones.txt $(TILE)/final.v $(CHECK_CASES)/$$INPUT/held.v && \
+            $(call logic_netlist,$(CHECK_CASES)/$$INPUT/held.v,$(CHECK_CASES)/$$INPUT/wgrad_tile.v) && \
+            python3 scripts/checks/copy_pairs.py --top wgrad_tile --netlist $(CHECK_CASES)/$$INPUT/wgrad_tile.v \
+                --map $(TILE)/clones.txt --map $(CHECK_CASES)/$$INPUT/synthesis_copies.txt \
+                --hold scan_en=0 --reset rst_n $(CHECK_CASES)/$$INPUT/copy_dut.svh && \
+            $(call copy_check,$(CHECK_CASES)/$$INPUT,wgrad_tile,$(CHECK_CASES)/$$INPUT/wgrad_tile.v,1) ;; \
     *)      echo "MISS case: unknown check $$CHECK"; false ;; \
     esac > $(2) 2>&1
 

@@ -62,12 +62,12 @@ routed_checks=placement,macros,grid,routing,slack
 step "top routed"  8 "top layout"  signoff_step signoff/wgrad_top.toml build/signoff/ci_top_routed --only $routed_checks
 step "tile routed" 3 "tile layout" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_routed --only $routed_checks
 
-# Function. Coverage is judged from the RTL freeze on.
-# Tile mutants and flat timing run only in make signoff, to keep CI near 30 min.
+# Function. Coverage is judged from the RTL freeze on. Flat timing runs only
+# in make signoff, to keep CI near 30 min.
 step "top function"  5 "" signoff_step signoff/wgrad_top.toml build/signoff/ci_top_function \
     --only lock,design,bench,coverage,mutants
 step "tile function" 3 "" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_function \
-    --only lock,design,bench,coverage
+    --only lock,design,bench,coverage,mutants
 
 # Constraints, taps and floorplan
 step "tile early" 2 "tile layout" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_early \
@@ -109,7 +109,7 @@ step "check-fanout"         3 "tile layout,top layout" own_step check-fanout
 step "check-stages"         3 "tile layout"            own_step check-stages
 step "check-vt"             3 "tile layout,top layout" own_step check-vt
 step "check-xprop"          3 ""                       own_step check-xprop
-step "check-tile-bench"     3 ""                       own_step check-tile-bench
+step "check-copy-reset"     3 "tile layout,top layout" own_step check-copy-reset
 
 # ------------------------------------------------------------------------------
 # Schedule
