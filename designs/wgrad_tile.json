@@ -26,45 +26,24 @@
     "sync": true
   },
   "bench": {
-    "top": "wgrad_top_tb",
+    "top": "wgrad_tile_tb",
     "files": [
-      "rtl/reset_synchronizer.sv",
-      "rtl/clock_reset.sv",
-      "rtl/west_ports.sv",
-      "rtl/desc_fifo.sv",
-      "rtl/sram_token.sv",
-      "rtl/token_buffer.sv",
-      "rtl/segment_sequencer.sv",
-      "rtl/array_feed.sv",
-      "rtl/sram_block.sv",
-      "rtl/block_buffer.sv",
-      "rtl/cfg_regs.sv",
-      "rtl/pipe_register.sv",
-      "rtl/wgrad_top.sv",
       "model/wgrad_model_pkg.sv",
-      "tb/wgrad_top_tb.sv"
+      "tb/wgrad_tile_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/fp_cases.txt"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=stalls +seed=3",
-      "+test=fp",
-      "+test=core_reset",
-      "+test=core_reset +seed=2",
-      "+test=cfg_reset",
-      "+test=axi",
-      "+test=rowmap,late_desc",
-      "+test=short_reset,reset_flight",
-      "+test=count_edge"
+      "+test=segments +seed=1",
+      "+test=segments +seed=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resume +seed=1",
+      "+test=resume +seed=2"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.gen_tile[0].u_tile"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wgrad_model_pkg.sv",
@@ -78,7 +57,7 @@
   },
   "goal": {
     "figure": "bench_macs_per_cycle",
-    "claimed": 64.0
+    "claimed": 8.0
   },
   "lineage": {
     "kind": "own",

@@ -80,10 +80,17 @@ module wgrad_tile_tb;
 
   localparam int INITIAL_RESET_EDGES = 5;
 
+  // A phase taken by the input register at edge T is written to its bank at
+  // T + 7 only if rst_n is high at edges T to T + 5, because the registered
+  // reset copy clears the PE column's valid pipeline and write enables.
+  localparam int WRITE_EDGES = 6;
+
   typedef enum int {
     VALUES_NORMAL,
     VALUES_WIDE,
-    VALUES_SPECIAL
+    VALUES_SPECIAL,
+    VALUES_CANCEL,
+    VALUES_ZERO
   } value_kind_t;
 
   // ===========================================================================
@@ -101,6 +108,8 @@ module wgrad_tile_tb;
   int    blocks_checked = 0;
   int    resets_given   = 0;
   int    load_checks    = 0;
+  int    resumes        = 0;
+  int    phases_dropped = 0;
 
   function automatic void finish_run();
     if (errors == 0)
@@ -142,10 +151,11 @@ module wgrad_tile_tb;
     return {random32(), random32(), random32(), random32()};
   endfunction
 
-  localparam int SPECIAL_COUNT = 14;
+  localparam int SPECIAL_COUNT = 16;
   localparam bf16_t SPECIALS [SPECIAL_COUNT] = '{
     16'h0000, 16'h8000, 16'h0001, 16'h3F80, 16'hBF80, 16'h7F80, 16'hFF80,
-    16'h7FC0, 16'h7F81, 16'h0080, 16'h7F7F, 16'hFF7F, 16'h1A00, 16'h5980
+    16'h7FC0, 16'h7F81, 16'h0080, 16'h7F7F, 16'hFF7F, 16'h1A00, 16'h5980,
+    16'h7F00, 16'hFF00
   };
 
   function automatic bf16_t random_bf16(value_kind_t kind);
@@ -166,20 +176,50 @@ module wgrad_tile_tb;
     return value;
   endfunction
 
-  function automatic token_t random_token(value_kind_t kind);
+  token_t cancel_base;
+  int     cancel_step = 0;
+
+  // Cancelling segments repeat three tokens: a normal one, one with each
+  // gradient 2^-8 to 2^-14 of the first one's, and the first one negated, so
+  // that the sum drops most of its leading bits and keeps the small term.
+  // Zero segments start from products below the normal range, which leave
+  // signed zeros, and go on with signed zero and tiny products.
+  function automatic token_t random_token(value_kind_t kind, bit first);
     token_t token;
-    for (int r = 0; r < ROWS; r++)
-      token.act[r] = random_bf16(kind);
-    for (int n = 0; n < COLUMNS; n++)
-      token.grad[n] = random_bf16(kind);
+    if (first)
+      cancel_step = 0;
+    if (kind == VALUES_CANCEL && cancel_step % 3 != 0) begin
+      token = cancel_base;
+      for (int n = 0; n < COLUMNS; n++)
+        if (cancel_step % 3 == 1)
+          token.grad[n] = {1'(random32()), token.grad[n][14:7] - 8'(random_range(8, 14)), 7'(random32())};
+        else
+          token.grad[n] = {~token.grad[n][15], token.grad[n][14:0]};
+    end else if (kind == VALUES_ZERO) begin
+      for (int r = 0; r < ROWS; r++)
+        token.act[r] = {1'(random32()), first || chance(40) ? 15'h0D80 : 15'h0};
+      for (int n = 0; n < COLUMNS; n++)
+        token.grad[n] = {1'(random32()), chance(90) ? 15'h0D80 : 15'h3F80};
+    end else begin
+      for (int r = 0; r < ROWS; r++)
+        token.act[r] = random_bf16(kind == VALUES_CANCEL ? VALUES_NORMAL : kind);
+      for (int n = 0; n < COLUMNS; n++)
+        token.grad[n] = random_bf16(kind == VALUES_CANCEL ? VALUES_NORMAL : kind);
+      cancel_base = token;
+    end
+    cancel_step++;
     return token;
   endfunction
 
   function automatic value_kind_t random_kind();
     int draw = random_range(0, 99);
-    if (draw < 60)
+    if (draw < 40)
       return VALUES_NORMAL;
-    return (draw < 85) ? VALUES_WIDE : VALUES_SPECIAL;
+    if (draw < 60)
+      return VALUES_WIDE;
+    if (draw < 75)
+      return VALUES_SPECIAL;
+    return (draw < 88) ? VALUES_CANCEL : VALUES_ZERO;
   endfunction
 
   // ===========================================================================
@@ -201,9 +241,21 @@ module wgrad_tile_tb;
   // inputs on the pins at the last edge
   inputs_t applied;
 
-  // Idle cycles carry noise on every bus that valid or load qualifies.
+  bit quiet_inputs = 1'b0;
+
+  // Idle cycles carry noise on every bus that valid or load qualifies. Quiet
+  // inputs hold their last values instead, with the drain bus low, as tile 0
+  // sees them in the top.
   function automatic inputs_t idle_inputs();
     inputs_t pins;
+    if (quiet_inputs) begin
+      pins       = applied;
+      pins.rst_n = 1'b1;
+      pins.valid = 1'b0;
+      pins.load  = 1'b0;
+      pins.drain = '0;
+      return pins;
+    end
     pins.rst_n      = 1'b1;
     pins.valid      = 1'b0;
     pins.phase      = 2'(random32());
@@ -244,6 +296,13 @@ module wgrad_tile_tb;
   int          reset_left      = 0;
   int          segments_left   = 0;
   int          idle_percent    = 25;
+  int          segment_tokens  = 0;
+  bit          fixed_kind      = 1'b0;
+  bit          resume_segments = 1'b0;
+  int          first_done_edge = 1 << 30;
+  int          workload_start  = -1;
+  int          workload_end    = -1;
+  int          workload_tokens = 0;
 
   function automatic logic [127:0] phase_gradient(token_t value, int phase);
     logic [127:0] lanes;
@@ -252,13 +311,20 @@ module wgrad_tile_tb;
     return lanes;
   endfunction
 
-  // The token and segment in progress are dropped, as the tile drops them.
+  // The token in progress is dropped, as the tile drops it. So is the segment,
+  // unless resume_segments is set and its first token has been written to
+  // every bank, in which case the segment goes on after the reset with the
+  // first flag clear and reads the banks as the reset left them.
   function automatic void start_reset(int edges);
+    bit resume = resume_segments && tokens_left > 0 && first_done_edge <= cycle + 1 - WRITE_EDGES;
     reset_left      = edges;
     next_phase      = 0;
-    tokens_left     = 0;
     last_issue_edge = -1000;
     resets_given++;
+    if (resume)
+      resumes++;
+    else
+      tokens_left = 0;
   endfunction
 
   // inputs for the coming edge, which is edge cycle + 1
@@ -290,16 +356,18 @@ module wgrad_tile_tb;
       if (segments_left == 0)
         return pins;
       segments_left--;
-      tokens_left   = random_range(1, 8);
-      segment_first = 1'b1;
-      kind          = random_kind();
+      tokens_left     = segment_tokens != 0 ? segment_tokens : random_range(1, 8);
+      segment_first   = 1'b1;
+      first_done_edge = 1 << 30;
+      if (!fixed_kind)
+        kind = random_kind();
     end
     if (chance(idle_percent))
       return pins;
     token_last = tokens_left == 1;
     if (token_last && cycle + 1 - last_issue_edge < LAST_SPACING)
       return pins;
-    token           = random_token(kind);
+    token           = random_token(kind, segment_first);
     token_first     = segment_first;
     segment_first   = 1'b0;
     pins.valid      = 1'b1;
@@ -325,7 +393,16 @@ module wgrad_tile_tb;
     fp32_t column [DRAIN_BEATS];
   } drain_t;
 
+  typedef struct {
+    int    edge_taken;
+    int    phase;
+    fp32_t previous [LANES];
+  } bank_write_t;
+
+  // sums holds each column's latest result, accumulators the bank contents
   fp32_t        sums [DRAIN_BEATS];
+  fp32_t        accumulators [DRAIN_BEATS];
+  bank_write_t  writes[$];
   drain_t       drains[$];
   logic [127:0] word;
   bit           word_known        = 1'b0;
@@ -341,18 +418,45 @@ module wgrad_tile_tb;
   // PE column j accumulates the tile's activation (lane 0) times gradient
   // lane j into block column 8p + j, from +0.0 at a first token.
   function automatic void take_phase(inputs_t pins);
-    int p = int'(pins.phase);
+    int          p = int'(pins.phase);
+    bank_write_t write;
     phases_taken++;
     if (p == 0)
       last_phase0_edge = cycle;
-    for (int j = 0; j < LANES; j++)
-      sums[LANES*p + j] = wgrad_model::accumulate(pins.first ? 32'h0 : sums[LANES*p + j],
+    if (pins.first && p == PHASES - 1)
+      first_done_edge = cycle;
+    if (workload_start < 0)
+      workload_start = cycle;
+    workload_end = cycle;
+    write.edge_taken = cycle;
+    write.phase      = p;
+    for (int j = 0; j < LANES; j++) begin
+      write.previous[j]   = accumulators[LANES*p + j];
+      sums[LANES*p + j] = wgrad_model::accumulate(pins.first ? 32'h0 : accumulators[LANES*p + j],
                                                    word[15:0], pins.gradient[16*j +: 16]);
+      if (!pins.last)
+        accumulators[LANES*p + j] = sums[LANES*p + j];
+    end
+    if (!pins.last)
+      writes.push_back(write);
     if (pins.last && p == PHASES - 1) begin
       drain_t drain;
       drain.start  = last_phase0_edge + DRAIN_DELAY;
       drain.column = sums;
       drains.push_back(drain);
+    end
+  endfunction
+
+  // A reset at this edge drops the bank writes of the phases taken at the
+  // WRITE_EDGES - 1 edges before it, latest first.
+  function automatic void drop_writes();
+    while (writes.size() != 0 && writes[0].edge_taken < cycle + 1 - WRITE_EDGES)
+      void'(writes.pop_front());
+    while (writes.size() != 0) begin
+      bank_write_t write = writes.pop_back();
+      for (int j = 0; j < LANES; j++)
+        accumulators[LANES*write.phase + j] = write.previous[j];
+      phases_dropped++;
     end
   endfunction
 
@@ -410,6 +514,7 @@ module wgrad_tile_tb;
 
     // phases and drains
     if (pins.rst_n === 1'b0) begin
+      drop_writes();
       drains.delete();
       drain_judged_from = cycle + DRAIN_RESET_EDGES;
     end else if (pins.valid === 1'b1) begin
@@ -469,6 +574,47 @@ module wgrad_tile_tb;
     wait_idle();
   endtask
 
+  // Resets of one to six edges inside segments of four to eight tokens. A
+  // segment whose first token is in every bank goes on after the reset, so
+  // its next token reads what the reset left in the accumulators.
+  task automatic test_resume();
+    int lengths[4] = '{1, 2, 4, 6};
+    idle_percent    = 10;
+    resume_segments = 1'b1;
+    for (int trial = 0; trial < 60; trial++) begin
+      segments_left  = 1;
+      segment_tokens = random_range(4, 8);
+      tick(random_range(10, 30));
+      start_reset(lengths[trial % 4]);
+      tick(lengths[trial % 4]);
+      while (tokens_left != 0 || next_phase != 0)
+        tick();
+      tick(DRAIN_DELAY + DRAIN_BEATS + random_range(0, 20));
+    end
+    wait_idle();
+    if (resumes < 20 || phases_dropped < 20)
+      fail($sformatf("only %0d segments resumed and %0d bank writes dropped", resumes, phases_dropped));
+  endtask
+
+  // Back-to-back segments of 16 tokens of normal values, as the top issues
+  // them in its workload, for the tile's power.
+  task automatic test_workload();
+    real macs;
+    idle_percent   = 0;
+    quiet_inputs   = 1'b1;
+    segment_tokens = 16;
+    fixed_kind     = 1'b1;
+    kind           = VALUES_NORMAL;
+    segments_left  = 72;
+    wait_idle();
+    workload_tokens = phases_taken / PHASES;
+    macs = real'(LANES * PHASES * workload_tokens) / real'(workload_end - workload_start + 1);
+    if (workload_end - workload_start + 1 != phases_taken)
+      fail($sformatf("%0d idle cycles between the first and last phase",
+                     workload_end - workload_start + 1 - phases_taken));
+    $display("FIGURE macs_per_cycle %0.2f", macs);
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -501,13 +647,15 @@ module wgrad_tile_tb;
     case (test_name)
       "segments": test_segments();
       "resets":   test_resets();
+      "resume":   test_resume();
+      "workload": test_workload();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (blocks_checked == 0 || phases_taken == 0 || load_checks == 0)
       fail($sformatf("nothing judged: %0d blocks, %0d phases", blocks_checked, phases_taken));
-    $display("%s: %0d blocks drained and checked, %0d phases, %0d resets, %0d cycles", test_name,
-             blocks_checked, phases_taken, resets_given, cycle);
+    $display("%s: %0d blocks drained and checked, %0d phases, %0d resets, %0d segments resumed, %0d bank writes dropped, %0d cycles",
+             test_name, blocks_checked, phases_taken, resets_given, resumes, phases_dropped, cycle);
     finish_run();
   end
 
