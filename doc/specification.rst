@@ -733,14 +733,40 @@ tokens.
 
 The self-checking testbench ``tb/wgrad_tile_tb.sv`` drives the ports of one
 ``wgrad_tile``, because the top leaves some tile outputs open (tile 7's
-``act_out_load`` and ``act_out_data``). Its run ``test=segments`` sends 70
-segments of one to eight tokens, with normal, wide-range and special values,
-random gaps between tokens, and last tokens at least 32 cycles apart (section
-6). Its run ``test=resets`` adds 40 resets of one, two, four and six edges at
-random points of the traffic, with random ``grad_in_valid`` and
-``act_in_load`` while ``rst_n`` is low. The outputs are checked at every edge
-as listed in the following table, and the drained blocks against the
-reference model.
+``act_out_load`` and ``act_out_data``). It is the bench of the tile's
+sign-off configuration. Its runs are listed in the following table. Segments
+have normal, wide-range, special, cancelling or zero values, chosen for each
+segment. A cancelling segment repeats a normal token, a token whose gradients
+are 2^-8 to 2^-14 of the first one's, and the first token negated, so that
+the sum loses most of its leading bits. A zero segment gives products below
+the normal range and signed zeros. Last tokens come at least 32 cycles apart
+(section 6).
+
+================== ============================================================
+Run                Traffic
+================== ============================================================
+``test=workload``  72 back-to-back segments of 16 tokens of normal values, with
+                   the idle buses held and ``drain_in_data`` low as at tile 0.
+                   It prints ``macs_per_cycle`` (8) and gives the activity of
+                   the tile's power check.
+``test=segments``  70 segments of one to eight tokens with random gaps between
+                   tokens (seeds 1 and 2)
+``test=resets``    40 resets of one, two, four and six edges at random points
+                   of the traffic, with random ``grad_in_valid`` and
+                   ``act_in_load`` while ``rst_n`` is low (seeds 1 and 2)
+``test=resume``    60 resets of one to six edges inside segments of four to
+                   eight tokens. Once the segment's first token is in every
+                   bank, the segment goes on after the reset with the first
+                   flag clear (seeds 1 and 2).
+================== ============================================================
+
+A phase taken by the input register at edge T is written to its bank at
+T + 7 only if ``rst_n`` is high at edges T to T + 5, because the registered
+reset copy ``reset_n`` clears the PE column's valid pipeline and write
+enables. The bench drops the accumulator writes of the phases taken in the
+five edges before a reset, and the run ``test=resume`` reads the banks
+after such resets. The outputs are checked at every edge as listed in the
+following table, and the drained blocks against the reference model.
 
 =============================== =============================================
 Output                          Value after each edge
@@ -761,11 +787,9 @@ to 7
                                 else low with zero in lane 0
 =============================== =============================================
 
-A reset drops the segment in progress and any drain. The drain outputs are
+A reset drops the token in progress and any drain. The drain outputs are
 judged again from the second edge after the reset's last edge, once the
-tile's registered reset copies have acted. The bench is an extra bench of
-the tile's sign-off configuration, so it counts for the tile's coverage and
-mutants checks, but not at a release, where the top's bench alone binds.
+tile's registered reset copies have acted.
 
 10.1 Workload on the routed netlists
 ------------------------------------
@@ -793,10 +817,9 @@ counts a mutant as caught when a bench run fails. The mutants in the
 following table survive every run of the top's bench, and each is shown below
 to change no port of ``wgrad_top``, for any traffic that keeps to the
 interface document. They are the survivors of the draws of
-``signoff/wgrad_top.toml`` and ``signoff/wgrad_tile.toml`` (the tile's draw
-mutates all eight tiles at once), named by place and change as the check
-names them. The mutant of argument B shows at a port of the tile itself, and
-the tile's own bench catches it.
+``signoff/wgrad_top.toml`` (the tile's draw mutates all eight tiles at once),
+named by place and change as the check names them. The tile's bench catches
+every mutant of the tile's own draws, 30 of 30 and 20 of 20 (run 28).
 
 ======= ======= ============================ =====================================================  ========
 Level   Draw    Place                        Change                                                 Argument
@@ -809,13 +832,6 @@ top     control ``rtl/pe_column.sv:58``      ``gen_tile[4].u_tile.column[5].u_pe
                                              at 1 as the condition of ``valid_stage <= '0``
 top     control ``rtl/west_ports.sv:84``     ``rst_n`` stuck at 1 in ``if (!rst_n)``, in the logic  C
                                              of ``u_west_ports.op_valid_q``
-tile    control ``rtl/wgrad_tile.sv:55``     ``input_load`` stuck at 1                              B
-tile    control ``rtl/pe_column.sv:27``      ``column[6].u_pe.reset_n`` stuck at 1                  A
-tile    control ``rtl/pe_column.sv:27``      ``column[5].u_pe.reset_n`` stuck at 1                  A
-tile    control ``rtl/pe_column.sv:58``      ``column[0].u_pe.reset_n`` stuck at 1 as the           A
-                                             condition of ``valid_stage <= '0``
-tile    control ``rtl/pe_column.sv:58``      ``column[5].u_pe.reset_n`` stuck at 1 as the           A
-                                             condition of ``valid_stage <= '0``
 ======= ======= ============================ =====================================================  ========
 
 The arguments rest on these facts of the reset and the pipeline.
@@ -873,15 +889,15 @@ which it holds high, but no port of the top follows tile 7's
 ``act_out_load``.
 
 The tile's bench checks ``act_out_load`` at every edge and catches the
-mutant. In the tile's mutant draw of run 24 it failed the run
-``test=resets,seed=1`` of that bench, and the tile's control draw rose from
-15 to 16 of 20 caught, while all 30 of the other draw were caught before and
-after. The bench catches none of the other four survivors of the tile's
-draw, as argument A leads one to expect at the tile's ports too: a stale
-bank write after a reset comes before the next first or last token writes
-that bank again, and nothing reads the bank in between. An extra bench does
-not count at a release, so there the tile's control draw is judged at 15 of
-20 with this mutant among the survivors, and its row stays in the table.
+mutant. Argument A rests on the top's sequencer, which starts every segment
+after a reset with a first token. At the tile's own ports a segment can go
+on after a reset, and the run ``test=resume`` then reads the banks that a
+stale write changes, so the tile's bench catches the mutants of argument A
+in the tile's draws too. Run 27 judged the tile's draws by the top's bench,
+with the tile's bench as an extra one, at 30 of 30 and 16 of 20 (15 of 20
+by the top's bench alone). With the tile's bench as its own, run 28 caught
+30 of 30 and 20 of 20, and the top's bench added no mutant and no line or
+branch of coverage.
 
 C. ``op_valid_q`` in ``west_ports`` marks a beat taken at the last edge. Its
 reset matters only at the first edge of a core reset, and only if a beat is
@@ -901,7 +917,8 @@ A and B turn on: a core reset with the tokens of a segment in the tiles, at
 each of 20 offsets from the segment's first beat and with ``rst_n`` low for
 one, two, four and six edges, and the source offering again before the
 core's reset ends, so that its first beat is taken in the first cycle after
-it. All nine mutants pass that run, as the arguments say.
+it. The mutants of the table, and the five of the tile's draw that survived
+the top's bench in run 27, pass that run, as the arguments say.
 
 10.3 Register copies
 --------------------
@@ -936,11 +953,48 @@ jobs were proved at both levels. In shift a copy takes the bit of its own
 chain, as the scan shift check of all 36 chains covers, so after a scan load
 it may differ from its original.
 
-The start is assumed and not proved: every copy holds its original's value
-at power-up and after a scan load. A copy that starts apart from its original
-differs until both load the same data at one edge, and a register without
-reset may be read before that. The equivalence step prints this assumption.
-The only evidence for the final netlists with their copies comes from
-simulation, which covers the traffic run and no more: the sign-off gate-level
-runs from random register states (release 1.1, run 21) and the workload on
-the routed netlists from unknown states (section 10.1).
+These proofs carry agreement from one edge to the next but cannot start
+it, and a scan load leaves each copy with its own chain's bit. The copied
+registers without a reset are listed in the following table, from the copy
+maps of the placement stage and of synthesis for the layout of release 1.2.
+Each is a plain flip-flop that takes new data at every ``clk`` edge, with no
+enable and no clock gate. Every other copied register is cleared by a reset.
+
+============ =============================================== ========== ====== =================================
+Level        Register                                        Originals  Copies Data
+============ =============================================== ========== ====== =================================
+Tile         ``column[j].u_pe.read_select``                  32         32     phase and first flag, stage 2
+Tile         ``column[j].u_pe.u_add.order_shift[k][4]``      23         23     alignment shift
+Tile         ``column[j].u_pe.u_add.sum_leading_zeros[2]``   16         16     leading zero count
+Tile         ``column[j].u_pe.u_multiply.reduce_zero``       8          8      zero operand flag
+Tile         ``u_drain.reset_walk_n``, ``reset_select_n``    2          2      ``rst_n``
+Top          ``u_clock_reset.core_copy_n``                   1          9      held core reset
+Top          ``u_clock_reset.cfg_reset_n``                   1          2      held configuration reset
+Top          ``u_block_buffer.stage_cut``                    4          5      cut-through issue, which reads
+                                                                                ``stage_valid`` (copied, reset)
+============ =============================================== ========== ====== =================================
+
+``make check-copy-reset`` shows that every copy equals its original once
+both resets have been held, whatever the registers held before. It runs
+each level's final netlist with the kit's cell functions from three random
+start states, one value drawn for every register as a scan load may leave
+it, with ``scan_en`` and ``test_mode`` low. ``rst_n`` and ``cfg_rst_n`` are
+held low for eight ``clk`` edges and then released, the other inputs take
+random values at every edge, and each copy is compared with its original
+after every edge from the eighth reset edge through 2,000 further edges. The
+top runs with the tile's netlist in all eight tile instances and checks
+their copies too. On the layout of release 1.2 (run 28), 61 to 65 of the
+tile's 132 pairs and 633 to 653 of the top's 1,281 differed at the start,
+and all were equal from the first edge (tile) and from the fourth edge at
+the latest (top). A tile copy whose data input was replaced by its own
+output failed the check (``tests/cases/checks/copy_reset_hold``). The check
+samples three start states and does not prove the others. That all agree
+rests on the structure above, which a copy that is not written at every
+edge, or that holds its value without a reset, would break.
+
+The scan input cone of a copy is not compared with its original's, because
+the chains are stitched by location and a copy's scan input is the previous
+stage of its own chain. What is proved is that the scan input goes unread
+with ``scan_en`` low (select job), and the shift through every chain is
+covered by the scan shift check. The scan enable cone of every copy is
+compared with its original's in the copies job.

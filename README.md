@@ -52,9 +52,9 @@ Release 1.2 brings the following changes over release 1.1.
 - Decaps are placed before detailed routing (specification section 8.5).
 - The layout scripts use OpenROAD's commands alone, the router's own tree
   options sitting in a hook in `tools/`.
-- A testbench of the tile catches the mutant that only the tile's ports
-  show, and the copy proof covers the copies' scan enables (specification
-  sections 10.2 and 10.3).
+- The tile's own testbench is the bench of its sign-off, with a workload
+  run for its power, and the copy proof covers the copies' scan enables and
+  their start after a scan test (specification sections 10, 10.2 and 10.3).
 
 | Level | Reached | Release 1.2 | Open |
 |---|---|---|---|
@@ -145,7 +145,6 @@ checks, which the release run (`make signoff`) runs in full:
   macros, grid, routing and slack, such as gate-level simulation, power and
   IR drop, electrical rules, LVS and DRC (the whole runs of release 1.2 took
   17 minutes for the tile and 44 for the top, run 27);
-- the tile's mutants, while the top's function step runs its own;
 - flat timing across the hierarchy (`make check-flat-timing`), the one own
   check that CI does not run.
 
