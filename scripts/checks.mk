@@ -171,6 +171,9 @@ check-flat-timing:
 # The kit's clock gate model is read where it lies.
 XPROP_CELL_MODEL := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# The ECO's top runs it on the patched RTL.
+XPROP_RTL ?= rtl
+
 # $(call xprop_check,OUT,RTL)
 xprop_check = scripts/checks/check_xprop.sh $(1) $(2) $(XPROP_CELL_MODEL) \
               $(call simulate,$(1)/files.f,xprop_tb)
@@ -178,7 +181,7 @@ xprop_check = scripts/checks/check_xprop.sh $(1) $(2) $(XPROP_CELL_MODEL) \
 check-xprop:
 	$(if $(value simulate),,$(error tools/tools.mk defines no simulate command))
 	@mkdir -p $(CHECKS)
-	@$(call run_check,$(CHECKS)/xprop.log,$(call xprop_check,$(CHECKS)/xprop,rtl))
+	@$(call run_check,$(CHECKS)/xprop.log,$(call xprop_check,$(CHECKS)/xprop,$(XPROP_RTL)))
 
 # ------------------------------------------------------------------------------
 # Scan shift
