@@ -232,6 +232,7 @@ COPIES     := $(CHECKS)/copies
 COPY_SEEDS ?= 1 2 3
 COPY_TILE  ?= $(TILE)/final.v
 COPY_TOP   ?= $(TOP)/final.v
+COPY_SYNTH ?= $(TOP)
 
 # Fill, taps and decaps have no function and no model.
 logic_netlist = grep -vE '^\s*(DECAP|FILLER|TAPCELL)\w*\s' $(1) > $(2)
@@ -259,7 +260,7 @@ check-copy-reset: $(SCAN_CELLS)
 	    $(call copy_pairs,wgrad_tile,$(COPIES)/wgrad_tile/wgrad_tile.v,$(COPY_TILE_MAPS)) && \
 	    $(call copy_check,$(COPIES)/wgrad_tile,wgrad_tile,$(COPIES)/wgrad_tile/wgrad_tile.v,$(COPY_SEEDS))) ) || status=1; \
 	( $(call run_check,$(COPIES)/wgrad_top.log, \
-	    $(call synthesis_copy_map,$(TOP),$(COPIES)/wgrad_top/synthesis_copies.txt) && \
+	    $(call synthesis_copy_map,$(COPY_SYNTH),$(COPIES)/wgrad_top/synthesis_copies.txt) && \
 	    $(call logic_netlist,$(COPY_TOP),$(COPIES)/wgrad_top/wgrad_top.v) && \
 	    $(call copy_pairs,wgrad_top,$(COPIES)/wgrad_top/wgrad_top.v,$(COPY_TOP_MAPS), \
 	        --hold test_mode=0 --reset cfg_rst_n --block wgrad_tile \
