@@ -84,7 +84,7 @@ step "clock hierarchy budget bad case" 4 "top layout" \
 # The sign-off configuration lists the grid's feed points, which the grid
 # stage writes again on every build.
 step "feed points"          1 "top layout" \
-    python3 scripts/check_feed_points.py signoff/wgrad_top.toml build/wgrad_top/feed_points.toml
+    python3 scripts/check_feed_points.py signoff/wgrad_top.common.toml build/wgrad_top/feed_points.toml
 step "feed points bad case" 1 "top layout" \
     "! python3 scripts/check_feed_points.py tests/cases/feed_points_stale.toml build/wgrad_top/feed_points.toml"
 
