@@ -129,8 +129,11 @@ set_output_delay {*}$core_outside -min 0   $other_outputs
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 
 # rst_n and cfg_rst_n are asynchronous at the pins and each drives only its
-# two-stage synchronizer on clk. Their paths are bounded to one core period
-# from the pin, whatever the latency of the tree, and have no hold requirement,
-# since the synchronizer takes a change at any time.
+# two-stage synchronizer on clk. Their paths have no hold requirement, since
+# the synchronizer takes a change at any time. The 833 ps bound counts from
+# the clk edge, and -ignore_clock_latency leaves out only the synchronizer's
+# latency. The pin's 333 ps input delay and the register arrival that it
+# counts from both come off the bound, so the path from the pin has 500 ps
+# less that arrival and the setup time.
 set_max_delay 833 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
