@@ -32,17 +32,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAMs have typical views only. Their clock-to-output and their setup and
-# hold requirements take the kit's TT to SS ratio near their pins with the 5%
-# on-chip variation (1.49), and the early clock-to-output its TT to FF ratio
-# (0.71). A check's -late factor scales the setup requirement and its -early
-# factor the hold requirement, so both are raised. The factors hold at every
-# corner, because the flow loads SS and FF in one session and a derate has no
-# corner.
+# hold requirements take the highest TT to SS ratio of the kit's cells at
+# their pins, with the 5% on-chip variation (1.53), and the early
+# clock-to-output the lowest TT to FF ratio (0.70). A check's -late factor
+# scales the setup requirement and its -early factor the hold requirement, so
+# both are raised. The factors hold at every corner, because the flow loads SS
+# and FF in one session and a derate has no corner.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
-set_timing_derate -early 0.71 -cell_delay $sram_cells
-set_timing_derate -late  1.49 -cell_delay $sram_cells
-set_timing_derate -early 1.49 -cell_check $sram_cells
-set_timing_derate -late  1.49 -cell_check $sram_cells
+set_timing_derate -early 0.70 -cell_delay $sram_cells
+set_timing_derate -late  1.53 -cell_delay $sram_cells
+set_timing_derate -early 1.53 -cell_check $sram_cells
+set_timing_derate -late  1.53 -cell_check $sram_cells
 
 # ------------------------------------------------------------------------------
 # Mode

@@ -230,7 +230,7 @@ set clock_skew_limit    120.0
 set port_skew_limit     30.0
 set adjacent_skew_limit 30.0
 
-# Hold into the SRAMs needs about 75 ps at every corner with their derate,
+# Hold into the SRAMs needs about 77 ps at every corner with their derate,
 # which the repair after the tree buffers. Setup keeps a little in hand for
 # the routes.
 set cts_setup_margin 10
