@@ -3,7 +3,7 @@
 # Power, bump current and scan_en figures for integration
 # ------------------------------------------------------------------------------
 
-.PHONY: integration-figures integration-figures-case
+.PHONY: integration-figures integration-figures-case sram-derate
 
 FIGURES         ?= build/figures
 FIGURES_LAYOUT  ?= layout of commit $(shell git rev-parse --short HEAD 2>/dev/null)
@@ -95,6 +95,23 @@ integration-figures: $(FIGURES_ACTIVITY)/workload_pins.vcd scripts/workload_powe
 	grep -h '^MISS' $(FIGURES)/power_*.log $(FIGURES)/scan_en_*.log; \
 	[ $$status -eq 0 ] || { echo "MISS integration figures: a run failed, logs in $(FIGURES)"; exit 1; }
 	@$(call figures_report,$(TOP)/feed_points.toml,$(FIGURES)/integration_figures.txt)
+
+# ------------------------------------------------------------------------------
+# SRAM derates
+# ------------------------------------------------------------------------------
+
+# The cells at the SRAM pins of the routed top, at TT, and the kit's corner
+# ratios of each at the slew and load that it sees there.
+SRAM_PINS_NETLIST ?= $(TOP)/final.v
+SRAM_PINS_SPEF    ?= $(TOP)/final.spef
+
+sram-derate: scripts/sram_pin_cells.tcl scripts/sram_derate.py
+	@mkdir -p $(FIGURES)
+	PINS_LIBS="$(CHECK_LIBS_TT) $(KIT_SRAM_LIBS) $(TILE)/wgrad_tile_tt.lib" PINS_NETLIST=$(SRAM_PINS_NETLIST) \
+	    PINS_SPEF=$(SRAM_PINS_SPEF) PINS_SDC=constraints/wgrad_top_func.sdc PINS_OUT=$(FIGURES)/sram_pin_cells.tsv \
+	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/sram_pin_cells.tcl > $(FIGURES)/sram_pin_cells.log 2>&1 \
+	    || { grep '^MISS' $(FIGURES)/sram_pin_cells.log; echo "MISS SRAM derate: log $(FIGURES)/sram_pin_cells.log"; exit 1; }
+	python3 scripts/sram_derate.py --pins $(FIGURES)/sram_pin_cells.tsv | tee $(FIGURES)/sram_derate.txt
 
 # ------------------------------------------------------------------------------
 # Bad case
