@@ -548,9 +548,76 @@ only, so the benefit of the decaps is not measured.
 ----------------------
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in every mode. On-chip
-variation is 5% early and late on cells and nets, and 10% on the SRAMs, which
-have typical timing views only. Timing is signed off at SS (0.63 V, 100 C) with
-maximum RC for setup, and at FF with minimum RC for hold.
+variation is 5% early and late on cells and nets. Timing is signed off at SS
+(0.63 V, 100 C) for setup and at FF (0.77 V, 0 C) for hold, on one extraction
+of the final layout. The kit has one set of RC rules, and the sign-off command
+has no minimum or maximum RC view for it, so neither corner has an RC corner
+of its own. Hold at FF is therefore timed on nominal wires with the 5% early
+net derate and the 8 ps hold uncertainty, and what covers faster wires is the
+smallest hold slack at FF, +11.5 ps in the top's sign-off timing and in flat
+timing of run 28.
+
+The SRAMs (``fakeram_256x128`` and ``fakeregfile_128x64``) have typical
+views only, with a clock-to-output of 218 ps and setup and hold requirements
+of 50 ps at every pin. Their derates are taken from the kit's own corner
+ratios for the cells at their pins. Each cell that drives an SRAM input or
+takes an SRAM output in the routed top is looked up in the kit's LVT Liberty
+at TT, SS and FF at the input slew and the load that it sees at TT, so that
+each ratio is the cell's own and not one of the slew that it inherits. The
+ratios for the release 1.2 layout (``make sram-derate``, 3,236 cell pins at
+the 14 SRAMs) are given in the following table, with the median slew and
+load of each group and the range of the ratio over its pins.
+
+======== ==================== ====== ====== ====== ============= =============
+Place    Cell                 Pins   Slew   Load   SS/TT         FF/TT
+                                     (ps)   (fF)
+======== ==================== ====== ====== ====== ============= =============
+Drives   BUFx2_ASAP7_75t_L    1,238  22.0   8.0    1.335-1.452   0.738-0.769
+Drives   BUFx3_ASAP7_75t_L    336    29.7   9.8    1.318-1.432   0.749-0.777
+Drives   BUFx4_ASAP7_75t_L    65     29.5   13.1   1.326-1.377   0.773-0.789
+Drives   Nine other cells     61     44.8   6.4    1.330-1.419   0.756-0.789
+Takes    BUFx2_ASAP7_75t_L    743    12.8   5.7    1.309-1.441   0.741-0.787
+Takes    AO332x1_ASAP7_75t_L  291    14.2   2.0    1.367-1.408   0.749-0.788
+Takes    BUFx3_ASAP7_75t_L    206    10.5   8.8    1.326-1.421   0.752-0.796
+Takes    AO32x1_ASAP7_75t_L   181    11.1   1.9    1.367-1.414   0.744-0.776
+Takes    Four other cells     115    12.4   7.8    1.354-1.425   0.747-0.789
+Register DFFHQNx1_ASAP7_75t_L        20.0   2.0    1.409         0.749
+======== ==================== ====== ====== ====== ============= =============
+
+The late factor is the highest SS/TT ratio, 1.452 (a BUFx2 with a 6.4 ps
+input slew and 25.1 fF of load), with the 5% on-chip variation, 1.525, and
+is rounded up to 1.53. The early factor is the lowest FF/TT ratio, 0.738,
+less 5%, 0.701, and is rounded down to 0.70. The flop's setup and hold are a
+few ps (setup 4.3 ps at TT, 7.0 ps at SS and 2.5 ps at FF, hold 6.0, 8.5 and
+6.7 ps), too small to give a ratio, but they show that a hold requirement
+grows at SS and does not shrink at FF.
+
+A derate has no corner in the constraints, and the flow's sessions load SS and
+FF together, so each factor holds at every corner, in the flow, in sign-off
+(one corner a session) and in flat timing alike. Each factor is taken where it
+is the pessimistic one: the late factor on the late clock-to-output and on the
+setup and hold requirements, and the early factor on the early
+clock-to-output. A hold requirement therefore never falls below the typical
+view's, and it is about 25 ps pessimistic at FF. Every factor lies outside the
+10% that sign-off asks of a view without corners. The routed top of run 28
+gives ratios up to 1.433 and down to 0.746 at its own SRAM pins, within these
+factors. The factors are set in func, shift and capture as given in the
+following table.
+
+=========================== ========================= ======= ========
+Item                        Derate                    Factor  Value
+=========================== ========================= ======= ========
+Clock-to-output, late       ``-late -cell_delay``     1.53    333.5 ps
+Clock-to-output, early      ``-early -cell_delay``    0.70    152.6 ps
+Setup requirement           ``-late -cell_check``     1.53    76.5 ps
+Hold requirement            ``-early -cell_check``    1.53    76.5 ps
+=========================== ========================= ======= ========
+
+The factors stand only as far as the macros' own paths follow the logic
+cells at their pins. The kit's SRAM-threshold cells spread further (BUFx4
+1.48 and 0.73, DFFHQNx1 1.55 and 0.69 at the register's slew and load),
+which by the same rule would give 1.63 and 0.65. SRAM views at SS and FF
+must replace these derates.
 
 9.2 Ports of wgrad_top
 ----------------------
@@ -645,9 +712,10 @@ until its clock pins lead the mean of the top's registers by at most 50 ps
 at SS, and by the same share of the mean at FF. Two levels above the leaves
 they led by up to 80 ps at the tree stage and by up to 107 ps once routed,
 which broke the skew across the hierarchy. The lead that remains still
-covers most of the SRAMs' hold checks (50 ps, or 55 ps with the 10% check
-derate), and the read paths from the SRAMs keep more than 170 ps of setup
-slack.
+covers most of the SRAMs' hold checks (50 ps, or 76.5 ps with the check
+derate of section 9.1), and the read paths from the SRAMs keep more than
+70 ps of setup slack at SS with their derated clock-to-output (+71.4 ps
+in run 28).
 
 The tree stage measures the skew across the hierarchy as flat timing does,
 from the late arrivals at the top's registers, at the SRAM clock pins and at
