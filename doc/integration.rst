@@ -316,25 +316,35 @@ from the pin) and its worst hold slack +5.4 ps at FF.
 -----------------------
 
 The timing models are written for the corners in the following table. The
-kit has one set of RC rules, so one extraction of the final layout stands for
-maximum RC at SS and minimum RC at FF, and for TT.
+kit has one set of RC rules, and the sign-off command has no minimum or
+maximum RC view for it, so one nominal extraction of the final layout serves
+SS, FF and TT, and no corner has an RC corner of its own.
 
 ====== ========= ============ ========================================
 Corner Supply    Temperature  Use
 ====== ========= ============ ========================================
-SS     0.63 V    100 C        Setup, with maximum RC
-FF     0.77 V    0 C          Hold, with minimum RC
+SS     0.63 V    100 C        Setup
+FF     0.77 V    0 C          Hold
 TT     0.70 V    25 C         Power and clock slew
 ====== ========= ============ ========================================
+
+Hold at FF is timed on nominal wires, with the 5% early net derate and the
+8 ps hold uncertainty. The margin left for faster wires is the smallest hold
+slack at FF, +11.5 ps in the top's sign-off timing and in flat timing of run
+28. A chip that signs off hold with a minimum-RC extraction must time the
+macro's port paths on its own extraction.
 
 The models hold the macro's internal clock latency and the clock pin's load,
 but neither the uncertainty nor on-chip variation. The chip applies its own
 uncertainty, and a derate of 0.95 early and 1.05 late on the macro's cell
 delays as on its own cells, which is what the level's own constraints do to
-the tile's model. Inside the macro the SRAMs, which have typical views only, are derated by 10%
-instead. The models of func and shift are separate files, with the same pins.
-A shift model is written with ``test_mode`` held at 1 and ``scan_en`` free,
-so it holds the arcs of capture too, and serves both modes.
+the tile's model. Inside the macro the SRAMs, which have typical views only,
+take the derates of specification section 9.1 instead: 1.53 on their late
+clock-to-output and on their setup and hold requirements, and 0.70 on their
+early clock-to-output. The models of func and shift are separate files,
+with the same pins. A shift model is written with ``test_mode`` held at 1
+and ``scan_en`` free, so it holds the arcs of capture too, and serves both
+modes.
 
 The shift SDC of release 1.1 holds ``test_mode`` and ``scan_en`` at 1. In
 OpenSTA with the kit's Liberty, a clock gate (``ICG*``) whose test enable
@@ -405,8 +415,9 @@ File                           Contents
 ``wgrad_top.lef``              Abstract: size, pins, obstructions, supply pins
 ``wgrad_top.v``                Final netlist, with taps and fillers
 ``wgrad_top_logic.v``          Final netlist without taps, fillers and decaps
-``wgrad_top_ss.spef``          Parasitics at maximum RC
-``wgrad_top_ff.spef``          Parasitics at minimum RC
+``wgrad_top_ss.spef``          Parasitics of the one nominal extraction, for SS
+``wgrad_top_ff.spef``          The same extraction, for FF (the kit has no RC
+                               corners)
 ``wgrad_top_MODE_CORNER.lib``  Timing model, func or shift, at SS, FF or TT
 ``wgrad_top_MODE_CORNER.sdc``  Stand-alone constraints, func or shift, at SS,
                                FF or TT

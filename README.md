@@ -89,7 +89,7 @@ following table.
 | LEF | `wgrad_top.lef`, size, pins with layer and side, obstructions, supply pins |
 | Liberty | `wgrad_top_func_ss.lib`, `_ff`, `_tt`, and `wgrad_top_shift_ss.lib`, `_ff`, `_tt` |
 | Netlist | `wgrad_top.v` (final), `wgrad_top_logic.v` (without taps, fillers and decaps) |
-| SPEF | `wgrad_top_ss.spef` (maximum RC), `wgrad_top_ff.spef` (minimum RC) |
+| SPEF | `wgrad_top_ss.spef` and `wgrad_top_ff.spef`, one nominal extraction under both names, since the kit has no RC corners |
 | SDC | `wgrad_top_func_ss.sdc` and the other five modes and corners, standing alone |
 
 ## Targets and results
@@ -166,7 +166,9 @@ FF, the bump currents and the `scan_en` insertion delay of the integration
 notes (sections 3.3 and 6.2) to `build/figures/integration_figures.txt`, from
 the routed netlists and the top's sign-off run in `build/signoff/` (or
 `SIGNOFF_RUNS`), and `make integration-figures-case` shows that it fails on
-bad feed points.
+bad feed points. `make sram-derate` prints the kit's corner ratios of the
+cells at the SRAM pins, from which the SRAM derates are taken (specification
+section 9.1).
 Every stage writes its database and DEF under `build/`, which may be a link to
 a cache folder. Runs are pinned to four threads.
 
