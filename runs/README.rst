@@ -54,6 +54,7 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 26  ``wgrad_top``  route, flat      +42.2     0         +5.4 FF   1          0       n/a      ``26_sram_clock_lead.rst``
 27  ``wgrad_tile`` release 1.2      +109.4    0         +14.7 FF  1          0       4,093    ``27_release.rst``
 27  ``wgrad_top``  release 1.2      +42.2     0         +9.0 FF   1          0       3,378    ``27_release.rst``
+28  ``wgrad_top``  timing sign-off  +32.9     0         +11.5 FF  1          0       n/a      ``28_sram_derate.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC
@@ -66,6 +67,9 @@ electrical rules and clocks at both levels, without a whole sign-off.
 
 Run 25 gives the flow's own timing report and sign-off's IR drop alone, and
 its grid change was not kept.
+
+Run 28 gives the top's sign-off timing groups alone, on a rebuild of the top
+with the SRAM derates taken from the kit's corner ratios.
 
 Run 22 gives slack alone: the tile's from a sign-off run limited to the
 slack, SDC and constrained checks, the top's from the routed checks of a CI
@@ -148,7 +152,9 @@ own checks missed, flat skew across the hierarchy at SS (123.4 ps against
 tried wider M8 straps for the top's VSS drop and kept nothing. Run 26
 delayed the SRAM clock pins to a bounded lead, and flat skew at SS fell to
 95.0 ps. Run 27 is release 1.2, commit 0d05302, which passed all ten steps
-of ``make signoff`` from a clean checkout.
+of ``make signoff`` from a clean checkout. Run 28 took the SRAM derates from the kit's
+corner ratios (1.53 late, 0.70 early) and rebuilt the top from placement,
+whose sign-off timing passed with +32.9 ps of setup and +11.5 ps of hold.
 
 Reasons kept in the flow
 ========================
