@@ -45,14 +45,18 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have typical timing views only, so their delays and their setup
-# and hold checks take a 10% margin at every corner. A check's -late factor
-# scales the setup requirement and its -early factor the hold requirement.
+# The SRAMs have typical views only. Their clock-to-output and their setup and
+# hold requirements take the highest TT to SS ratio of the kit's cells at
+# their pins, with the 5% on-chip variation (1.53), and the early
+# clock-to-output the lowest TT to FF ratio (0.70). A check's -late factor
+# scales the setup requirement and its -early factor the hold requirement, so
+# both are raised. The factors hold at every corner, because the flow loads SS
+# and FF in one session and a derate has no corner.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late  1.10 -cell_delay $sram_cells
-set_timing_derate -early 1.10 -cell_check $sram_cells
-set_timing_derate -late  1.10 -cell_check $sram_cells
+set_timing_derate -early 0.70 -cell_delay $sram_cells
+set_timing_derate -late  1.53 -cell_delay $sram_cells
+set_timing_derate -early 1.53 -cell_check $sram_cells
+set_timing_derate -late  1.53 -cell_check $sram_cells
 
 # ------------------------------------------------------------------------------
 # Mode
@@ -125,8 +129,11 @@ set_output_delay {*}$core_outside -min 0   $other_outputs
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 
 # rst_n and cfg_rst_n are asynchronous at the pins and each drives only its
-# two-stage synchronizer on clk. Their paths are bounded to one core period
-# from the pin, whatever the latency of the tree, and have no hold requirement,
-# since the synchronizer takes a change at any time.
+# two-stage synchronizer on clk. Their paths have no hold requirement, since
+# the synchronizer takes a change at any time. The 833 ps bound counts from
+# the clk edge, and -ignore_clock_latency leaves out only the synchronizer's
+# latency. The pin's 333 ps input delay and the register arrival that it
+# counts from both come off the bound, so the path from the pin has 500 ps
+# less that arrival and the setup time.
 set_max_delay 833 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

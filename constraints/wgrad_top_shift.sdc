@@ -31,14 +31,18 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have typical timing views only, so their delays and their setup
-# and hold checks take a 10% margin at every corner. A check's -late factor
-# scales the setup requirement and its -early factor the hold requirement.
+# The SRAMs have typical views only. Their clock-to-output and their setup and
+# hold requirements take the highest TT to SS ratio of the kit's cells at
+# their pins, with the 5% on-chip variation (1.53), and the early
+# clock-to-output the lowest TT to FF ratio (0.70). A check's -late factor
+# scales the setup requirement and its -early factor the hold requirement, so
+# both are raised. The factors hold at every corner, because the flow loads SS
+# and FF in one session and a derate has no corner.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late  1.10 -cell_delay $sram_cells
-set_timing_derate -early 1.10 -cell_check $sram_cells
-set_timing_derate -late  1.10 -cell_check $sram_cells
+set_timing_derate -early 0.70 -cell_delay $sram_cells
+set_timing_derate -late  1.53 -cell_delay $sram_cells
+set_timing_derate -early 1.53 -cell_check $sram_cells
+set_timing_derate -late  1.53 -cell_check $sram_cells
 
 # ------------------------------------------------------------------------------
 # Mode
@@ -82,11 +86,12 @@ set_output_delay {*}$outside -min 0    $top_outputs
 # ------------------------------------------------------------------------------
 
 # rst_n and cfg_rst_n are asynchronous at the pins in every mode, and each
-# drives only its two-stage synchronizer on clk. Their paths are bounded to one
-# core period from the pin, whatever the latency of the tree, and have no hold
-# requirement, since the synchronizer takes a change at any time. The bound
-# counts from the pin, so their input delay is 0: the 4.0 ns of the other
-# ports would not fit in it.
+# drives only its two-stage synchronizer on clk. Their paths have no hold
+# requirement, since the synchronizer takes a change at any time. The 833 ps
+# bound counts from the clk edge, and -ignore_clock_latency leaves out only
+# the synchronizer's latency, so the register arrival that the input delay
+# counts from comes off the bound. Their input delay is therefore 0: the
+# 4.0 ns of the other ports would not fit in it.
 set_input_delay {*}$outside 0 $reset_inputs
 set_max_delay 833 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

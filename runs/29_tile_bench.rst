@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. 28_tile_bench.rst
+.. 29_tile_bench.rst
 .. Tile bench as sign-off bench, copy check after reset
 .. ----------------------------------------------------------------------------
 
 =====================================================================
-Run 28: the tile's own bench in sign-off, register copies after reset
+Run 29: the tile's own bench in sign-off, register copies after reset
 =====================================================================
 
 1. Cause
