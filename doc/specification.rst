@@ -826,7 +826,8 @@ is the budget less the largest change that routing has made to the figure in
 the recorded builds of the spine, rounded down to a whole picosecond. The
 skew across the hierarchy grew by 16.7 to 22.2 ps from the tree stage to
 flat timing in the three builds of run 26 (88.6 to 110.8 ps, 83.2 to 99.9 ps
-and 76.0 to 95.0 ps at SS). At FF it fell, from 59.9 ps at the tree stage to
+and 76.0 to 95.0 ps at SS), and by 27.5 ps in the build of run 28 with the
+SRAM derates (80.0 to 107.5 ps). At FF it fell, from 59.9 ps at the tree stage to
 55.2 ps in run 27. The port register farthest from its mean moved from
 +17.4 ps at the tree stage to -19.9 ps routed in the spine build of the
 comparison above (2.5 ps), and from +8.1 ps to 21.6 ps at SS (13.5 ps) and
@@ -839,7 +840,7 @@ end of the stage.
 Figure                          Budget  Largest change by Stage limit Run 27, tree
                                         routing                       stage, SS / FF
 =============================== ======= ================= =========== ==============
-Skew across the hierarchy       120 ps  +22.2 ps (run 26) 97 ps       76.0 / 59.9 ps
+Skew across the hierarchy       120 ps  +27.5 ps (run 28) 92 ps       76.0 / 59.9 ps
 Port registers from their mean  30 ps   +13.5 ps (run 27) 16 ps       8.1 / 14.1 ps
 Adjacent tiles                  30 ps   +0.2 ps (ed4680a) 29 ps       2.1 / 1.4 ps
 =============================== ======= ================= =========== ==============
@@ -850,7 +851,7 @@ further once routed, from +13.3 to +37.0 ps at SS in run 23 (23.7 ps), and to
 and its figures are left out of the limits. A port limit drawn from them
 would be 6 ps, which the released tree (+14.1 ps at FF) does not meet,
 although its routed port registers lie within 21.6 ps of their mean. The
-limits rest on three routed builds of the spine for the skew and two for the
+limits rest on four routed builds of the spine for the skew and two for the
 port registers, so they are derived again whenever the clock structure
 changes. The bad case of the hierarchy limit leaves the SRAM clock pins two
 levels above their leaves, as in run 24. On the placement of run 27 the

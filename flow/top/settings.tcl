@@ -185,7 +185,7 @@ set clock_delay_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 
 # Stage limits, in ps: each skew budget less the most that routing has
 # added to its figure after this stage.
-set clock_skew_limit    97.0
+set clock_skew_limit    92.0
 set port_skew_limit     16.0
 set adjacent_skew_limit 29.0
 
