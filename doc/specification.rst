@@ -854,8 +854,8 @@ although its routed port registers lie within 21.6 ps of their mean. The
 limits rest on four routed builds of the spine for the skew and two for the
 port registers, so they are derived again whenever the clock structure
 changes. The bad case of the hierarchy limit leaves the SRAM clock pins two
-levels above their leaves, as in run 24. On the placement of run 27 the
-stage then measures 101.4 ps across the hierarchy at SS, within the budget
+levels above their leaves, as in run 24. On the placement of run 28 the
+stage then measures 94.4 ps across the hierarchy at SS, within the budget
 but over the stage limit, and stops.
 
 

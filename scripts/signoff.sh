@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
 # signoff.sh
-# Full rebuild, sign-off of both levels, checks, views
+# Full rebuild, sign-off of every level and the ECO
 # ------------------------------------------------------------------------------
 
 set -uo pipefail
@@ -16,19 +16,59 @@ failed=0
 failures=()
 begun=$SECONDS
 
-run() {
-    local name=$1
-    shift
-    local log="$LOGS/${name// /_}.log"
-    local started=$SECONDS
-    if "$@" > "$log" 2>&1; then
+log_of() {
+    echo "$LOGS/${1// /_}.log"
+}
+
+count() {
+    local name=$1 status=$2 seconds=$3
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "=== $name: pass ($((SECONDS - started)) s)"
+        echo "=== $name: pass ($seconds s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - started)) s), log $log"
+        echo "=== $name: FAIL ($seconds s), log $(log_of "$name")"
     fi
+}
+
+run() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    "$@" > "$(log_of "$name")" 2>&1
+    count "$name" $? $((SECONDS - started))
+}
+
+# A step started in the background leaves its status and time in a file,
+# which finish reads.
+start() {
+    local name=$1
+    shift
+    local status_file="$LOGS/${name// /_}.status"
+    rm -f "$status_file"
+    (
+        started=$SECONDS
+        "$@" > "$(log_of "$name")" 2>&1
+        echo "$? $((SECONDS - started))" > "$status_file"
+    ) &
+}
+
+finish() {
+    local name=$1
+    local status_file="$LOGS/${name// /_}.status"
+    wait
+    if [ -f "$status_file" ]; then
+        count "$name" $(cat "$status_file")
+    else
+        count "$name" 1 0
+    fi
+}
+
+sign_off() {
+    local config=$1
+    run "sign-off $config" bash -c "signoff run signoff/$config.toml -j $SIGNOFF_JOBS --out build/signoff/$config --record \
+        | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
 }
 
 # ------------------------------------------------------------------------------
@@ -38,30 +78,40 @@ run() {
 run "layout" make views-tile gds-tile final-top gds-top
 
 # ------------------------------------------------------------------------------
-# Sign-off, one level at a time
+# Sign-off of the released levels, with the ECO's layout beside it
 # ------------------------------------------------------------------------------
 
-for level in wgrad_tile wgrad_top; do
-    run "sign-off $level" bash -c "signoff run signoff/$level.toml -j $SIGNOFF_JOBS --out build/signoff/$level --record \
-        | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
-done
+# The ECO starts from the released top's final database and reads nothing
+# that sign-off writes.
+start "ECO layout" make eco-rtl eco-bench final-eco gds-eco
+
+sign_off wgrad_tile
+sign_off wgrad_top
+
+finish "ECO layout"
+sign_off wgrad_top_eco
 
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 
-run "floorplan"        make check-floorplan-tile check-floorplan-top
-run "own checks"       make check-own
-run "equivalence tile" make equiv-tile
-run "equivalence top"  make equiv-top
-run "workload routed"  make workload-routed
+run "floorplan"            make check-floorplan-tile check-floorplan-top
+run "own checks"           make check-own
+run "ECO own checks"       make check-own-eco
+run "equivalence tile"     make equiv-tile
+run "equivalence top"      make equiv-top
+run "equivalence ECO"      make equiv-eco
+run "workload routed"      make workload-routed
+run "ECO workload routed"  make workload-routed-eco
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-run "hand-off views"  make handoff
-run "hand-off checks" make handoff-check
+run "hand-off views"      make handoff
+run "hand-off checks"     make handoff-check
+run "ECO hand-off views"  make handoff-eco
+run "ECO hand-off checks" make handoff-check-eco
 
 echo
 for name in "${failures[@]}"; do
