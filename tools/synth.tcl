@@ -5,10 +5,19 @@
 
 # Run from the repository root as: gatesyn tools/synth.tcl LEVEL
 # LEVEL is wgrad_tile or wgrad_top. The kit and macro views come from the
-# variables that flow/kit.mk and the Makefile export.
+# variables that flow/kit.mk and the Makefile export. SYNTH_BUILD and
+# SYNTH_RTL move the build folder and the module folder, for a patched copy
+# of the RTL.
 
 set top   [lindex $argv 0]
 set build build/$top
+set rtl   rtl
+if {[info exists env(SYNTH_BUILD)] && $env(SYNTH_BUILD) ne ""} {
+    set build $env(SYNTH_BUILD)
+}
+if {[info exists env(SYNTH_RTL)] && $env(SYNTH_RTL) ne ""} {
+    set rtl $env(SYNTH_RTL)
+}
 
 set_thread_count 4
 
@@ -43,7 +52,7 @@ unset_dont_use ICGx1_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 
 # The file list names the package and the level's own module. Every other
-# module is found by name in rtl/, one module per file.
+# module is found by name in the module folder, one module per file.
 set sources {}
 foreach line [split [read [open $build/rtl.f]] "\n"] {
     set line [string trim $line]
@@ -53,9 +62,9 @@ foreach line [split [read [open $build/rtl.f]] "\n"] {
 }
 
 if {$top eq "wgrad_top"} {
-    read_rtl -top $top -library_dir rtl -blackbox wgrad_tile {*}$sources
+    read_rtl -top $top -library_dir $rtl -blackbox wgrad_tile {*}$sources
 } else {
-    read_rtl -top $top -library_dir rtl {*}$sources
+    read_rtl -top $top -library_dir $rtl {*}$sources
 }
 
 # ------------------------------------------------------------------------------

@@ -8,10 +8,12 @@
 LAYOUT_THREADS ?= 4
 
 # ------------------------------------------------------------------------------
-# Synthesis: $(call synthesize,LEVEL)
+# Synthesis: $(call synthesize,LEVEL) or $(call synthesize,LEVEL,BUILD,RTL)
 # ------------------------------------------------------------------------------
 
-synthesize = gatesyn --run-record build/$(1)/synth.run.json tools/synth.tcl $(1)
+# BUILD and RTL default to build/LEVEL and rtl/, and the command of the
+# default call is the one that the stamps of the release hold.
+synthesize = $(if $(2),SYNTH_BUILD=$(2) SYNTH_RTL=$(3) )gatesyn --run-record $(or $(2),build/$(1))/synth.run.json tools/synth.tcl $(1)
 
 # ------------------------------------------------------------------------------
 # Place and route: $(call lay_out,SCRIPT,LOG)
