@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # eco.mk
-# Patched copies of the RTL and bench for the ECO
+# ECO on the released top: patched RTL, synthesis, layout
 # ------------------------------------------------------------------------------
 
 ECO := build/eco
@@ -18,3 +18,17 @@ $(ECO)/rtl.f: $(RTL) eco/rtl.patch FORCE | $(ECO)
 	@$(call stage,$@,rm -rf $(ECO)/rtl && cp -r rtl $(ECO)/rtl && \
 	    patch --quiet --no-backup-if-mismatch -d $(ECO)/rtl -p1 < eco/rtl.patch && \
 	    printf '%s\n' $(ECO)/rtl/wgrad_pkg.sv $(ECO)/rtl/wgrad_top.sv > $@)
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched top
+# ------------------------------------------------------------------------------
+
+.PHONY: synth-eco
+
+synth-eco: $(ECO)/synth.v
+
+# The top's own settings, with the released tile's Liberty view as its black
+# box. The patched copy follows from rtl/ and the patch.
+$(ECO)/synth.v: private export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE)/wgrad_tile_ss.lib
+$(ECO)/synth.v: $(ECO)/rtl.f eco/rtl.patch $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_top_func.sdc tools/synth.tcl FORCE
+	@$(call stage,$@,$(call synthesize,wgrad_top,$(ECO),$(ECO)/rtl) 2>&1 | tee $(ECO)/synth.log)
