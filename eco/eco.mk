@@ -32,3 +32,16 @@ synth-eco: $(ECO)/synth.v
 $(ECO)/synth.v: private export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE)/wgrad_tile_ss.lib
 $(ECO)/synth.v: $(ECO)/rtl.f eco/rtl.patch $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_top_func.sdc tools/synth.tcl FORCE
 	@$(call stage,$@,$(call synthesize,wgrad_top,$(ECO),$(ECO)/rtl) 2>&1 | tee $(ECO)/synth.log)
+
+# ------------------------------------------------------------------------------
+# Netlist edit
+# ------------------------------------------------------------------------------
+
+ECO_LIBERTY := $(KIT_LIBS_SS) $(KIT_SRAM_LIBS) $(TILE)/wgrad_tile_ss.lib
+ECO_START   := $(TOP)/final.odb
+
+# The edit copies the cones of every new or changed register of the patched
+# synthesis into the released database.
+$(ECO)/netlist_edit.tcl: $(TOP)/synth.v $(ECO)/synth.v $(TOP)/clones.txt scripts/eco_patch.py $(TILE)/wgrad_tile_ss.lib FORCE
+	@$(call stage,$@,python3 scripts/eco_patch.py --release $(TOP)/synth.v --patched $(ECO)/synth.v --top wgrad_top \
+	    --liberty $(ECO_LIBERTY) --copies $(TOP)/clones.txt --edit $@ --report $(ECO)/netlist_edit.rpt)
