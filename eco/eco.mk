@@ -45,3 +45,77 @@ ECO_START   := $(TOP)/final.odb
 $(ECO)/netlist_edit.tcl: $(TOP)/synth.v $(ECO)/synth.v $(TOP)/clones.txt scripts/eco_patch.py $(TILE)/wgrad_tile_ss.lib FORCE
 	@$(call stage,$@,python3 scripts/eco_patch.py --release $(TOP)/synth.v --patched $(ECO)/synth.v --top wgrad_top \
 	    --liberty $(ECO_LIBERTY) --copies $(TOP)/clones.txt --edit $@ --report $(ECO)/netlist_edit.rpt)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# Each stage starts from the database of the one before and saves its own,
+# so that a change reruns only the stages from it on.
+.PHONY: netlist-eco place-eco route-eco repair-eco final-eco
+
+netlist-eco: $(ECO)/1_netlist.odb
+place-eco:   $(ECO)/2_place.odb
+route-eco:   $(ECO)/3_route.odb
+repair-eco:  $(ECO)/4_repair.odb
+final-eco:   $(ECO)/final.odb $(ECO)/final.spef $(ECO)/final.rpt
+
+ECO_STAGES := flow/kit.tcl flow/top/settings.tcl
+ECO_TIMED  := $(ECO_STAGES) $(TILE_LIB_SS) $(TILE_LIB_FF) constraints/wgrad_top_func.sdc flow/top/clock_report.tcl
+ECO_ROUTE  := $(ECO)/3_route.odb $(ECO)/3_route.def
+ECO_REPAIR := $(ECO)/4_repair.odb $(ECO)/4_repair.def
+ECO_FINAL  := $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v
+ECO_WIRED  := $(ECO_ROUTE) $(ECO)/3_route.spef $(ECO_REPAIR) $(ECO_FINAL) $(ECO)/final.spef $(ECO)/final.rpt
+
+$(ECO)/%.odb $(ECO_WIRED): export KIT_MACRO_LEFS    = $(KIT_SRAM_LEFS) $(TILE_LEF)
+$(ECO)/%.odb $(ECO_WIRED): export KIT_MACRO_LIBS_SS = $(KIT_SRAM_LIBS) $(TILE_LIB_SS)
+$(ECO)/%.odb $(ECO_WIRED): export KIT_MACRO_LIBS_FF = $(KIT_SRAM_LIBS) $(TILE_LIB_FF)
+
+$(ECO)/1_netlist.odb: $(ECO_START) $(ECO)/netlist_edit.tcl flow/eco/1_netlist.tcl flow/eco/netlist_edit.tcl \
+                      $(ECO_STAGES) FORCE
+	@$(call stage,$@,$(call lay_out,flow/eco/1_netlist.tcl,$(ECO)/1_netlist.log))
+
+$(ECO)/2_place.odb: $(ECO)/1_netlist.odb flow/eco/2_place.tcl flow/eco/room.tcl flow/eco/netlist_edit.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+                    $(ECO_STAGES) FORCE
+	@$(call stage,$@,$(call lay_out,flow/eco/2_place.tcl,$(ECO)/2_place.log))
+
+$(ECO_ROUTE) &: $(ECO)/2_place.odb flow/eco/3_route.tcl $(ECO_STAGES) FORCE
+	@$(call stage,$(ECO_ROUTE),$(call lay_out,flow/eco/3_route.tcl,$(ECO)/3_route.log))
+
+$(ECO)/3_route.spef: $(ECO)/3_route.def flow/extract.tcl flow/kit.tcl $(TILE_LEF) FORCE
+	@$(call stage,$@,$(call extract,$<,$@,$(ECO)/3_extract.log))
+
+$(ECO_REPAIR) &: $(ECO)/3_route.odb $(ECO)/3_route.spef flow/eco/4_repair.tcl flow/eco/room.tcl $(ECO_TIMED) FORCE
+	@$(call stage,$(ECO_REPAIR),$(call lay_out,flow/eco/4_repair.tcl,$(ECO)/4_repair.log))
+
+$(ECO_FINAL) &: $(ECO)/4_repair.odb flow/eco/5_final.tcl $(ECO_STAGES) FORCE
+	@$(call stage,$(ECO_FINAL),$(call lay_out,flow/eco/5_final.tcl,$(ECO)/5_final.log))
+
+$(ECO)/final.spef: $(ECO)/final.def flow/extract.tcl flow/kit.tcl $(TILE_LEF) FORCE
+	@$(call stage,$@,$(call extract,$<,$@,$(ECO)/5_extract.log))
+
+$(ECO)/final.rpt: $(ECO)/final.odb $(ECO)/final.spef flow/eco/5_report.tcl $(ECO_TIMED) FORCE
+	@$(call stage,$@,$(call lay_out,flow/eco/5_report.tcl,$(ECO)/5_report.log))
+
+# ------------------------------------------------------------------------------
+# GDS and hand-off views
+# ------------------------------------------------------------------------------
+
+.PHONY: gds-eco handoff-eco handoff-check-eco
+
+gds-eco: $(ECO)/final.gds
+
+$(ECO)/final.gds: $(ECO)/final.def $(TILE_GDS) $(STREAM_GDS) FORCE
+	@$(call stage,$@,python3 $(STREAM_GDS) --def $< --tech $(TOP_LAYERS) \
+	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS) $(abspath $(TILE_LEF)) \
+	    --cells $(TOP_CELL_GDS) --macros $(TILE_GDS) --allow-empty 'fakeram_*' 'fakeregfile_*' \
+	    --out $@ 2>&1 | tee $(ECO)/final_gds.log)
+
+# The views of the changed top, with the released tile's, in a folder of
+# their own. The top's netlist and parasitics come from its own sign-off
+# run where one is built.
+ECO_HANDOFF := HANDOFF=$(ECO)/handoff LEVEL_BUILD_wgrad_top=$(ECO) SIGNOFF_RUN_wgrad_top=build/signoff/wgrad_top_eco
+
+handoff-eco handoff-check-eco:
+	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) -f flow/handoff.mk HANDOFF_ALONE=1 $(ECO_HANDOFF) \
+	    $(patsubst %-eco,%,$@)

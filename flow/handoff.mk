@@ -40,6 +40,13 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss ff tt
 SIGNOFF_RUNS    := build/signoff
 
+# Each level's build folder and sign-off run. The ECO's changed top names its
+# own (eco/eco.mk).
+LEVEL_BUILD_wgrad_tile ?= build/wgrad_tile
+LEVEL_BUILD_wgrad_top  ?= build/wgrad_top
+SIGNOFF_RUN_wgrad_tile ?= $(SIGNOFF_RUNS)/wgrad_tile
+SIGNOFF_RUN_wgrad_top  ?= $(SIGNOFF_RUNS)/wgrad_top
+
 timer = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 upper = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
 
@@ -50,8 +57,8 @@ upper = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
 # A level's netlist and parasitics come from its sign-off run where one is
 # built, else from the flow. The kit has one set of RC rules, so the flow's
 # one extraction stands for every corner.
-final_netlist = $(firstword $(wildcard $(SIGNOFF_RUNS)/$(1)/layout/final.v) build/$(1)/final.v)
-final_spef    = $(firstword $(wildcard $(SIGNOFF_RUNS)/$(1)/parasitics/$(call upper,$(2)).spef) build/$(1)/final.spef)
+final_netlist = $(firstword $(wildcard $(SIGNOFF_RUN_$(1))/layout/final.v) $(LEVEL_BUILD_$(1))/final.v)
+final_spef    = $(firstword $(wildcard $(SIGNOFF_RUN_$(1))/parasitics/$(call upper,$(2)).spef) $(LEVEL_BUILD_$(1))/final.spef)
 
 # The top is timed with the tile's hand-off model of the same mode and corner.
 # $(call level_libs,LEVEL,MODE,CORNER)
@@ -81,15 +88,15 @@ $(HANDOFF)/wgrad_tile $(HANDOFF)/wgrad_top $(HANDOFF_WORK):
 # Layout, netlists and parasitics of one level
 # $(call level_rules,LEVEL)
 define level_rules
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds build/$(1)/final.def scripts/handoff/check_gds.py | $(HANDOFF)/$(1) $(HANDOFF_WORK)
-	python3 scripts/handoff/check_gds.py --gds $$< --def build/$(1)/final.def --top $(1) \
+$(HANDOFF)/$(1)/$(1).gds: $(LEVEL_BUILD_$(1))/final.gds $(LEVEL_BUILD_$(1))/final.def scripts/handoff/check_gds.py | $(HANDOFF)/$(1) $(HANDOFF_WORK)
+	python3 scripts/handoff/check_gds.py --gds $$< --def $(LEVEL_BUILD_$(1))/final.def --top $(1) \
 	    $(if $(EMPTY_CELLS_$(1)),--allow-empty $(EMPTY_CELLS_$(1))) 2>&1 | tee $(HANDOFF_WORK)/$(1)_gds_check.log
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1).v: $(call final_netlist,$(1)) | $(HANDOFF)/$(1)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_logic.v: build/$(1)/final.odb flow/handoff/logic_netlist.tcl | $(HANDOFF)/$(1) $(HANDOFF_WORK)
+$(HANDOFF)/$(1)/$(1)_logic.v: $(LEVEL_BUILD_$(1))/final.odb flow/handoff/logic_netlist.tcl | $(HANDOFF)/$(1) $(HANDOFF_WORK)
 	HANDOFF_DB=$$< HANDOFF_OUT=$$@ $$(call lay_out,flow/handoff/logic_netlist.tcl,$(HANDOFF_WORK)/$(1)_logic_netlist.log)
 
 $(HANDOFF)/$(1)/$(1)_ss.spef: $(call final_spef,$(1),ss) | $(HANDOFF)/$(1)
@@ -111,13 +118,13 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(1)_logic.v $(call final_sp
 	    $(timer) flow/handoff/plain_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/$(1)_$(2)_$(3)_sdc.log
 
 ifeq ($(1)_$(2),wgrad_tile_func)
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: build/$(1)/$(1)_$(3).lib | $(HANDOFF)/$(1)
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(LEVEL_BUILD_$(1))/$(1)_$(3).lib | $(HANDOFF)/$(1)
 	cp $$< $$@
 else
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: build/$(1)/final.odb $(call final_spef,$(1),$(3)) constraints/$(1)_$(2).sdc \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(LEVEL_BUILD_$(1))/final.odb $(call final_spef,$(1),$(3)) constraints/$(1)_$(2).sdc \
         $(call macro_libs,$(1),$(2),$(3)) flow/handoff/views.tcl flow/kit.tcl $(model_timing) | $(HANDOFF)/$(1) $(HANDOFF_WORK)
 	KIT_MACRO_LIBS_$(call upper,$(3))="$(call macro_libs,$(1),$(2),$(3))" HANDOFF_TIMING=$(model_timing) \
-	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DB=build/$(1)/final.odb \
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_DB=$(LEVEL_BUILD_$(1))/final.odb \
 	HANDOFF_SPEF=$(call final_spef,$(1),$(3)) HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_LIB=$$@ \
 	HANDOFF_WORK=$(HANDOFF_WORK) $$(call lay_out,flow/handoff/views.tcl,$(HANDOFF_WORK)/$(1)_$(2)_$(3)_lib.log)
 endif
@@ -131,7 +138,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 $(HANDOFF)/wgrad_tile/wgrad_tile.lef: build/wgrad_tile/wgrad_tile.lef | $(HANDOFF)/wgrad_tile
 	cp $< $@
 
-$(HANDOFF)/wgrad_top/wgrad_top.lef: build/wgrad_top/final.odb flow/handoff/abstract.tcl | $(HANDOFF)/wgrad_top
+$(HANDOFF)/wgrad_top/wgrad_top.lef: $(LEVEL_BUILD_wgrad_top)/final.odb flow/handoff/abstract.tcl | $(HANDOFF)/wgrad_top
 	HANDOFF_DB=$< HANDOFF_OUT=$@ $(call lay_out,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/wgrad_top_abstract.log)
 
 # ------------------------------------------------------------------------------
@@ -234,7 +241,7 @@ view_checks = echo "Views of $(1), $(2), $(3)"; \
 handoff-check: $(HANDOFF_VIEWS) $(CHECK_TABLES) $(CHECK_FLAT)
 	@status=0; \
 	$(foreach level,$(HANDOFF_LEVELS),\
-	    python3 scripts/handoff/check_lef.py --lef $(HANDOFF)/$(level)/$(level).lef --def build/$(level)/final.def \
+	    python3 scripts/handoff/check_lef.py --lef $(HANDOFF)/$(level)/$(level).lef --def $(LEVEL_BUILD_$(level))/final.def \
 	        --level $(level) --outline $(OUTLINE_$(level)) --supply-layer $(SUPPLY_$(level)) \
 	        --blocked-layers $(BLOCKED_$(level)) || status=1;) \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
