@@ -944,3 +944,165 @@ The only evidence for the final netlists with their copies comes from
 simulation, which covers the traffic run and no more: the sign-off gate-level
 runs from random register states (release 1.1, run 21) and the workload on
 the routed netlists from unknown states (section 10.1).
+
+11 ECO: infinity block count
+============================
+
+Release 1.3 adds the read-only register ``INF_COUNT`` at 0x020, the count of
+blocks sent with a +infinity or -infinity element, which the interface
+document specifies. It is made as an ECO on the routed top of release 1.2,
+and the tiles are unchanged. The RTL of release 1.2 stays as it is, and the
+change is a patch that the build applies to a copy of it.
+
+11.1 Logic
+----------
+
+The block buffer flags each drained column that holds an infinity, beside
+its NaN check, and keeps a flag for each block slot. The event runs west
+through a pipe of its own beside the event pipe, and the configuration
+registers count it as they count NaN blocks. The new registers are listed in
+the following table.
+
+=================================== ===== =========== =====================================
+Register                            Bits  Clock       Function
+=================================== ===== =========== =====================================
+``u_block_buffer.column_infinity``  1     ``clk``     drained column holds an infinity
+``u_block_buffer.infinity_seen``    4     ``clk``     block slot holds an infinity
+``u_block_buffer.infinity_block``   1     ``clk``     block with an infinity sent
+``u_infinity_pipe.stage``           2     ``clk``     event across the die
+``u_cfg_regs.infinity_held``        1     ``clk``     event held for ``cfg_phase``
+``u_cfg_regs.infinity_count``       32    ``cfg_clk`` ``INF_COUNT``
+=================================== ===== =========== =====================================
+
+The next state of three existing register groups changes: ``axi_rdata[31:0]``
+(word 8 in the read multiplexer), ``axi_rresp[1]`` and ``axi_bresp[1]`` (0x020
+now responds OKAY). Every other register keeps its name and its function.
+
+11.2 Netlist edit
+-----------------
+
+The patched RTL is synthesized as the release was, and the two netlists are
+compared register by register, with the registers, ports and macro pins at
+the edges of each cone matched by name. A pin counts as changed where its
+value differs in any of 65,536 simulation patterns, drawn at several ones
+densities so that decodes and carry chains switch, or where it reads a
+register, port or macro pin that its release cone does not. The equivalence
+proof of the final netlist against the patched synthesis is the check on
+that judgement. The edit copies the cone of every new register and changed
+pin into the released database, and attaches it to the existing drivers by
+name. Where a gate of the release has the same value and the same edge
+signals as a gate of the cone, the edit reads the release gate instead,
+except for an inverter or buffer behind a register that synthesis or layout
+copied, because that gate stands beside one copy only.
+
+The changed pins leave their old cones, and every gate that nothing reads
+any more is removed, back through its inputs. Registers and macros stay.
+
+11.3 Cells added
+----------------
+
+Synthesis of the patched RTL gives 12,661 cells against 12,356 for the
+release, 305 more. The ECO may add at most twice that, 610 cells, because
+its copied cones are sized and buffered for their place while the sweep
+removes only the old gates that die. No start cell may move. Fill and decap
+cells are not counted. The following table gives the counts of the build of
+commit 1b89bb4.
+
+=============================================== ==========
+Item                                            Cells
+=============================================== ==========
+Copied by the netlist edit (41 registers)       440
+Added by sizing of the new logic before routing 17
+Hold buffers of the repair on extracted wires   40
+Cells added                                     497
+Cells removed (94 old gates, 12 repair buffers) 106
+Start cells moved                               0
+=============================================== ==========
+
+The added cells by kind are 85 inverters, 57 buffers, 41 scan flops and 314
+other logic gates (82 AO32, 25 NOR2, 22 OR4, 21 OR5, 19 OA332 and 145 of
+17 other kinds).
+
+11.4 Placement
+--------------
+
+Each new register stands beside the release register that does the same for
+NaN: ``column_nan``, ``nan_seen``, ``nan_block``, ``nan_held``, ``nan_count``
+and bit 0 of each ``u_event_pipe`` stage. Each logic cell aims at the mean of
+its nets, and a load of a register that layout copied, or of a start cell's
+output that repair buffered, takes the copy or buffer nearest to it. Cells
+take the nearest free sites. The released top has fill or decaps on every
+free site, so fill is removed whole and placed again after routing, and a
+decap gives way only where a new cell needs its sites. Every start cell is
+locked while the new cells are legalized and sized.
+
+The infinity check (124 cells) lies between tile 7 and the block SRAMs, at x
+= 510.8 to 521.1 um and y = 60.5 to 160.1 um, beside the NaN check. The
+counter and the read path (352 cells) lie in the north-west region at x =
+15.6 to 91.3 um, beside the configuration counters. The pipe and its
+buffers (21 cells) lie in the north strip. The ECO takes out 98 decaps and
+places 31 back in the sites left over, so the east region holds 9,802 decap
+cells against 9,869.
+
+11.5 Scan chains
+----------------
+
+The new registers become scan flops, and each is spliced into the nearest
+top chain of its side of the tile row where it adds the least hop length,
+on a chain that is among the shortest of that side. The scan ports stay as
+they are. The chain lengths are given in the following table.
+
+====== ================ ===============
+Chain  Release 1.2      With the ECO
+====== ================ ===============
+32     859              870
+33     859              870
+34     859              870
+35     1,082            1,090
+====== ================ ===============
+
+11.6 Clock
+----------
+
+Each new register joins the leaf net of the nearest register of its own
+clock (``clk`` or ``cfg_clk``), so that it lands at that register's
+arrival. The clock tree is otherwise unchanged. The following table gives
+the budgets of section 9.5 and the new registers' arrivals, from the top's
+own timing on the final extraction.
+
+==================================== ========== ========== ========== ==========
+Figure                               Release,   ECO, SS    Release,   ECO, FF
+                                     SS                    FF
+==================================== ========== ========== ========== ==========
+Skew across the hierarchy            85.8 ps    86.2 ps    54.3 ps    54.3 ps
+Port registers from their mean       -21.4 ps   -21.6 ps   -16.2 ps   -16.3 ps
+New ``clk`` registers from the mean             -18.6 to              -15.4 to
+                                                +8.4 ps               +0.9 ps
+New ``cfg_clk`` registers from the              -1.7 to               -0.8 to
+mean                                            +3.1 ps               +1.9 ps
+==================================== ========== ========== ========== ==========
+
+11.7 Timing
+-----------
+
+The copied cones are sized and buffered before routing, with every start
+cell and net held, and the repair on the extracted wires then buffers the
+new paths' hold. The following table gives the worst slack of the top and
+of the paths through new cells, from the top's own timing on the final
+extraction of the same build.
+
+=============================== ============ ============
+Figure                          Release 1.2  With the ECO
+=============================== ============ ============
+Setup slack, SS                 +42.2 ps     +42.1 ps
+Hold slack, FF                  +9.1 ps      +9.1 ps
+New paths, setup, SS            \-           +87.3 ps
+New paths, hold, FF             \-           +10.9 ps
+=============================== ============ ============
+
+The worst new setup path runs from ``axi_awvalid`` to
+``u_cfg_regs.infinity_count[1]`` on ``cfg_clk``. Before sizing, the copied
+read decode drove up to 20 loads from single inverters, and its setup slack
+was -108.5 ps on placement estimates. Flat timing, the sign-off timing
+groups and the equivalence proof of the changed top are recorded in the run
+that signs it off.
