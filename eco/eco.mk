@@ -119,3 +119,22 @@ ECO_HANDOFF := HANDOFF=$(ECO)/handoff LEVEL_BUILD_wgrad_top=$(ECO) SIGNOFF_RUN_w
 handoff-eco handoff-check-eco:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) -f flow/handoff.mk HANDOFF_ALONE=1 $(ECO_HANDOFF) \
 	    $(patsubst %-eco,%,$@)
+
+# ------------------------------------------------------------------------------
+# Netlist edit cases
+# ------------------------------------------------------------------------------
+
+# Each case must end as its case.env says (FAILS), with the line that it
+# was written for.
+.PHONY: check-eco-patch-cases
+
+check-eco-patch-cases:
+	@mkdir -p build/eco_patch_cases
+	@set -e; for case in tests/cases/eco_patch_*; do \
+	    unset EXPECT FAILS; . $$case/case.env; out=build/eco_patch_cases/$$(basename $$case); \
+	    if python3 scripts/eco_patch.py --release $$case/release.v --patched $$case/patched.v --top small \
+	        --liberty $(KIT_LIBS_SS) --edit $$out.tcl --report $$out.rpt > $$out.log 2>&1; then status=0; else status=1; fi; \
+	    if [ $$status != $$FAILS ]; then echo "FAIL $$case: exit status $$status, expected $$FAILS"; exit 1; fi; \
+	    if ! grep -qF "$$EXPECT" $$out.log; then echo "FAIL $$case: no line '$$EXPECT' in $$out.log"; exit 1; fi; \
+	    echo "PASS $$case: $$(grep -F "$$EXPECT" $$out.log | head -1)"; \
+	done

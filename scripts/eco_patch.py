@@ -537,7 +537,7 @@ def main():
     masters = set()
     for path in (arguments.release, arguments.patched):
         with open(path) as stream:
-            masters.update(re.findall(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\($", stream.read(), re.M))
+            masters.update(re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", stream.read(), re.M))
     cells = read_liberty(arguments.liberty, masters)
 
     release = Design(arguments.release, arguments.top, cells)
