@@ -180,3 +180,48 @@ check-eco-patch-cases:
 	    if ! grep -qF "$$EXPECT" $$out.log; then echo "FAIL $$case: no line '$$EXPECT' in $$out.log"; exit 1; fi; \
 	    echo "PASS $$case: $$(grep -F "$$EXPECT" $$out.log | head -1)"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Own checks of the changed top
+# ------------------------------------------------------------------------------
+
+.PHONY: check-own-eco check-floorplan-eco check-eco-frozen check-eco-frozen-case check-eco-lef workload-routed-eco
+
+# The own checks of the release, run on the ECO's layout, its sign-off run
+# and its patched RTL, beside the released tiles.
+ECO_CHECKS := CHECKS=$(ECO)/checks TOP_CHECK_DEF=$(ECO)/final.def FLAT_TOP_RUN=build/signoff/wgrad_top_eco \
+              FLAT_TOP_BUILD=$(ECO) XPROP_RTL=$(ECO)/rtl COPY_TOP=$(ECO)/final.v COPY_SYNTH=$(ECO)
+
+check-own-eco: $(ECO)/final.def $(ECO)/rtl.f
+	@$(MAKE) --no-print-directory check-own $(ECO_CHECKS)
+	@$(MAKE) --no-print-directory check-floorplan-eco check-eco-frozen
+
+# Pins, sides, layers and macros of the changed top, as the floorplan check
+# reads them on the released one
+check-floorplan-eco: $(ECO)/final.def
+	@mkdir -p $(ECO)/checks
+	$(call floorplan_check,wgrad_top,$(ECO)/final.def,$(KIT_SRAM_LEFS) $(TILE_LEF),$(KIT_SRAM_LIBS) $(TILE_LIB_SS),flow/top/settings.tcl,) \
+	    2>&1 | tee $(ECO)/checks/floorplan.log
+
+# The frozen table's exceptions must be the cells that this build sweeps.
+# scripts/eco_frozen.py --write rewrites them after a change of the start.
+check-eco-frozen: $(ECO)/1_netlist.odb
+	python3 scripts/eco_frozen.py --report $(ECO)/1_netlist.rpt --config signoff/wgrad_top_eco.toml
+
+check-eco-frozen-case: $(ECO)/1_netlist.odb
+	@mkdir -p $(ECO)/cases
+	sed 's/^swept _/swept stale_/' $(ECO)/1_netlist.rpt > $(ECO)/cases/stale_netlist.rpt
+	@if python3 scripts/eco_frozen.py --report $(ECO)/cases/stale_netlist.rpt --config signoff/wgrad_top_eco.toml \
+	        > $(ECO)/cases/frozen.log; then echo "FAIL check-eco-frozen-case: stale names passed"; exit 1; fi
+	@grep '^MISS frozen' $(ECO)/cases/frozen.log
+
+# The changed top keeps the released top's abstract.
+check-eco-lef:
+	cmp build/handoff/wgrad_top/wgrad_top.lef $(ECO)/handoff/wgrad_top/wgrad_top.lef
+	@echo "PASS abstract: the changed top's LEF equals the released top's"
+
+# The sustained workload on the changed top's routed netlist, with the
+# patched bench
+workload-routed-eco: $(ECO)/final.v $(ECO)/bench.f
+	@$(MAKE) --no-print-directory workload-routed WORKLOAD=$(ECO)/workload_routed WORKLOAD_TOP=$(ECO)/final.v \
+	    WORKLOAD_BENCH="$(ECO)/model/wgrad_model_pkg.sv $(ECO)/tb/wgrad_top_tb.sv"
