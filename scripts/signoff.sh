@@ -112,6 +112,7 @@ run "hand-off views"      make handoff
 run "hand-off checks"     make handoff-check
 run "ECO hand-off views"  make handoff-eco
 run "ECO hand-off checks" make handoff-check-eco
+run "ECO abstract"        make check-eco-lef
 
 echo
 for name in "${failures[@]}"; do
