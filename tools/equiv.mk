@@ -35,6 +35,7 @@ equiv-top: $(TOP)/final.v $(TOP)/synth.v $(TOP)/clones.txt
 # netlist edit is built from that synthesis, whose sum the edit's stamp holds,
 # and it keeps the release's placement copies.
 EQUIV_ECO = EQUIV_BUILD=$(ECO) EQUIV_RTL_DIR=$(ECO)/rtl EQUIV_STAMP=netlist_edit.tcl EQUIV_COPY_MAP=$(TOP)/clones.txt \
+            EQUIV_COPIES_BUILD=$(TOP) \
             EQUIV_SOURCES="$(ECO)/rtl/wgrad_pkg.sv $(ECO)/rtl/wgrad_top.sv" \
             EQUIV_LIBS="$(KIT_LIBS_SS) $(KIT_SRAM_LIBS)" EQUIV_REF_OPTIONS="--blackbox wgrad_tile" \
             EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh wgrad_top

@@ -80,12 +80,16 @@ cp -r "$synth/stages" "$out/in/stages"
 # Register copies
 # ------------------------------------------------------------------------------
 
+# The copies that the netlist holds are those of the synthesis that its
+# layout was built from, which for an ECO is the release's (EQUIV_COPIES_BUILD).
+copies_build=$(realpath "${EQUIV_COPIES_BUILD:-$build}")
+
 # Synthesis copies registers with more than 32 readers and lists each copy
 # with its source in the copy hints. They join the placement copies in one
 # map of the same form.
 awk '$1 == "word" {name = $4; sub(/^[AB]:@q:/, "", name); word[$2] = name}
      $1 == "map" && word[$2] != word[$4] {print word[$2], word[$4]}' \
-    "$synth"/hints/copies/alike/*.lec > "$out/in/synthesis_copies.txt" || exit 4
+    "$copies_build"/hints/copies/alike/*.lec > "$out/in/synthesis_copies.txt" || exit 4
 
 # The copies job compares the clock, data and scan enable cones of every copy
 # with its original's. All state is cut to free inputs, and a copy reads its
