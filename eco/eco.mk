@@ -190,7 +190,7 @@ check-eco-patch-cases:
 # The own checks of the release, run on the ECO's layout, its sign-off run
 # and its patched RTL, beside the released tiles.
 ECO_CHECKS := CHECKS=$(ECO)/checks TOP_CHECK_DEF=$(ECO)/final.def FLAT_TOP_RUN=build/signoff/wgrad_top_eco \
-              FLAT_TOP_BUILD=$(ECO) XPROP_RTL=$(ECO)/rtl COPY_TOP=$(ECO)/final.v COPY_SYNTH=$(ECO)
+              FLAT_TOP_BUILD=$(ECO) XPROP_RTL=$(ECO)/rtl COPY_TOP=$(ECO)/final.v COPY_SYNTH=$(TOP)
 
 check-own-eco: $(ECO)/final.def $(ECO)/rtl.f
 	@$(MAKE) --no-print-directory check-own $(ECO_CHECKS)
