@@ -1143,8 +1143,9 @@ compared with its original's in the copies job.
 
 Release 1.3 adds the read-only register ``INF_COUNT`` at 0x020, the count of
 blocks sent with a +infinity or -infinity element, which the interface
-document specifies. It is made as an ECO on the routed top of release 1.2,
-and the tiles are unchanged. The RTL of release 1.2 stays as it is, and the
+document specifies. It is made as an ECO on the routed top without it,
+which is the top of release 1.2 rebuilt with the SRAM derates of section 9.1
+(run 28), and the tiles are unchanged. The RTL of release 1.2 stays as it is, and the
 change is a patch that the build applies to a copy of it.
 
 11.1 Logic
@@ -1195,7 +1196,7 @@ any more is removed, back through its inputs. Registers and macros stay.
 ----------------
 
 Synthesis of the patched RTL gives 12,661 cells against 12,356 for the
-release, 305 more. The ECO may add at most twice that, 610 cells, because
+release 1.2 RTL in the build of commit 1b89bb4, 305 more. The ECO may add at most twice that, 610 cells, because
 its copied cones are sized and buffered for their place while the sweep
 removes only the old gates that die. No start cell may move. Fill and decap
 cells are not counted. The following table gives the counts of the build of

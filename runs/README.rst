@@ -56,6 +56,9 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 27  ``wgrad_top``  release 1.2      +42.2     0         +9.0 FF   10         0       3,378    ``27_release.rst``
 28  ``wgrad_top``  timing sign-off  +32.9     0         +11.5 FF  4          0       n/a      ``28_sram_derate.rst``
 29  ``wgrad_tile`` bench, mutants   n/a       n/a       n/a       n/a        n/a     n/a      ``29_tile_bench.rst``
+30  ``wgrad_tile`` release 1.3      +109.4    0         +14.7 FF  0          0       4,093    ``30_release.rst``
+30  ``wgrad_top``  release 1.3      +32.9     0         +11.5 FF  4          0       3,589    ``30_release.rst``
+30  ECO top        release 1.3      +32.3     0         +7.7 FF   n/a        0       n/a      ``30_release.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC

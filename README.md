@@ -25,66 +25,76 @@ integration are in the integration notes, all in `doc/`.
 
 ## Status
 
-Release 1.2 (commit 0d05302, run 27) is the signed-off release. From a
-clean checkout with an empty build folder, `make signoff` passed all ten
-steps in 97 minutes: SIGNOFF PASS at both levels, every own check including
-flat timing in func, shift and capture, equivalence at both levels, the
-workload on the routed netlists and the hand-off views with their checks.
-The figures below are from that run unless marked otherwise. Later commits
-add the scan flop count to the chain trace, the integration figures
-(`make integration-figures`) and documents, and change no layout. The
-releases and the history are in `runs/`.
+Release 1.3 is the release 1.2 design with two changes at the top level,
+the tiles unchanged (their final DEF keeps run 27's SHA-256):
 
-Release 1.2 brings the following changes over release 1.1.
+- the top is rebuilt with SRAM derates taken from the kit's corner ratios,
+  1.53 late and 0.70 early in place of a flat 10% (specification section
+  9.1, run 28);
+- the read-only register `INF_COUNT` (0x020) counts the blocks sent with an
+  infinite element. It is made as an ECO on the rebuilt top's routed
+  database, with the RTL of release 1.2 frozen and the change kept as
+  patches in `eco/` that make applies to copies (specification section 11,
+  interface document sections 6 and 7.3).
 
-- The SRAMs' setup and hold checks take the 10% margin of their typical-only
-  views, and the tile's port budgets fit one period (run 22).
-- `scan_en` is timed as data in shift, and the top has a capture mode at the
-  shift clock (specification section 7.3). The flow repairs hold on
-  `scan_en`'s paths, and the tile buffers its `scan_en` pin.
-- Every flow stage that judges routed wires reads OpenROAD's extraction, as
-  sign-off does, and the routed ECO repairs only what the extracted wires
-  break (run 23).
-- The top's clock is a spine with equal tile taps and local trees under
-  their own taps. The SRAM clock pins are delayed to lead the registers by
-  at most 50 ps, and the tree stage stops on a broken skew budget, counting
-  the SRAM pins as flat timing does (specification section 9.5, run 26).
-- Decaps are placed before detailed routing (specification section 8.5).
-- The layout scripts use OpenROAD's commands alone, the router's own tree
-  options sitting in a hook in `tools/`.
-- The tile's own testbench is the bench of its sign-off, with a workload
-  run for its power, and the copy proof covers the copies' scan enables and
-  their start after a scan test (specification sections 10, 10.2 and 10.3).
+Release 1.3 was built from a clean checkout of commit db381e1 with an empty
+build folder by `make signoff` (run 30). It ended with `signoff: 16 passed, 2 failed` in 177 minutes: SIGNOFF PASS for the tile, the top without the ECO and the top with the ECO, every own check of the released levels, both levels' equivalence, the routed workload and all hand-off views and checks, the changed top's abstract equal to the released one. Two ECO steps failed on a copy map taken from the patched synthesis instead of the release's: the ECO's equivalence and its copy check. Both are fixed in later commits (ba29503 and the one after) and passed in the working build (equivalence, four jobs), but were not rerun in a release run. The figures below are
+from that run unless marked otherwise, and the releases and their history
+are in `runs/`.
 
-| Level | Reached | Release 1.2 | Open |
+| Level | Reached | Release 1.3 | Open |
 |---|---|---|---|
-| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 27: SIGNOFF PASS | none |
-| `wgrad_top` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 27: SIGNOFF PASS | none |
+| `wgrad_tile` | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 30: SIGNOFF PASS, final DEF as in run 27 | none |
+| `wgrad_top` without the ECO | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 30: SIGNOFF PASS | none |
+| `wgrad_top` with the ECO | GDS, LEF, Liberty at SS, TT and FF, hand-off views | run 30: SIGNOFF PASS (30 checks, frozen included), but see the cell goal | cells added 535 against 400 by the current derivation (the file still holds 610); equivalence and copy check not passed in the release run |
 
-The smallest margins are the top's VSS drop at the block SRAMs (2.321% of
-2.5%; run 25 tried wider M8 straps, which lowered it to 2.082% but came with
-a new placement that missed setup, so nothing was kept), the tile's VDD drop
-(0.439% of 0.5%, nothing tried since run 09 centred the tile's VDD straps)
-and hold at FF, +9.0 ps in the top's sign-off and +5.4 ps in flat timing,
-both on the west port input `w_desc_data[55]` (run 27).
+Release 1.3 also brings the following changes, none of which moves a
+released cell.
+
+- The clock tree stage stops at guarded limits, each budget less the most
+  that routing has added to its figure (92, 16 and 29 ps), with a bad case
+  for each stop (specification section 9.5).
+- The tile's own testbench is the bench of its sign-off, with a workload
+  run for its power, and CI runs the tile's mutants (run 29).
+- A simulation from random register states shows every register copy equal
+  to its original after both resets, as a scan test leaves them
+  (`make check-copy-reset`, specification section 10.3, integration notes
+  section 6.3).
+- The documents state the RC corners as they are (one extraction for every
+  corner), the SRAM power that sign-off adds, the decap need of each region
+  against what is placed (specification section 8.5), and the source run of
+  every figure.
+
+Release 1.2 itself is commit 0d05302 (`make signoff` on that commit). On
+this tree, `make views-tile gds-tile final-top gds-top` builds the released
+levels without the ECO, and `signoff/wgrad_top.toml` signs off that top;
+`make final-eco gds-eco` adds the ECO, and `signoff/wgrad_top_eco.toml`
+signs off the changed top.
+
+The smallest margins are the top's VSS drop at the block SRAMs (2.331% of
+2.5%), the skew across the hierarchy in flat timing (107.5 ps of 120 ps at
+SS in run 28), and hold at FF (+11.5 ps in the top's sign-off). Run 25 tried
+wider M8 straps for the VSS drop, which lowered it to 2.082% but came with a
+new placement that missed setup, so nothing was kept. The tile's VDD drop
+(0.438% of 0.5%) has not been worked on since run 09.
 
 The top's sign-off power and IR drop take each SRAM at its typical view's
 power plus the 4 mW of the locked `power.macro_mw`, which the sign-off
 command adds to each instance's own power. The fourteen SRAMs are therefore
-taken at 116.5 mW, about twice the 56 mW of the specification's 4 mW each,
-and those figures are stricter than the specification. With each SRAM at
-4 mW the top would draw 220.0 mW at TT, and its drop is estimated at 1.0 to
-1.5% on VSS and at most about 0.7% on VDD (integration notes, section 3.3).
-The limits are locked and stricter here, so `signoff/pending` needs no entry
-for them.
+taken at about twice the 56 mW of the specification's 4 mW each, and those
+figures are stricter than the specification. With each SRAM at 4 mW the
+top of release 1.2 would draw 220.0 mW at TT, and its drop is estimated at
+1.0 to 1.5% on VSS and at most about 0.7% on VDD (integration notes,
+section 3.3). The limits are locked and stricter here, so `signoff/pending`
+needs no entry for them.
 
 The RTL is frozen at commit 5ecd546 (specification section 8.2). From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. The final netlists of both levels, register
-copies included, are proved equal to the RTL (run 27). The synthesized
-netlists hold 18,774 cells in a tile and 12,334 at the top (run 27),
-about half of the plan's estimates, and the outline follows the synthesized
-areas (specification sections 8.1 and 8.2).
+test, named in its commit, and a functional change after a release is made
+as an ECO with its RTL patch in `eco/`. The synthesized netlists hold 18,774
+cells in a tile and 12,447 at the top (run 30), about half of the plan's
+estimates, and the outline follows the synthesized areas (specification
+sections 8.1 and 8.2).
 
 ## Hand-off views
 
@@ -110,25 +120,26 @@ power and IR drop) are estimates. The runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps, slack >= 0 | tile +109.4 ps; top +42.2 ps | run 27 |
-| Hold at FF, every mode | slack >= 0 | tile +14.7 ps; top +9.0 ps (shift) | run 27 |
-| Flat timing, func, shift and capture | slack >= 0 at SS and FF | setup +42.2 ps (func, SS), hold +5.4 ps (FF) | `make check-flat-timing`, run 27 |
-| Scan shift and capture, 100 MHz | slack >= 0 | top sign-off: setup +396.7 ps at SS (the 833 ps bound from `cfg_rst_n` to its synchronizer, in shift and capture), hold +9.0 ps at FF (shift); flat capture +388.2 ps at SS on the same bound | run 27, top sign-off timing reports and `make check-flat-timing` |
-| Throughput | 64 MAC/cycle, no idle cycle | 64 MAC/cycle, 0 idle cycles | bench `test=workload` in the sign-off goals, run 27 |
-| Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 27 |
+| Core clock, setup at SS | 833 ps, slack >= 0 | tile +109.4 ps; top +32.9 ps; top with the ECO +32.3 ps | run 30 |
+| Hold at FF, every mode | slack >= 0 | tile +14.7 ps; top +11.5 ps; top with the ECO +7.7 ps | run 30 |
+| Flat timing, func, shift and capture | slack >= 0 at SS and FF | released top: passed in func, shift and capture at SS and FF (run 30 own checks); run 28: setup +21.4 ps (func, SS), hold +11.5 ps (FF) | `make check-flat-timing` and `make check-own-eco`, run 30 |
+| Scan shift and capture, 100 MHz | slack >= 0 | top sign-off: setup +397.8 ps at SS (the 833 ps bound from `cfg_rst_n` to its synchronizer, in shift and capture), hold +11.5 ps at FF | run 30, top sign-off timing reports |
+| Throughput | 64 MAC/cycle, no idle cycle | 64 MAC/cycle, 0 idle cycles | bench `test=workload` in the sign-off goals, run 30 |
+| Latency, last beat to first block beat | <= 27 cycles | 22 cycles | bench `test=workload`, run 30 |
 | Accumulator read to write-back | <= 4 cycles | 4 cycles (T0+3 to T0+7) | RTL pipeline, specification section 5 |
-| Skew across the hierarchy | <= 120 ps | 95.0 ps at SS, 55.2 ps at FF, SRAM clock pins included | `make check-flat-timing`, run 27 |
-| Adjacent tiles | <= 30 ps | 2.1 ps at SS, 1.3 ps at FF | `make check-flat-timing`, run 27 |
-| Port registers from their mean | <= 30 ps | top 21.6 ps in the sign-off run; 20.0 ps flat | run 27 |
-| Hand-off timing models | within 5 ps of each level's own run | 1.13 ps at worst, every level, mode and corner | `make handoff-check`, run 27 |
-| Static IR drop | tile 0.5%, top 2.5% | tile 0.439% (VDD), 0.437% (VSS); top VDD 1.155%, VSS 2.321% (block SRAMs, east edge), with the SRAMs at about twice the specification's power; with each SRAM at 4 mW about 0.7% (VDD) and 1.0 to 1.5% (VSS), estimated | run 27; the 4 mW figures by hand, integration notes 3.3 |
-| Power at the workload, TT | estimate | tile 18.04 mW; top 280.5 mW with each tile counted at its own run's power and the SRAMs at 116.5 mW, about twice the specification's 56 mW; 220.0 mW with each SRAM at 4 mW | run 27; integration notes 3.3 |
-| Power at the corner of highest power | estimate | 276.6 mW at FF with the SRAMs' typical views (60.1 mW), 359.2 mA per rail; 272.5 mW with each SRAM at 4 mW; highest bump 31.9 mA (VSS, scaled to FF, SRAMs as in the sign-off) | `make integration-figures` on the run 27 layout, integration notes 3.3 |
-| Utilization at placement | tile 68%, top 62% | tile 70.4%, top 61.9% by the floorplan check of the placed DEFs; the routed top 62.2% in the sign-off run | run 27, `make check-floorplan-tile check-floorplan-top` and the top's sign-off placement check |
+| Skew across the hierarchy | <= 120 ps | 107.5 ps at SS, 62.1 ps at FF (run 28, flat); 97.4 / 56.6 ps in the ECO's own report | `make check-flat-timing`, run 30 |
+| Adjacent tiles | <= 30 ps | 3.5 ps at SS, 2.1 ps at FF (run 28) | `make check-flat-timing`, run 30 |
+| Port registers from their mean | <= 30 ps | top 15.9 ps in the sign-off run; top with the ECO 19.3 ps; 18.6 ps flat (run 28) | run 30 |
+| Hand-off timing models | within 5 ps of each level's own run | handoff-check and handoff-check-eco passed (run 30) | `make handoff-check` and `make handoff-check-eco`, run 30 |
+| Static IR drop | tile 0.5%, top 2.5% | tile 0.438% (VDD and VSS); top VDD 1.147%, VSS 2.331% (block SRAMs, east edge); top with the ECO VDD 1.146%, VSS 2.331%; SRAMs at about twice the specification's power | run 30; integration notes 3.3 |
+| Power at the workload, TT | estimate | tile 18.23 mW; top 283.0 mW with each tile counted at its own run's power and the SRAMs at their views' power plus 4 mW each; top with the ECO 283.1 mW | run 30; integration notes 3.3 |
+| Power at the corner of highest power | estimate | 276.6 mW at FF with the SRAMs' typical views (60.1 mW), 359.2 mA per rail; 272.5 mW with each SRAM at 4 mW; highest bump 31.9 mA (VSS, scaled to FF, SRAMs as in the sign-off) | `make integration-figures` on the run 27 layout (release 1.2), integration notes 3.3; not run again on release 1.3 |
+| Utilization at placement | tile 68%, top 62% | tile 70.4%, top 61.9% by the floorplan check of the placed DEFs (run 27); the routed top 62.4% in the sign-off run | run 27 and run 30 |
 | Channels between tiles | <= 12 um | 11.922 um | floorplan stage, specification section 8.3 |
-| Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um | floorplan stage, specification section 8.2 |
-| Coverage | 90% lines and branches | 100% of lines and branches at both levels | run 27 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 16 of 20 (15 of 20 by the design's own bench) | run 27; the survivors are argued in specification section 10.2 |
+| Outline | about 3:1 | top die 539.082 x 193.050 um (core 2.83:1); tile die 33.966 x 161.190 um; the ECO keeps the top's abstract | floorplan stage, specification section 8.2 |
+| ECO cells | at most twice what the patched synthesis adds; no start cell moved | 535 added, 109 removed, 0 moved, 1,201 nets rerouted; the patched synthesis adds 200 cells (12,647 against 12,447), so the derived limit is 400 and is missed; the file's goal of 610 was derived from release 1.2's synthesis pair | run 30, specification section 11.3 |
+| Coverage | 90% lines and branches | 100% of lines and branches at both levels and on the patched design | run 30 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 17 of 20; tile 30 of 30 and 20 of 20; patched top 29 of 30 and 17 of 20 | run 30; the survivors are argued in specification section 10.2 |
 
 ## Building and testing
 
