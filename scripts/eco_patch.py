@@ -380,12 +380,13 @@ class Design:
 
 
 # The same words for a leaf in both designs, from its name
-def leaf_words():
+def leaf_words(round_number=0):
     cache = {}
 
     def words(key):
         if key not in cache:
-            draw = random.Random(hashlib.sha256(repr(key).encode()).digest())
+            seed = repr(key) if round_number == 0 else repr((round_number, key))
+            draw = random.Random(hashlib.sha256(seed.encode()).digest())
             value = 0
             for segment in range(SEGMENTS):
                 if segment % 4 == 0:
@@ -423,6 +424,8 @@ class Edit:
         self.counts = {}
         self.cells_made = 0
         self.reused = set()
+        self.old_nets = {}
+        self.inverted = {}
         self.release_by_value = {}
         if reuse:
             for net, driver in release.driver.items():
@@ -463,14 +466,64 @@ class Edit:
                 result = f"[eco_pin_net {tcl_name(name)} {{{pin}}}]"
         else:
             value = (self.patched.value[net], self.patched.support[net])
+            complement = (self.patched.value[net] ^ ((1 << BITS) - 1), self.patched.support[net])
             if value in self.release_by_value:
                 gate, pin = self.release_by_value[value]
                 self.reused.add(gate)
                 result = f"[eco_pin_net {tcl_name(gate)} {pin}]"
+            elif complement in self.release_by_value and not self.patched.netlist.instances[driver[1]].master.startswith("INV"):
+                gate, pin = self.release_by_value[complement]
+                self.reused.add(gate)
+                result = self.invert(f"[eco_pin_net {tcl_name(gate)} {pin}]")
             else:
                 result = self.copy(driver[1])[net]
         self.made[net] = result
         return result
+
+    # A Tcl expression for the database net that carries a release net
+    def release_net(self, net):
+        driver = self.release.driver[net]
+        if driver[0] == "port":
+            return f"[eco_port_net {{{net}}}]"
+        if driver[0] == "leaf":
+            if self.release.kind(driver[1]) == "sequential":
+                return f"[eco_register_net {tcl_name(canonical(driver[1]))} {driver[2]}]"
+            return f"[eco_pin_net {tcl_name(driver[1])} {{{driver[2]}}}]"
+        self.reused.add(driver[1])
+        return f"[eco_pin_net {tcl_name(driver[1])} {driver[2]}]"
+
+    # Release nets that a selector may read: a gate that layout keeps
+    # (buffers it may remove), not behind a copied register
+    def usable(self, net):
+        driver = self.release.driver.get(net)
+        if driver is None or driver[0] != "logic":
+            return driver is not None
+        master = self.release.netlist.instances[driver[1]].master
+        return not master.startswith(("BUF", "HB")) and not self.behind_copies(driver[1])
+
+    # A patched net that a release gate carries already
+    def reusable(self, net):
+        return (self.patched.value[net], self.patched.support[net]) in self.release_by_value
+
+    def gate(self, master, inputs):
+        cell = self.new_cell(master)
+        output = self.new_net()
+        self.emit(f"connect_pin {output} {cell}/Y")
+        for pin, net in inputs.items():
+            self.emit(f"connect_pin {net} {cell}/{pin}")
+        return output
+
+    def invert(self, net):
+        if net not in self.inverted:
+            self.inverted[net] = self.gate("INVx1_ASAP7_75t_L", {"A": net})
+        return self.inverted[net]
+
+    def and_of(self, nets):
+        masters = {2: "AND2x2_ASAP7_75t_L", 3: "AND3x1_ASAP7_75t_L", 4: "AND4x1_ASAP7_75t_L", 5: "AND5x1_ASAP7_75t_L"}
+        while len(nets) > 1:
+            take, nets = nets[:5], nets[5:]
+            nets = [self.gate(masters[len(take)], dict(zip("ABCDE", take)))] + nets
+        return nets[0]
 
     def tie(self, value):
         master = "TIEHIx1_ASAP7_75t_L" if value == "1" else "TIELOx1_ASAP7_75t_L"
@@ -516,6 +569,194 @@ class Edit:
 
 
 # ------------------------------------------------------------------------------
+# Rectification at the changed pins
+# ------------------------------------------------------------------------------
+
+# A changed pin whose new function equals its old one except where a
+# selector S holds, and there equals a value Q that the new registers give
+# (or a constant), keeps its old cone: the edit adds S and one gate a pin,
+# new = S ? Q : old. Pins whose differences overlap share one selector.
+# Selector terms are nets of either design that hold wherever a difference
+# shows; they are picked greedily until S ? Q : old equals the patched
+# function on every simulated pattern of every round. Where no such S of at
+# most RECTIFY_TERMS terms exists, the pin's patched cone is copied.
+# Equivalence of the edited netlist is proved after layout, so a wrong pick
+# cannot pass.
+RECTIFY_ROUNDS = 6
+RECTIFY_TERMS = 8
+RECTIFY_TERM_CELLS = 8
+
+
+def ones(value):
+    return bin(value).count("1")
+
+
+def fan_in(design, nets):
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = design.driver.get(net)
+        if driver and driver[0] == "logic":
+            instance = design.netlist.instances[driver[1]]
+            for pin in instance.pins:
+                if design.cells[instance.master]["pins"][pin] != "output":
+                    stack.append(design.pin_nets[(driver[1], pin)])
+    seen.discard("0")
+    seen.discard("1")
+    return seen
+
+
+def rectify(release, patched, changed, new_registers, mask, usable, reusable):
+    rounds = range(len(release.rounds))
+    delta = {}
+    for key, net, _, _ in changed:
+        if key[0] != "pin":
+            continue
+        old = release.sink_net[key]
+        words = [patched.rounds[r][net] ^ release.rounds[r][old] for r in rounds]
+        if any(words):
+            delta[key] = (net, old, words)
+
+    groups = []
+    for key, (net, old, words) in delta.items():
+        joined = [group for group in groups if any(group["seen"][r] & words[r] for r in rounds)]
+        group = {"pins": [key], "seen": list(words)}
+        for other in joined:
+            groups.remove(other)
+            group["pins"] += other["pins"]
+            group["seen"] = [group["seen"][r] | other["seen"][r] for r in rounds]
+        groups.append(group)
+
+    leaves = sorted(net for net, driver in patched.driver.items()
+                    if driver[0] == "leaf" and driver[1] in new_registers)
+    inputs = [patched.pin_nets[(name, pin)] for name in new_registers
+              for pin in patched.netlist.instances[name].pins
+              if patched.cells[patched.netlist.instances[name].master]["pins"][pin] != "output"]
+    cone = sorted(fan_in(patched, inputs) - set(leaves))
+    values = [("constant", "0", 0), ("constant", "1", 0)] + [("leaf", net, 1) for net in leaves] \
+        + [("cone", net, 2) for net in cone]
+
+    def word(design, net, inverted, r):
+        value = design.rounds[r][net] if net not in ("0", "1") else (mask if net == "1" else 0)
+        return value ^ mask if inverted else value
+
+    results = []
+    for group in groups:
+        seen = group["seen"]
+        picks = {}
+        for key in group["pins"]:
+            net = delta[key][0]
+            best = None
+            for kind, value, rank in values:
+                for inverted in ((False,) if kind == "constant" else (False, True)):
+                    bad = sum(ones((word(patched, value, inverted, r) ^ patched.rounds[r][net]) & seen[r]) for r in rounds)
+                    score = (bad, rank, inverted)
+                    if best is None or score < best[0]:
+                        best = (score, kind, value, inverted)
+            if best[0][0] == 0 and best[1] == "leaf" and best[3]:
+                for load, pin in patched.loads.get(best[2], []):
+                    instance = patched.netlist.instances.get(load)
+                    if instance is not None and instance.master.startswith("INV"):
+                        output = [patched.pin_nets[(load, name)] for name in instance.pins
+                                  if patched.cells[instance.master]["pins"][name] == "output"][0]
+                        best = (best[0], "cone", output, False)
+                        break
+            if best[0][0] == 0:
+                picks[key] = best[1:]
+        if len(picks) != len(group["pins"]):
+            continue
+
+        # Cells that a patched term's cone would copy: its gates that no
+        # release gate matches
+        def copy_cost(net):
+            cells = 0
+            for inner in fan_in(patched, [net]):
+                driver = patched.driver.get(inner)
+                if driver and driver[0] == "logic" and not reusable(inner):
+                    cells += 1
+                    if cells > RECTIFY_TERM_CELLS:
+                        break
+            return cells
+
+        terms = []
+        for design, side in ((release, "release"), (patched, "patched")):
+            nets = fan_in(design, [delta[key][0 if side == "patched" else 1] for key in group["pins"]])
+            for net in sorted(nets):
+                if side == "release" and not usable(net):
+                    continue
+                for inverted in (False, True):
+                    words = [word(design, net, inverted, r) for r in rounds]
+                    if all(seen[r] & ~words[r] == 0 for r in rounds):
+                        cost = 0 if side == "release" else copy_cost(net)
+                        if cost <= RECTIFY_TERM_CELLS:
+                            terms.append((side, net, inverted, cost, words))
+
+        # Misses of one pin in each form that its value allows
+        def form_misses(key, selector):
+            net, old, _ = delta[key]
+            kind, value, inverted = picks[key]
+            counts = {}
+            for r in rounds:
+                new = patched.rounds[r][net]
+                before = release.rounds[r][old]
+                chosen = word(patched, value, inverted, r)
+                forms = {"mux": (selector[r] & chosen) | (~selector[r] & mask & before)}
+                if kind == "constant" and value == "0":
+                    forms["and_not"] = before & ~selector[r] & mask
+                elif kind == "constant":
+                    forms["or"] = before | selector[r]
+                else:
+                    forms["and_or"] = before | (selector[r] & chosen)
+                for form, result in forms.items():
+                    counts[form] = counts.get(form, 0) + ones(result ^ new)
+            return counts
+
+        def misses(selector):
+            return sum(min(form_misses(key, selector).values()) for key in group["pins"])
+
+        selector = [mask for _ in rounds]
+        chosen = []
+        left = misses(selector)
+        # Each step takes the term that removes the most misses for each cell
+        # that it copies.
+        while left and len(chosen) < RECTIFY_TERMS:
+            best = None
+            for term in terms:
+                trial = [selector[r] & term[4][r] for r in rounds]
+                after = misses(trial)
+                score = ((left - after) / (1 + term[3]), -after)
+                if after < left and (best is None or score > best[0]):
+                    best = (score, term, trial, after)
+            if best is None:
+                break
+            chosen.append(best[1][:3])
+            selector = best[2]
+            left = best[3]
+        if left:
+            continue
+
+        # Kept only where it copies fewer cells than the pins' own cones.
+        cost = sum(term[3] + term[2] for term in terms if term[:3] in chosen)
+        cost += (len(chosen) + 3) // 4 if len(chosen) > 1 else 0
+        cost += sum(1 + (picks[key][0] != "constant" and picks[key][2]) for key in group["pins"])
+        cones = sum(1 for inner in fan_in(patched, [delta[key][0] for key in group["pins"]])
+                    if patched.driver.get(inner, ("",))[0] == "logic" and not reusable(inner))
+        if cost >= cones:
+            continue
+        forms = {}
+        for key in group["pins"]:
+            counts = form_misses(key, selector)
+            forms[key] = min((count, form == "mux", form) for form, count in counts.items())[2]
+        results.append({"pins": group["pins"], "terms": chosen, "picks": picks, "forms": forms,
+                        "patterns": sum(ones(seen[r]) for r in rounds)})
+    return results
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -532,6 +773,7 @@ def main():
     parser.add_argument("--report", required=True, help="summary to write")
     parser.add_argument("--copies", nargs="*", default=[], help="copy maps of layout (copy, original per line)")
     parser.add_argument("--no-reuse", action="store_true", help="copy every logic cell of the cones")
+    parser.add_argument("--no-rectify", action="store_true", help="copy the cone of every changed pin")
     arguments = parser.parse_args()
 
     masters = set()
@@ -547,6 +789,14 @@ def main():
     numbers = {}
     release.simulate(words, mask, numbers)
     patched.simulate(words, mask, numbers)
+    release.rounds = [release.value]
+    patched.rounds = [patched.value]
+    if not arguments.no_rectify:
+        for number in range(1, RECTIFY_ROUNDS):
+            for design in (release, patched):
+                design.simulate(leaf_words(number), mask, numbers)
+                design.rounds.append(design.value)
+        release.value, patched.value = release.rounds[0], patched.rounds[0]
 
     # Registers of one name and its copies must agree in each design.
     release_sinks = release.sinks()
@@ -624,9 +874,46 @@ def main():
                 continue
             edit.emit(f"connect_pin {edit.net(source)} {tcl_name(plain(name) + '/' + pin)}")
 
+    release.sink_net = {key: net for key, (net, _) in release_sinks.items()}
+    rectified = [] if arguments.no_rectify else rectify(release, patched, changed, new_registers, mask, edit.usable, edit.reusable)
+    kept = set()
+    for group in rectified:
+        kept.update(group["pins"])
+        edit.emit("")
+        edit.emit(f"# Changed pins kept on their old cones behind a selector of {len(group['terms'])} terms")
+        for key in group["pins"]:
+            edit.emit(f"set ::eco_old({len(edit.old_nets)}) [eco_pin_net {tcl_name(key[1])} {key[2]}]")
+            edit.old_nets[key] = f"$::eco_old({len(edit.old_nets)})"
+        selector = edit.and_of([edit.invert(edit.release_net(net) if side == "release" else edit.net(net)) if inverted
+                                else (edit.release_net(net) if side == "release" else edit.net(net))
+                                for side, net, inverted in group["terms"]])
+        selector_low = None
+        for key in group["pins"]:
+            kind, value, inverted = group["picks"][key]
+            form = group["forms"][key]
+            old_net = edit.old_nets[key]
+            if form in ("and_not", "mux") and selector_low is None:
+                selector_low = edit.invert(selector)
+            if form == "and_not":
+                output = edit.gate("AND2x2_ASAP7_75t_L", {"A": old_net, "B": selector_low})
+            elif form == "or":
+                output = edit.gate("OR2x2_ASAP7_75t_L", {"A": old_net, "B": selector})
+            else:
+                chosen = edit.net(value)
+                if inverted:
+                    chosen = edit.invert(chosen)
+                if form == "and_or":
+                    output = edit.gate("AO21x1_ASAP7_75t_L", {"A1": selector, "A2": chosen, "B": old_net})
+                else:
+                    output = edit.gate("AO22x1_ASAP7_75t_L", {"A1": selector, "A2": chosen,
+                                                             "B1": selector_low, "B2": old_net})
+            edit.emit(f"eco_move_pin {tcl_name(key[1])} {key[2]} {output}")
+
     edit.emit("")
     edit.emit("# Changed pins: each leaves its old net for the new cone")
     for key, net, _, _ in changed:
+        if key in kept:
+            continue
         if key[0] == "port":
             edit.emit(f"eco_move_port {{{key[1]}}} {edit.net(net)}")
         else:
@@ -640,7 +927,7 @@ def main():
     # Old gates that die: those whose every load lies in a changed pin's old
     # cone, unless the edit reads them again.
     loads = {net: len(users) for net, users in release.loads.items()}
-    dead_queue = [release_sinks[key][0] for key, *_ in changed]
+    dead_queue = [release_sinks[key][0] for key, *_ in changed if key not in kept]
     dead = set()
     while dead_queue:
         net = dead_queue.pop()
@@ -679,6 +966,12 @@ def main():
         stream.write(f"simulation bits {BITS}\n")
         stream.write(f"new registers {len(new_registers)}\n")
         stream.write(f"changed pins {len(changed)}\n")
+        stream.write(f"rectification rounds {len(release.rounds)}\n")
+        stream.write(f"pins kept behind a selector {len(kept)}\n")
+        for group in rectified:
+            terms = " & ".join(("!" if inverted else "") + f"{side}:{net}" for side, net, inverted in group["terms"])
+            stream.write(f"selector {terms} over {group['patterns']} differing patterns, "
+                         f"for {len(group['pins'])} pins\n")
         stream.write(f"cells added {added}\n")
         stream.write(f"release gates read again {len(edit.reused)}\n")
         stream.write(f"old gates that die {len(dead)}\n")
