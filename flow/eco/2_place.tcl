@@ -475,12 +475,47 @@ proc hop {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# A link between flops of two clocks is a hold path across their skew, so
+# a link within the new flop's own clock is taken wherever one exists.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [dict exists $::clock_sources [$net getName]]} {
+        return [dict get $::clock_sources [$net getName]]
+    }
+    set leaf [expr {$net eq "NULL" ? "" : [$net getName]}]
+    set source [clock_source_of $net]
+    dict set ::clock_sources $leaf $source
+    return $source
+}
+
+proc clock_source_of {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+            return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 proc best_link {flop flops} {
     set best ""
+    set own [clock_source $flop]
     for {set position 1} {$position < [llength $flops]} {incr position} {
         set before [lindex $flops [expr {$position - 1}]]
         set after  [lindex $flops $position]
         set cost [expr {[hop $before $flop] + [hop $flop $after] - [hop $before $after]}]
+        foreach neighbour [list $before $after] {
+            if {[$neighbour findITerm CLK] ne "NULL" && [clock_source $neighbour] ne $own} {
+                set cost [expr {$cost + $::clock_change_cost}]
+            }
+        }
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $position]
         }
@@ -488,6 +523,8 @@ proc best_link {flop flops} {
     return $best
 }
 
+set clock_change_cost [expr {10000 * $dbu}]
+set clock_sources {}
 set scan_report [open $build/2_scan.rpt w]
 foreach flop $new_flops {
     set side [expr {[lindex [cell_centre $flop] 0] >= $tile_x0 ? $east_list : $west_list}]
@@ -583,7 +620,7 @@ lift_scan_enable
 estimate_parasitics -placement
 set setup_before [sta::worst_slack -max]
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_last_gasp
 set setup_after [sta::worst_slack -max]
 hold_scan_enable
 
