@@ -1182,15 +1182,30 @@ value differs in any of 65,536 simulation patterns, drawn at several ones
 densities so that decodes and carry chains switch, or where it reads a
 register, port or macro pin that its release cone does not. The equivalence
 proof of the final netlist against the patched synthesis is the check on
-that judgement. The edit copies the cone of every new register and changed
-pin into the released database, and attaches it to the existing drivers by
-name. Where a gate of the release has the same value and the same edge
-signals as a gate of the cone, the edit reads the release gate instead,
-except for an inverter or buffer behind a register that synthesis or layout
-copied, because that gate stands beside one copy only.
+that judgement.
 
-The changed pins leave their old cones, and every gate that nothing reads
-any more is removed, back through its inputs. Registers and macros stay.
+The cone of every new register is copied into the released database and
+attached to the existing drivers by name. Where a gate of the release has
+the same value and the same edge signals as a gate of the cone, the edit
+reads the release gate instead, except for an inverter or buffer behind a
+register that synthesis or layout copied, because that gate stands beside
+one copy only.
+
+A changed pin keeps its old cone where its new function differs from the
+old one only under a selector S, and there equals a new register's output
+or a constant. The pin then takes one gate, ``old | (S & Q)``, ``old & !S``,
+``old | S`` or ``S ? Q : old``, and pins whose differences overlap share
+one S. The terms of S are nets of either netlist that hold wherever a
+difference shows, picked one at a time by the misses that each removes for
+each cell that it copies, until the form equals the patched function on
+every pattern of six rounds of 65,536 (at most 8 terms, each copying at most
+8 cells). It is kept only where it copies fewer cells than the pins' own
+cones. For this change S is the read of word 8 (eight terms, all nets of
+the release's read decode), and the 32 read data bits take
+``old | (S & infinity_count)`` and ``axi_rresp[1]`` takes ``old & !S``. The
+other changed pin, ``axi_bresp[1]``, has its cone copied, and the old gates
+that nothing reads any more are removed, back through their inputs.
+Registers and macros stay.
 
 11.3 Cells added
 ----------------

@@ -208,9 +208,11 @@ check-floorplan-eco: $(ECO)/final.def
 check-eco-frozen: $(ECO)/1_netlist.odb
 	python3 scripts/eco_frozen.py --report $(ECO)/1_netlist.rpt --config signoff/wgrad_top_eco.toml
 
+# Bad case: a build that sweeps one cell more than the table lists
 check-eco-frozen-case: $(ECO)/1_netlist.odb
 	@mkdir -p $(ECO)/cases
-	sed 's/^swept _/swept stale_/' $(ECO)/1_netlist.rpt > $(ECO)/cases/stale_netlist.rpt
+	awk '$$1 == "cells" && $$2 == "swept" { print "cells swept", $$3 + 1; print "swept stale_cell INVx1_ASAP7_75t_L"; next } { print }' \
+	    $(ECO)/1_netlist.rpt > $(ECO)/cases/stale_netlist.rpt
 	@if python3 scripts/eco_frozen.py --report $(ECO)/cases/stale_netlist.rpt --config signoff/wgrad_top_eco.toml \
 	        > $(ECO)/cases/frozen.log; then echo "FAIL check-eco-frozen-case: stale names passed"; exit 1; fi
 	@grep '^MISS frozen' $(ECO)/cases/frozen.log

@@ -15,15 +15,21 @@ NEW_FLOPS = ["u_block_buffer.column_infinity*", "u_block_buffer.infinity_*", "u_
 EXCEPT = re.compile(r"^except\s*=\s*\[.*?\]\n", re.S | re.M)
 
 
+# The report gives the count ("cells swept N") and then one line a cell.
 def swept_cells(report):
     names = []
+    count = None
     with open(report) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) >= 3 and fields[0] == "swept" and fields[1] != "cells":
+            if fields[:2] == ["cells", "swept"] and len(fields) == 3 and fields[2].isdigit():
+                count = int(fields[2])
+            elif len(fields) >= 3 and fields[0] == "swept" and fields[1] != "cells":
                 names.append(fields[1])
-    if not names:
-        raise SystemExit(f"MISS frozen: no swept cell in {report}")
+    if count is None:
+        raise SystemExit(f"MISS frozen: no line 'cells swept N' in {report}")
+    if count != len(names):
+        raise SystemExit(f"MISS frozen: {report} counts {count} swept cells and lists {len(names)}")
     return names
 
 
