@@ -196,11 +196,15 @@ check-own-eco: $(ECO)/final.def $(ECO)/rtl.f
 	@$(MAKE) --no-print-directory check-own $(ECO_CHECKS)
 	@$(MAKE) --no-print-directory check-floorplan-eco check-eco-frozen
 
-# Pins, sides, layers and macros of the changed top, as the floorplan check
-# reads them on the released one
+# Pins, sides, layers, macros and chains of the changed top, as the floorplan
+# check reads them on the released one. Utilization is a target of the
+# placed top, and a final DEF counts its fill, so it is left to the sign-off
+# run's placement check.
+FLOORPLAN_ECO_GROUPS := settings,tiles,halos,pins,orientation,layers,chains
+
 check-floorplan-eco: $(ECO)/final.def
 	@mkdir -p $(ECO)/checks
-	$(call floorplan_check,wgrad_top,$(ECO)/final.def,$(KIT_SRAM_LEFS) $(TILE_LEF),$(KIT_SRAM_LIBS) $(TILE_LIB_SS),flow/top/settings.tcl,) \
+	$(call floorplan_check,wgrad_top,$(ECO)/final.def,$(KIT_SRAM_LEFS) $(TILE_LEF),$(KIT_SRAM_LIBS) $(TILE_LIB_SS),flow/top/settings.tcl,$(FLOORPLAN_ECO_GROUPS)) \
 	    2>&1 | tee $(ECO)/checks/floorplan.log
 
 # The frozen table's exceptions must be the cells that this build sweeps.
