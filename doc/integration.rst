@@ -90,9 +90,10 @@ configuration place 44 VDD bumps (11 columns by 4 rows) and 30 VSS bumps
 
 The static IR-drop budget is 3% of the supply per rail, shared as 0.5%
 inside each tile and 2.5% in the top, because the drops add. The grid was
-sized for 4 mW in each SRAM. The whole sign-off runs of the release 1.2
-layout measured 0.439% (VDD) and 0.437% (VSS) in the tile and 1.155% (VDD)
-and 2.321% (VSS) in the top (run 27). The top's figures rest on about twice
+sized for 4 mW in each SRAM. The whole sign-off runs of release 1.3 (run
+31) measured 0.438% (VDD and VSS) in the tile and 1.146% (VDD) and 2.331%
+(VSS) in the top with the ECO (1.147% and 2.331% without it); release 1.2
+measured 1.155% and 2.321% in the top (run 27). The top's figures rest on about twice
 the SRAM power of the specification (section 3.3), so they are stricter
 than the grid's design point. With each SRAM at 4 mW the top's drop is
 estimated at 1.0 to 1.5% on VSS and at most about 0.7% on VDD (section 3.3).
@@ -110,7 +111,10 @@ analysed, so the chip's own decoupling must cover it.
 
 The power of the macro is taken from the workload's activity on the routed
 netlists (specification, section 10.1) at each corner by ``make
-integration-figures``, on the layout of release 1.2 (commit 0d05302, run 27). Every cell
+integration-figures``, on the layout of release 1.2 (commit 0d05302, run 27), and
+were not run again on release 1.3, whose top is rebuilt with the SRAM
+derates and carries the ECO's 358 cells (sign-off power at TT 283.1 mW in
+run 31 against 280.5 mW in run 27). Every cell
 of the top and of the eight tiles is counted from its own routed netlist and
 extraction with its activity in the run, and the SRAMs from their
 typical-only views at every corner, so all power and current figures are
@@ -296,18 +300,25 @@ top's chains are stitched by location, so their lengths change with each
 layout of the top. The trace also finds every scan flip-flop of a level on
 a chain, 5,660 in each tile and 3,659 in the top.
 
-============ =============== ========== =====================================
-Chains       Runs through    Stages     Inversions from scan in to scan out
-============ =============== ========== =====================================
-4k           Tile k          1,415      1,415
-4k + 1       Tile k          1,415      1,415
-4k + 2       Tile k          1,415      1,415
-4k + 3       Tile k          1,415      1,415
-32           Top             859        859
-33           Top             859        859
-34           Top             859        859
-35           Top             1,082      1,082
-============ =============== ========== =====================================
+============ =============== ========== ========== =============================
+Chains       Runs through    Stages,    Stages,    Inversions from scan in to
+                             release    release    scan out
+                             1.2        1.3
+============ =============== ========== ========== =============================
+4k           Tile k          1,415      1,415      as many as stages
+4k + 1       Tile k          1,415      1,415      as many as stages
+4k + 2       Tile k          1,415      1,415      as many as stages
+4k + 3       Tile k          1,415      1,415      as many as stages
+32           Top             859        874        as many as stages
+33           Top             859        873        as many as stages
+34           Top             859        873        as many as stages
+35           Top             1,082      1,091      as many as stages
+============ =============== ========== ========== =============================
+
+Release 1.3 takes the top rebuilt with the SRAM derates (862, 862, 863 and
+1,083 stages, run 28) and adds the ECO's 41 scan flops (specification
+section 11.5); the release 1.3 figures are those of the ECO's scan trace in
+run 31.
 
 A full load takes 1,415 shift cycles, the length of the longest chain. In
 the top, chain 35 holds the north strip and the east region, and no chain
@@ -320,7 +331,7 @@ ends on a synchronizer's first stage.
 scan flip-flop and the test enable of every bank clock gate through a
 buffered tree. Shift times it as data, with 4.0 ns of the 10 ns period
 outside, like the other inputs, and function mode holds it low. In flat
-timing of release 1.2 (run 27) its worst setup slack in shift was
+timing of release 1.2 (run 27; not run again on release 1.3) its worst setup slack in shift was
 +4,495.8 ps at SS and its worst hold slack +31.3 ps at FF, with the slowest
 transition on its tree 238.8 ps at SS against the 320 ps limit. Changed
 4.0 ns after a ``clk`` edge, it therefore settles at every scan flop with
@@ -529,19 +540,21 @@ late, at the top and at each tile instance. The model column gives the
 model's internal latency, which a timing model holds as one range for all
 its registers, and is not judged.
 
-The views of record and their checks come from release 1.2, as shown in
-the following table.
+The views of record and their checks come from release 1.3, the top with
+the ECO, as shown in the following table.
 
-======================== ==========================================================
-Item                     Value
-======================== ==========================================================
-Commit                   0d05302, release 1.2, built from a clean checkout
-Tile sign-off run        run 27, SIGNOFF PASS, 27 checks
-Top sign-off run         run 27, SIGNOFF PASS, 29 checks
-``make handoff``         run 27, 36 views
-``make handoff-check``   run 27, 164 items passed; the models within 0.65 ps
-                         (tile) and 1.13 ps (top) of each level's own run
-======================== ==========================================================
+=========================== ==========================================================
+Item                        Value
+=========================== ==========================================================
+Commit                      f1eae8f, release 1.3, built from a clean checkout
+Tile sign-off run           run 31, SIGNOFF PASS, 27 checks
+Top sign-off run            run 31, the changed top (``wgrad_top_eco``): SIGNOFF
+                            PASS, 30 checks
+``make handoff-eco``        run 31, 18 views of the changed top; the tile's 18 as
+                            in ``make handoff``
+``make handoff-check-eco``  run 31, 164 items passed; the models within 0.65 ps
+                            (tile) and 1.37 ps (top) of each level's own run
+=========================== ==========================================================
 
 The tile's views are written on the tile's final extraction, which is the
 sign-off run's, and the top was built and signed off with them.

@@ -1210,27 +1210,32 @@ Registers and macros stay.
 11.3 Cells added
 ----------------
 
-Synthesis of the patched RTL gives 12,661 cells against 12,356 for the
-release 1.2 RTL in the build of commit 1b89bb4, 305 more. The ECO may add at most twice that, 610 cells, because
-its copied cones are sized and buffered for their place while the sweep
-removes only the old gates that die. No start cell may move. Fill and decap
-cells are not counted. The following table gives the counts of the build of
-commit 1b89bb4.
+Synthesis of the patched RTL gives 12,647 cells against 12,447 for the
+release RTL, in the sign-off count of run 30, 200 more. The ECO may add at
+most twice that, 400 cells, because its copied cones are sized and
+buffered for their place, and its new flops take hold buffers on their
+links, while the sweep removes only the old gates that die. No start cell
+may move. Fill and decap cells are not counted. The following table gives
+the stage reports of run 31.
 
 =============================================== ==========
 Item                                            Cells
 =============================================== ==========
-Copied by the netlist edit (41 registers)       440
-Added by sizing of the new logic before routing 17
-Hold buffers of the repair on extracted wires   40
-Cells added                                     497
-Cells removed (94 old gates, 12 repair buffers) 106
+Copied or made by the netlist edit (41 flops)   339
+Added by sizing of the new logic before routing 9
+Hold buffers of the repair on extracted wires   10
+Cells added                                     358
+Cells removed (1 old gate, 2 repair buffers)    3
 Start cells moved                               0
 =============================================== ==========
 
-The added cells by kind are 85 inverters, 57 buffers, 41 scan flops and 314
-other logic gates (82 AO32, 25 NOR2, 22 OR4, 21 OR5, 19 OA332 and 145 of
-17 other kinds).
+The added cells by kind are 70 inverters, 19 buffers, 41 scan flops and 228
+other logic gates (45 AO32, 32 AO21, 25 NOR2, 21 OR5, 20 OR4 and 85 of 17
+other kinds). Of the 339 cells of the edit, the 41 flops' cones take 255
+(the counter with its clear 135, the infinity check 103, the flags, pipe
+and hold 17), none of which the release has a gate of the same value for;
+the read path takes 41 (the selector, its inverse and one gate a pin) and
+``axi_bresp[1]`` 2.
 
 11.4 Placement
 --------------
@@ -1245,29 +1250,33 @@ free site, so fill is removed whole and placed again after routing, and a
 decap gives way only where a new cell needs its sites. Every start cell is
 locked while the new cells are legalized and sized.
 
-The infinity check (124 cells) lies between tile 7 and the block SRAMs, at x
-= 510.8 to 521.1 um and y = 60.5 to 160.1 um, beside the NaN check. The
-counter and the read path (352 cells) lie in the north-west region at x =
-15.6 to 91.3 um, beside the configuration counters. The pipe and its
-buffers (21 cells) lie in the north strip. The ECO takes out 98 decaps and
-places 31 back in the sites left over, so the east region holds 9,802 decap
-cells against 9,869.
+The infinity check (121 cells) lies between tile 7 and the block SRAMs, at x
+= 506.9 to 523.8 um and y = 65.6 to 164.4 um, beside the NaN check. The
+counter and the read path (224 cells) lie in the north-west region at x =
+21.5 to 91.5 um, beside the configuration counters. The pipe and its
+buffers (13 cells) lie in the north strip. The ECO takes out 93 decaps and
+places 34 back in the sites left over.
 
 11.5 Scan chains
 ----------------
 
 The new registers become scan flops, and each is spliced into the nearest
 top chain of its side of the tile row where it adds the least hop length,
-on a chain that is among the shortest of that side. The scan ports stay as
-they are. The chain lengths are given in the following table.
+on a chain that is among the shortest of that side. A link to or from a
+flop of another clock is taken only where the chain has no link within the
+new flop's own clock, since it is a hold path across the two clocks' skew:
+the 32 ``cfg_clk`` counter flops lie between ``cfg_clk`` flops on chain 32,
+and in one run each on chains 33 and 34, which have no ``cfg_clk`` flops,
+so that 4 links cross clocks. The scan ports stay as they are. The chain
+lengths are given in the following table.
 
 ====== ================ ===============
-Chain  Release 1.2      With the ECO
+Chain  Released top     With the ECO
 ====== ================ ===============
-32     859              870
-33     859              870
-34     859              870
-35     1,082            1,090
+32     862              874
+33     862              873
+34     863              873
+35     1,083            1,091
 ====== ================ ===============
 
 11.6 Clock
@@ -1283,35 +1292,41 @@ own timing on the final extraction.
 Figure                               Release,   ECO, SS    Release,   ECO, FF
                                      SS                    FF
 ==================================== ========== ========== ========== ==========
-Skew across the hierarchy            85.8 ps    86.2 ps    54.3 ps    54.3 ps
-Port registers from their mean       -21.4 ps   -21.6 ps   -16.2 ps   -16.3 ps
-New ``clk`` registers from the mean             -18.6 to              -15.4 to
-                                                +8.4 ps               +0.9 ps
-New ``cfg_clk`` registers from the              -1.7 to               -0.8 to
-mean                                            +3.1 ps               +1.9 ps
+Skew across the hierarchy            97.4 ps    97.4 ps    56.6 ps    56.6 ps
+Port registers from their mean       +15.4 ps   +17.9 ps   -10.5 ps   -10.8 ps
+New ``clk`` registers from the mean             -9.5 to               -7.1 to
+                                                +19.3 ps              +10.2 ps
+New ``cfg_clk`` registers from the              -0.9 to               -1.0 to
+mean                                            +0.7 ps               +0.6 ps
 ==================================== ========== ========== ========== ==========
+
+The 33 new registers that read a port count among the port registers (609
+against 576); the farthest stays within the 30 ps budget of section 9.5.
 
 11.7 Timing
 -----------
 
-The copied cones are sized and buffered before routing, with every start
-cell and net held, and the repair on the extracted wires then buffers the
-new paths' hold. The following table gives the worst slack of the top and
-of the paths through new cells, from the top's own timing on the final
-extraction of the same build.
+The copied cones are sized before routing, with every start cell and net
+held, and the repair on the extracted wires then buffers the new paths'
+hold. The following table gives the worst slack of the top and of the paths
+through new cells, from the top's own timing on the final extraction of
+run 31.
 
 =============================== ============ ============
-Figure                          Release 1.2  With the ECO
+Figure                          Released top With the ECO
 =============================== ============ ============
-Setup slack, SS                 +42.2 ps     +42.1 ps
-Hold slack, FF                  +9.1 ps      +9.1 ps
-New paths, setup, SS            \-           +87.3 ps
-New paths, hold, FF             \-           +10.9 ps
+Setup slack, SS                 +31.9 ps     +32.6 ps
+Hold slack, FF                  +10.6 ps     +9.8 ps
+New paths, setup, SS            \-           +139.3 ps
+New paths, hold, FF             \-           +9.8 ps
 =============================== ============ ============
 
-The worst new setup path runs from ``axi_awvalid`` to
-``u_cfg_regs.infinity_count[1]`` on ``cfg_clk``. Before sizing, the copied
-read decode drove up to 20 loads from single inverters, and its setup slack
-was -108.5 ps on placement estimates. Flat timing, the sign-off timing
+The worst new setup path runs from tile 7's drain outputs to
+``u_block_buffer.column_infinity`` on ``clk``; the worst new hold path from
+``u_block_buffer.infinity_block`` to ``u_block_buffer.infinity_seen[3]``.
+Before routing, sizing resized 39 cells and added 9 buffers (6 of them by
+the electrical repair). The worst estimate after sizing, -26.3 ps, lies on
+``u_event_pipe.stage[1][2]``, a start register whose cells and nets are
+held; on the extracted wires the repair found setup +32.6 ps at SS. Flat timing, the sign-off timing
 groups and the equivalence proof of the changed top are recorded in the run
 that signs it off.

@@ -59,6 +59,9 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 30  ``wgrad_tile`` release 1.3      +109.4    0         +14.7 FF  0          0       4,093    ``30_release.rst``
 30  ``wgrad_top``  release 1.3      +32.9     0         +11.5 FF  4          0       3,589    ``30_release.rst``
 30  ECO top        release 1.3      +32.3     0         +7.7 FF   n/a        0       n/a      ``30_release.rst``
+31  ``wgrad_tile`` release 1.3      +109.4    0         +14.7 FF  0          0       4,093    ``31_release.rst``
+31  ``wgrad_top``  release 1.3      +32.9     0         +11.5 FF  4          0       3,589    ``31_release.rst``
+31  ECO top        release 1.3      +33.5     0         +9.8 FF   n/a        0       3,634    ``31_release.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC

@@ -31,16 +31,16 @@ wgrad_top,wire_length_um,490377
 wgrad_top_eco,bench_array_idle_cycles,0
 wgrad_top_eco,bench_macs_per_cycle,64
 wgrad_top_eco,bench_segment_latency_cycles,22
-wgrad_top_eco,cell_area_um2,3640.01
+wgrad_top_eco,cell_area_um2,3633.63
 wgrad_top_eco,core_area_um2,100926
 wgrad_top_eco,die_area_um2,104070
 wgrad_top_eco,excepted_endpoints,12
 wgrad_top_eco,exceptions,11
-wgrad_top_eco,hold_slack_ns,0.007653
+wgrad_top_eco,hold_slack_ns,0.009806
 wgrad_top_eco,max_delays_ns,0.833
 wgrad_top_eco,period_ns,0.833
-wgrad_top_eco,power_mw,283.15
-wgrad_top_eco,setup_slack_ns,0.032321
+wgrad_top_eco,power_mw,283.115
+wgrad_top_eco,setup_slack_ns,0.033538
 wgrad_top_eco,synth_cells,12647
 wgrad_top_eco,timed_endpoints,43014
-wgrad_top_eco,wire_length_um,498966
+wgrad_top_eco,wire_length_um,495874
