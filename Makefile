@@ -186,7 +186,6 @@ $(TOP)/synth.v: $(TOP)/rtl.f $(RTL) $(TILE)/wgrad_tile_ss.lib constraints/wgrad_
 -include flow/top.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
--include eco/eco.mk
 -include tools/equiv.mk
 -include tools/workload.mk
 -include scripts/figures.mk

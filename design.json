@@ -68,7 +68,7 @@
       "+test=axi",
       "+test=rowmap,late_desc",
       "+test=short_reset,reset_flight",
-      "+test=count_edge"
+      "+test=count_edge,infinity"
     ],
     "timescale": "1ns/1ps"
   },

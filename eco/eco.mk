@@ -3,6 +3,9 @@
 # ECO on the released top: patched RTL, synthesis, layout
 # ------------------------------------------------------------------------------
 
+# The Makefile of commit 0c05fae includes this file. Later trees hold the
+# change in their RTL and leave the ECO out of the build.
+
 ECO := build/eco
 
 .PHONY: eco-rtl eco-bench eco-bench-cases

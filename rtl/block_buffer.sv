@@ -28,7 +28,8 @@ module block_buffer
   // status and events
   output logic                   back_busy,
   output logic                   block_sent,
-  output logic                   nan_block
+  output logic                   nan_block,
+  output logic                   infinity_block
 );
 
   // ---------------------------------------------------------------------------
@@ -201,6 +202,32 @@ module block_buffer
     end
     if (column_nan) begin
       nan_seen[column_slot] <= 1'b1;
+    end
+  end
+
+  // Infinity check on arrival
+  logic [ROWS-1:0] lane_infinity;
+  logic            column_infinity;
+  logic            infinity_seen [BLOCK_SLOTS];
+
+  for (genvar l = 0; l < ROWS; l++) begin : gen_lane_infinity
+    assign lane_infinity[l] = drain_data[l*FP32_WIDTH +: FP32_WIDTH-1] == FP32_INFINITY[FP32_WIDTH-2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_infinity <= 1'b0;
+    end else begin
+      column_infinity <= drain_valid && (lane_infinity != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reserve_request) begin
+      infinity_seen[reserve_pointer[SLOT_BITS-1:0]] <= 1'b0;
+    end
+    if (column_infinity) begin
+      infinity_seen[column_slot] <= 1'b1;
     end
   end
 
@@ -487,8 +514,10 @@ module block_buffer
   // ---------------------------------------------------------------------------
 
   logic last_nan_shown;
+  logic last_infinity_shown;
 
-  assign last_nan_shown = last_beat_shown && nan_seen[port_slot];
+  assign last_nan_shown      = last_beat_shown && nan_seen[port_slot];
+  assign last_infinity_shown = last_beat_shown && infinity_seen[port_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -497,6 +526,14 @@ module block_buffer
     end else begin
       block_sent <= e_ready && last_beat_shown;
       nan_block  <= e_ready && last_nan_shown;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      infinity_block <= 1'b0;
+    end else begin
+      infinity_block <= e_ready && last_infinity_shown;
     end
   end
 

@@ -39,6 +39,7 @@ module cfg_regs
   input  logic        cfg_phase,
   input  logic        block_sent,
   input  logic        nan_block,
+  input  logic        infinity_block,
   input  logic        stall,
   input  logic        core_in_reset,
   input  logic        front_busy,
@@ -51,16 +52,17 @@ module cfg_regs
   // Register map
   // ---------------------------------------------------------------------------
 
-  localparam int WORD_BITS = 3;
+  localparam int WORD_BITS = 4;
 
-  localparam logic [WORD_BITS-1:0] ID_WORD          = 3'd0;
-  localparam logic [WORD_BITS-1:0] PARAMS_WORD      = 3'd1;
-  localparam logic [WORD_BITS-1:0] CONTROL_WORD     = 3'd2;
-  localparam logic [WORD_BITS-1:0] COMMAND_WORD     = 3'd3;
-  localparam logic [WORD_BITS-1:0] STATUS_WORD      = 3'd4;
-  localparam logic [WORD_BITS-1:0] BLOCK_COUNT_WORD = 3'd5;
-  localparam logic [WORD_BITS-1:0] NAN_COUNT_WORD   = 3'd6;
-  localparam logic [WORD_BITS-1:0] STALL_COUNT_WORD = 3'd7;
+  localparam logic [WORD_BITS-1:0] ID_WORD          = 4'd0;
+  localparam logic [WORD_BITS-1:0] PARAMS_WORD      = 4'd1;
+  localparam logic [WORD_BITS-1:0] CONTROL_WORD     = 4'd2;
+  localparam logic [WORD_BITS-1:0] COMMAND_WORD     = 4'd3;
+  localparam logic [WORD_BITS-1:0] STATUS_WORD      = 4'd4;
+  localparam logic [WORD_BITS-1:0] BLOCK_COUNT_WORD = 4'd5;
+  localparam logic [WORD_BITS-1:0] NAN_COUNT_WORD   = 4'd6;
+  localparam logic [WORD_BITS-1:0] STALL_COUNT_WORD = 4'd7;
+  localparam logic [WORD_BITS-1:0] INF_COUNT_WORD   = 4'd8;
 
   localparam logic [31:0] ID_VALUE     = 32'h5747_5244;
   localparam logic [31:0] PARAMS_VALUE = {8'h00, 8'(PHASES), 8'(COLUMNS), 8'(TILES)};
@@ -81,7 +83,7 @@ module cfg_regs
   logic                 clear_strobe;
 
   assign write_accept = axi_awvalid && axi_wvalid && write_ready;
-  assign write_listed = axi_awaddr[11:WORD_BITS+2] == '0;
+  assign write_listed = axi_awaddr[11:WORD_BITS+2] == '0 && write_word <= INF_COUNT_WORD;
   assign write_word   = axi_awaddr[WORD_BITS+1:2];
   assign clear_now    = write_accept && write_listed && (write_word == COMMAND_WORD) && axi_wstrb[0] && axi_wdata[0];
 
@@ -133,14 +135,19 @@ module cfg_regs
   // clk cycle of a cfg_clk period is counted once.
   logic sent_held;
   logic nan_held;
+  logic infinity_held;
 
   always_ff @(posedge clk) begin
     sent_held <= cfg_reset_n && (block_sent || (sent_held && !cfg_phase));
     nan_held  <= cfg_reset_n && (nan_block || (nan_held && !cfg_phase));
   end
 
+  always_ff @(posedge clk) begin
+    infinity_held <= cfg_reset_n && (infinity_block || (infinity_held && !cfg_phase));
+  end
+
   // ---------------------------------------------------------------------------
-  // Block and NaN counters
+  // Block, NaN and infinity counters
   // ---------------------------------------------------------------------------
 
   logic [31:0] block_count;
@@ -163,6 +170,18 @@ module cfg_regs
       nan_count <= 32'(nan_held);
     end else if (nan_held) begin
       nan_count <= nan_count + 1'b1;
+    end
+  end
+
+  logic [31:0] infinity_count;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_reset_n) begin
+      infinity_count <= '0;
+    end else if (clear_now) begin
+      infinity_count <= 32'(infinity_held);
+    end else if (infinity_held) begin
+      infinity_count <= infinity_count + 1'b1;
     end
   end
 
@@ -201,7 +220,7 @@ module cfg_regs
   logic [31:0]          status;
 
   assign read_accept = axi_arvalid && read_ready;
-  assign read_listed = axi_araddr[11:WORD_BITS+2] == '0;
+  assign read_listed = axi_araddr[11:WORD_BITS+2] == '0 && read_word <= INF_COUNT_WORD;
   assign read_word   = axi_araddr[WORD_BITS+1:2];
 
   assign read_response_next = cfg_reset_n && (read_accept || (axi_rvalid && !axi_rready));
@@ -226,6 +245,7 @@ module cfg_regs
         BLOCK_COUNT_WORD : read_value = block_count;
         NAN_COUNT_WORD   : read_value = nan_count;
         STALL_COUNT_WORD : read_value = stall_count;
+        INF_COUNT_WORD   : read_value = infinity_count;
         default          : read_value = '0;
       endcase
     end

@@ -16,6 +16,7 @@ package wgrad_pkg;
   localparam int BF16_WIDTH = 16;
   localparam int FP32_WIDTH = 32;
   localparam logic [31:0] FP32_QNAN = 32'h7FC0_0000;
+  localparam logic [31:0] FP32_INFINITY = 32'h7F80_0000;
 
   // Product and adder exponents are unsigned, true exponent plus 383, so
   // that an FP32 field e maps to 256 + e and the smallest product stays

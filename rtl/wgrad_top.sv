@@ -259,26 +259,29 @@ module wgrad_top
   logic                  back_busy_east;
   logic                  block_sent_east;
   logic                  nan_block_east;
+  logic                  infinity_block_east;
   logic                  back_busy;
   logic                  block_sent;
   logic                  nan_block;
+  logic                  infinity_block;
 
   block_buffer u_block_buffer (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .slot_reserve (slot_reserve_east),
-    .slot_desc    (slot_desc_east),
-    .slot_free    (slot_free_east),
-    .drain_valid  (drain_valid[TILES-1]),
-    .drain_data   (drain_data[TILES]),
-    .e_valid      (e_valid),
-    .e_ready      (e_ready),
-    .e_data       (e_data),
-    .e_last       (e_last),
-    .e_desc       (e_desc),
-    .back_busy    (back_busy_east),
-    .block_sent   (block_sent_east),
-    .nan_block    (nan_block_east)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .slot_reserve   (slot_reserve_east),
+    .slot_desc      (slot_desc_east),
+    .slot_free      (slot_free_east),
+    .drain_valid    (drain_valid[TILES-1]),
+    .drain_data     (drain_data[TILES]),
+    .e_valid        (e_valid),
+    .e_ready        (e_ready),
+    .e_data         (e_data),
+    .e_last         (e_last),
+    .e_desc         (e_desc),
+    .back_busy      (back_busy_east),
+    .block_sent     (block_sent_east),
+    .nan_block      (nan_block_east),
+    .infinity_block (infinity_block_east)
   );
 
   // Reservations, free slots and events cross the die between the sequencer
@@ -306,6 +309,13 @@ module wgrad_top
     .rst_n (cfg_reset_n),
     .in    ({back_busy_east, block_sent_east, nan_block_east}),
     .out   ({back_busy, block_sent, nan_block})
+  );
+
+  pipe_register #(.WIDTH(1), .STAGES(2)) u_infinity_pipe (
+    .clk   (clk),
+    .rst_n (cfg_reset_n),
+    .in    (infinity_block_east),
+    .out   (infinity_block)
   );
 
   // ---------------------------------------------------------------------------
@@ -342,6 +352,7 @@ module wgrad_top
     .cfg_phase        (cfg_phase),
     .block_sent       (block_sent),
     .nan_block        (nan_block),
+    .infinity_block   (infinity_block),
     .stall            (stall),
     .core_in_reset    (core_in_reset),
     .front_busy       (front_busy),

@@ -57,15 +57,8 @@ own_step() {
 step "tile layout" 4 ""            make final-tile gds-tile views-tile
 step "top layout"  4 "tile layout" make final-top gds-top
 
-# The ECO on the released top: patched synthesis beside the top's layout, then
-# the ECO's stages through detailed routing and repair
-step "ECO synthesis" 4 "tile layout"               make eco-rtl synth-eco
-step "ECO layout"    4 "top layout,ECO synthesis"  make final-eco
-
 # Routed layout: router violations, opens, supplies, macros and slack
 routed_checks=placement,macros,grid,routing,slack
-step "ECO routed"  6 "ECO layout"  signoff_step signoff/wgrad_top_eco.toml build/signoff/ci_eco_routed \
-    --only frozen,$routed_checks
 step "top routed"  8 "top layout"  signoff_step signoff/wgrad_top.toml build/signoff/ci_top_routed --only $routed_checks
 step "tile routed" 3 "tile layout" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_routed --only $routed_checks
 
@@ -75,14 +68,6 @@ step "top function"  5 "" signoff_step signoff/wgrad_top.toml build/signoff/ci_t
     --only lock,design,bench,coverage,mutants
 step "tile function" 3 "" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_function \
     --only lock,design,bench,coverage,mutants
-
-# The patched bench on the patched RTL, and the ECO's bad cases. The ECO's
-# mutants run in make signoff.
-step "ECO function" 3 "" "make eco-rtl eco-bench && signoff_step signoff/wgrad_top_eco.toml build/signoff/ci_eco_function \
-    --only lock,design,bench,coverage"
-step "ECO bench bad case"         3 "ECO function" make eco-bench-cases
-step "ECO netlist edit bad cases" 1 ""             make check-eco-patch-cases
-step "ECO frozen list"            1 "ECO layout"   make check-eco-frozen check-eco-frozen-case
 
 # Constraints, taps and floorplan
 step "tile early" 2 "tile layout" signoff_step signoff/wgrad_tile.toml build/signoff/ci_tile_early \
