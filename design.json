@@ -10,6 +10,7 @@
     "rtl/tile_drain.sv",
     "rtl/wgrad_tile.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/port_synchronizer.sv",
     "rtl/clock_reset.sv",
     "rtl/west_ports.sv",
     "rtl/desc_fifo.sv",

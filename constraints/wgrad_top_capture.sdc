@@ -83,12 +83,12 @@ set_output_delay {*}$outside -min 0    $top_outputs
 # Resets
 # ------------------------------------------------------------------------------
 
-# rst_n and cfg_rst_n are asynchronous at the pins in every mode, and each
-# drives only its two-stage synchronizer on clk. Their paths have no hold
-# requirement, since the synchronizer takes a change at any time. The 833 ps
-# bound counts from the clk edge, and -ignore_clock_latency leaves out only
-# the synchronizer's latency, so the register arrival that the input delay
-# counts from comes off the bound. Their input delay is therefore 0: the
+# rst_n and cfg_rst_n are asynchronous at the pins in every mode, and drive
+# only the first stages of their synchronizers, which are on clk. Their paths
+# have no hold requirement, since a synchronizer takes a change at any time.
+# The 833 ps bound counts from the clk edge, and -ignore_clock_latency leaves
+# out only the synchronizer's latency, so the register arrival that the input
+# delay counts from comes off the bound. Their input delay is therefore 0: the
 # 4.0 ns of the other ports would not fit in it.
 set_input_delay {*}$outside 0 $reset_inputs
 set_max_delay 833 -ignore_clock_latency -from $reset_inputs

@@ -128,12 +128,12 @@ set_output_delay {*}$core_outside -min 0   $other_outputs
 
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 
-# rst_n and cfg_rst_n are asynchronous at the pins and each drives only its
-# two-stage synchronizer on clk. Their paths have no hold requirement, since
-# the synchronizer takes a change at any time. The 833 ps bound counts from
-# the clk edge, and -ignore_clock_latency leaves out only the synchronizer's
-# latency. The pin's 333 ps input delay and the register arrival that it
-# counts from both come off the bound, so the path from the pin has 500 ps
-# less that arrival and the setup time.
+# rst_n and cfg_rst_n are asynchronous at the pins and drive only the first
+# stages of their synchronizers, which are on clk. Their paths have no hold
+# requirement, since a synchronizer takes a change at any time. The 833 ps
+# bound counts from the clk edge, and -ignore_clock_latency leaves out only
+# the synchronizer's latency. The pin's 333 ps input delay and the register
+# arrival that it counts from both come off the bound, so the path from the
+# pin has 500 ps less that arrival and the setup time.
 set_max_delay 833 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -8,6 +8,7 @@ module block_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
 
   // slot reservation
   input  logic                   slot_reserve,
@@ -407,6 +408,8 @@ module block_buffer
   assign flow_if_stall = flow_step(1'b0, port_valid, queue_count, queue_write_pointer[0], queue_read_pointer[0], stage_valid);
   assign flow_next     = e_ready ? flow_if_ready : flow_if_stall;
 
+  // The port's valid also takes port_rst_n, one cycle ahead of rst_n, so
+  // that no beat leaves at the first edge of a reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid          <= 1'b0;
@@ -417,9 +420,9 @@ module block_buffer
       queue_write_pointer <= '0;
       queue_read_pointer  <= '0;
     end else begin
-      port_valid          <= flow_next.port_valid;
-      port_full_data      <= {ELEMENTS{flow_next.port_valid}};
-      port_full_desc      <= {DESC_GROUPS{flow_next.port_valid}};
+      port_valid          <= port_rst_n && flow_next.port_valid;
+      port_full_data      <= {ELEMENTS{port_rst_n && flow_next.port_valid}};
+      port_full_desc      <= {DESC_GROUPS{port_rst_n && flow_next.port_valid}};
       queue_count         <= flow_next.queue_count;
       queue_filled        <= {ELEMENTS{flow_next.queue_filled}};
       queue_write_pointer <= {ELEMENTS{flow_next.write_pointer}};
@@ -521,18 +524,12 @@ module block_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block_sent <= 1'b0;
-      nan_block  <= 1'b0;
-    end else begin
-      block_sent <= e_ready && last_beat_shown;
-      nan_block  <= e_ready && last_nan_shown;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      block_sent     <= 1'b0;
+      nan_block      <= 1'b0;
       infinity_block <= 1'b0;
     end else begin
+      block_sent     <= e_ready && last_beat_shown;
+      nan_block      <= e_ready && last_nan_shown;
       infinity_block <= e_ready && last_infinity_shown;
     end
   end

@@ -10,6 +10,7 @@ module cfg_regs
   input  logic        cfg_clk,
   input  logic        cfg_reset_n,
   input  logic        cfg_port_reset_n,
+  input  logic        cfg_port_open,
 
   // AXI4-Lite slave. The two low address bits, data bits 31:1 and strobes
   // 3:1 are not used by any register.
@@ -74,27 +75,73 @@ module cfg_regs
   // Write channel
   // ---------------------------------------------------------------------------
 
-  logic                 write_ready;
+  logic                 address_ready;
+  logic                 data_ready;
+  logic                 address_take;
+  logic                 data_take;
+  logic                 address_held;
+  logic                 data_held;
+  logic                 address_held_next;
+  logic                 data_held_next;
+  logic [11:2]          held_address;
+  logic                 held_data;
+  logic                 held_strobe;
+  logic [11:2]          write_address;
+  logic                 write_data;
+  logic                 write_strobe;
   logic                 write_accept;
   logic                 write_listed;
   logic [WORD_BITS-1:0] write_word;
+  logic                 write_pending;
   logic                 write_response_next;
   logic                 clear_now;
   logic                 clear_strobe;
 
-  assign write_accept = axi_awvalid && axi_wvalid && write_ready;
-  assign write_listed = axi_awaddr[11:WORD_BITS+2] == '0 && write_word <= INF_COUNT_WORD;
-  assign write_word   = axi_awaddr[WORD_BITS+1:2];
-  assign clear_now    = write_accept && write_listed && (write_word == COMMAND_WORD) && axi_wstrb[0] && axi_wdata[0];
+  assign address_take = axi_awvalid && axi_awready;
+  assign data_take    = axi_wvalid && axi_wready;
 
-  assign write_response_next = cfg_reset_n && (write_accept || (axi_bvalid && !axi_bready));
+  // A channel that transfers alone is kept until the other arrives, and the
+  // write is done at the edge that completes the pair.
+  assign write_accept  = (address_take || address_held) && (data_take || data_held);
+  assign write_address = address_held ? held_address : axi_awaddr[11:2];
+  assign write_data    = data_held ? held_data : axi_wdata[0];
+  assign write_strobe  = data_held ? held_strobe : axi_wstrb[0];
 
-  // The ready registers take cfg_port_reset_n, which is released one clk
-  // cycle ahead of cfg_reset_n. They are set at the last held-open edge of
-  // the reset, so that a request is taken at the first divided edge.
+  assign write_listed = write_address[11:WORD_BITS+2] == '0 && write_word <= INF_COUNT_WORD;
+  assign write_word   = write_address[WORD_BITS+1:2];
+  assign clear_now    = write_accept && write_listed && (write_word == COMMAND_WORD) && write_strobe && write_data;
+
+  assign address_held_next   = cfg_reset_n && (address_take || address_held) && !write_accept;
+  assign data_held_next      = cfg_reset_n && (data_take || data_held) && !write_accept;
+  assign write_response_next = cfg_reset_n && (write_accept || (write_pending && !(axi_bvalid && axi_bready)));
+
   always_ff @(posedge cfg_clk) begin
-    axi_bvalid  <= write_response_next;
-    write_ready <= cfg_port_reset_n && !write_response_next;
+    address_held <= address_held_next;
+    data_held    <= data_held_next;
+  end
+
+  // Held address and data need no reset: they are only used while held.
+  always_ff @(posedge cfg_clk) begin
+    if (address_take) begin
+      held_address <= axi_awaddr[11:2];
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (data_take) begin
+      held_data   <= axi_wdata[0];
+      held_strobe <= axi_wstrb[0];
+    end
+  end
+
+  // The ready and response registers take cfg_port_reset_n, which acts and
+  // is released one clk cycle ahead of cfg_reset_n. The readies are set at
+  // the last held-open edge of the reset, so that a request is taken at the
+  // first divided edge.
+  always_ff @(posedge cfg_clk) begin
+    write_pending <= cfg_port_reset_n && write_response_next;
+    address_ready <= cfg_port_reset_n && !write_response_next && !address_held_next;
+    data_ready    <= cfg_port_reset_n && !write_response_next && !data_held_next;
   end
 
   always_ff @(posedge cfg_clk) begin
@@ -105,15 +152,18 @@ module cfg_regs
     end
   end
 
-  assign axi_awready = write_ready;
-  assign axi_wready  = write_ready;
+  // The port gate closes before the registers behind the port are in reset,
+  // also where a cfg_clk edge falls in the first cycle of the reset.
+  assign axi_awready = address_ready && cfg_port_open;
+  assign axi_wready  = data_ready && cfg_port_open;
+  assign axi_bvalid  = write_pending && cfg_port_open;
 
   // CONTROL
   always_ff @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
       hold <= 1'b0;
-    end else if (write_accept && write_listed && (write_word == CONTROL_WORD) && axi_wstrb[0]) begin
-      hold <= axi_wdata[0];
+    end else if (write_accept && write_listed && (write_word == CONTROL_WORD) && write_strobe) begin
+      hold <= write_data;
     end
   end
 
@@ -138,11 +188,8 @@ module cfg_regs
   logic infinity_held;
 
   always_ff @(posedge clk) begin
-    sent_held <= cfg_reset_n && (block_sent || (sent_held && !cfg_phase));
-    nan_held  <= cfg_reset_n && (nan_block || (nan_held && !cfg_phase));
-  end
-
-  always_ff @(posedge clk) begin
+    sent_held     <= cfg_reset_n && (block_sent || (sent_held && !cfg_phase));
+    nan_held      <= cfg_reset_n && (nan_block || (nan_held && !cfg_phase));
     infinity_held <= cfg_reset_n && (infinity_block || (infinity_held && !cfg_phase));
   end
 
@@ -212,6 +259,7 @@ module cfg_regs
   // ---------------------------------------------------------------------------
 
   logic                 read_ready;
+  logic                 read_pending;
   logic                 read_accept;
   logic                 read_listed;
   logic [WORD_BITS-1:0] read_word;
@@ -219,18 +267,19 @@ module cfg_regs
   logic [31:0]          read_value;
   logic [31:0]          status;
 
-  assign read_accept = axi_arvalid && read_ready;
+  assign read_accept = axi_arvalid && axi_arready;
   assign read_listed = axi_araddr[11:WORD_BITS+2] == '0 && read_word <= INF_COUNT_WORD;
   assign read_word   = axi_araddr[WORD_BITS+1:2];
 
-  assign read_response_next = cfg_reset_n && (read_accept || (axi_rvalid && !axi_rready));
+  assign read_response_next = cfg_reset_n && (read_accept || (read_pending && !(axi_rvalid && axi_rready)));
 
   always_ff @(posedge cfg_clk) begin
-    axi_rvalid <= read_response_next;
-    read_ready <= cfg_port_reset_n && !read_response_next;
+    read_pending <= cfg_port_reset_n && read_response_next;
+    read_ready   <= cfg_port_reset_n && !read_response_next;
   end
 
-  assign axi_arready = read_ready;
+  assign axi_arready = read_ready && cfg_port_open;
+  assign axi_rvalid  = read_pending && cfg_port_open;
 
   assign status = {29'd0, buffer_full, front_busy || back_busy, core_in_reset};
 

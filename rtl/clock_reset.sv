@@ -13,13 +13,16 @@ module clock_reset
 
   // core domain
   output logic             core_rst_n,
+  output logic             core_port_reset_n,
   output logic [TILES-1:0] tile_rst_n,
   output logic             core_in_reset,
 
   // configuration domain
   output logic             cfg_reset_n,
   output logic             cfg_port_reset_n,
+  output logic             cfg_port_open,
   output logic             cfg_phase,
+  output logic             cfg_phase_port,
   output logic             cfg_clk
 );
 
@@ -85,10 +88,26 @@ module clock_reset
     cfg_reset_n     <= cfg_held_n;
   end
 
+  // The port registers of the core take the reset one cycle ahead of the
+  // logic behind them, so the ports are low in the first cycle of a reset.
+  assign core_port_reset_n = core_held_n;
+
   // The AXI ready registers leave reset one cycle ahead of the rest of the
   // configuration registers. They then take their first live value at the
   // last held-open edge and are ready at the first divided edge.
   assign cfg_port_reset_n = cfg_held_n;
+
+  // A cfg_clk edge can fall in the first cycle of a configuration reset,
+  // before the ready registers see it. The AXI4-Lite outputs are therefore
+  // also gated by a synchronizer of their own, whose last stage is on
+  // cfg_clk, so that the gate closes at the first cfg_clk edge after the
+  // pin is sampled low and the port keeps its cfg_clk timing.
+  port_synchronizer u_cfg_port_synchronizer (
+    .clk         (clk),
+    .cfg_clk     (cfg_clk),
+    .reset_in_n  (cfg_rst_n),
+    .reset_out_n (cfg_port_open)
+  );
 
   // ---------------------------------------------------------------------------
   // Divider
@@ -98,6 +117,11 @@ module clock_reset
   // alone, so a core reset never disturbs cfg_clk.
   always_ff @(posedge clk) begin
     cfg_phase <= cfg_reset_n && !cfg_phase;
+  end
+
+  // The port's copy of the phase is low from the first cycle of the reset.
+  always_ff @(posedge clk) begin
+    cfg_phase_port <= cfg_held_n && cfg_reset_n && !cfg_phase;
   end
 
   // The gate is held open through a configuration reset so that every

@@ -8,6 +8,7 @@ module west_ports
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
 
   input  logic                  w_op_valid,
   output logic                  w_op_ready,
@@ -75,6 +76,8 @@ module west_ports
     assign beats_empty[choice]      = beats_choice[choice] == '0;
   end
 
+  // The ready registers also take port_rst_n, one cycle ahead of rst_n, so
+  // that no beat is taken at the first edge of a reset.
   assign op_accept     = w_op_valid && op_ready_q;
   assign beats_select  = {op_valid_q, token_free};
   assign beats_next    = beats_choice[beats_select];
@@ -86,7 +89,7 @@ module west_ports
       op_valid_q   <= 1'b0;
       beats_held_q <= '0;
     end else begin
-      op_ready_q   <= op_ready_next;
+      op_ready_q   <= port_rst_n && op_ready_next;
       op_valid_q   <= op_accept;
       beats_held_q <= beats_next;
     end
@@ -118,7 +121,7 @@ module west_ports
       desc_valid_q <= 1'b0;
       descs_held_q <= '0;
     end else begin
-      desc_ready_q <= desc_ready_next;
+      desc_ready_q <= port_rst_n && desc_ready_next;
       desc_valid_q <= desc_accept;
       descs_held_q <= descs_next;
     end

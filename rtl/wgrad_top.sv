@@ -57,24 +57,30 @@ module wgrad_top
   // ---------------------------------------------------------------------------
 
   logic             core_rst_n;
+  logic             core_port_reset_n;
   logic [TILES-1:0] tile_rst_n;
   logic             core_in_reset;
   logic             cfg_reset_n;
   logic             cfg_port_reset_n;
+  logic             cfg_port_open;
+  logic             divider_phase;
   logic             cfg_clk;
 
   clock_reset u_clock_reset (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .cfg_rst_n        (cfg_rst_n),
-    .test_mode        (test_mode),
-    .core_rst_n       (core_rst_n),
-    .tile_rst_n       (tile_rst_n),
-    .core_in_reset    (core_in_reset),
-    .cfg_reset_n      (cfg_reset_n),
-    .cfg_port_reset_n (cfg_port_reset_n),
-    .cfg_phase        (cfg_phase),
-    .cfg_clk          (cfg_clk)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cfg_rst_n         (cfg_rst_n),
+    .test_mode         (test_mode),
+    .core_rst_n        (core_rst_n),
+    .core_port_reset_n (core_port_reset_n),
+    .tile_rst_n        (tile_rst_n),
+    .core_in_reset     (core_in_reset),
+    .cfg_reset_n       (cfg_reset_n),
+    .cfg_port_reset_n  (cfg_port_reset_n),
+    .cfg_port_open     (cfg_port_open),
+    .cfg_phase         (divider_phase),
+    .cfg_phase_port    (cfg_phase),
+    .cfg_clk           (cfg_clk)
   );
 
   // ---------------------------------------------------------------------------
@@ -93,6 +99,7 @@ module wgrad_top
   west_ports u_west_ports (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (core_port_reset_n),
     .w_op_valid   (w_op_valid),
     .w_op_ready   (w_op_ready),
     .w_op_data    (w_op_data),
@@ -268,6 +275,7 @@ module wgrad_top
   block_buffer u_block_buffer (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .port_rst_n     (core_port_reset_n),
     .slot_reserve   (slot_reserve_east),
     .slot_desc      (slot_desc_east),
     .slot_free      (slot_free_east),
@@ -304,18 +312,11 @@ module wgrad_top
 
   // A block whose last beat has left is counted even if a core reset follows,
   // so the event registers take the configuration reset, not the core reset.
-  pipe_register #(.WIDTH(3), .STAGES(2)) u_event_pipe (
+  pipe_register #(.WIDTH(4), .STAGES(2)) u_event_pipe (
     .clk   (clk),
     .rst_n (cfg_reset_n),
-    .in    ({back_busy_east, block_sent_east, nan_block_east}),
-    .out   ({back_busy, block_sent, nan_block})
-  );
-
-  pipe_register #(.WIDTH(1), .STAGES(2)) u_infinity_pipe (
-    .clk   (clk),
-    .rst_n (cfg_reset_n),
-    .in    (infinity_block_east),
-    .out   (infinity_block)
+    .in    ({back_busy_east, block_sent_east, nan_block_east, infinity_block_east}),
+    .out   ({back_busy, block_sent, nan_block, infinity_block})
   );
 
   // ---------------------------------------------------------------------------
@@ -330,6 +331,7 @@ module wgrad_top
     .cfg_clk          (cfg_clk),
     .cfg_reset_n      (cfg_reset_n),
     .cfg_port_reset_n (cfg_port_reset_n),
+    .cfg_port_open    (cfg_port_open),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
     .axi_awaddr       (axi_awaddr),
@@ -349,7 +351,7 @@ module wgrad_top
     .axi_rresp        (axi_rresp),
     .clk              (clk),
     .core_rst_n       (core_rst_n),
-    .cfg_phase        (cfg_phase),
+    .cfg_phase        (divider_phase),
     .block_sent       (block_sent),
     .nan_block        (nan_block),
     .infinity_block   (infinity_block),
