@@ -66,9 +66,9 @@
       "+test=core_reset",
       "+test=core_reset +seed=2",
       "+test=cfg_reset",
-      "+test=axi",
+      "+test=axi,axi_apart",
       "+test=rowmap,late_desc",
-      "+test=short_reset,reset_flight",
+      "+test=short_reset,reset_flight,reset_ports",
       "+test=count_edge,infinity"
     ],
     "timescale": "1ns/1ps"

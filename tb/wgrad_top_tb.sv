@@ -526,11 +526,14 @@ module wgrad_top_tb;
   // AXI4-Lite master state
   // ===========================================================================
 
+  // A write with a positive lead offers its address that many configuration
+  // edges before its data, with a negative one its data first.
   typedef struct packed {
     bit          write;
     logic [11:0] address;
     logic [31:0] data;
     logic [3:0]  strobe;
+    int          lead;
     int          id;
   } axi_request_t;
 
@@ -541,24 +544,38 @@ module wgrad_top_tb;
   logic [31:0]  axi_data[int];
   int           axi_taken[int];
 
+  int           axi_address_taken[int];
+  int           axi_data_taken[int];
+  int           axi_answered[int];
+
   bit           aw_active = 1'b0;
   axi_request_t aw_request;
+  int           write_age;
+  int           aw_transfers;
+  int           w_transfers;
   bit           b_pending = 1'b0;
+  bit           b_overdue = 1'b0;
   axi_request_t b_request;
   int           b_taken_at;
   bit           ar_active = 1'b0;
   axi_request_t ar_request;
   bit           r_pending = 1'b0;
+  bit           r_overdue = 1'b0;
   axi_request_t r_request;
   int           r_taken_at;
   logic [31:0]  r_expect_value;
   logic [31:0]  r_expect_mask;
   logic [1:0]   r_expect_resp;
 
+  // responses held by the master, and responses that a configuration reset
+  // is to discard
+  bit           axi_responses_held = 1'b0;
+  bit           axi_reset_discards = 1'b0;
+
   function automatic int axi_post(bit write, logic [11:0] address, logic [31:0] data = '0,
-                                  logic [3:0] strobe = 4'hF);
+                                  logic [3:0] strobe = 4'hF, int lead = 0);
     axi_request_t request;
-    request = '{write, address, data, strobe, axi_next_id};
+    request = '{write, address, data, strobe, lead, axi_next_id};
     axi_next_id++;
     if (write)
       axi_write_queue.push_back(request);
@@ -615,7 +632,7 @@ module wgrad_top_tb;
   endfunction
 
   function automatic void cfg_reset_begin();
-    if (aw_active || b_pending || ar_active || r_pending)
+    if ((aw_active || b_pending || ar_active || r_pending) && !axi_reset_discards)
       fail("bench: AXI4-Lite request outstanding at a configuration reset");
     model_hold        = 1'b0;
     model_block_count = '0;
@@ -878,12 +895,15 @@ module wgrad_top_tb;
       fail("cfg_phase stopped alternating");
     end
 
-    // slave outputs in reset, awready with wready
+    // slave outputs in reset, awready with wready unless one write channel
+    // has transferred alone and waits for the other
     if (in_reset && s_axi_slave_ready_valid !== '0)
       fail($sformatf("AXI4-Lite ready or valid high during a configuration reset (%b)",
                      s_axi_slave_ready_valid));
-    if (!in_reset && s_axi_slave_ready_valid[4] !== s_axi_slave_ready_valid[3])
-      fail("axi_awready and axi_wready differ");
+    if (!in_reset && s_axi_slave_ready_valid[4] !== s_axi_slave_ready_valid[3] &&
+        !(aw_active && (aw_transfers > 0) != (w_transfers > 0)))
+      fail($sformatf("axi_awready %b and axi_wready %b differ with no write channel waiting for the other",
+                     s_axi_slave_ready_valid[4], s_axi_slave_ready_valid[3]));
 
     // outputs and the bench master change only after configuration edges
     if (cfg_low_count == 0 && cfg_alternating && !p_cfg_edge &&
@@ -893,38 +913,34 @@ module wgrad_top_tb;
       fail("bench: AXI4-Lite master changed its outputs off a configuration edge");
   endfunction
 
-  function automatic void check_axi_edge();
-    logic        bvalid = s_axi_slave_ready_valid[1];
-    logic        rvalid = s_axi_slave_ready_valid[0];
-    logic [1:0]  bresp  = s_axi_slave_data[35:34];
-    logic [1:0]  rresp  = s_axi_slave_data[33:32];
-    logic [31:0] rdata  = s_axi_slave_data[31:0];
-    bit          write_taken;
-    bit          read_taken;
-    axi_request_t taken_write;
-
-    last_cfg_edge = cycle;
+  function automatic void check_axi_responses(logic bvalid, logic [1:0] bresp, logic rvalid,
+                                               logic [1:0] rresp, logic [31:0] rdata);
+    logic [1:0] bresp_expected;
 
     // write response
     if (bvalid === 1'b1) begin
       if (!b_pending)
         fail("axi_bvalid without a write");
       else begin
-        if (bresp !== (register_listed(b_request.address) ? RESP_OKAY : RESP_SLVERR))
-          fail($sformatf("write to %h: bresp %b", b_request.address, bresp));
+        bresp_expected = register_listed(b_request.address) ? RESP_OKAY : RESP_SLVERR;
+        if (bresp !== bresp_expected)
+          fail($sformatf("write to %h: bresp %b, expected %b", b_request.address, bresp,
+                         bresp_expected));
         if (p_bvalid_waiting && bresp !== p_bresp)
           fail("axi_bresp changed before axi_bready");
         if (axi_bready) begin
           b_pending = 1'b0;
+          axi_answered[b_request.id] = cycle;
           axi_done[b_request.id] = 1'b1;
           last_progress_cycle = cycle;
         end
       end
     end else if (p_bvalid_waiting) begin
       fail("axi_bvalid dropped before axi_bready");
-    end else if (b_pending && cycle >= b_taken_at + 2) begin
-      fail($sformatf("no write response one configuration period after the write to %h",
-                     b_request.address));
+    end else if (b_pending && !b_overdue && cycle >= b_taken_at + 2) begin
+      fail($sformatf("no write response one configuration period after the write to %h, taken at cycle %0d",
+                     b_request.address, b_taken_at));
+      b_overdue = 1'b1;
     end
     p_bvalid_waiting = (bvalid === 1'b1) && !axi_bready;
     p_bresp = bresp;
@@ -935,7 +951,8 @@ module wgrad_top_tb;
         fail("axi_rvalid without a read");
       else begin
         if (rresp !== r_expect_resp)
-          fail($sformatf("read of %h: rresp %b", r_request.address, rresp));
+          fail($sformatf("read of %h: rresp %b, expected %b", r_request.address, rresp,
+                         r_expect_resp));
         if (((rdata ^ r_expect_value) & r_expect_mask) !== '0)
           fail($sformatf("read of %h: rdata %h, expected %h (mask %h)", r_request.address,
                          rdata, r_expect_value, r_expect_mask));
@@ -950,22 +967,50 @@ module wgrad_top_tb;
       end
     end else if (p_rvalid_waiting) begin
       fail("axi_rvalid dropped before axi_rready");
-    end else if (r_pending && cycle >= r_taken_at + 2) begin
-      fail($sformatf("no read response one configuration period after the read of %h",
-                     r_request.address));
+    end else if (r_pending && !r_overdue && cycle >= r_taken_at + 2) begin
+      fail($sformatf("no read response one configuration period after the read of %h, taken at cycle %0d",
+                     r_request.address, r_taken_at));
+      r_overdue = 1'b1;
     end
     p_rvalid_waiting = (rvalid === 1'b1) && !axi_rready;
     p_rresp_data = {rresp, rdata};
+  endfunction
 
-    // requests taken at this edge; a read returns the value before a write
+  function automatic void check_axi_edge();
+    logic        bvalid = s_axi_slave_ready_valid[1];
+    logic        rvalid = s_axi_slave_ready_valid[0];
+    logic [1:0]  bresp  = s_axi_slave_data[35:34];
+    logic [1:0]  rresp  = s_axi_slave_data[33:32];
+    logic [31:0] rdata  = s_axi_slave_data[31:0];
+    bit          write_taken;
+    bit          read_taken;
+    axi_request_t taken_write;
+
+    last_cfg_edge = cycle;
+
+    // The responses that a configuration reset is to discard are judged by
+    // the test that set it up.
+    if (!axi_reset_discards)
+      check_axi_responses(bvalid, bresp, rvalid, rresp, rdata);
+
+    // requests taken at this edge: a write once both its address and its
+    // data have been transferred, a read returning the value before a write
     // or a count at the same edge
-    write_taken = aw_active && axi_awvalid && axi_wvalid &&
-                  s_axi_slave_ready_valid[4] === 1'b1 && s_axi_slave_ready_valid[3] === 1'b1;
+    if (aw_active && axi_awvalid && s_axi_slave_ready_valid[4] === 1'b1) begin
+      aw_transfers++;
+      axi_address_taken[aw_request.id] = cycle;
+    end
+    if (aw_active && axi_wvalid && s_axi_slave_ready_valid[3] === 1'b1) begin
+      w_transfers++;
+      axi_data_taken[aw_request.id] = cycle;
+    end
+    write_taken = aw_active && aw_transfers > 0 && w_transfers > 0;
     read_taken  = ar_active && axi_arvalid && s_axi_slave_ready_valid[2] === 1'b1;
     if (read_taken) begin
       register_expectation(ar_request.address, r_expect_value, r_expect_mask, r_expect_resp);
       r_request  = ar_request;
       r_pending  = 1'b1;
+      r_overdue  = 1'b0;
       r_taken_at = cycle;
       ar_active  = 1'b0;
       if (verbose)
@@ -977,6 +1022,7 @@ module wgrad_top_tb;
       taken_write = aw_request;
       b_request   = aw_request;
       b_pending   = 1'b1;
+      b_overdue   = 1'b0;
       b_taken_at  = cycle;
       aw_active   = 1'b0;
       axi_taken[aw_request.id] = cycle;
@@ -1056,7 +1102,7 @@ module wgrad_top_tb;
     check_cfg();
     if (cfg_edge_now) begin
       // the port takes a request at the first configuration edge
-      if (cfg_first_edge < 0) begin
+      if (cfg_first_edge < 0 && cfg_alternating) begin
         cfg_first_edge = cycle;
         if (s_axi_slave_ready_valid[4:2] !== 3'b111)
           fail("AXI4-Lite not ready at the first configuration edge after the reset");
@@ -1158,27 +1204,37 @@ module wgrad_top_tb;
     end
   endfunction
 
-  // The master acts only right after a configuration edge
+  // The master acts only right after a configuration edge. Each write
+  // channel is offered until its own handshake.
   function automatic void drive_axi();
+    bit address_offer;
+    bit data_offer;
     if (!cfg_edge_now)
       return;
-    if (!aw_active && !b_pending && axi_write_queue.size() > 0) begin
-      aw_request = axi_write_queue.pop_front();
-      aw_active  = 1'b1;
+    if (aw_active) begin
+      write_age++;
+    end else if (!b_pending && axi_write_queue.size() > 0) begin
+      aw_request   = axi_write_queue.pop_front();
+      aw_active    = 1'b1;
+      write_age    = 0;
+      aw_transfers = 0;
+      w_transfers  = 0;
     end
     if (!ar_active && !r_pending && axi_read_queue.size() > 0) begin
       ar_request = axi_read_queue.pop_front();
       ar_active  = 1'b1;
     end
-    axi_awvalid = aw_active;
-    axi_wvalid  = aw_active;
-    axi_awaddr  = aw_active ? aw_request.address : 12'(random32());
-    axi_wdata   = aw_active ? aw_request.data : random32();
-    axi_wstrb   = aw_active ? aw_request.strobe : 4'(random32());
+    address_offer = aw_active && aw_transfers == 0 && write_age >= -aw_request.lead;
+    data_offer    = aw_active && w_transfers == 0 && write_age >= aw_request.lead;
+    axi_awvalid = address_offer;
+    axi_wvalid  = data_offer;
+    axi_awaddr  = address_offer ? aw_request.address : 12'(random32());
+    axi_wdata   = data_offer ? aw_request.data : random32();
+    axi_wstrb   = data_offer ? aw_request.strobe : 4'(random32());
     axi_arvalid = ar_active;
     axi_araddr  = ar_active ? ar_request.address : 12'(random32());
-    axi_bready  = axi_ready_random ? chance(60) : 1'b1;
-    axi_rready  = axi_ready_random ? chance(60) : 1'b1;
+    axi_bready  = !axi_responses_held && (axi_ready_random ? chance(60) : 1'b1);
+    axi_rready  = !axi_responses_held && (axi_ready_random ? chance(60) : 1'b1);
   endfunction
 
   always @(negedge clk) begin
@@ -2613,6 +2669,314 @@ module wgrad_top_tb;
   endtask
 
   // ===========================================================================
+  // Test: axi_apart
+  // ===========================================================================
+
+  localparam int RESPONSE_EDGES = 4;
+  localparam int RESPONSE_LIMIT = 200;
+
+  function automatic string lead_name(int lead);
+    if (lead > 0)
+      return $sformatf("address %0d cfg_clk cycles ahead of the data", lead);
+    if (lead < 0)
+      return $sformatf("data %0d cfg_clk cycles ahead of the address", -lead);
+    return "address and data together";
+  endfunction
+
+  function automatic string handshake_edge(int taken[int], int id);
+    if (taken.exists(id))
+      return $sformatf("at cycle %0d", taken[id]);
+    return "none";
+  endfunction
+
+  // A write to CONTROL that changes it, with its address and data offered
+  // apart by lead configuration edges. A write that is never answered is
+  // abandoned and the slave is reset, so that the next one starts clean.
+  task automatic apart_write(int lead);
+    logic [31:0] value = {31'd0, !model_hold};
+    logic [31:0] data;
+    string       name  = lead_name(lead);
+    int          id;
+    int          start;
+    int          later;
+
+    id    = axi_post(1'b1, ADDR_CONTROL, value, 4'hF, lead);
+    start = cycle;
+    while (!axi_done.exists(id) && cycle - start < RESPONSE_LIMIT)
+      tick();
+    if (!axi_done.exists(id)) begin
+      fail($sformatf("write of %0d to CONTROL, %s: no axi_bvalid within %0d clk cycles, expected one (address handshake %s, data handshake %s)",
+                     value, name, RESPONSE_LIMIT, handshake_edge(axi_address_taken, id),
+                     handshake_edge(axi_data_taken, id)));
+      aw_active        = 1'b0;
+      b_pending        = 1'b0;
+      p_bvalid_waiting = 1'b0;
+      while (!cfg_edge_now)
+        tick();
+      tick();
+      cfg_reset_request = 1'b1;
+      tick(10);
+      cfg_reset_request = 1'b0;
+      tick(12);
+      return;
+    end
+
+    // one response, soon after the later handshake
+    later = axi_taken[id];
+    if (axi_answered[id] > later + 2 * RESPONSE_EDGES)
+      fail($sformatf("write of %0d to CONTROL, %s: axi_bvalid %0d clk edges after the later handshake at cycle %0d, expected within %0d cfg_clk edges",
+                     value, name, axi_answered[id] - later, later, RESPONSE_EDGES));
+    start = cycle;
+    while (cycle - start < 2 * RESPONSE_EDGES) begin
+      tick();
+      if (cfg_edge_now && s_axi_slave_ready_valid[1] === 1'b1)
+        fail($sformatf("write of %0d to CONTROL, %s: second axi_bvalid at cycle %0d, answered at %0d, expected none",
+                       value, name, cycle, axi_answered[id]));
+    end
+
+    axi_read(ADDR_CONTROL, data);
+    if (data !== value)
+      fail($sformatf("write of %0d to CONTROL, %s: CONTROL reads %h, expected %h", value, name,
+                     data, value));
+  endtask
+
+  task automatic test_axi_apart();
+    int leads[6] = '{1, 2, 5, -1, -2, 0};
+    max_cycles = 10000;
+    reset_both(1'b0);
+    axi_check(ADDR_CONTROL);
+    foreach (leads[l])
+      apart_write(leads[l]);
+    axi_write(ADDR_CONTROL, 32'h0);
+    axi_check(ADDR_CONTROL);
+  endtask
+
+  // ===========================================================================
+  // Test: reset_ports
+  // ===========================================================================
+
+  // E is the first edge that samples the reset pin low, R the first that
+  // samples it high again. The ports must be low from E + 3 while the pin is
+  // low, and for a pin low at one edge from E + 3 to E + 6.
+  localparam int PORTS_QUIET_FIRST = 3;
+  localparam int PULSE_QUIET_LAST  = 6;
+  localparam int LONG_RESET_EDGES  = 20;
+  localparam int WEST_READY_AFTER  = 4;
+
+  // Each signal that is not low somewhere in a window is reported once, at
+  // the first edge that sees it so.
+  int    quiet_edges;
+  string quiet_span;
+  string quiet_first[string];
+  int    quiet_misses[string];
+
+  function automatic void quiet_open();
+    quiet_edges = 0;
+    quiet_span  = "";
+    quiet_first.delete();
+    quiet_misses.delete();
+  endfunction
+
+  function automatic void expect_low(string signal, logic value, string at);
+    if (value === 1'b0)
+      return;
+    if (!quiet_misses.exists(signal)) begin
+      quiet_first[signal]  = $sformatf("%s (%b)", at, value);
+      quiet_misses[signal] = 0;
+    end
+    quiet_misses[signal]++;
+  endfunction
+
+  function automatic void quiet_edge(string at);
+    if (quiet_edges == 0)
+      quiet_span = at;
+    quiet_edges++;
+  endfunction
+
+  function automatic void quiet_close(string label, string at);
+    foreach (quiet_misses[signal])
+      fail($sformatf("%s: %s not low at edge %s, expected 0 at every edge from %s to %s (%0d of %0d edges not low)",
+                     label, signal, quiet_first[signal], quiet_span, at, quiet_misses[signal],
+                     quiet_edges));
+  endfunction
+
+  function automatic void core_ports_low(string at);
+    quiet_edge(at);
+    expect_low("w_op_ready", s_w_op_ready, at);
+    expect_low("w_desc_ready", s_w_desc_ready, at);
+    expect_low("e_valid", s_e_valid, at);
+  endfunction
+
+  function automatic void cfg_ports_low(string at);
+    quiet_edge(at);
+    expect_low("cfg_phase", s_cfg_phase, at);
+    expect_low("axi_awready", s_axi_slave_ready_valid[4], at);
+    expect_low("axi_wready", s_axi_slave_ready_valid[3], at);
+    expect_low("axi_arready", s_axi_slave_ready_valid[2], at);
+    expect_low("axi_bvalid", s_axi_slave_ready_valid[1], at);
+    expect_low("axi_rvalid", s_axi_slave_ready_valid[0], at);
+  endfunction
+
+  function automatic string pin_low_name(string pin, int low_edges);
+    if (low_edges == 1)
+      return $sformatf("%s low at one edge", pin);
+    return $sformatf("%s low for %0d edges", pin, low_edges);
+  endfunction
+
+  // A block waits at the east port with the west port idle, then rst_n is
+  // low for low_edges edges. The port is checked at every edge, then a
+  // segment runs through.
+  task automatic core_reset_ports(int low_edges);
+    string label = pin_low_name("rst_n", low_edges);
+    string at;
+    int    fall;
+    int    offset;
+    int    last;
+
+    // a block at the east port
+    e_ready_block = 1'b1;
+    void'(plan_random_segment(4, VALUES_NORMAL));
+    while (!(s_e_valid === 1'b1 && op_queue.size() == 0 && desc_queue.size() == 0))
+      tick();
+    tick(4);
+    if (s_w_op_ready !== 1'b1 || s_w_desc_ready !== 1'b1 || s_e_valid !== 1'b1)
+      fail($sformatf("%s: w_op_ready %b, w_desc_ready %b, e_valid %b before the reset, expected 1 1 1",
+                     label, s_w_op_ready, s_w_desc_ready, s_e_valid));
+
+    // rst_n falls after this edge, so the next one is E
+    core_reset_request = 1'b1;
+    tick();
+    fall = cycle;
+    last = (low_edges == 1) ? PULSE_QUIET_LAST : low_edges + WEST_READY_AFTER - 1;
+    quiet_open();
+    forever begin
+      offset = cycle - fall;
+      if (low_edges > 1 && offset >= low_edges)
+        at = $sformatf("R+%0d", offset - low_edges);
+      else
+        at = $sformatf("E+%0d", offset);
+      if (offset == low_edges - 1)
+        core_reset_request = 1'b0;
+      if (offset >= PORTS_QUIET_FIRST)
+        core_ports_low(at);
+      if (offset == last)
+        break;
+      tick();
+    end
+    quiet_close(label, at);
+
+    // release: R = E + low_edges
+    if (low_edges > 1) begin
+      tick();
+      if (s_w_op_ready !== 1'b1)
+        fail($sformatf("%s: w_op_ready %b at edge R+%0d, expected 1", label, s_w_op_ready,
+                       WEST_READY_AFTER));
+      if (s_w_desc_ready !== 1'b1)
+        fail($sformatf("%s: w_desc_ready %b at edge R+%0d, expected 1", label, s_w_desc_ready,
+                       WEST_READY_AFTER));
+      if (s_e_valid !== 1'b0)
+        fail($sformatf("%s: e_valid %b at edge R+%0d, expected 0", label, s_e_valid,
+                       WEST_READY_AFTER));
+    end
+
+    // the core works again
+    while (s_w_op_ready !== 1'b1 && cycle - fall < 40)
+      tick();
+    if (s_w_op_ready !== 1'b1)
+      fail($sformatf("%s: w_op_ready still 0 at edge E+%0d", label, cycle - fall));
+    e_ready_block = 1'b0;
+    void'(plan_random_segment(6, VALUES_WIDE));
+    wait_traffic_done();
+  endtask
+
+  // cfg_rst_n low for low_edges edges, E chosen so that E + 3 is, or is
+  // not, a cfg_clk edge of the running port. With waiting, a write and a
+  // read response are held by the master, and the reset must drop them.
+  task automatic cfg_reset_ports(int low_edges, bit on_cfg_edge, bit waiting);
+    string label = pin_low_name("cfg_rst_n", low_edges);
+    string at;
+    int    fall;
+    int    offset;
+    int    last;
+    int    start;
+
+    if (on_cfg_edge)
+      label = {label, ", E+3 a cfg_clk edge"};
+    else
+      label = {label, ", E+3 no cfg_clk edge"};
+    if (waiting) begin
+      label = {label, ", responses waiting"};
+      axi_responses_held = 1'b1;
+      void'(axi_post(1'b1, ADDR_CONTROL, {31'd0, !model_hold}));
+      void'(axi_post(1'b0, ADDR_ID));
+      start = cycle;
+      while (!(p_bvalid_waiting && p_rvalid_waiting) && cycle - start < 40)
+        tick();
+    end else begin
+      tick(4);
+    end
+
+    // E + 3 is a cfg_clk edge when the edge before E is one
+    while (cycle - last_cfg_edge != (on_cfg_edge ? 0 : 1))
+      tick();
+    if (waiting && s_axi_slave_ready_valid[1:0] !== 2'b11)
+      fail($sformatf("%s: axi_bvalid, axi_rvalid %b before the reset, expected 11", label,
+                     s_axi_slave_ready_valid[1:0]));
+    if (!waiting && s_axi_slave_ready_valid[4:2] !== 3'b111)
+      fail($sformatf("%s: axi_awready, axi_wready, axi_arready %b before the reset, expected 111",
+                     label, s_axi_slave_ready_valid[4:2]));
+
+    // cfg_rst_n falls after this edge, so the next one is E
+    axi_reset_discards = waiting;
+    cfg_reset_request  = 1'b1;
+    tick();
+    fall = cycle;
+    last = (low_edges == 1) ? PULSE_QUIET_LAST : low_edges - 1;
+    quiet_open();
+    forever begin
+      offset = cycle - fall;
+      at     = $sformatf("E+%0d", offset);
+      if (offset == low_edges - 1)
+        cfg_reset_request = 1'b0;
+      if (offset >= PORTS_QUIET_FIRST)
+        cfg_ports_low(at);
+      if (offset == last)
+        break;
+      tick();
+    end
+    quiet_close(label, at);
+
+    // the port works again, the held responses gone
+    while (!cfg_alternating)
+      tick();
+    tick(4);
+    if (waiting) begin
+      b_pending          = 1'b0;
+      r_pending          = 1'b0;
+      p_bvalid_waiting   = 1'b0;
+      p_rvalid_waiting   = 1'b0;
+      axi_responses_held = 1'b0;
+      axi_reset_discards = 1'b0;
+    end
+    axi_check(ADDR_CONTROL);
+    axi_write(ADDR_CONTROL, 32'h1);
+    axi_check(ADDR_CONTROL);
+    axi_write(ADDR_CONTROL, 32'h0);
+  endtask
+
+  task automatic test_reset_ports();
+    max_cycles = 20000;
+    reset_both(1'b1);
+    stall_known = 1'b0;
+    core_reset_ports(LONG_RESET_EDGES);
+    core_reset_ports(1);
+    for (int low = 0; low < 2; low++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int waiting = 0; waiting < 2; waiting++)
+          cfg_reset_ports((low == 1) ? 1 : LONG_RESET_EDGES, phase[0], waiting[0]);
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -2630,6 +2994,8 @@ module wgrad_top_tb;
       "count_edge":  test_count_edge();
       "reset_flight": test_reset_flight();
       "infinity":    test_infinity();
+      "axi_apart":   test_axi_apart();
+      "reset_ports": test_reset_ports();
       default:       fail($sformatf("unknown test %s", name));
     endcase
     if (!traffic_done())
