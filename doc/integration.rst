@@ -255,8 +255,9 @@ not be given the exception.
 ========
 
 ``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins. Each
-passes a two-stage synchronizer on ``clk`` inside the macro, so ``clk`` must
-run while either is asserted. Inside the macro the path from each pin to its
+passes a two-stage synchronizer on ``clk`` inside the macro, and ``cfg_rst_n``
+also a second one that gates the AXI4-Lite outputs, so ``clk`` must run while
+either is asserted. Inside the macro the path from each pin to its
 synchronizer is bounded at 833 ps (``constraints/``), and the pins have no
 hold requirement. What each reset does alone is given in the following table
 (interface, section 5).
@@ -269,16 +270,21 @@ Reset         Resets                               Leaves running
               buffer, ``STALL_COUNT``              configuration register
 ``cfg_rst_n`` AXI4-Lite port, ``CONTROL``,         The core, whose traffic goes on
               ``BLOCK_COUNT``, ``NAN_COUNT``,
-              ``cfg_phase``
+              ``INF_COUNT``, ``cfg_phase``
 ============= ==================================== ===============================
 
-A reset takes effect two to three ``clk`` cycles after its pin falls and ends
-two to three cycles after it rises. A low level seen at a single edge still
-holds its domain in reset for four cycles. With both asserted the whole macro
-is reset, and they may be released in either order. While the core is in
-reset ``w_op_ready``, ``w_desc_ready`` and ``e_valid`` are low, and while the
-configuration domain is in reset ``cfg_phase`` and the AXI4-Lite ready and
-valid outputs are low.
+Counted from the first ``clk`` edge E that samples a reset pin low, its domain
+is in reset at edge E+3, and no port of that domain transfers from E+3 on
+while the reset is in effect. ``w_op_ready``, ``w_desc_ready`` and ``e_valid``
+are then low for the core reset, and ``cfg_phase`` and the AXI4-Lite ready and
+valid outputs for the configuration reset. A low level seen at a single edge
+still holds its domain in reset for four cycles, at edges E+3 to E+6.
+Counted from the first edge R that samples ``rst_n`` high, the core is out of
+reset at edge R+3, and ``w_op_ready`` and ``w_desc_ready`` can take a transfer
+again from R+4. After ``cfg_rst_n`` the AXI4-Lite port takes a request from
+R+4, the first ``cfg_clk`` edge after the reset (interface, section 5.2).
+With both asserted the whole macro is reset, and they may be
+released in either order.
 
 6 Scan
 ======

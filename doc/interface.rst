@@ -186,10 +186,15 @@ segment's first operand beat must not be sent 512 tokens or more ahead of the
 segment's descriptor. Otherwise the token buffer fills, ``w_op_ready`` stays
 low and the descriptor is never taken. A segment may be longer than 512 tokens.
 A descriptor that is taken after the first token of its segment is complete
-delays that segment, which costs idle cycles but no data.
+delays that segment, which costs idle cycles but no data. Its first token
+then issues at most 4 ``clk`` cycles after the edge that transfers the
+descriptor.
 
-``w_op_ready`` is low when 512 tokens are held. ``w_desc_ready`` is low when
-16 descriptors are queued.
+``w_op_ready`` is low when 512 tokens are held, and rises at most 2 cycles
+after a token's buffer space is freed. ``w_desc_ready`` is low when 16
+descriptors are queued. A descriptor is queued from its transfer until its
+segment's last token issues, so with the east link stopped the macro takes
+16 descriptors beyond the four whose blocks fill the output slots.
 
 4.2 East link
 -------------
@@ -209,13 +214,17 @@ the east port sends one beat each cycle once the first block is out.
 A segment's latency is counted in ``clk`` cycles from the rising edge at which
 the segment's last operand beat is transferred to the rising edge at which the
 first beat of its block is first presented with ``e_valid`` high. Without
-stalls it is 22 cycles and it must never exceed 27 cycles. A segment of count
-0 has no last beat and no latency figure.
+stalls, and with no earlier block waiting for the east link, it is 22 cycles,
+within the limit of 27. A block that waits for the link leaves right after
+the previous block's last beat. A segment of count 0 has no last beat and no
+latency figure.
 
 A segment's block can start only when the array's shadow registers and an
 output slot are free. The shadows take 32 cycles to drain, so the last tokens
 of two segments are issued at least 32 cycles apart, and segments shorter
-than 8 tokens cost idle cycles. Four block slots buffer the east link.
+than 8 tokens cost idle cycles. Four block slots buffer the east link. A swap
+that waits for a free slot issues at most 4 cycles after the edge that
+transfers the 64th beat of the block leaving that slot.
 
 5 Resets
 ========
@@ -225,18 +234,23 @@ than 8 tokens cost idle cycles. Four block slots buffer the east link.
 
 ``rst_n`` resets the core domain: the west ports, token buffer, descriptor
 queue, sequencer, array, block buffer and ``STALL_COUNT``. It is synchronized
-to ``clk`` inside the macro, so it takes effect two to three cycles after
-``rst_n`` falls and ends two to three cycles after ``rst_n`` rises. A low
-level that the synchronizer samples at a single edge still holds the core in
-reset for four cycles. While the core is in reset, ``w_op_ready``,
-``w_desc_ready`` and ``e_valid`` are low.
+to ``clk`` inside the macro. Counted from the first ``clk`` edge E that samples
+``rst_n`` low, the core is in reset at edge E+3 and after it, and
+``w_op_ready``, ``w_desc_ready`` and ``e_valid`` are low at every edge from
+E+3 on while the core is in reset, so no port of the core transfers from E+3
+on. A low level that the synchronizer samples at a single edge still holds
+the core in reset for four cycles, at edges E+3 to E+6. Counted from the first
+edge R that samples ``rst_n`` high, the core is out of reset at edge R+3, and
+``w_op_ready`` and ``w_desc_ready`` can take a transfer again from edge R+4.
 
 A core reset discards every token, descriptor, partial segment and block that
 the macro holds, including one whose east beats have started. The west source
 must withdraw any beat or descriptor that it is offering when it asserts
 ``rst_n`` low, and restart both streams at the start of a segment once the reset
 has ended. The east receiver must discard a partial block. Transfers that take
-place after ``rst_n`` falls and before the core is in reset are discarded too.
+place after ``rst_n`` falls and before the core is in reset, at edges E to
+E+2, are discarded too. A block whose last beat is transferred there is
+counted in ``BLOCK_COUNT`` (section 7.3), and the east receiver discards it.
 
 A core reset alone leaves ``cfg_clk``, ``cfg_phase``, the AXI4-Lite port and every
 configuration register running and unchanged. ``STATUS.core_reset`` shows the
@@ -248,9 +262,14 @@ reset.
 ``cfg_rst_n`` resets the configuration domain: the AXI4-Lite port, ``CONTROL``,
 ``BLOCK_COUNT``, ``NAN_COUNT``, ``INF_COUNT`` and ``cfg_phase``. It is
 synchronized to ``clk`` as ``rst_n`` is, with the same latency, and is likewise
-held for at least four cycles once seen.
-While it is in effect ``cfg_phase`` is 0, the AXI4-Lite ready and valid outputs
-are 0, and core events are not recorded (section 7.3). A configuration reset
+held for at least four cycles once seen. Counted from the first ``clk`` edge E
+that samples ``cfg_rst_n`` low, the configuration registers are in reset at
+edge E+3, where the divider passes every ``clk`` edge, and after it. At every
+edge from E+3 on while the reset is in effect ``cfg_phase`` is 0 and the
+AXI4-Lite ready and valid outputs are 0, in either phase of ``cfg_clk``, so no
+request is taken and no response is given from E+3 on. A request taken
+before E+3 gets no response. Core events are not recorded while the reset is
+in effect (section 7.3). A configuration reset
 alone leaves the core running: traffic continues, and ``CONTROL.hold`` reads as
 0 from the reset on. Once it ends, ``cfg_phase`` first rises in the second
 ``clk`` cycle, and the AXI4-Lite port accepts a request at the first
@@ -287,35 +306,41 @@ Offset  Name         Access Reset      Description
 0x020   INF_COUNT    RO     0x00000000 Blocks sent with an infinite element
 ======= ============ ====== ========== ===========================================
 
-``INF_COUNT`` is present from release 1.3. In release 1.2 offset 0x020 is not
-listed. Offsets 0x024 and above are not listed in either release.
+Offsets 0x024 and above are not listed.
 
 6.2 Fields
 ----------
 
 The fields that need more than the table are described here.
 
-- ``CONTROL.hold``: while it is 1, the sequencer starts no new token. A token
-  already started completes, and blocks continue to drain and leave. Bits 31:1
-  read as 0. Byte strobes apply.
+- ``CONTROL.hold``: while it is 1, the sequencer starts no new token, and the
+  block of a count-0 descriptor is held too. A token already started
+  completes, and blocks continue to drain and leave. A write takes effect on
+  issue at most 4 ``clk`` cycles after the ``cfg_clk`` edge that takes it.
+  Bits 31:1 read as 0. Byte strobes apply.
 - ``COMMAND.clear_counters``: a write with bit 0 set and ``axi_wstrb[0]`` set
   clears ``BLOCK_COUNT``, ``NAN_COUNT``, ``INF_COUNT`` and ``STALL_COUNT``
   exactly once.
 - ``STATUS``: bit 0 core_reset (the core domain is in reset), bit 1 busy
-  (a token, descriptor or block is held), bit 2 full (512 tokens are held).
-  Other bits read 0. After both resets it reads 0x00000000.
+  (a beat, descriptor or block is held), bit 2 full (512 tokens are held).
+  Other bits read 0. After both resets it reads 0x00000000. Each bit trails
+  the core by at most 6 ``clk`` cycles.
 - ``BLOCK_COUNT``: incremented once for every block whose last beat is
   transferred on the east link. It wraps at 2^32.
 - ``NAN_COUNT``: incremented once for every block, counted as for
-  ``BLOCK_COUNT``, in which at least one element is 0x7FC00000.
+  ``BLOCK_COUNT``, in which at least one element is 0x7FC00000. It wraps at
+  2^32.
 - ``INF_COUNT``: incremented once for every block, counted as for
   ``BLOCK_COUNT``, in which at least one element is +infinity (0x7F800000) or
   -infinity (0xFF800000). The infinity may come from an infinite input or from
   a sum that rounds past the largest finite value. It wraps at 2^32.
 - ``STALL_COUNT``: incremented in every ``clk`` cycle in which the sequencer
   has a token ready to issue but holds it because the array's shadows or an
-  output slot are not free. It counts in the core domain, is reset by the core
-  reset alone, and saturates at 2^32 - 1.
+  output slot are not free. A cycle in which ``CONTROL.hold`` stops issue is
+  not counted. It counts in the core domain, is reset by the core reset
+  alone, and saturates at 2^32 - 1. A clear loads it at the first ``clk``
+  edge after the ``cfg_clk`` edge that takes the write, with 1 if that cycle is
+  a stall cycle and 0 otherwise.
 
 6.3 Requests that meet
 ----------------------
@@ -362,12 +387,20 @@ which ``cfg_phase`` is high, and must sample the macro's AXI4-Lite outputs only
 on such an edge. Each input then has the full ``cfg_clk`` period, of which the
 macro's budget leaves the master 917 ps.
 
-The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both high
-at a ``cfg_clk`` edge at which it is ready, and raises ``axi_awready`` and
-``axi_wready`` together. ``axi_bvalid`` follows one ``cfg_clk`` period later. A
-read is taken when ``axi_arvalid`` is high and the slave is ready, and
-``axi_rvalid`` follows one ``cfg_clk`` period later. One write and one read may
-be outstanding at a time.
+The write address and the write data transfer on their own handshakes, in
+either order or at one edge. ``axi_awready`` is high while no address is held
+and no write response is waiting, and ``axi_wready`` likewise for the data. A
+channel that has transferred alone is held, with its ready low, until the
+other one transfers. The write is done at the ``cfg_clk`` edge at which the
+later of the two transfers, and ``axi_bvalid`` follows one ``cfg_clk`` period
+later. Both readies are then low until the edge at which the response is
+taken and high again after it. A read is taken when ``axi_arvalid`` and
+``axi_arready`` are both high. ``axi_arready`` is high while no read response
+is waiting, and ``axi_rvalid`` follows one ``cfg_clk`` period later. The slave
+is idle when both resets have ended and nothing is held or waiting. Its three
+readies are then high, so it takes a request at the first ``cfg_clk`` edge at
+which the request is offered. One write and one read may be outstanding at a
+time.
 
 7.3 Events from the core
 ------------------------

@@ -270,6 +270,24 @@ so it opens only once they are all in reset. A configuration register holding
 live state therefore never sees a period below 1,666 ps. The effect of each
 reset on the ports is specified in the interface document, section 5.
 
+No port may transfer at an edge at which the logic behind it is in reset.
+The port registers of the core (``op_ready_q`` and ``desc_ready_q`` in
+``west_ports``, ``port_valid`` in ``block_buffer``) therefore also take
+``core_port_reset_n``, the input of the core's distribution register, so they
+clear one edge before the logic behind them. The AXI4-Lite ready and response
+registers take ``cfg_port_reset_n`` in the same way, but they are clocked by
+``cfg_clk`` and miss that edge where it falls between two ``cfg_clk`` edges.
+The AXI4-Lite outputs are therefore also gated by ``cfg_port_open``, the
+output of a second synchronizer of ``cfg_rst_n`` (``port_synchronizer``) whose
+first stage is on ``clk`` and whose second is on ``cfg_clk``. It closes at the
+first ``cfg_clk`` edge after the first stage samples the pin low, so a ``cfg_clk``
+edge that falls in the first cycle of the reset already sees the outputs low,
+and the gate keeps the port's ``cfg_clk`` timing. The output ``cfg_phase`` is
+a copy of the divider register that also takes ``cfg_port_reset_n``. The two
+synchronizers of ``cfg_rst_n`` sample the pin on their own, so where it falls
+within the setup window of an edge they can take it one edge apart, and a
+request at the first edge of the reset can then still be taken.
+
 7.3 Modes
 ---------
 
@@ -301,7 +319,7 @@ so a chain inverts the data at every other stage, which the shift test allows
 for. Each accumulator and shadow bank has a clock gate whose test enable is
 ``scan_en``, and the divider's clock gate has ``test_mode`` as its test enable.
 SRAMs, clock gates and synchronizers sit behind wrappers (``sram_token``,
-``sram_block``, ``clock_gate``, ``reset_synchronizer``).
+``sram_block``, ``clock_gate``, ``reset_synchronizer``, ``port_synchronizer``).
 
 8 Floorplan
 ===========
@@ -354,7 +372,9 @@ top, because it counts each macro by the whole sites and rows that it touches
 8.2 Outline at RTL freeze
 -------------------------
 
-The RTL is frozen. At the freeze the synthesized netlists held 18,919 cells
+The RTL is frozen, and a change after the freeze needs a reason from a
+report, a review or a failing test and keeps the outline. At the freeze the
+synthesized netlists held 18,919 cells
 in a tile (recorded by run 11) and 12,367 at the top (run 13), against the
 plan's estimates of 38,000 and 30,000. The top's synthesis reads the tile's
 slow timing model, so its count follows the tile's views (12,467 in runs 20
@@ -1039,17 +1059,12 @@ by the top's bench alone). With the tile's bench as its own, run 29 caught
 branch of coverage.
 
 C. ``op_valid_q`` in ``west_ports`` marks a beat taken at the last edge. Its
-reset matters only at the first edge of a core reset, and only if a beat is
-taken at that edge: ``op_ready_q`` is cleared there, so no later beat is
-taken. The interface document (section 5.1) has the source withdraw its
-offer when it drives ``rst_n`` low, two or more edges before the core's
-reset begins, so a source that keeps to it gives no such beat. A beat taken
-there anyway changes one SRAM write and nothing else. The token buffer, in
-reset from the same edge, writes the beat into token 0's beat 0 word
-(column 0, bank 0, address 0), and the first token after the reset writes
-that word again before it can be read, because a token issues only once all
-its beats are written. The credit counts, the beat counter and the token
-pointers, which do read ``op_valid_q``, are held in reset at that edge.
+reset would matter only if a beat were taken at an edge of a core reset.
+``op_ready_q`` also takes ``core_port_reset_n`` and is cleared one edge
+before the core's reset begins (section 7.2), so no beat is taken at the
+first edge of the reset or while it lasts, and ``op_valid_q`` takes 0 at
+every edge of the reset with or without its reset. The mutant changes no
+register.
 
 The run ``test=short_reset,reset_flight`` drives the pattern that arguments
 A and B turn on: a core reset with the tokens of a segment in the tiles, at
@@ -1138,195 +1153,16 @@ with ``scan_en`` low (select job), and the shift through every chain is
 covered by the scan shift check. The scan enable cone of every copy is
 compared with its original's in the copies job.
 
-11 ECO: infinity block count
-============================
+11 Functional ECO
+=================
 
-Release 1.3 adds the read-only register ``INF_COUNT`` at 0x020, the count of
-blocks sent with a +infinity or -infinity element, which the interface
-document specifies. It is made as an ECO on the routed top without it,
-which is the top of release 1.2 rebuilt with the SRAM derates of section 9.1
-(run 28), and the tiles are unchanged. The RTL of release 1.2 stays as it is, and the
-change is a patch that the build applies to a copy of it.
-
-11.1 Logic
-----------
-
-The block buffer flags each drained column that holds an infinity, beside
-its NaN check, and keeps a flag for each block slot. The event runs west
-through a pipe of its own beside the event pipe, and the configuration
-registers count it as they count NaN blocks. The new registers are listed in
-the following table.
-
-=================================== ===== =========== =====================================
-Register                            Bits  Clock       Function
-=================================== ===== =========== =====================================
-``u_block_buffer.column_infinity``  1     ``clk``     drained column holds an infinity
-``u_block_buffer.infinity_seen``    4     ``clk``     block slot holds an infinity
-``u_block_buffer.infinity_block``   1     ``clk``     block with an infinity sent
-``u_infinity_pipe.stage``           2     ``clk``     event across the die
-``u_cfg_regs.infinity_held``        1     ``clk``     event held for ``cfg_phase``
-``u_cfg_regs.infinity_count``       32    ``cfg_clk`` ``INF_COUNT``
-=================================== ===== =========== =====================================
-
-The next state of three existing register groups changes: ``axi_rdata[31:0]``
-(word 8 in the read multiplexer), ``axi_rresp[1]`` and ``axi_bresp[1]`` (0x020
-now responds OKAY). Every other register keeps its name and its function.
-
-11.2 Netlist edit
------------------
-
-The patched RTL is synthesized as the release was, and the two netlists are
-compared register by register, with the registers, ports and macro pins at
-the edges of each cone matched by name. A pin counts as changed where its
-value differs in any of 65,536 simulation patterns, drawn at several ones
-densities so that decodes and carry chains switch, or where it reads a
-register, port or macro pin that its release cone does not. The equivalence
-proof of the final netlist against the patched synthesis is the check on
-that judgement.
-
-The cone of every new register is copied into the released database and
-attached to the existing drivers by name. Where a gate of the release has
-the same value and the same edge signals as a gate of the cone, the edit
-reads the release gate instead, except for an inverter or buffer behind a
-register that synthesis or layout copied, because that gate stands beside
-one copy only.
-
-A changed pin keeps its old cone where its new function differs from the
-old one only under a selector S, and there equals a new register's output
-or a constant. The pin then takes one gate, ``old | (S & Q)``, ``old & !S``,
-``old | S`` or ``S ? Q : old``, and pins whose differences overlap share
-one S. The terms of S are nets of either netlist that hold wherever a
-difference shows, picked one at a time by the misses that each removes for
-each cell that it copies, until the form equals the patched function on
-every pattern of six rounds of 65,536 (at most 8 terms, each copying at most
-8 cells). It is kept only where it copies fewer cells than the pins' own
-cones. For this change S is the read of word 8 (eight terms, all nets of
-the release's read decode), and the 32 read data bits take
-``old | (S & infinity_count)`` and ``axi_rresp[1]`` takes ``old & !S``. The
-other changed pin, ``axi_bresp[1]``, has its cone copied, and the old gates
-that nothing reads any more are removed, back through their inputs.
-Registers and macros stay.
-
-11.3 Cells added
-----------------
-
-Synthesis of the patched RTL gives 12,647 cells against 12,447 for the
-release RTL, in the sign-off count of run 30, 200 more. The ECO may add at
-most twice that, 400 cells, because its copied cones are sized and
-buffered for their place, and its new flops take hold buffers on their
-links, while the sweep removes only the old gates that die. No start cell
-may move. Fill and decap cells are not counted. The following table gives
-the stage reports of run 31.
-
-=============================================== ==========
-Item                                            Cells
-=============================================== ==========
-Copied or made by the netlist edit (41 flops)   339
-Added by sizing of the new logic before routing 9
-Hold buffers of the repair on extracted wires   10
-Cells added                                     358
-Cells removed (1 old gate, 2 repair buffers)    3
-Start cells moved                               0
-=============================================== ==========
-
-The added cells by kind are 70 inverters, 19 buffers, 41 scan flops and 228
-other logic gates (45 AO32, 32 AO21, 25 NOR2, 21 OR5, 20 OR4 and 85 of 17
-other kinds). Of the 339 cells of the edit, the 41 flops' cones take 255
-(the counter with its clear 135, the infinity check 103, the flags, pipe
-and hold 17), none of which the release has a gate of the same value for;
-the read path takes 41 (the selector, its inverse and one gate a pin) and
-``axi_bresp[1]`` 2.
-
-11.4 Placement
---------------
-
-Each new register stands beside the release register that does the same for
-NaN: ``column_nan``, ``nan_seen``, ``nan_block``, ``nan_held``, ``nan_count``
-and bit 0 of each ``u_event_pipe`` stage. Each logic cell aims at the mean of
-its nets, and a load of a register that layout copied, or of a start cell's
-output that repair buffered, takes the copy or buffer nearest to it. Cells
-take the nearest free sites. The released top has fill or decaps on every
-free site, so fill is removed whole and placed again after routing, and a
-decap gives way only where a new cell needs its sites. Every start cell is
-locked while the new cells are legalized and sized.
-
-The infinity check (121 cells) lies between tile 7 and the block SRAMs, at x
-= 506.9 to 523.8 um and y = 65.6 to 164.4 um, beside the NaN check. The
-counter and the read path (224 cells) lie in the north-west region at x =
-21.5 to 91.5 um, beside the configuration counters. The pipe and its
-buffers (13 cells) lie in the north strip. The ECO takes out 93 decaps and
-places 34 back in the sites left over.
-
-11.5 Scan chains
-----------------
-
-The new registers become scan flops, and each is spliced into the nearest
-top chain of its side of the tile row where it adds the least hop length,
-on a chain that is among the shortest of that side. A link to or from a
-flop of another clock is taken only where the chain has no link within the
-new flop's own clock, since it is a hold path across the two clocks' skew:
-the 32 ``cfg_clk`` counter flops lie between ``cfg_clk`` flops on chain 32,
-and in one run each on chains 33 and 34, which have no ``cfg_clk`` flops,
-so that 4 links cross clocks. The scan ports stay as they are. The chain
-lengths are given in the following table.
-
-====== ================ ===============
-Chain  Released top     With the ECO
-====== ================ ===============
-32     862              874
-33     862              873
-34     863              873
-35     1,083            1,091
-====== ================ ===============
-
-11.6 Clock
-----------
-
-Each new register joins the leaf net of the nearest register of its own
-clock (``clk`` or ``cfg_clk``), so that it lands at that register's
-arrival. The clock tree is otherwise unchanged. The following table gives
-the budgets of section 9.5 and the new registers' arrivals, from the top's
-own timing on the final extraction.
-
-==================================== ========== ========== ========== ==========
-Figure                               Release,   ECO, SS    Release,   ECO, FF
-                                     SS                    FF
-==================================== ========== ========== ========== ==========
-Skew across the hierarchy            97.4 ps    97.4 ps    56.6 ps    56.6 ps
-Port registers from their mean       +15.4 ps   +17.9 ps   -10.5 ps   -10.8 ps
-New ``clk`` registers from the mean             -9.5 to               -7.1 to
-                                                +19.3 ps              +10.2 ps
-New ``cfg_clk`` registers from the              -0.9 to               -1.0 to
-mean                                            +0.7 ps               +0.6 ps
-==================================== ========== ========== ========== ==========
-
-The 33 new registers that read a port count among the port registers (609
-against 576); the farthest stays within the 30 ps budget of section 9.5.
-
-11.7 Timing
------------
-
-The copied cones are sized before routing, with every start cell and net
-held, and the repair on the extracted wires then buffers the new paths'
-hold. The following table gives the worst slack of the top and of the paths
-through new cells, from the top's own timing on the final extraction of
-run 31.
-
-=============================== ============ ============
-Figure                          Released top With the ECO
-=============================== ============ ============
-Setup slack, SS                 +31.9 ps     +32.6 ps
-Hold slack, FF                  +10.6 ps     +9.8 ps
-New paths, setup, SS            \-           +139.3 ps
-New paths, hold, FF             \-           +9.8 ps
-=============================== ============ ============
-
-The worst new setup path runs from tile 7's drain outputs to
-``u_block_buffer.column_infinity`` on ``clk``; the worst new hold path from
-``u_block_buffer.infinity_block`` to ``u_block_buffer.infinity_seen[3]``.
-Before routing, sizing resized 39 cells and added 9 buffers (6 of them by
-the electrical repair). The worst estimate after sizing, -26.3 ps, lies on
-``u_event_pipe.stage[1][2]``, a start register whose cells and nets are
-held; on the extracted wires the repair found setup +32.6 ps at SS. Flat timing, the sign-off timing
-groups and the equivalence proof of the changed top are recorded in the run
-that signs it off.
+A functional change to a top that is laid out and released is made either
+by a new layout run of the top or as an ECO on its routed database. The ECO
+flow edits the released netlist by the cones that a synthesis of the changed
+RTL gives, places the new cells in free sites, routes them incrementally, and
+signs off the changed top with a frozen list of the released cells. It made
+``INF_COUNT`` on the top of release 1.3. Its scripts, patches and bad cases
+(``eco/``, ``flow/eco/``, ``scripts/eco_patch.py``, ``scripts/eco_frozen.py``,
+``signoff/wgrad_top_eco.toml`` and ``tests/cases/eco_*``) run at commit
+0c05fae and are kept outside the build and CI. The top's RTL now holds
+``INF_COUNT``, and its layout is a new run of the whole flow.
