@@ -90,10 +90,9 @@ configuration place 44 VDD bumps (11 columns by 4 rows) and 30 VSS bumps
 
 The static IR-drop budget is 3% of the supply per rail, shared as 0.5%
 inside each tile and 2.5% in the top, because the drops add. The grid was
-sized for 4 mW in each SRAM. The whole sign-off runs of release 1.3 (run
-31) measured 0.438% (VDD and VSS) in the tile and 1.146% (VDD) and 2.331%
-(VSS) in the top with the ECO (1.147% and 2.331% without it); release 1.2
-measured 1.155% and 2.321% in the top (run 27). The top's figures rest on about twice
+sized for 4 mW in each SRAM. The whole sign-off runs of release 1.4 (run
+32) measured 0.438% (VDD and VSS) in the tile and 1.034% (VDD) and 2.327%
+(VSS) in the top. The top's figures rest on about twice
 the SRAM power of the specification (section 3.3), so they are stricter
 than the grid's design point. With each SRAM at 4 mW the top's drop is
 estimated at 1.0 to 1.5% on VSS and at most about 0.7% on VDD (section 3.3).
@@ -111,10 +110,8 @@ analysed, so the chip's own decoupling must cover it.
 
 The power of the macro is taken from the workload's activity on the routed
 netlists (specification, section 10.1) at each corner by ``make
-integration-figures``, on the layout of release 1.2 (commit 0d05302, run 27), and
-were not run again on release 1.3, whose top is rebuilt with the SRAM
-derates and carries the ECO's 358 cells (sign-off power at TT 283.1 mW in
-run 31 against 280.5 mW in run 27). Every cell
+integration-figures``, on the layout of release 1.4 (commit 491dbb4, run
+32). Every cell
 of the top and of the eight tiles is counted from its own routed netlist and
 extraction with its activity in the run, and the SRAMs from their
 typical-only views at every corner, so all power and current figures are
@@ -127,19 +124,19 @@ The figures are given in the following table.
 Corner   Supply   Top cells  SRAMs      Tiles      Macro      Current
                   (mW)       (mW)       (mW)       (mW)       (mA)
 ======== ======== ========== ========== ========== ========== ==========
-SS       0.63 V   16.33      60.10      121.27     197.69     313.8
-TT       0.70 V   19.69      60.10      145.06     224.85     321.2
-FF       0.77 V   25.45      60.10      191.01     276.55     359.2
+SS       0.63 V   17.27      60.10      121.27     198.63     315.3
+TT       0.70 V   20.84      60.10      145.06     226.00     322.9
+FF       0.77 V   26.91      60.10      191.01     278.01     361.1
 ======== ======== ========== ========== ========== ========== ==========
 
 FF is the corner of highest power. Spread evenly over the bumps of section
-3.1, its 359.2 mA gives 8.2 mA for each of the 44 VDD bumps and 12.0 mA for
+3.1, its 361.1 mA gives 8.2 mA for each of the 44 VDD bumps and 12.0 mA for
 each of the 30 VSS bumps.
 
-The sign-off power check of run 27 gave 280.5 mW at TT, 55.7 mW (19.8%) more
-than the TT figure above. The top's cells agree within 0.1% (19.70 mW in the
-sign-off) and the tiles within 0.5% (8 x 18.04 mW, each tile at its own
-run's power), so the whole difference lies in the SRAMs. The sign-off
+The sign-off power check of run 32 gave 283.2 mW at TT, 57.2 mW (25.3%) more
+than the TT figure above. The tiles are counted alike (each at its own run's
+18.23 mW in the sign-off), and the difference lies in the SRAMs, as in
+run 27, whose power check gave 280.5 mW and whose analysis of it follows. The sign-off
 configuration's locked limits give each SRAM macro 4 mW
 (``power.macro_mw``), and the sign-off command adds that value to the
 instance's own power rather than using it in place of it. Each SRAM is
@@ -185,14 +182,19 @@ Static drop, VDD                1.155% (8.09 mV)     at most about 0.7%,
                                                      estimate
 =============================== ==================== =========================
 
-With the sign-off's SRAM figure in place of the typical views' in the
-corner table, the macro would draw 333.0 mW at FF (432 mA).
+The estimate with each SRAM at 4 mW rests on the layout and the drop maps of
+run 27 and was not made again for release 1.4, whose sign-off drop (2.327%
+on VSS, 1.034% on VDD, run 32) lies within 0.01 point of run 27's on VSS and
+below it on VDD. With the
+sign-off's SRAM figure in place of the typical views' in the corner table,
+the macro would draw 334.4 mW at FF (434 mA), with the SRAMs at 116.5 mW
+in the sign-off of run 32.
 
-The drop analysis of run 27 gives the current through each bump. It fed every
-cell and macro with its power from the sign-off power check at TT, 280.5 mW at
-0.70 V, so it gave each SRAM its typical view's power plus 4 mW. The current
-of a bump is the sum over the grid resistors that leave its feed points, and
-the bumps of each rail carry 400.7 mA in all, the analysis' whole current. The
+The drop analysis of run 32 gives the current through each bump. It fed every
+cell and macro with its power from the sign-off power check at TT, so it
+gave each SRAM its typical view's power plus 4 mW. The current of a bump is
+the sum over the grid resistors that leave its feed points, and the bumps of
+each rail carry 404.6 mA in all, the analysis' whole current. The
 highest currents, and those scaled to FF by the ratio of FF's current to TT's
 in the table above (1.118), are given in the following table. The scaled
 figures keep the sign-off's SRAM power and assume that the distribution over
@@ -203,10 +205,10 @@ the corner, so the scaling slightly overstates the bumps next to them.
 Rail   Bumps            Mean, TT analysis Highest, TT      Highest, scaled
                                           analysis         to FF
 ====== ================ ================= ================ ================
-VDD    44               9.1 mA            19.7 mA at       22.0 mA
+VDD    44               9.2 mA            20.0 mA at       22.4 mA
                                           (525, 125) um
-VSS    30               13.4 mA           28.6 mA at       31.9 mA
-                                          (500, 150) um
+VSS    30               13.5 mA           28.7 mA at       32.1 mA
+                                          (500, 100) um
 ====== ================ ================= ================ ================
 
 The highest currents lie in the east column of each rail, next to the block
@@ -300,31 +302,25 @@ open, so the configuration registers shift on every ``clk`` edge, and
 1 and ``scan_en`` 0, at the shift clock. In func both are 0. ``scan_en`` is
 timed as data in shift, with 4.0 ns of the period outside. ASAP7's scan
 flip-flop has only an inverted output, so the data inverts along a chain. The
-chains of release 1.2 are listed in the following table, as the scan chain
-trace (``make check-scan-shift``) gave them on its layout (run 27). The
+chains of release 1.4 are listed in the following table, as the scan chain
+trace (``make check-scan-shift``) gave them on its layout (run 32). The
 top's chains are stitched by location, so their lengths change with each
 layout of the top. The trace also finds every scan flip-flop of a level on
-a chain, 5,660 in each tile and 3,659 in the top.
+a chain, 5,660 in each tile and 3,712 in the top.
 
-============ =============== ========== ========== =============================
-Chains       Runs through    Stages,    Stages,    Inversions from scan in to
-                             release    release    scan out
-                             1.2        1.3
-============ =============== ========== ========== =============================
-4k           Tile k          1,415      1,415      as many as stages
-4k + 1       Tile k          1,415      1,415      as many as stages
-4k + 2       Tile k          1,415      1,415      as many as stages
-4k + 3       Tile k          1,415      1,415      as many as stages
-32           Top             859        874        as many as stages
-33           Top             859        873        as many as stages
-34           Top             859        873        as many as stages
-35           Top             1,082      1,091      as many as stages
-============ =============== ========== ========== =============================
-
-Release 1.3 takes the top rebuilt with the SRAM derates (862, 862, 863 and
-1,083 stages, run 28) and adds the ECO's 41 scan flops (specification
-section 11.5); the release 1.3 figures are those of the ECO's scan trace in
-run 31.
+============ =============== ========== =============================
+Chains       Runs through    Stages     Inversions from scan in to
+                                        scan out
+============ =============== ========== =============================
+4k           Tile k          1,415      as many as stages
+4k + 1       Tile k          1,415      as many as stages
+4k + 2       Tile k          1,415      as many as stages
+4k + 3       Tile k          1,415      as many as stages
+32           Top             869        as many as stages
+33           Top             870        as many as stages
+34           Top             870        as many as stages
+35           Top             1,103      as many as stages
+============ =============== ========== =============================
 
 A full load takes 1,415 shift cycles, the length of the longest chain. In
 the top, chain 35 holds the north strip and the east region, and no chain
@@ -337,41 +333,41 @@ ends on a synchronizer's first stage.
 scan flip-flop and the test enable of every bank clock gate through a
 buffered tree. Shift times it as data, with 4.0 ns of the 10 ns period
 outside, like the other inputs, and function mode holds it low. In flat
-timing of release 1.2 (run 27; not run again on release 1.3) its worst setup slack in shift was
-+4,495.8 ps at SS and its worst hold slack +31.3 ps at FF, with the slowest
-transition on its tree 238.8 ps at SS against the 320 ps limit. Changed
+timing of release 1.4 (run 32) its worst setup slack in shift was
++4,151.9 ps at SS and its worst hold slack +48.0 ps at FF, with the slowest
+transition on its tree 250.0 ps at SS against the 320 ps limit. Changed
 4.0 ns after a ``clk`` edge, it therefore settles at every scan flop with
-4.49 ns to spare at SS.
+4.15 ns to spare at SS.
 
 Its insertion delay was measured by ``make integration-figures`` in flat
 timing of the same layout in shift, on the sign-off runs' netlists and
-parasitics of run 27, from the ``scan_en`` pin to the SE pin of every scan
+parasitics of run 32, from the ``scan_en`` pin to the SE pin of every scan
 flip-flop and bank clock gate, with the constraints' derates. Each tile
 holds 5,725 of these pins, one for each of its 5,660 registers and 65 bank
-clock gates, and the top 3,659, one for each of its registers, since it has
+clock gates, and the top 3,712, one for each of its registers, since it has
 no bank clock gate. The delays are given in the following table.
 
 ======== ========= ========== ============ ============ ===================
 Corner   Part      SE pins    Earliest     Latest       Slowest transition
 ======== ========= ========== ============ ============ ===================
-SS       Top       3,659      111.8 ps     1,383.9 ps   238.8 ps
-SS       Tiles     45,800     224.9 ps     1,097.5 ps
-FF       Top       3,659      62.7 ps      734.0 ps     141.9 ps
-FF       Tiles     45,800     122.1 ps     607.9 ps
+SS       Top       3,712      159.3 ps     1,726.9 ps   250.0 ps
+SS       Tiles     45,800     279.9 ps     1,314.8 ps
+FF       Top       3,712      85.9 ps      935.8 ps     137.2 ps
+FF       Tiles     45,800     151.7 ps     727.8 ps
 ======== ========= ========== ============ ============ ===================
 
-``scan_en`` settles at every scan enable 1,383.9 ps after it changes at the
-macro's pin at SS, the latest arrival, at a west port register of the top. The
-slowest transition is that of the whole tree at each corner, at an array
-feed register's SE pin at SS and a token buffer register's at FF, against
-the 320 ps limit.
+``scan_en`` settles at every scan enable 1,726.9 ps after it changes at the
+macro's pin at SS, the latest arrival, at a block buffer register of the
+top. The slowest transition is that of the whole tree at each corner, at a
+sequencer register's SE pin at SS and a descriptor queue register's at FF,
+against the 320 ps limit.
 
 Capture (``test_mode`` 1, ``scan_en`` 0) is clocked at the shift clock,
 10 ns, and not at speed. With ``test_mode`` high the divider's clock gate is
 open, so the configuration registers take every ``clk`` edge. The top's
 sign-off times capture as a mode of its own. In flat timing of the same
-layout its worst setup slack was +388.2 ps at SS (a reset path bounded
-from the pin) and its worst hold slack +5.4 ps at FF.
+layout its worst setup slack was +379.6 ps at SS (a reset path bounded
+from the pin) and its worst hold slack +11.6 ps at FF.
 
 6.3 After a scan test
 ---------------------
@@ -423,8 +419,8 @@ TT     0.70 V    25 C         Power and clock slew
 
 Hold at FF is timed on nominal wires, with the 5% early net derate and the
 8 ps hold uncertainty. The margin left for faster wires is the smallest hold
-slack at FF, +11.5 ps in the top's sign-off timing and in flat timing of run
-28. A chip that signs off hold with a minimum-RC extraction must time the
+slack at FF, +11.6 ps in the top's sign-off timing and in flat timing of run
+32. A chip that signs off hold with a minimum-RC extraction must time the
 macro's port paths on its own extraction.
 
 The models hold the macro's internal clock latency and the clock pin's load,
@@ -546,20 +542,18 @@ late, at the top and at each tile instance. The model column gives the
 model's internal latency, which a timing model holds as one range for all
 its registers, and is not judged.
 
-The views of record and their checks come from release 1.3, the top with
-the ECO, as shown in the following table.
+The views of record and their checks come from release 1.4, as shown in the
+following table.
 
 =========================== ==========================================================
 Item                        Value
 =========================== ==========================================================
-Commit                      f1eae8f, release 1.3, built from a clean checkout
-Tile sign-off run           run 31, SIGNOFF PASS, 27 checks
-Top sign-off run            run 31, the changed top (``wgrad_top_eco``): SIGNOFF
-                            PASS, 30 checks
-``make handoff-eco``        run 31, 18 views of the changed top; the tile's 18 as
-                            in ``make handoff``
-``make handoff-check-eco``  run 31, 164 items passed; the models within 0.65 ps
-                            (tile) and 1.37 ps (top) of each level's own run
+Commit                      491dbb4, release 1.4, built from a clean checkout
+Tile sign-off run           run 32, SIGNOFF PASS, 27 checks
+Top sign-off run            run 32, SIGNOFF PASS, 29 checks
+``make handoff``            run 32, 18 views of each level
+``make handoff-check``      run 32, 164 items passed; the models within 0.65 ps
+                            (tile) and 1.15 ps (top) of each level's own run
 =========================== ==========================================================
 
 The tile's views are written on the tile's final extraction, which is the

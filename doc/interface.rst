@@ -267,13 +267,13 @@ that samples ``cfg_rst_n`` low, the configuration registers are in reset at
 edge E+3, where the divider passes every ``clk`` edge, and after it. At every
 edge from E+3 on while the reset is in effect ``cfg_phase`` is 0 and the
 AXI4-Lite ready and valid outputs are 0, in either phase of ``cfg_clk``, so no
-request is taken and no response is given from E+3 on. A request taken
-before E+3 gets no response. Core events are not recorded while the reset is
-in effect (section 7.3). A configuration reset
-alone leaves the core running: traffic continues, and ``CONTROL.hold`` reads as
-0 from the reset on. Once it ends, ``cfg_phase`` first rises in the second
-``clk`` cycle, and the AXI4-Lite port accepts a request at the first
-``cfg_clk`` edge after that.
+request is taken and no response is given from E+3 on. A request taken at one
+of the edges E to E+2 may go without a response. Core events are not recorded
+while the reset is in effect (section 7.3). A configuration reset alone leaves
+the core running: traffic continues, and ``CONTROL.hold`` reads as 0 from the
+reset on. Once it ends, ``cfg_phase`` first rises in the second ``clk`` cycle,
+and the AXI4-Lite port accepts a request at the first ``cfg_clk`` edge after
+that.
 
 5.3 Both resets
 ---------------

@@ -987,11 +987,12 @@ top     all     ``rtl/pe_column.sv:27``      ``gen_tile[5].u_tile.column[0].u_pe
                                              at 1
 top     control ``rtl/pe_column.sv:27``      ``gen_tile[2].u_tile.column[2].u_pe.reset_n`` stuck    A
                                              at 1
-top     control ``rtl/pe_column.sv:58``      ``gen_tile[4].u_tile.column[5].u_pe.reset_n`` stuck    A
-                                             at 1 as the condition of ``valid_stage <= '0``
-top     control ``rtl/west_ports.sv:84``     ``rst_n`` stuck at 1 in ``if (!rst_n)``, in the logic  C
-                                             of ``u_west_ports.op_valid_q``
 ======= ======= ============================ =====================================================  ========
+
+The check also proves two mutants of the control draw equivalent (run 32):
+``rst_n`` stuck at 1 in the logic of ``u_west_ports.op_valid_q``
+(``rtl/west_ports.sv:87``, argument C) and ``control_q[s] <= '0`` stuck at 1
+in ``array_feed`` (``rtl/array_feed.sv:50``).
 
 The arguments rest on these facts of the reset and the pipeline.
 

@@ -62,6 +62,8 @@ Run Level          Stage            WNS       TNS       Hold      Overflow   DRC
 31  ``wgrad_tile`` release 1.3      +109.4    0         +14.7 FF  0          0       4,093    ``31_release.rst``
 31  ``wgrad_top``  release 1.3      +32.9     0         +11.5 FF  4          0       3,589    ``31_release.rst``
 31  ECO top        release 1.3      +33.5     0         +9.8 FF   n/a        0       3,634    ``31_release.rst``
+32  ``wgrad_tile`` release 1.4      +109.4    0         +14.7 FF  0          0       4,093    ``32_release.rst``
+32  ``wgrad_top``  release 1.4      +28.1     0         +11.6 FF  6          0       3,623    ``32_release.rst``
 === ============== ================ ========= ========= ========= ========== ======= ======== ===============================
 
 Overflow counts tracks over the router's capacity after global routing. DRC

@@ -15,32 +15,16 @@ wgrad_tile,wire_length_um,134660
 wgrad_top,bench_array_idle_cycles,0
 wgrad_top,bench_macs_per_cycle,64
 wgrad_top,bench_segment_latency_cycles,22
-wgrad_top,cell_area_um2,3589.26
+wgrad_top,cell_area_um2,3622.78
 wgrad_top,core_area_um2,100926
 wgrad_top,die_area_um2,104070
-wgrad_top,excepted_endpoints,12
+wgrad_top,excepted_endpoints,18
 wgrad_top,exceptions,11
-wgrad_top,hold_slack_ns,0.011491
+wgrad_top,hold_slack_ns,0.011629
 wgrad_top,max_delays_ns,0.833
 wgrad_top,period_ns,0.833
-wgrad_top,power_mw,283.029
-wgrad_top,setup_slack_ns,0.032912
-wgrad_top,synth_cells,12447
-wgrad_top,timed_endpoints,42727
-wgrad_top,wire_length_um,490377
-wgrad_top_eco,bench_array_idle_cycles,0
-wgrad_top_eco,bench_macs_per_cycle,64
-wgrad_top_eco,bench_segment_latency_cycles,22
-wgrad_top_eco,cell_area_um2,3633.63
-wgrad_top_eco,core_area_um2,100926
-wgrad_top_eco,die_area_um2,104070
-wgrad_top_eco,excepted_endpoints,12
-wgrad_top_eco,exceptions,11
-wgrad_top_eco,hold_slack_ns,0.009806
-wgrad_top_eco,max_delays_ns,0.833
-wgrad_top_eco,period_ns,0.833
-wgrad_top_eco,power_mw,283.115
-wgrad_top_eco,setup_slack_ns,0.033538
-wgrad_top_eco,synth_cells,12647
-wgrad_top_eco,timed_endpoints,43014
-wgrad_top_eco,wire_length_um,495874
+wgrad_top,power_mw,283.231
+wgrad_top,setup_slack_ns,0.028084
+wgrad_top,synth_cells,12681
+wgrad_top,timed_endpoints,43021
+wgrad_top,wire_length_um,490080
