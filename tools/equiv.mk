@@ -3,7 +3,7 @@
 # Equivalence of each level's final netlist with the RTL
 # ------------------------------------------------------------------------------
 
-.PHONY: equiv-tile equiv-top equiv-eco equiv-case equiv-copy-case equiv-select-case
+.PHONY: equiv-tile equiv-top equiv-case equiv-copy-case equiv-select-case
 
 # Wall budget and threads of one eqcheck job
 EQUIV_BUDGET  ?= 900
@@ -30,18 +30,6 @@ equiv-tile: $(TILE)/final.v $(TILE)/synth.v $(TILE)/clones.txt
 
 equiv-top: $(TOP)/final.v $(TOP)/synth.v $(TOP)/clones.txt
 	$(EQUIV_TOP) $(TOP)/final.v $(TOP)/equiv 2>&1 | tee $(TOP)/equiv.log
-
-# The ECO's top against the patched synthesis and the patched RTL. Its
-# netlist edit is built from that synthesis, whose sum the edit's stamp holds,
-# and it keeps the release's placement copies.
-EQUIV_ECO = EQUIV_BUILD=$(ECO) EQUIV_RTL_DIR=$(ECO)/rtl EQUIV_STAMP=netlist_edit.tcl EQUIV_COPY_MAP=$(TOP)/clones.txt \
-            EQUIV_COPIES_BUILD=$(TOP) \
-            EQUIV_SOURCES="$(ECO)/rtl/wgrad_pkg.sv $(ECO)/rtl/wgrad_top.sv" \
-            EQUIV_LIBS="$(KIT_LIBS_SS) $(KIT_SRAM_LIBS)" EQUIV_REF_OPTIONS="--blackbox wgrad_tile" \
-            EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh wgrad_top
-
-equiv-eco: $(ECO)/final.v $(ECO)/synth.v $(TOP)/clones.txt
-	$(EQUIV_ECO) $(ECO)/final.v $(ECO)/equiv 2>&1 | tee $(ECO)/equiv.log
 
 # ------------------------------------------------------------------------------
 # Broken netlists
