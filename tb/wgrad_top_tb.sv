@@ -557,12 +557,14 @@ module wgrad_top_tb;
   bit           b_overdue = 1'b0;
   axi_request_t b_request;
   int           b_taken_at;
+  int           b_answered_at = -1;
   bit           ar_active = 1'b0;
   axi_request_t ar_request;
   bit           r_pending = 1'b0;
   bit           r_overdue = 1'b0;
   axi_request_t r_request;
   int           r_taken_at;
+  int           r_answered_at = -1;
   logic [31:0]  r_expect_value;
   logic [31:0]  r_expect_mask;
   logic [1:0]   r_expect_resp;
@@ -930,6 +932,7 @@ module wgrad_top_tb;
           fail("axi_bresp changed before axi_bready");
         if (axi_bready) begin
           b_pending = 1'b0;
+          b_answered_at = cycle;
           axi_answered[b_request.id] = cycle;
           axi_done[b_request.id] = 1'b1;
           last_progress_cycle = cycle;
@@ -960,6 +963,7 @@ module wgrad_top_tb;
           fail("axi_rdata or axi_rresp changed before axi_rready");
         if (axi_rready) begin
           r_pending = 1'b0;
+          r_answered_at = cycle;
           axi_data[r_request.id] = rdata;
           axi_done[r_request.id] = 1'b1;
           last_progress_cycle = cycle;
@@ -976,6 +980,64 @@ module wgrad_top_tb;
     p_rresp_data = {rresp, rdata};
   endfunction
 
+  function automatic bit core_reset_ended();
+    int shift = (rst_low_run < RESET_HELD_EDGES) ? RESET_HELD_EDGES - rst_low_run : 0;
+    return rst_low_count == 0 && rst_high_count >= CORE_RESET_ENDED + shift;
+  endfunction
+
+  // Readies against the handshakes before this edge. A ready is low while
+  // its channel is held or a response waits, and high otherwise once both
+  // resets have ended. Edges from a configuration reset up to the first
+  // edge after it are left to the reset checks, as are responses that the
+  // reset is to discard.
+  function automatic void check_axi_readies();
+    logic awready = s_axi_slave_ready_valid[4];
+    logic wready  = s_axi_slave_ready_valid[3];
+    logic arready = s_axi_slave_ready_valid[2];
+    bit   idle_allowed;
+
+    if (cfg_first_edge < 0 || axi_reset_discards)
+      return;
+    idle_allowed = core_reset_ended();
+
+    // write address and data
+    if (b_pending) begin
+      if (awready !== 1'b0)
+        fail($sformatf("axi_awready %b at cycle %0d, expected 0 while the response to the write taken at cycle %0d waits",
+                       awready, cycle, b_taken_at));
+      if (wready !== 1'b0)
+        fail($sformatf("axi_wready %b at cycle %0d, expected 0 while the response to the write taken at cycle %0d waits",
+                       wready, cycle, b_taken_at));
+    end else begin
+      if (aw_active && aw_transfers > 0) begin
+        if (awready !== 1'b0)
+          fail($sformatf("axi_awready %b at cycle %0d, expected 0 while the address taken at cycle %0d waits for its data",
+                         awready, cycle, axi_address_taken[aw_request.id]));
+      end else if (idle_allowed && awready !== 1'b1) begin
+        fail($sformatf("axi_awready %b at cycle %0d, expected 1 with no address held and no write response waiting (last response taken at cycle %0d)",
+                       awready, cycle, b_answered_at));
+      end
+      if (aw_active && w_transfers > 0) begin
+        if (wready !== 1'b0)
+          fail($sformatf("axi_wready %b at cycle %0d, expected 0 while the data taken at cycle %0d waits for its address",
+                         wready, cycle, axi_data_taken[aw_request.id]));
+      end else if (idle_allowed && wready !== 1'b1) begin
+        fail($sformatf("axi_wready %b at cycle %0d, expected 1 with no data held and no write response waiting (last response taken at cycle %0d)",
+                       wready, cycle, b_answered_at));
+      end
+    end
+
+    // read address
+    if (r_pending) begin
+      if (arready !== 1'b0)
+        fail($sformatf("axi_arready %b at cycle %0d, expected 0 while the response to the read taken at cycle %0d waits",
+                       arready, cycle, r_taken_at));
+    end else if (idle_allowed && arready !== 1'b1) begin
+      fail($sformatf("axi_arready %b at cycle %0d, expected 1 with no read response waiting (last response taken at cycle %0d)",
+                     arready, cycle, r_answered_at));
+    end
+  endfunction
+
   function automatic void check_axi_edge();
     logic        bvalid = s_axi_slave_ready_valid[1];
     logic        rvalid = s_axi_slave_ready_valid[0];
@@ -987,6 +1049,7 @@ module wgrad_top_tb;
     axi_request_t taken_write;
 
     last_cfg_edge = cycle;
+    check_axi_readies();
 
     // The responses that a configuration reset is to discard are judged by
     // the test that set it up.
