@@ -38,7 +38,7 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss ff tt
 SIGNOFF_RUNS    := build/signoff
 
-# Build and sign-off folders, set apart for the ECO's top
+# Build and sign-off folders, which a caller may set apart
 level_build   = $(or $(BUILD_$(1)),build/$(1))
 level_signoff = $(or $(SIGNOFF_$(1)),$(SIGNOFF_RUNS)/$(1))
 

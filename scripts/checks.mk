@@ -95,7 +95,7 @@ check-vt:
 # extracted parasitics by corner), both levels' routed flow results, or
 # netlists and placement estimates written from the placed databases. Only
 # the first two have clock trees, so only they can pass the skew groups.
-# The ECO's top sets its own sign-off run and build folder.
+# A caller may set its own sign-off run and build folder.
 SIGNOFF_RUNS   := build/signoff
 FLAT_VIEWS     := $(CHECKS)/flat_views
 FLAT_TOP_RUN   ?= $(SIGNOFF_RUNS)/wgrad_top
@@ -171,7 +171,7 @@ check-flat-timing:
 # The kit's clock gate model is read where it lies.
 XPROP_CELL_MODEL := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# The ECO's top runs it on the patched RTL.
+# A caller may run it on another copy of the RTL.
 XPROP_RTL ?= rtl
 
 # $(call xprop_check,OUT,RTL)
