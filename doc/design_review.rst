@@ -13,12 +13,12 @@ Abutment-WGRAD design review
 The plan was worked through case by case against the requirements, with its
 budgets recomputed, before the RTL was written. A second reading of the plan
 found four further cases (S1 to S4), and a reading of the landed design three
-more that concern the plan (F1 to F3). The ECO of release 1.3, which adds
-``INF_COUNT``, brings five hazards of its own (E1 to E5), each answered in the
-patched RTL. Each case that failed, its severity, the fix now in the
-specification and the test or run that covers it are listed in the following
-table. Bench tests are named by their ``+test=`` argument, and the ECO's are
-those of the patched testbench.
+more that concern the plan (F1 to F3). The register ``INF_COUNT`` brings five
+hazards of its own (E1 to E5), and the ports of the landed top two defects
+(D1 and D2), each answered in the RTL. Each case that failed, its severity,
+the fix now in the specification and the test or run that covers it are
+listed in the following table. Bench tests are named by their ``+test=``
+argument.
 
 ==== ======== ========================================= ========================================== ==========================================
 ID   Severity Failing case                              Fix                                        Covered by
@@ -90,7 +90,8 @@ E3   high     An infinity event held or in its stages   The holder is cleared an
               counted after the reset.                  configuration reset.                       sampled low from one edge before to five
                                                                                                    edges after an infinity block's last
                                                                                                    beat). A holder without the reset is the
-                                                                                                   bad case of ``make eco-bench-cases``.
+                                                                                                   bad case of ``make eco-bench-cases`` at
+                                                                                                   commit 0c05fae.
 E4   medium   The first access after a reset reads      ``INF_COUNT`` is reset by the              ``infinity``: 0x020 read at the first
               ``INF_COUNT`` stale or unknown, or a core configuration reset alone. The event       access after a configuration reset, after
               reset drops an infinity block whose last  stages take the configuration reset, as    both resets, and after a core reset
@@ -101,6 +102,16 @@ E4   medium   The first access after a reset reads      ``INF_COUNT`` is reset b
 E5   low      The register decode grows from three to   Words above 8 are unlisted, in reads and   ``axi`` (0x024, 0x028, 0x03C and 0x040
               four word bits, so 0x024 to 0x03C could   in writes.                                 read 0 with SLVERR, and writes to them and
               alias listed registers.                                                              to 0x020 change nothing)
+D1   high     A write whose address and data are        Each channel's transfer is held, with its  ``axi_apart`` (address 1, 2 and 5
+              offered at different cfg_clk edges is     ready low, until the other arrives; the    cfg_clk cycles ahead of the data, data 1
+              handshaken channel by channel, never      write and its response follow the later    and 2 ahead), and the readies checked at
+              done and never answered, and the master   handshake (interface section 7.2).         every cfg_clk edge in every run
+              waits until a reset.
+D2   medium   At reset entry the ports transfer one     The core's port registers take the reset   ``reset_ports`` (each reset long and at a
+              more cycle, at E+3, while the logic       copy's input, one edge early; the AXI4-    single edge, the configuration reset in
+              behind them is already in reset, and the  Lite outputs are gated by a synchronizer   both cfg_clk phases, the ports checked at
+              beat, block or request is dropped.        ending on cfg_clk (specification section   every clk edge from E+3)
+                                                        7.2).
 ==== ======== ========================================= ========================================== ==========================================
 
 The review also worked through, and found consistent, back-to-back 16-token

@@ -130,7 +130,38 @@ of the top's 1,275 pairs apart at the start, all equal from the first
 edge). The hand-off checks passed 164 items, with the timing models within
 0.65 ps (tile) and 1.15 ps (top) of each level's own run.
 
-6. Not checked
+6. Bench of the readies
+=======================
+
+After the release run the bench's monitor was made to check every AXI4-Lite
+ready at every ``cfg_clk`` edge against the rules of interface section 7.2
+(commit ed302d1): a held channel's ready low, both write readies low while a
+write response waits, ``axi_arready`` low while a read response waits, and
+each ready high once the slave is idle. Six copies of the RTL with one ready
+defect each passed all twelve runs of the release's bench and fail the new
+checks, for example::
+
+    axi_awready 1 at cycle 10192, expected 0 while the address taken at cycle 10190 waits for its data
+    axi_arready 0 at cycle 31, expected 1 with no read response waiting (last response taken at cycle 29)
+
+The held-channel checks are reached only in ``test=axi_apart`` (8 edges with
+an address held and 3 with data held in the whole bench), and the master
+never offers a request while a channel is held or a response waits, so a
+slave that takes one there is caught by the level of its ready alone.
+
+The whole sign-off of the top was then run again in the working build, on
+the same final DEF (6a7152b7...), with the bench of commit ed302d1. Its first
+attempt ended ``SIGNOFF FAIL`` on the levels check alone (``wgrad_tile: no
+run of its own has judged this GDS``) with 28 checks passed, because that
+build folder held no sign-off run of the tile, and its power counted the
+tiles at 0 mW (137.4 mW). After the tile's sign-off (SIGNOFF PASS, 27
+checks) the top's gave SIGNOFF PASS with 29 checks, the figures of section 4
+and the same two survivors.
+
+CI on a clean clone of commit 25a6c08 passed 30 of 30 steps in 2,362 s
+with 7 threads, beside those sign-off runs.
+
+7. Not checked
 ==============
 
 The two synchronizers of ``cfg_rst_n`` sample the pin on their own. Where
@@ -138,3 +169,8 @@ the pin falls within the setup window of an edge they can take it one edge
 apart, and a request can then still be taken at the first edge of the
 reset. No simulation covers that case, since the bench drives the pin away
 from the clock edges.
+
+The bench does not check that the AXI4-Lite readies stay high during a core
+reset, through which interface section 5.1 keeps the port running, and it
+skips the ready checks from a configuration reset's first edge to the first
+``cfg_clk`` edge after it, which the reset checks cover.

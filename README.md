@@ -50,8 +50,11 @@ build folder by `make signoff` (run 32), which ended with `signoff: 10
 passed, 0 failed` in 52 minutes: SIGNOFF PASS for the tile (27 checks) and
 for the top (29 checks), the floorplan checks, every own check, equivalence
 of both levels, the routed workload, and the hand-off views with their
-checks. The figures below are from run 32 unless marked otherwise. The
-runs and their history are in `runs/`.
+checks. The bench then gained checks of every AXI4-Lite ready at every
+`cfg_clk` edge (commit ed302d1), and the whole sign-off of the top, run
+again on the same final DEF with that bench, gave SIGNOFF PASS with the same
+figures (run 32 record, section 6). The figures below are from run 32
+unless marked otherwise. The runs and their history are in `runs/`.
 
 | Level | Reached | Release 1.4 | Open |
 |---|---|---|---|
