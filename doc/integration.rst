@@ -277,10 +277,15 @@ Reset         Resets                               Leaves running
 
 Counted from the first ``clk`` edge E that samples a reset pin low, its domain
 is in reset at edge E+3, and no port of that domain transfers from E+3 on
-while the reset is in effect. ``w_op_ready``, ``w_desc_ready`` and ``e_valid``
-are then low for the core reset, and ``cfg_phase`` and the AXI4-Lite ready and
-valid outputs for the configuration reset. A low level seen at a single edge
-still holds its domain in reset for four cycles, at edges E+3 to E+6.
+while the reset is in effect. For the core reset ``w_op_ready``,
+``w_desc_ready`` and ``e_valid`` are low from E+3. For the configuration reset
+E is the edge at which the configuration reset's synchronizer first samples
+the pin low, which the configuration registers and ``cfg_phase`` follow;
+``cfg_phase`` is 0 at every edge from E+3 on, so no request is taken and no
+response is given from E+3 on. The AXI4-Lite ready and valid outputs are 0
+from E+3, or from E+4 where the port's own synchronizer takes the pin one edge
+after the configuration reset's. A low level seen at a single edge still holds
+its domain in reset for four cycles, at edges E+3 to E+6.
 Counted from the first edge R that samples ``rst_n`` high, the core is out of
 reset at edge R+3, and ``w_op_ready`` and ``w_desc_ready`` can take a transfer
 again from R+4. After ``cfg_rst_n`` the AXI4-Lite port takes a request from

@@ -263,12 +263,15 @@ reset.
 ``BLOCK_COUNT``, ``NAN_COUNT``, ``INF_COUNT`` and ``cfg_phase``. It is
 synchronized to ``clk`` as ``rst_n`` is, with the same latency, and is likewise
 held for at least four cycles once seen. Counted from the first ``clk`` edge E
-that samples ``cfg_rst_n`` low, the configuration registers are in reset at
-edge E+3, where the divider passes every ``clk`` edge, and after it. At every
-edge from E+3 on while the reset is in effect ``cfg_phase`` is 0 and the
-AXI4-Lite ready and valid outputs are 0, in either phase of ``cfg_clk``, so no
-request is taken and no response is given from E+3 on. A request taken at one
-of the edges E to E+2 may go without a response. Core events are not recorded
+at which the configuration reset's synchronizer samples ``cfg_rst_n`` low (the
+configuration registers and ``cfg_phase`` follow it), the configuration
+registers are in reset at edge E+3, where the divider passes every ``clk``
+edge, and after it. ``cfg_phase`` is 0 at every edge from E+3 on while the
+reset is in effect, so no request is taken and no response is given from E+3
+on (section 7.2). The AXI4-Lite ready and valid outputs are 0 from E+3, or
+from E+4 where the port's own synchronizer takes the pin one edge after the
+configuration reset's. A request taken at one of the edges E to E+2 may go
+without a response. Core events are not recorded
 while the reset is in effect (section 7.3). A configuration reset alone leaves
 the core running: traffic continues, and ``CONTROL.hold`` reads as 0 from the
 reset on. Once it ends, ``cfg_phase`` first rises in the second ``clk`` cycle,

@@ -284,9 +284,13 @@ first ``cfg_clk`` edge after the first stage samples the pin low, so a ``cfg_clk
 edge that falls in the first cycle of the reset already sees the outputs low,
 and the gate keeps the port's ``cfg_clk`` timing. The output ``cfg_phase`` is
 a copy of the divider register that also takes ``cfg_port_reset_n``. The two
-synchronizers of ``cfg_rst_n`` sample the pin on their own, so where it falls
-within the setup window of an edge they can take it one edge apart, and a
-request at the first edge of the reset can then still be taken.
+synchronizers of ``cfg_rst_n`` sample the pin on their own, through two paths
+that differ, so their first stages can take a change at different edges. Where
+the port synchronizer takes it one edge after ``u_cfg_synchronizer``, with E
+the edge at which ``u_cfg_synchronizer`` first samples it low, the AXI4-Lite
+outputs can still be high at E+3, where ``cfg_phase`` is already 0,
+so nothing is transferred there (interface, sections 5.2 and 7.2); they are 0
+from E+4.
 
 7.3 Modes
 ---------

@@ -164,11 +164,15 @@ with 7 threads, beside those sign-off runs.
 7. Not checked
 ==============
 
-The two synchronizers of ``cfg_rst_n`` sample the pin on their own. Where
-the pin falls within the setup window of an edge they can take it one edge
-apart, and a request can then still be taken at the first edge of the
-reset. No simulation covers that case, since the bench drives the pin away
-from the clock edges.
+The two synchronizers of ``cfg_rst_n`` sample the pin on their own, through
+two paths that differ, so their first stages can take a change at different
+edges. Where the port synchronizer takes it one edge late, the AXI4-Lite
+outputs can still be high at the third edge after the configuration
+reset's synchronizer first samples the pin low, where ``cfg_phase`` is
+already 0, so a master that keeps interface section 7.2 transfers nothing there
+(specification section 7.2). No simulation covers that case, since the bench
+drives the pin away from the clock edges and both synchronizers then take it
+at the same edge.
 
 The bench does not check that the AXI4-Lite readies stay high during a core
 reset, through which interface section 5.1 keeps the port running, and it

@@ -32,11 +32,9 @@ layout run of RTL that holds three changes against release 1.3:
 - the read-only register `INF_COUNT` (0x020), the count of blocks sent with
   an infinite element, which release 1.3 made as an ECO, is in the RTL;
 - a write whose address and data are offered at different `cfg_clk` edges
-  is taken and answered once (interface document, section 7.2), where it was
-  lost before;
+  is taken and answered once (interface document, section 7.2);
 - no port transfers from the third edge after the first edge that samples a
-  reset pin low, where the ports went on for one more cycle (interface
-  document, section 5; specification section 7.2).
+  reset pin low (interface document, section 5; specification section 7.2).
 
 The tops of release 1.3, without `INF_COUNT` and with it as an ECO, are
 withdrawn. The ECO flow that made `INF_COUNT` (`eco/`, `flow/eco/`,
